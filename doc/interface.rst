@@ -1,0 +1,264 @@
+Interface of orford_txg
+=======================
+
+The slice has one core clock domain (``clk``) and one register ring domain
+(``rng_clk``). Every transfer on a valid/ready port happens on a rising edge of
+its clock where both valid and ready are high. A sender holds valid and data
+until the transfer. Every output port is driven straight from a register, and
+every input port is captured in a register beside its pin, so no path runs
+from an input port to an output port.
+
+Ports
+-----
+
+============================ ====== ===== ============================================
+Port                         Dir    Bits  Meaning
+============================ ====== ===== ============================================
+``clk``                      in     1     core clock, 909 ps
+``rst_n``                    in     1     core reset, asynchronous, active low
+``scan_en``                  in     1     scan shift enable, also the clock gates' test enable
+``scan_in``                  in     8     core scan chain inputs
+``scan_out``                 out    8     core scan chain outputs
+``dsc_valid``                in     1     descriptor valid
+``dsc_ready``                out    1     descriptor ready
+``dsc_data``                 in     128   descriptor, format below
+``dma_valid``                out    1     DMA read request valid
+``dma_ready``                in     1     DMA read request ready
+``dma_data``                 out    96    DMA read request, format below
+``pay_tvalid``               in     1     payload beat valid (AXI4-Stream)
+``pay_tready``               out    1     payload beat ready
+``pay_tdata``                in     128   payload bytes, byte n in bits [8n+7:8n]
+``pay_tkeep``                in     16    byte enables, contiguous from lane 0
+``pay_tlast``                in     1     last beat of one DMA read request
+``pay_tuser``                in     1     read error on this beat
+``out_tvalid``               out    1     record stream beat valid
+``out_tready``               in     1     record stream beat ready
+``out_tdata``                out    128   record bytes in wire order, byte n in bits [8n+7:8n]
+``out_tkeep``                out    16    byte enables, contiguous from lane 0
+``out_tlast``                out    1     last beat of one fragment's output
+``out_tuser``                out    1     the fragment belongs to a failed record or flow
+``fil_req_valid``            out    1     context store request valid
+``fil_req_ready``            in     1     context store request ready
+``fil_req_data``             out    128   request beat, format below
+``fil_rsp_valid``            in     1     context store response valid
+``fil_rsp_ready``            out    1     context store response ready
+``fil_rsp_data``             in     128   response beat
+``fil_rsp_err``              in     1     the store could not read the context
+``rng_clk``                  in     1     ring clock, 10 ns, asynchronous to ``clk``
+``rng_rst_n``                in     1     ring reset, asynchronous, active low
+``rng_in_valid``             in     1     ring byte valid from the previous node
+``rng_in_data``              in     8     ring byte from the previous node
+``rng_out_valid``            out    1     ring byte valid to the next node
+``rng_out_data``             out    8     ring byte to the next node
+``rng_scan_in``              in     1     ring scan chain input
+``rng_scan_out``             out    1     ring scan chain output
+============================ ====== ===== ============================================
+
+Descriptor
+----------
+
+One descriptor describes one fragment of one TLS 1.3 record. A fragment never
+crosses a record boundary.
+
+========== ======= ==========================================================
+Bits       Field   Meaning
+========== ======= ==========================================================
+[31:0]     flow    flow ID; the set index is flow[5:0]
+[95:32]    address host address of the fragment's first payload byte
+[108:96]   length  fragment length in bytes, 0 to 4096
+[109]      first   this fragment opens a record
+[124:110]  reclen  record payload length in bytes, 1 to 16385, read when first is set
+[127:125]  zero    must be zero
+========== ======= ==========================================================
+
+The payload bytes are the TLSInnerPlaintext, so the record's header carries a
+length of reclen + 16. Software must keep, for each flow, the sum of the
+fragment lengths of a record equal to its reclen. A flow whose previous
+record is incomplete may not receive a descriptor with first set.
+
+DMA read requests and payload
+-----------------------------
+
+The slice splits each fragment into requests of at most 256 bytes, in
+address order, and issues them in descriptor order. A zero-length fragment
+issues no request.
+
+========== ======= ================================================
+Bits       Field   Meaning
+========== ======= ================================================
+[63:0]     address host address of the first byte
+[72:64]    length  bytes to read, 1 to 256
+[95:73]    zero    always zero
+========== ======= ================================================
+
+The DMA engine answers requests in order. Each answer is a run of payload beats
+packed from lane 0; every beat is full except the last of the request, which
+carries ``pay_tlast`` and a ``pay_tkeep`` of 1 to 16 low lanes. A beat with
+``pay_tuser`` set carries a read error; its bytes are still counted. The slice
+issues a request only when its staging buffer has room for the whole answer,
+so the DMA engine never waits on ``pay_tready`` for longer than the staging
+buffer's read slots (at most one cycle in two).
+
+Record stream
+-------------
+
+Every accepted descriptor produces exactly one fragment output, in descriptor
+order, ended by one beat with ``out_tlast``. A fragment's output is, in wire
+order:
+
+1. the 5-byte record header ``17 03 03 LL LL`` (LL LL = reclen + 16, big
+   endian), if the fragment opens the record;
+2. its payload bytes, encrypted with AES-GCM;
+3. the 16-byte tag, if the fragment completes the record.
+
+The bytes are packed from lane 0 of the first beat, every beat but the last is
+full, and the last beat carries ``out_tlast``. A fragment that produces no
+bytes (zero length, neither opening nor completing a record) still sends one
+beat with ``out_tkeep`` zero and ``out_tlast`` set, so that the receiver can
+match outputs to descriptors by order alone.
+
+``out_tuser`` is set on every beat of a fragment output whose flow has failed
+(a read error on its payload or on its context fill, in this or an earlier
+fragment since the flow was last filled). The fragment still has its normal
+length. The tag of a failed record is the correct tag with every bit inverted,
+so no receiver can accept it.
+
+AES-GCM use
+-----------
+
+Each record is one GCM message (NIST SP 800-38D, Section 7.1). The key is
+AES-128 or AES-256 as the context's key length bit says. The 96-bit nonce is
+the context's static IV XOR the 64-bit record sequence number, padded on the
+left with four zero bytes (RFC 8446, Section 5.3). The AAD is the 5-byte
+record header. Payload block j (bytes 16j to 16j + 15 of the record) uses
+counter j + 2, and the tag mask is E(K, nonce || 1). The sequence number of a
+flow advances by one when a record completes.
+
+Context store port
+------------------
+
+The north port carries requests on ``fil_req`` and responses on ``fil_rsp``.
+A request is one header beat, followed by data beats for a write-back. The
+store answers requests in order.
+
+Request header beat:
+
+========== ======== ==================================================
+Bits       Field    Meaning
+========== ======== ==================================================
+[31:0]     flow     flow ID
+[33:32]    opcode   1 = fill, 2 = write-back
+[127:34]   zero     always zero
+========== ======== ==================================================
+
+A fill is answered with seven beats. Beat b carries bank 2b in bits [63:0] and
+bank 2b + 1 in bits [127:64]. ``fil_rsp_err`` on any of the seven beats marks
+the fill failed. A write-back header is followed by three data beats that carry
+banks 8 and 9, 10 and 11, and 12 and 13 in the same way. The store answers a
+write-back with one beat (its data is ignored) after it has committed the
+data. A write-back of a flow always leaves before any later fill of that flow.
+
+Context entry
+-------------
+
+An entry is fourteen 64-bit banks.
+
+====== ========================================================================
+Bank   Contents
+====== ========================================================================
+0 to 3 key K, bank 0 holds bits [255:192]; key byte 0 is bits [255:248]. AES-128 uses banks 0 and 1
+4, 5   hash subkey H = E(K, 0^128), bank 4 holds bits [127:64]; byte 0 is bits [127:120]
+6      static IV bytes 0 to 7, byte 0 in bits [63:56]
+7      [63:32] static IV bytes 8 to 11, byte 8 in bits [63:56]; [0] key length (1 = AES-256); [31:1] zero
+8      record sequence number
+9      [15:0] record length, [31:16] record bytes done, [32] record open, [33] flow failed, [63:34] zero
+10, 11 running GHASH of the open record, bank 10 holds bits [127:64]
+12, 13 open block, bank 12 holds bits [127:64], byte 0 in bits [127:120]
+====== ========================================================================
+
+Banks 0 to 7 are written by software into the store and only filled into the
+slice. Banks 8 to 13 change in the slice and are written back. A newly
+written context has banks 8 to 13 zero but for the sequence number.
+
+The open block holds, in its lanes 0 to k - 1, the ciphertext bytes already
+sent of the block in which the last fragment ended (k = record bytes done mod
+16), and in lanes k to 15 the unused keystream of that block.
+
+Control and status registers
+----------------------------
+
+The registers are 32 bits wide and are reached over the register ring. Their
+addresses are word indexes.
+
+======= ============ ====== ==================================================
+Address Name         Access Meaning
+======= ============ ====== ==================================================
+0x00    ID           RO     0x4f540001
+0x01    CONTROL      RW     [0] enable descriptors; [1] flush, write 1 to start, reads 0;
+                            [2] invalidate during the flush
+0x02    STATUS       RO     [0] flush busy; [1] tag sweep busy
+0x03    READ_ERRORS  RO     read errors seen (payload beats and fills), wraps
+0x04    REFUSED      RO     ring accesses refused during a core reset, wraps
+0x05    DESCRIPTORS  RO     descriptors accepted, wraps
+0x06    RECORDS      RO     records completed, wraps
+======= ============ ====== ==================================================
+
+Writes to read-only registers and to other addresses are ignored; reads of
+other addresses return zero with status 2. REFUSED sits on the ring side and
+keeps counting while the core is in reset; the other registers sit on the core
+side. A core reset clears CONTROL, so descriptors are refused until software
+sets enable again.
+
+A flush walks all 256 entries. Each dirty entry is written back; with
+invalidate set, every entry is also made invalid. STATUS[0] stays set until
+every write-back has been answered by the store, so a flush that reads done has
+every dirty context committed. Software starts a flush only when no
+descriptor is in flight (all accepted descriptors have their output).
+
+Register ring
+-------------
+
+The ring carries frames of seven bytes, one byte per ``rng_clk`` cycle with
+``rng_in_valid`` high for seven cycles:
+
+====== =========================================================================
+Byte   Meaning
+====== =========================================================================
+0      hop count; 0 means this node
+1      command: [0] write, [7] response, [6:5] status (0 ok, 1 refused, 2 bad address)
+2      register address
+3 to 6 data, most significant byte first
+====== =========================================================================
+
+A node forwards a frame with a nonzero hop count, decremented, and a response
+unchanged. A frame with hop count 0 and no response flag is executed: the
+node sets the response flag and status, puts the read data (a write returns
+the written data) in bytes 3 to 6, and sends the frame on. A node sends a
+frame only after it has received all of it; the gap between frames that it
+sends is at least one cycle. A frame whose ``rng_in_valid`` drops before its
+seventh byte is discarded.
+
+Resets
+------
+
+Both resets are asynchronous on assertion to the ports and are synchronized
+into each domain. Each must stay low for at least 40 ns (four ring cycles,
+44 core cycles).
+
+A core reset (``rst_n``) clears every core register, drops every descriptor,
+payload beat and context request in flight, and invalidates the context cache
+by a sweep of 64 core cycles after the reset ends. ``dsc_ready``,
+``pay_tready`` and ``fil_rsp_ready`` stay low during the reset and the sweep,
+and ``out_tvalid``, ``dma_valid`` and ``fil_req_valid`` stay low during the
+reset. Dirty contexts are lost, so software flushes before a core reset. A
+ring access to a core register during a core reset is refused with status 1
+and counted in REFUSED.
+
+A ring reset (``rng_rst_n``) clears the ring node and the ring side of the
+register crossing, and also the core side of that crossing; core traffic
+continues. A frame in progress is lost.
+
+Either reset clears both ends of the register crossing, so no access is
+half-done after either reset. ``rst_n`` is shared with this slice's queues in
+the DMA engine, the context store and the record receiver (see the
+integration notes).
