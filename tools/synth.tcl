@@ -1,0 +1,43 @@
+# Synthesis of orford_txg: gatesyn script, run as `gatesyn tools/synth.tcl OUT_DIR FILELIST [THREADS]`
+
+set out_dir [lindex $argv 0]
+set file_list [lindex $argv 1]
+set threads [expr {[llength $argv] > 2 ? [lindex $argv 2] : 8}]
+file mkdir $out_dir
+set_thread_count $threads
+
+# Libraries: LVT cells at SS, then the memory release
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set cell_libs {}
+foreach group {AO INVBUF OA SIMPLE} {
+  lappend cell_libs {*}[glob $kit/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib.gz]
+}
+lappend cell_libs {*}[glob $kit/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib]
+set release_libs [glob build/release/lib/fakeram_256x64.lib build/release/lib/fakeram7_128x64.lib build/release/lib/fakeram7_64x28.lib]
+
+# Flops without a scan twin, latches, falling-edge and asynchronous flops, and the smallest drive strengths
+set barred {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+read_liberty -dont_use $barred {*}$cell_libs
+read_liberty {*}$release_libs
+
+# Registers keep their names and polarity, so that equivalence and sign-off pair them with the RTL
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Sources
+set sources {}
+foreach line [split [string trim [read [open $file_list]]] "\n"] {
+  if {[string trim $line] ne ""} {
+    lappend sources [string trim $line]
+  }
+}
+read_rtl -top orford_txg {*}$sources
+
+read_sdc -read_dir /opt/signoff flow/orford_txg.sdc
+
+synthesize -stages $out_dir/stages
+report_results
+write_netlist -flat $out_dir/orford_txg.v
+write_register_record $out_dir/registers.tsv
+stat -flat

@@ -1,0 +1,15 @@
+# Tool commands and their own options, included by the Makefile
+
+THREADS ?= 8
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# layout: a Tcl script on the command line, no prompt, exit at the end
+PNR_RUN = $(PNR) -exit -no_init -threads $(THREADS)
+
+# simulator: compile and run at once, four-state unless told otherwise
+SIM_RUN = $(SIM) sim
+SYNTH_RUN = $(SYNTH)
