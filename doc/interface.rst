@@ -63,7 +63,7 @@ crosses a record boundary.
 ========== ======= ==========================================================
 Bits       Field   Meaning
 ========== ======= ==========================================================
-[31:0]     flow    flow ID; the set index is flow[5:0]
+[31:0]     flow    flow ID, whose bits [5:0] are the set index
 [95:32]    address host address of the fragment's first payload byte
 [108:96]   length  fragment length in bytes, 0 to 4096
 [109]      first   this fragment opens a record
@@ -92,9 +92,9 @@ Bits       Field   Meaning
 ========== ======= ================================================
 
 The DMA engine answers requests in order. Each answer is a run of payload beats
-packed from lane 0; every beat is full except the last of the request, which
+packed from lane 0. Every beat is full except the last of the request, which
 carries ``pay_tlast`` and a ``pay_tkeep`` of 1 to 16 low lanes. A beat with
-``pay_tuser`` set carries a read error; its bytes are still counted. The slice
+``pay_tuser`` set carries a read error, and its bytes still count. The slice
 issues a request only when its staging buffer has room for the whole answer,
 so the DMA engine never waits on ``pay_tready`` for longer than the staging
 buffer's read slots (at most one cycle in two).
@@ -107,8 +107,8 @@ order, ended by one beat with ``out_tlast``. A fragment's output is, in wire
 order:
 
 1. the 5-byte record header ``17 03 03 LL LL`` (LL LL = reclen + 16, big
-   endian), if the fragment opens the record;
-2. its payload bytes, encrypted with AES-GCM;
+   endian), if the fragment opens the record,
+2. its payload bytes, encrypted with AES-GCM,
 3. the 16-byte tag, if the fragment completes the record.
 
 The bytes are packed from lane 0 of the first beat, every beat but the last is
@@ -161,15 +161,16 @@ data. A write-back of a flow always leaves before any later fill of that flow.
 Context entry
 -------------
 
-An entry is fourteen 64-bit banks.
+An entry is fourteen 64-bit banks. The macro that holds each bank is given
+in *Context bank map of orford_txg*.
 
 ====== ========================================================================
 Bank   Contents
 ====== ========================================================================
-0 to 3 key K, bank 0 holds bits [255:192]; key byte 0 is bits [255:248]. AES-128 uses banks 0 and 1
-4, 5   hash subkey H = E(K, 0^128), bank 4 holds bits [127:64]; byte 0 is bits [127:120]
+0 to 3 key K, bank 0 holds bits [255:192] and key byte 0 is bits [255:248]. AES-128 uses banks 0 and 1
+4, 5   hash subkey H = E(K, 0^128), bank 4 holds bits [127:64] and byte 0 is bits [127:120]
 6      static IV bytes 0 to 7, byte 0 in bits [63:56]
-7      [63:32] static IV bytes 8 to 11, byte 8 in bits [63:56]; [0] key length (1 = AES-256); [31:1] zero
+7      [63:32] static IV bytes 8 to 11 (byte 8 in bits [63:56]), [31:1] zero, [0] key length (1 = AES-256)
 8      record sequence number
 9      [15:0] record length, [31:16] record bytes done, [32] record open, [33] flow failed, [63:34] zero
 10, 11 running GHASH of the open record, bank 10 holds bits [127:64]
@@ -194,23 +195,23 @@ addresses are word indexes.
 Address Name         Access Meaning
 ======= ============ ====== ==================================================
 0x00    ID           RO     0x4f540001
-0x01    CONTROL      RW     [0] enable descriptors; [1] flush, write 1 to start, reads 0;
+0x01    CONTROL      RW     [0] enable descriptors, [1] flush (write 1 to start, reads 0),
                             [2] invalidate during the flush
-0x02    STATUS       RO     [0] flush busy; [1] tag sweep busy
-0x03    READ_ERRORS  RO     read errors seen (payload beats and fills), wraps
+0x02    STATUS       RO     [0] flush busy, [1] tag sweep busy
+0x03    READ_ERRORS  RO     fragments with a payload read error, plus failed fills, wraps
 0x04    REFUSED      RO     ring accesses refused during a core reset, wraps
 0x05    DESCRIPTORS  RO     descriptors accepted, wraps
 0x06    RECORDS      RO     records completed, wraps
 ======= ============ ====== ==================================================
 
-Writes to read-only registers and to other addresses are ignored; reads of
+Writes to read-only registers and to other addresses are ignored, and reads of
 other addresses return zero with status 2. REFUSED sits on the ring side and
-keeps counting while the core is in reset; the other registers sit on the core
+keeps counting while the core is in reset. The other registers sit on the core
 side. A core reset clears CONTROL, so descriptors are refused until software
 sets enable again.
 
-A flush walks all 256 entries. Each dirty entry is written back; with
-invalidate set, every entry is also made invalid. STATUS[0] stays set until
+A flush walks all 256 entries. Each dirty entry is written back, and with
+invalidate set every entry is also made invalid. STATUS[0] stays set until
 every write-back has been answered by the store, so a flush that reads done has
 every dirty context committed. Software starts a flush only when no
 descriptor is in flight (all accepted descriptors have their output).
@@ -224,7 +225,7 @@ The ring carries frames of seven bytes, one byte per ``rng_clk`` cycle with
 ====== =========================================================================
 Byte   Meaning
 ====== =========================================================================
-0      hop count; 0 means this node
+0      hop count, 0 means this node
 1      command: [0] write, [7] response, [6:5] status (0 ok, 1 refused, 2 bad address)
 2      register address
 3 to 6 data, most significant byte first
@@ -234,8 +235,8 @@ A node forwards a frame with a nonzero hop count, decremented, and a response
 unchanged. A frame with hop count 0 and no response flag is executed: the
 node sets the response flag and status, puts the read data (a write returns
 the written data) in bytes 3 to 6, and sends the frame on. A node sends a
-frame only after it has received all of it; the gap between frames that it
-sends is at least one cycle. A frame whose ``rng_in_valid`` drops before its
+frame only after it has received all of it, and leaves a gap of at least one
+cycle between the frames that it sends. A frame whose ``rng_in_valid`` drops before its
 seventh byte is discarded.
 
 Resets
@@ -243,7 +244,7 @@ Resets
 
 Both resets are asynchronous on assertion to the ports and are synchronized
 into each domain. Each must stay low for at least 40 ns (four ring cycles,
-44 core cycles).
+at least 44 core cycles).
 
 A core reset (``rst_n``) clears every core register, drops every descriptor,
 payload beat and context request in flight, and invalidates the context cache
@@ -255,10 +256,10 @@ ring access to a core register during a core reset is refused with status 1
 and counted in REFUSED.
 
 A ring reset (``rng_rst_n``) clears the ring node and the ring side of the
-register crossing, and also the core side of that crossing; core traffic
+register crossing, and also the core side of that crossing. Core traffic
 continues. A frame in progress is lost.
 
 Either reset clears both ends of the register crossing, so no access is
 half-done after either reset. ``rst_n`` is shared with this slice's queues in
-the DMA engine, the context store and the record receiver (see the
-integration notes).
+the DMA engine, the context store and the record receiver (see *Integration
+notes for orford_txg*).

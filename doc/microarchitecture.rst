@@ -20,7 +20,7 @@ Common conventions
 * Every unit has ``clk``, ``rst`` (synchronous, active high, from the core
   reset synchronizer) and ``scan_en``. Register banks with a load enable are
   clocked through ``txg_clock_gate`` with ``enable = load | rst`` and
-  ``test_enable = scan_en``; small control registers use plain flops.
+  ``test_enable = scan_en``. Small control registers use plain flops.
 * Internal streams are valid/ready with the usual rule. Widths below are fixed.
 * No flop has an asynchronous reset. Data registers that are always written
   before use have no reset.
@@ -33,8 +33,8 @@ Wrappers
 ``txg_sram_256x64``, ``txg_sram_128x64``, ``txg_sram_64x28``
   Ports ``clk``, ``ce`` (chip enable), ``we`` (write), ``addr``, ``wdata``,
   ``rdata``. One access a cycle. A read with ``ce`` high and ``we`` low at an
-  edge gives ``rdata`` after that edge, valid until the next access; a write
-  does not change ``rdata``'s meaning (treat it as unknown). The macro
+  edge gives ``rdata`` after that edge, valid until the next access. After a
+  write, treat ``rdata`` as unknown. The macro
   instance inside each wrapper is named ``u_ram``.
 
 ``txg_clock_gate``
@@ -42,20 +42,20 @@ Wrappers
   ICG cell (``ICGx1_ASAP7_75t_L``, pins CLK, ENA, SE, GCLK).
 
 ``txg_sync``
-  Two-flop synchronizer. Ports ``clk``, ``d``, ``q``; parameter ``WIDTH``.
+  Two-flop synchronizer with ports ``clk``, ``d``, ``q`` and parameter ``WIDTH``.
   The first stage is named ``stage1``, the second ``stage2``.
 
 Macro instance names
 --------------------
 
-================================== ===================== =============
-Instance                           Wrapper               Use
-================================== ===================== =============
-``u_cache.u_tag0`` to ``u_tag3``   txg_sram_64x28        tags, one macro per way
-``u_cache.u_bank00`` to ``u_bank13`` txg_sram_256x64     context banks
+========================================= =============== ==================================
+Instance                                  Wrapper         Use
+========================================= =============== ==================================
+``u_cache.u_tag0`` to ``u_tag3``          txg_sram_64x28  tags, one macro per way
+``u_cache.u_bank00`` to ``u_bank13``      txg_sram_256x64 context banks
 ``u_stitcher.u_stage_lo``, ``u_stage_hi`` txg_sram_256x64 staging buffer, bytes 0-7 and 8-15
-``u_stitcher.u_frag_queue``        txg_sram_128x64       fragment queue
-================================== ===================== =============
+``u_stitcher.u_frag_queue``               txg_sram_128x64 fragment queue
+========================================= =============== ==================================
 
 Top level instances: ``u_walker`` (txg_walker), ``u_cache``
 (txg_ctx_cache), ``u_cipher`` (txg_cipher), ``u_stitcher`` (txg_stitcher),
@@ -75,8 +75,8 @@ of 256 entries, returned by ``stg_free``).
 Signal                  Dir Bits  Meaning
 ======================= === ===== ==============================================
 ``dsc_*``, ``dma_*``    -   -     ports
-``enable``              in  1     CONTROL[0]; no descriptor is accepted while low
-``cache_busy``          in  1     tag sweep or flush running; no descriptor accepted
+``enable``              in  1     CONTROL[0], no descriptor is accepted while low
+``cache_busy``          in  1     tag sweep or flush running, no descriptor accepted
 ``lkp_valid``           out 1     lookup request
 ``lkp_ready``           in  1
 ``lkp_flow``            out 32    flow ID
@@ -98,7 +98,7 @@ write is to land in its read slots, the in-flight list has room and the flow
 rule below allows it. At acceptance the request register loads and the four
 tag macros read address set. Cycle 2: compare, and on a hit the data banks
 read address {way, set}. Cycle 3: bank outputs into the output register.
-Cycle 4: ``ctx_valid`` high for one cycle; the cipher's transport register
+Cycle 4: ``ctx_valid`` high for one cycle. The cipher's transport register
 loads it at the end of cycle 4, so the context is at the cipher in cycle 5.
 
 In-flight list (8 entries, in order): a lookup that hits pushes {flow, way,
@@ -113,7 +113,7 @@ and send a write-back. Then send a fill request, write the seven response
 beats into banks 0 to 13 at {victim, set}, and write the tag {1, 0, flow}.
 If ``fil_rsp_err`` was seen on any beat, bank 9 is written with bit 33
 (failed) set and ``err_count`` pulses. The lookup then replays from cycle 1.
-Every write-back's answer beat is counted; a flush ends only when none is
+Every write-back's answer beat is counted, and a flush ends only when none is
 outstanding.
 
 State write: written to banks 8 to 13 at {way, set} and to tag macro way at
@@ -126,29 +126,29 @@ Flush: with the in-flight list empty and no lookup running, walk set 0 to 63
 and way 0 to 3, writing back each valid dirty entry (clearing its dirty bit,
 or the whole tag if invalidate is set).
 
-======================= === ===== ==============================================
-Signal                  Dir Bits  Meaning
-======================= === ===== ==============================================
-``fil_*``               -   -     ports
-``lkp_valid/ready/flow/frag`` in/out as walker
-``ctx_valid``           out 1     context delivered (one cycle)
-``ctx_ready``           in  1     the transport register is free
-``ctx_flow``            out 32
-``ctx_frag``            out 29    as lkp_frag
-``ctx_way``             out 2
-``ctx_data``            out 896   bank b in [64b+63:64b]
-``st_valid``            in  1     state write request
-``st_ready``            out 1
-``st_way``              in  2
-``st_set``              in  6
-``st_flow``             in  32
-``st_data``             in  384   bank 8+k in [64k+63:64k]
-``flush_start``         in  1     pulse
-``flush_invalidate``    in  1     level, read at flush_start
-``flush_busy``          out 1
-``sweep_busy``          out 1
-``err_count``           out 1     pulse on a failed fill
-======================= === ===== ==============================================
+============================= ====== ==== ==============================
+Signal                        Dir    Bits Meaning
+============================= ====== ==== ==============================
+``fil_*``                     -      -    ports
+``lkp_valid/ready/flow/frag`` in/out      as walker
+``ctx_valid``                 out    1    context delivered (one cycle)
+``ctx_ready``                 in     1    the transport register is free
+``ctx_flow``                  out    32
+``ctx_frag``                  out    29   as lkp_frag
+``ctx_way``                   out    2
+``ctx_data``                  out    896  bank b in [64b+63:64b]
+``st_valid``                  in     1    state write request
+``st_ready``                  out    1
+``st_way``                    in     2
+``st_set``                    in     6
+``st_flow``                   in     32
+``st_data``                   in     384  bank 8+k in [64k+63:64k]
+``flush_start``               in     1    pulse
+``flush_invalidate``          in     1    level, read at flush_start
+``flush_busy``                out    1
+``sweep_busy``                out    1
+``err_count``                 out    1    pulse on a failed fill
+============================= ====== ==== ==============================
 
 Cipher (txg_cipher)
 -------------------
@@ -171,7 +171,7 @@ Sequencer, per fragment, with ``same = (flow == flow of the previous fragment)``
 
 It pushes a stitcher token and a completion token for the fragment, and loads
 the issue context (key, key length, nonce, next counter, blocks left, tag
-mask pending). Blocks go to the R units in strict round-robin order; unit i's
+mask pending). Blocks go to the R units in strict round-robin order. Unit i's
 results go into its own output queue of two slots and are read in the same
 round-robin order, which keeps issue order. A unit starts its next block in
 the cycle after its last round. Each unit copies the key when its block
@@ -196,6 +196,7 @@ Signal                  Dir Bits  Meaning
 ``ks_ready``            in  1
 ``ks_data``             out 128   block, byte 0 in [127:120]
 ``ks_mask``             out 1     this block is the tag mask
+``flush_start``         in  1     pulse from CONTROL[1]; clears the record of the previous flow
 ======================= === ===== ==============================================
 
 Completion token ``ct_data``:
@@ -229,7 +230,7 @@ Payload beats are written into the staging buffer (256 entries of 16 bytes in
 ``u_stage_lo``/``u_stage_hi``, with a 256-bit error flag array in flops), one
 entry per beat. Since only the last beat of a fragment can be partial, a
 fragment's bytes start at a fresh entry and fill ceil(length/16) entries.
-Staging reads take priority; read slots are fixed two cycles ahead so that
+Staging reads take priority, and read slots are fixed two cycles ahead so that
 ``pay_tready`` comes from a register.
 
 The stitcher pops tokens from the fragment queue (``u_frag_queue``, 128 x 64,
@@ -255,7 +256,7 @@ Signal                  Dir Bits  Meaning
 ======================= === ===== ==============================================
 
 Byte order inside the core follows GCM: lane 0 is bits [127:120]. The
-ports use AXI order, byte n in bits [8n+7:8n]; the stitcher and the tag
+ports use AXI order, byte n in bits [8n+7:8n], and the stitcher and the tag
 inserter swap at the edge.
 
 Tag inserter (txg_tag_insert) and GHASH (txg_ghash)
@@ -263,11 +264,11 @@ Tag inserter (txg_tag_insert) and GHASH (txg_ghash)
 
 Per fragment, in order: take the completion token, then items and keystream.
 If same is set, the running GHASH and the open block are the inserter's own
-from the fragment before; otherwise they are the token's (zero when first).
+from the fragment before. Otherwise they are the token's (zero when first).
 
-* AAD item: GHASH it; send the 5 header bytes to the packer.
+* AAD item: GHASH it and send the 5 header bytes to the packer.
 * Payload item whose lanes start after lane 0 (it continues the open block):
-  keystream for its lanes is the open block's; ciphertext = plaintext XOR
+  keystream for its lanes is the open block's, and ciphertext = plaintext XOR
   keystream on the item's lanes, merged with the open block's earlier
   ciphertext lanes.
 * Other payload items pop one keystream block.
@@ -282,7 +283,7 @@ from the fragment before; otherwise they are the token's (zero when first).
   ``pt_err`` or failed on entry), GHASH, open block}.
 
 The packer rotates each fragment's bytes to wire lanes from lane 0 and emits
-full beats, then the last one with ``out_tlast``; a fragment with no bytes
+full beats, then the last one with ``out_tlast``. A fragment with no bytes
 emits one beat with keep zero. ``out_tuser`` is set on all the fragment's
 beats if the flow failed on entry or any item had ``pt_err``.
 
@@ -290,39 +291,39 @@ beats if the flow failed on entry or any item had ``pt_err``.
 (acc := (acc XOR block) * H in four cycles, 32 bits of the sum a cycle, most
 significant first), ``busy``, ``acc``, ``h``.
 
-======================= === ===== ==============================================
-Signal                  Dir Bits  Meaning
-======================= === ===== ==============================================
-``out_*``               -   -     ports
-``ct_*``, ``pt_*``, ``ks_*`` in -  streams above
-``st_valid/ready/way/set/flow/data`` out - state write to the cache
-``record_count``        out 1     one record completed (pulse)
-``err_count``           out 1     pulse on a fragment whose items had pt_err
-======================= === ===== ==============================================
+==================================== === ==== ==========================================
+Signal                               Dir Bits Meaning
+==================================== === ==== ==========================================
+``out_*``                            -   -    ports
+``ct_*``, ``pt_*``, ``ks_*``         in  -    streams above
+``st_valid/ready/way/set/flow/data`` out -    state write to the cache
+``record_count``                     out 1    one record completed (pulse)
+``err_count``                        out 1    pulse on a fragment whose items had pt_err
+==================================== === ==== ==========================================
 
 Ring node (txg_ring_node)
 -------------------------
 
 Store-and-forward node for the 7-byte frames. Core registers are reached
 through a toggle handshake: the ring side holds address, write flag and data
-and toggles ``req``; the core side sees the toggle through ``txg_sync``,
-performs the access in one cycle and toggles ``ack`` with the read data held;
-the ring side sees ``ack`` through ``txg_sync``. Each domain's reset is also
+and toggles ``req``. The core side sees the toggle through ``txg_sync``,
+performs the access in one cycle and toggles ``ack`` with the read data held,
+and the ring side sees ``ack`` through ``txg_sync``. Each domain's reset is also
 synchronized into the other domain, and either reset clears both toggles.
 While the synchronized core reset is high on the ring side, accesses are
 refused at once.
 
-======================= === ===== ==============================================
-Signal                  Dir Bits  Meaning
-======================= === ===== ==============================================
-``rng_*``               -   -     ports (not the scan ones)
-``clk``, ``rst``        in  1     core side
-``rng_rst``             in  1     ring side synchronous reset, from its synchronizer
-``core_rst_n_raw``      in  1     ``rst_n`` pin, for the ring side's own synchronizer
-``enable``              out 1     CONTROL[0], core domain
-``flush_start``         out 1     pulse, core domain
-``flush_invalidate``    out 1
-``flush_busy``, ``sweep_busy`` in 1 core domain
-``err_count``           in  1     pulse, read error (either source)
-``dsc_count``, ``record_count`` in 1 pulses
-======================= === ===== ==============================================
+=============================== === ==== ===================================================
+Signal                          Dir Bits Meaning
+=============================== === ==== ===================================================
+``rng_*``                       -   -    ports (not the scan ones)
+``clk``, ``rst``                in  1    core side
+``rng_rst``                     in  1    ring side synchronous reset, from its synchronizer
+``core_rst_n_raw``              in  1    ``rst_n`` pin, for the ring side's own synchronizer
+``enable``                      out 1    CONTROL[0], core domain
+``flush_start``                 out 1    pulse, core domain
+``flush_invalidate``            out 1
+``flush_busy``, ``sweep_busy``  in  1    core domain
+``err_count``                   in  1    pulse, read error (either source)
+``dsc_count``, ``record_count`` in  1    pulses
+=============================== === ==== ===================================================

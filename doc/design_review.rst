@@ -1,0 +1,223 @@
+Design review of orford_txg
+===========================
+
+The plan was reviewed before design work against the requirements, with
+concrete cases worked through it and its budgets recomputed. Each fault that
+could be shown is listed below with its failing case, its severity, the fix
+now in the specification (or the reason for none) and the test or run meant
+to cover it. Rows 21 to 26 come from a second review of the same kind. This
+table names the intended cover. Which of these checks pass is kept in the
+README's status table, and the runs in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - With one active context, flow B's first block must wait until flow A's
+       last block has finished GHASH and tag, about 15 cycles a switch. 64 B
+       fragments alternating between two flows then run near 10.5 cycles a
+       block, and even 2 KB fragments miss 7.0. Copying the mutable fields at
+       lookup also loses GHASH terms when A follows A.
+     - serious
+     - Separate issue and completion contexts, each with its flow and way,
+       and a bypass for a fragment that continues the previous one's flow.
+     - ``+test=fragments`` (64 B alternating), ``+test=workload``, pipeline
+       model
+   * - 2
+     - Flow E misses on set s and evicts way 0 while flow A from that way is
+       still in the pipeline. E runs on A's state, or A refills a stale copy
+       later and repeats a nonce.
+     - serious
+     - A way held by either context copy or a pending state write is never a
+       victim.
+     - pipeline model, ``+test=victims`` (five flows on one set)
+   * - 3
+     - Packing the header and payload of a 27-byte record into the same
+       blocks encrypts the header and gives a wrong tag.
+     - serious
+     - Payload goes to lane (record offset mod 16), the header is its own
+       AAD block, and the tag inserter packs into wire order after the XOR.
+     - ``+test=lanes`` (1, 15, 16, 17 and 27 B records)
+   * - 4
+     - Fragments A, B, A make the third lookup wait 15 to 20 cycles for A's
+       write-back inside the lookup, breaking the 5-cycle bound. A bank write
+       can also fall in a lookup's read cycle.
+     - serious
+     - Same-flow hits bypass the banks, a lookup is accepted only with its
+       read slot free, and latency counts from acceptance.
+     - lookup trace script (``scripts/lookup_trace.sh``)
+   * - 5
+     - Rows of seven banks cannot all be mirrored pairs, so one fill pair
+       splits across the logic band.
+     - minor
+     - Two rows of eight, four pairs each, static banks north, staging and
+       mutable banks south.
+     - floorplan script and picture
+   * - 6
+     - After a core reset in mid-traffic, a fill or DMA answer that was in
+       flight lands on the next request.
+     - serious
+     - ``rst_n`` is shared with the DMA engine's and the context store's
+       queues for the slice, which drop requests in flight.
+     - ``+test=resets`` (core reset during a fill, a write-back and a payload
+       burst)
+   * - 7
+     - A synchronous reset never reaches a gated register whose load enable
+       is idle during reset, so keystream pointers and queue valid bits stay
+       unknown.
+     - serious
+     - A clock gate opens while its domain is in reset.
+     - four-state reset simulation, ``+test=resets``
+   * - 8
+     - A ring reset alone after one register write leaves the request and
+       acknowledge toggles unequal and writes reset data into a live
+       register. The ring can also write core registers while the core is in
+       reset.
+     - serious
+     - Each reset is synchronized into both domains and clears both ends of
+       the crossing, both last at least 40 ns, and ring accesses during a
+       core reset are refused and counted.
+     - ``+test=resets`` (each reset alone and together, in each handshake
+       cycle, first access after)
+   * - 9
+     - An AES-128 block started a cycle after an AES-256 block finishes 3
+       cycles before it. A keystream FIFO written at completion swaps them,
+       and both tags still verify.
+     - serious
+     - Keystream is delivered in issue order, and each unit copies its key
+       when its block starts.
+     - ``+test=keys`` (from idle and after a long output stall)
+   * - 10
+     - A failed DMA read either hangs the walker or is encrypted and tagged
+       as good data. A zero-length fragment can hang the stitcher.
+     - serious
+     - ``pay_tuser`` and ``fil_rsp_err`` carry errors, the record closes
+       with an inverted tag and ``out_tuser``, the flow is marked failed and
+       counted. A zero-length fragment issues no read.
+     - ``+test=errors``
+   * - 11
+     - One AES unit with table S-boxes comes to about 22,000 cells, so R = 2
+       gives about 72,000 cells, far above the plan.
+     - serious
+     - One unit is synthesized with each S-box form and placed, and the form
+       is chosen on slack at SS. R follows from the full count, and the
+       planned size is corrected if R = 2 is well above 50,000.
+     - trial synthesis record in runs/
+   * - 12
+     - The north port seemed to leave too little time for clock insertion
+       delay.
+     - minor
+     - None needed, because budgets count from the mean clock arrival. Port
+       registers sit beside their pins within 30 ps of that mean.
+     - sign-off clock check on port registers
+   * - 13
+     - Choosing R = 3 by cell count could read as logic added for size.
+     - minor
+     - None. R is a sizing parameter of the statement of work with an
+       accepted range of 2 to 3, and R = 3 also gives the 7.0 goal slack.
+     - R choice in the trial synthesis record in runs/
+   * - 14
+     - The macros' supply is on horizontal M4 stripes that M6 straps cannot
+       reach, and a north row in R0 turns its address pins away from the
+       band.
+     - minor
+     - M5 straps at a pitch under 14 um cross every macro, and the north row
+       is placed MX and R180.
+     - floorplan script, sign-off grid and macro checks
+   * - 15
+     - Taking mutable fields at lookup misses state still in flight. A 4 KB
+       fragment followed by another of the same flow copies the counter long
+       before the first ends, and A, B, A at 64 B reads the banks before A's
+       state lands. Both reuse keystream.
+     - serious
+     - Each unit carries the mutable fields forward when a fragment
+       continues its flow, and a lookup whose flow has a state write pending
+       waits before acceptance.
+     - ``+test=fragments`` (4 x 4 KB, A B A at 64 B), pipeline model, lookup
+       trace script
+   * - 16
+     - One context register for every unit mixes flows. Flow B's last blocks
+       are still in GHASH when flow C's context lands, so B's tag uses C's H.
+     - serious
+     - The cipher, stitcher and tag inserter each load a fragment's context
+       when their own stage reaches it.
+     - ``+test=fragments`` (three flows at 16 to 64 B)
+   * - 17
+     - Reserving a whole 4 KB fragment of staging before its read waits out
+       the full DMA latency (9.15 cycles a block at 0.5 us), and payload
+       writes can block staging reads for a burst.
+     - serious
+     - Reads go out in requests of at most 256 B as room allows, and staging
+       reads take priority over writes.
+     - ``+test=workload`` (1 us DMA latency)
+   * - 18
+     - The output framing was undefined: where ``out_tlast`` falls, how a
+       fragment that starts mid-block is packed, which flow a beat belongs
+       to.
+     - minor
+     - One ``out_tlast`` ends each fragment's output, bytes are packed in
+       wire order, and fragments leave in descriptor order.
+     - every run, since the testbench checks every output beat
+   * - 19
+     - TLS 1.3 rules were missing. A header length of L instead of L + 16,
+       an unknown record length at the first fragment, stale keystream in a
+       final partial block, and no tag mask for a record completed by a
+       fragment with no new counter each break records.
+     - serious
+     - The specification states each rule.
+     - ``+test=lanes`` (split at every lane, 3-byte completion)
+   * - 20
+     - 14 cycles a block needs the counter load and first AddRoundKey in
+       round 1's cycle. With R = 3 and AES-128, GHASH becomes the limit.
+     - minor
+     - The first condition is specified. The second lies outside the 256-bit
+       target and is noted in the specification.
+     - ``+test=workload``
+   * - 21
+     - A miss can evict a way whose lookup was accepted but whose fragment
+       has not issued yet. All four ways of a set can be live.
+     - serious
+     - The in-flight list holds a way from its lookup's acceptance until its
+       state write lands, and a miss with all four ways held waits.
+     - pipeline model, ``+test=victims``
+   * - 22
+     - After a fragment that issues no block, the same-flow bypass could take
+       the state of a different flow.
+     - serious
+     - Every unit sees every fragment, zero-length ones included, and
+       ``same`` compares with the immediately previous fragment.
+     - ``+test=errors`` (50, 0, 50 B then another flow), pipeline model
+   * - 23
+     - A fragment without output bytes would shift the receiver's matching
+       of outputs to descriptors.
+     - serious
+     - One ``out_tlast`` per descriptor. An empty fragment sends one beat
+       with ``out_tkeep`` zero.
+     - ``+test=errors`` (zero-length fragment)
+   * - 24
+     - A core reset right after a flush could drop write-backs still in
+       flight at the store.
+     - serious
+     - The store answers a write-back only after committing it, and the
+       flush reads done only when every write-back is answered.
+     - ``+test=flush``, message model
+   * - 25
+     - A core reset leaves the record receiver out of step with the slice.
+     - serious
+     - The shared reset rule also clears the receiver's packet state and
+       outstanding-descriptor list. The testbench's models clear only what
+       the rule clears.
+     - ``+test=resets``, ``+test=flush``
+   * - 26
+     - A flow cannot be rekeyed while the slice runs.
+     - serious
+     - Rekey after a flush with invalidate. The flush also clears the
+       sequencer's record of the previous flow, so the next fragment takes
+       the new context from the store.
+     - ``+test=flush``, with a flow rekeyed after the flush

@@ -1,0 +1,495 @@
+Specification of orford_txg
+===========================
+
+orford_txg is one transmit gather slice of the DPU's inline TLS 1.3 engine.
+It walks guest fragment descriptors, reads their payload over DMA, aligns the
+bytes into GCM blocks, encrypts them with AES-GCM under a per-flow context,
+and streams the records out with their headers and tags. The DPU carries 16
+slices for 320 Gb/s of encrypted transmit, so one slice must sustain
+20 Gb/s. That is 156.25 million 16-byte blocks a second, or one block every
+7.04 cycles at 1.1 GHz, and we design for one block every 7 cycles.
+
+The block is built in ASAP7 as one flat level, ``orford_txg``, of about
+50,000 placed cells and 21 SRAM macros. At that size a flat run takes
+minutes, so there is no hardened partition and no hierarchical timing. The
+ports, formats and registers are specified in *Interface of orford_txg*, and
+the signals between units in *Microarchitecture of orford_txg*.
+
+Targets
+-------
+
+=============================== ==============================================
+Target                          Value
+=============================== ==============================================
+Core clock ``clk``              1.1 GHz (909 ps) at SS, 0.63 V, 100 C
+Hold                            at SS and at FF
+Ring clock ``rng_clk``          100 MHz, asynchronous to ``clk``
+Clock uncertainty               27 ps setup, 8 ps hold
+Modes                           ``func``, and ``shift`` at 100 MHz on both clocks
+Context lookup                  at most 5 cycles
+GHASH digit step                one cycle
+Sustained workload              at most 7.0 cycles a block, 256-bit keys
+Outline                         rectangle, 3:2 wide, 52% starting utilization
+Signal layers                   M1 to M7 (M8 and M9 carry power only)
+SLVT share                      at most 28% of instances
+Static IR drop                  at most 3% of the supply on each rail
+=============================== ==============================================
+
+The port budgets are given in *Integration notes for orford_txg*.
+
+Units and data flow
+-------------------
+
+Data enters on the west edge and leaves on the east edge. The context store
+port sits on the north edge, and the clock, reset, scan and ring pins on the
+south edge.
+
+=================== ================== ==================================================
+Unit                Module             Job
+=================== ================== ==================================================
+descriptor walker   ``txg_walker``     accepts descriptors, issues DMA reads, sends one
+                                       context lookup per fragment
+flow context cache  ``txg_ctx_cache``  4 ways by 64 sets, tags in four 64x28 macros,
+                                       entries in fourteen 256x64 banks, fill and
+                                       write-back over the north port
+stitcher            ``txg_stitcher``   places payload bytes in GCM lanes, staging buffer
+                                       in two 256x64 macros, fragment queue in one 128x64
+cipher              ``txg_cipher``,    sequencer, R iterated AES round units with
+                    ``txg_aes_unit``   on-the-fly key expansion, keystream in issue order
+tag inserter        ``txg_tag_insert`` XOR of keystream and plaintext, GHASH, wire-order
+                                       packing of header, ciphertext and tag
+GHASH               ``txg_ghash``      multiply by H in four 32-bit digit steps
+register ring node  ``txg_ring_node``  8-bit ring on ``rng_clk``, control and status
+                                       registers, crossings into the core
+=================== ================== ==================================================
+
+Only the wrappers ``txg_sram_256x64``, ``txg_sram_128x64``,
+``txg_sram_64x28``, ``txg_clock_gate`` and ``txg_sync`` instantiate kit cells
+or macros.
+
+A flow ID is 32 bits. Its low 6 bits index the set, and a tag word holds the
+upper 26 bits with a valid and a dirty bit, which fills the 28-bit tag macro
+exactly. The walker sends a lookup and the DMA reads of a descriptor side by
+side, splitting the reads into requests of at most 256 bytes as the staging
+buffer has room. With 256 entries of 16 bytes, the 4 KB buffer hides about
+1.5 us of DMA latency at line rate. Staging reads take priority over payload
+writes on the single-ported macros, and ``pay_tready`` leaves them their
+slots.
+
+The stitcher works in GCM alignment rather than wire alignment. A payload
+byte goes to lane (record offset mod 16) and the header forms its own AAD
+block, so the cipher and GHASH see exactly the blocks that GCM defines. Take
+a 27-byte record: the stitcher sends the header as an AAD block, then payload
+bytes 0 to 15 and 16 to 26 as two blocks. Packing the header and the first
+11 payload bytes into one block would encrypt the header and give a wrong
+tag. The tag inserter rotates the bytes into wire order after the XOR.
+
+Records follow TLS 1.3 (RFC 8446, Section 5.2). The guest builds the
+TLSInnerPlaintext, so the header's length is the record's payload length plus
+16. The first fragment of a record carries the record length. Lanes past the
+last byte of a record's final block are zeroed before GHASH, and the fragment
+that completes a record also computes the tag mask, even when it adds no
+payload counter. Fragments leave in descriptor order, one output with one
+``out_tlast`` per descriptor, and that order is how the receiver matches
+outputs to descriptors.
+
+Every unit sees every fragment, zero-length ones included, in descriptor
+order. The same-flow bypass below rests on that.
+
+Context entry and bank map
+--------------------------
+
+The architecture stored the 896-bit entry in seven 256x128 macros. The new
+memory release withdraws that shape, so the entry is rebanked onto fourteen
+256x64 macros. Every bank is addressed by {way, set}. Static fields sit in
+banks 0 to 7 and are written only by a fill. Mutable fields sit in banks 8 to
+13, so a state update writes those six banks alone and a write-back carries
+only them. Fill beat b of 7 carries banks 2b and 2b + 1.
+
+The fields and their bits are given in *Interface of orford_txg*, section
+"Context entry", and the banks with their macro instances in *Context bank
+map of orford_txg*. The hand-off copy is generated from the cache's RTL.
+
+The open block lets a fragment end in the middle of a block without a second
+encryption of that counter. In its first k lanes it holds the ciphertext
+already sent for the block where the last fragment ended, and in the other
+16 - k lanes the unused keystream of that block. For example, a flow whose
+last fragment ended at record byte 40 has k = 8. Its next fragment takes
+lanes 8 to 15 of keystream from the open block, not from the cipher.
+
+Context pipeline
+----------------
+
+Besides the banks, the pipeline holds two copies of a context. The issue
+context (key, key length, nonce, next counter, flow and way) feeds the AES
+units and is loaded when a fragment's first block issues. The completion
+context (H, running GHASH, open block, counts, sequence number, flow, way and
+set) travels with the fragment through the XOR, GHASH and tag, and is written
+back to banks 8 to 13 when the fragment completes. Each AES unit copies its
+key when a block starts, and keystream is read out in issue order, so an
+AES-128 block that finishes before an earlier AES-256 one still delivers
+second.
+
+Mutable fields are taken where they are used, not at lookup. The cipher,
+stitcher and tag inserter each load a fragment's context when their own stage
+reaches it. When a fragment continues the flow of the fragment just before
+it, each unit takes the counter, lane, running GHASH, open block and counts
+from its own registers and ignores the banks. The sequencer's ``same`` bit
+compares a fragment's flow with that of the immediately previous fragment. It
+is clear after reset and after a flush.
+
+Lookup stages
+~~~~~~~~~~~~~
+
+Lookups are blocking and in order, one at a time, and run ahead of the
+cipher. The latency is counted from the cycle in which the cache accepts a
+flow ID to the first cycle in which the context sits in the cipher's
+transport register.
+
+===== ==========================================================================
+Cycle Stage
+===== ==========================================================================
+1     request accepted, request register loads, the four tag macros read the set
+2     tag compare in all four ways, the hit way drives the data banks' addresses
+3     data read out of all fourteen banks into the output register
+4     ``ctx_valid``, the transport register loads at the end of the cycle
+5     context at the cipher, GHASH and stitcher
+===== ==========================================================================
+
+A hit therefore takes exactly 5 cycles. A miss fills the entry and then
+replays from cycle 1, and the count starts again at the replay. The lookup
+trace script (``scripts/lookup_trace.sh``) runs the sustained workload with
+flow switches and prints one line per lookup. It takes cycle 1 as the cycle
+in which ``u_cache`` sees ``lkp_valid`` and ``lkp_ready`` high, and cycle 5
+as the cycle after ``u_cipher`` sees ``ctx_valid`` and ``ctx_ready`` high,
+and fails on any lookup above 5 cycles. Its result is kept in runs/.
+
+Stage 2 is the block's hardest path, from the tag macro's output through the
+compare to 28 way-address pins spread across both bank rows.
+
+==================================================== =========
+Part of stage 2 at SS                                ps
+==================================================== =========
+tag macro clock to output (218 typical, +10% derate) 240
+26-bit compare                                       120
+way select                                           40
+fanout to the bank address pins                      150
+bank address setup                                   55
+uncertainty                                          27
+total                                                632
+with 5% OCV and skew                                 about 680
+==================================================== =========
+
+That leaves about 230 ps of the 909 ps period. The bank enables of a lookup
+read never depend on the compare, and the set bits come from a register, so
+only the two way bits ride on it.
+
+The banks are single-ported. The cache accepts a lookup only when no state
+write is to land in its read slots, and state writes take the cycles that
+no lookup uses.
+
+Flow and victim rules
+~~~~~~~~~~~~~~~~~~~~~
+
+The cache keeps an in-flight list of 8 entries in order. A lookup that hits
+pushes {flow, way, set}, and a state write that lands pops the oldest. A way
+is thus held from its lookup's acceptance until its state write lands. The
+rules are:
+
+* A lookup of flow F waits while F is in the list and is not the flow of the
+  youngest entry. The wait happens before acceptance, so it stays outside the
+  5-cycle count. With fragments A, B, A, the second A waits until the first
+  A's state write lands, since only then do the banks hold A's current state.
+* A lookup of the youngest entry's flow goes ahead. Its fragment takes its
+  mutable fields from the units' own registers (``same`` is set), so the
+  stale bank copy is never used.
+* A miss picks an invalid way first, else the next way of a round-robin
+  pointer, skipping every way that the list holds. A dirty victim is written
+  back before the fill.
+* A miss whose set has all four ways held waits. Up to four ways of one set
+  can be live between acceptance and state write, so there may be no victim
+  for a while. The held ways belong to fragments that are already past the
+  cache and will complete, so the wait always ends.
+* The north port carries a write-back before any later fill on its one
+  request channel, and the store answers requests in order.
+* A flush starts only with the list empty and no lookup running. It also
+  clears the sequencer's record of the previous flow, so the next fragment of
+  every flow takes its context from the banks or the store.
+
+These rules are model-checked in two Murphi models, run by ``make model``
+outside CI. One models the north port's messages between the cache
+and the store, where a message that a state does not expect is an error. The
+other models the lookup pipeline cycle by cycle, with the in-flight list, the
+state writes, the bypass and the victim choice. They check that no flow runs
+with another flow's state, that no state is lost or applied twice, that
+fragments complete in order and that nothing deadlocks. They must also
+confirm the two choices behind row 21 of *Design review of orford_txg*: a way
+is held from acceptance rather than from issue, and a miss with all four
+ways held waits rather than evicting. Each counterexample
+they give becomes a testbench case. Their sizes, what they leave out and
+their results are recorded in runs/.
+
+Cipher, GHASH and throughput
+----------------------------
+
+R round units work side by side, each on its own counter block, one round a
+cycle. A unit takes 14 cycles for a block with a 256-bit key, which holds
+only because the counter load and the first AddRoundKey fall inside round 1's
+cycle and round 14's result goes straight into the keystream slot. R units
+then give one block every 14/R cycles, or 7 with R = 2. AES-128 gives 10/R.
+Each unit expands its key on the fly with 4 S-boxes beside the 16 of the
+round.
+
+The output counts ciphertext blocks plus one tag block a record, and the AES
+units encrypt the payload blocks plus one tag-mask block a record, so the two
+counts are equal. Take a 16 KB record: 1,024 payload blocks and one tag mask
+make 1,025 AES blocks in 7,175 cycles, and the wire carries 1,024 ciphertext
+blocks and one tag block, which is exactly 7.0 cycles a block. The goal
+leaves no slack, so the AES units must never idle at a fragment or flow
+switch. The sequencer takes the next context from the transport register in
+the cycle its last block issues.
+
+GHASH multiplies by H in four 32-bit digit steps of one cycle each, so it
+needs 4 cycles a block against the 7 that AES gives. The same 16 KB record
+needs 1,026 multiplies (AAD, payload and length blocks) in 4,104 cycles. The
+accumulate is a 128-bit loop fed by an AND-XOR tree in which each digit bit
+fans out to 128 gates, and the loop stays inside one cycle. With R = 3 and
+AES-128, AES would give 3.3 cycles a block and GHASH's 4 cycles would become
+the limit. That case lies outside the 256-bit target.
+
+The workload run of the testbench prints ``FIGURE cycles_per_block N``. N is
+the number of core cycles between the first and last output beat of the
+measured window, divided by the 16-byte blocks the window carries
+(ciphertext blocks plus one tag block a record). The run uses 256-bit keys,
+back-to-back 16 KB records over four interleaved flows whose contexts are
+resident, fragments of 64 bytes to 4 KB, 1 us of DMA latency and an
+always-ready output. N must be at most 7.0.
+
+Choice of R and the S-box
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The S-box form sets both the size and the depth of a round. A table S-box
+synthesizes to several hundred cells and about 10 levels, which puts one AES
+unit near 20,000 cells. A composite-field S-box of about 120 gates and 16 to
+20 levels puts it near 7,000. These are estimates until the trial synthesis.
+The trial synthesizes one unit both ways, places it and picks the form on
+slack at SS with scan flops and OCV in. R is then set from the first full
+count to come nearest the planned 50,000 cells, within 2 to 3. If R = 2
+already lies well above 50,000, the planned size is corrected here and
+nothing is cut. The trial and the R choice are recorded in runs/.
+
+Clocks, resets, modes and test
+------------------------------
+
+=========== ================== =================================== ========================
+Clock       Source             Period                              Domain
+=========== ================== =================================== ========================
+``clk``     port, south edge   909 ps in ``func``, 10 ns in        every unit but the ring
+                               ``shift``                           node
+``rng_clk`` port, south edge   10 ns in both modes                 ring node
+=========== ================== =================================== ========================
+
+The two clocks are asynchronous. Every control signal between them passes a
+``txg_sync`` two-flop synchronizer. The register crossing is a toggle
+handshake, and its address and data stay stable while a request is open, so
+they are captured without a synchronizer.
+
+``rst_n`` and ``rng_rst_n`` are asynchronous, active-low inputs. Each is
+synchronized into its own domain and used there as a synchronous reset,
+because the kit's scan flops have no asynchronous reset. Each is also
+synchronized into the other domain, so either reset clears both ends of the
+register crossing. The effect of each reset at the ports is given in
+*Interface of orford_txg*, section "Resets".
+
+Both resets must stay low for at least 40 ns, four ring cycles. The slow end
+is the ring side of ``rst_n``. The ring clock samples a 40 ns pulse cleanly at
+least three times, so the synchronized reset stays high for at least three
+ring cycles. It needs two edges, one to open the clock gates and one to reset
+the registers behind them. In the core domain the same pulse spans 44
+cycles. After a core reset the cache sweeps the 64 sets of the tag macros,
+one a cycle, before ``dsc_ready``, ``pay_tready`` and ``fil_rsp_ready``
+rise.
+
+A read error arrives on ``pay_tuser`` or ``fil_rsp_err``. The record in
+progress then closes with an inverted tag and ``out_tuser``, the flow is
+marked failed in bank 9, and READ_ERRORS counts the event.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+The modes are ``func`` and ``shift``. Every flop is a scan flop except the
+first stage (``stage1``) of each synchronizer, which stays a plain flop so
+that no scan multiplexer eats into its resolution time. Chains never mix
+clocks. Eight core chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` and
+one ring chain from ``rng_scan_in`` to ``rng_scan_out``, all shifted at
+100 MHz under ``scan_en``. The RTL ties the scan outputs low. The layout swaps the flops
+for scan flops after the floorplan and stitches the chains by location after
+the first global placement.
+
+Register banks of 16 bits or more that share a load enable are clocked
+through ``txg_clock_gate``, around the kit's ``ICGx1_ASAP7_75t_L``, with
+``enable = load | rst`` and ``test_enable = scan_en``. The gate opens while
+its domain is in reset, so that a synchronous reset reaches registers whose
+load enable is idle then (keystream pointers and queue valid bits, for
+example). Small control registers use plain flops.
+
+Floorplan and power
+-------------------
+
+Sizes
+~~~~~
+
+============================= ======================= ===========================================
+Quantity                      Value                   Derivation
+============================= ======================= ===========================================
+256x64 macro (16 of them)     16.72 x 42.0 um         kit LEF
+128x64 macro (1)              16.72 x 21.6 um         kit LEF
+64x28 macro (4)               14.63 x 6.0 um          kit LEF
+macro area                    11,950 um2              11,236 + 361 + 351
+cell area after scan          6,300 to 10,000 um2     estimate, by S-box form
+core area                     35,100 to 42,200 um2    (cells + macros) / 0.52
+core, 3:2                     229 x 153 to 251 x 167  width = sqrt(1.5 x area)
+macro row width               about 162 um            8 x 16.72 + 4 channels of about 7 um
+logic band height             about 70 um             core height less two rows of 42 um
+============================= ======================= ===========================================
+
+The utilization counts cell and macro area over the core. The outline is
+fixed from the first scan netlist at RTL freeze and written into the layout
+settings, and later runs keep it. The core height is a whole number of
+0.270 um standard-cell rows on the kit's 0.054 um site.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The macros stand in two rows of eight, centred in x. Each row is four
+mirrored pairs, whose pin edges face each other across one channel of about
+7 um while their back edges nearly abut the next pair. A row of seven could
+not be all pairs, so one fill pair would split across the band.
+
+The north row holds the static banks 0 to 7 along the north core edge, in
+orientations MX and R180. In R0 a 256x64 has its pins near the top of its
+left edge, so these orientations turn them to face the logic band. The south
+row holds the two staging macros at its west end, beside the stitcher, then
+the mutable banks 8 to 13, in orientations R0 and MY. The four tag macros
+sit as a cluster in the middle of the band at the centre of the bank span,
+with the cache's output registers at the mouths of the pin channels and the
+cipher and GHASH in the band's east half. The west band holds the walker and
+stitcher, with the fragment queue macro against the north edge, and the east
+band holds the tag inserter and packer.
+
+Keep-out
+~~~~~~~~
+
+The chip's voltage and thermal monitor needs a 12 x 12 um keep-out centred
+at one third of the core width from the west edge and at mid-height. That
+puts it in the west part of the logic band (at x = 76 um in a 229 um core).
+It is a hard placement blockage with routing obstructions on M1 to M3, and
+the follow-pin rails stop at its edges.
+
+Pins
+~~~~
+
+Pins sit on their interface's side: ``dsc_``, ``dma_`` and ``pay_`` on the
+west, ``out_`` on the east and ``fil_`` on the north, in the north row's
+channels and on the edge beside it. ``clk``, ``rst_n``, the scan pins and the
+ring pins sit on the south edge, east of the south row.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+========== ================================================================
+Layer      Use
+========== ================================================================
+M1, M2     follow-pin rails over the standard-cell rows
+M1 to M7   signals
+M5         straps over the whole core at a pitch under 14 um
+M6         straps over the standard cells
+M7         straps that join the M6 straps to the mesh above
+M8, M9     mesh, fed at the chip's bump sites
+========== ================================================================
+
+The macros bring their supply out as horizontal M4 stripes. M6 runs parallel
+to them and cannot reach them, so the M5 straps connect the macros. The
+stripes of the narrowest macro (the 64x28) span 14.44 um, so a pitch under
+14 um puts at least one strap of each net across every macro.
+
+The static IR drop must stay within 3% of the supply on each rail, which is
+21 mV at the 0.7 V typical corner of the power analysis. The block is flat,
+so the whole budget is its own. The analysis adds the macros at their
+full-activity estimates (1.8 mW for each 256x64, 1.2 mW for the 128x64 and
+0.6 mW for each 64x28, 32.4 mW in all) to the cell power from the workload
+run's activity.
+
+LVT is the base threshold voltage. SLVT is kept to at most 28% of instances,
+and the congestion from the S-boxes and the stitcher's byte shifters is
+judged at global route before any SLVT is spent.
+
+Implementation flow
+-------------------
+
+The Makefile drives the flow, stage by stage, from a clean checkout and the
+installed tools. Which tool runs each stage is listed in tools/.
+
+1. The memory release is built from the installed kit under build/, without
+   the withdrawn 256x128 shape.
+2. Synthesis maps the RTL flat onto LVT and SLVT cells at SS, keeps the
+   instantiated clock gates and keeps registers that hold equal or constant
+   values, so that equivalence and the RTL checks can follow them. A script
+   (``scripts/memory_release.py``) checks that the netlist instantiates only
+   shapes of the release.
+3. The floorplan sets the outline, places the macros and pins by rule, and
+   adds the keep-out and the taps.
+4. The power grid is built as above.
+5. Flops are swapped for scan flops, the design is placed globally, and the
+   chains are stitched by location.
+6. Placement is legalized and repaired for timing, with SLVT swaps capped.
+7. The clock trees for ``clk`` and ``rng_clk`` are built, with the macros
+   clocked from the register tree and the port registers within 30 ps of the
+   mean arrival. Timing is repaired for setup at SS and hold at FF.
+8. The router works on M1 to M7. Filler cells follow.
+9. The hand-off views listed in *Integration notes for orford_txg* are
+   written, with the GDS merged with the kit's cell layouts, and a picture of
+   the layout is drawn.
+
+Every stage saves its database, and the next one starts from it. CI runs the
+testbench and the flow through global placement, proves that netlist
+equivalent to the RTL, runs the sign-off command's early checks and a script
+that holds the placed design to this floorplan (utilization, keep-out, pin
+sides, macro orientation, chains and routing layers). ``make signoff``
+rebuilds every stage and runs the full sign-off.
+
+Verification
+------------
+
+The self-checking testbench is written from this specification and the
+interface document. It models the DMA engine, the context store, the record
+receiver and a ring master, and checks every output beat against a reference
+AES-GCM and TLS 1.3 framing. Each run passes when its last line is
+``BENCH PASS``.
+
+=================== =========================================================
+Run                 Cases
+=================== =========================================================
+``+test=workload``  sustained workload, prints the cycles-per-block figure
+``+test=fragments`` one flow in 4 x 4 KB fragments, A B A at 64 B, three
+                    flows at 16 to 64 B, 64 B fragments alternating flows
+``+test=lanes``     records split at every lane, a record completed by a
+                    3-byte fragment, records of 1, 15, 16, 17, 27 bytes and
+                    16 KB
+``+test=victims``   five flows on one set, misses with dirty victims
+``+test=keys``      AES-128 and AES-256 interleaved, from idle and after a
+                    long output stall
+``+test=errors``    errors on ``pay_tuser`` and ``fil_rsp_err``, a
+                    zero-length fragment, a record split as 50, 0 and 50 bytes
+``+test=resets``    each reset alone and both together at 40 ns, in each
+                    cycle of a ring-to-core transfer, an access in the first
+                    cycle after each reset
+``+test=flush``     a flush, a core reset, then the same flows continue
+=================== =========================================================
+
+Besides the testbench, the lookup trace script and the Murphi models run
+outside CI. A four-state simulation checks that no control output is unknown
+after reset, and a scan shift simulation runs through every chain. The
+findings of the design review and the cover for each are listed in *Design
+review of orford_txg*. Results are kept in runs/, and the README's status
+table says which checks pass.
