@@ -6,6 +6,8 @@ PYTHON ?= python3
 BUILD := build
 SIGNOFF_CONFIG := signoff/orford_txg.toml
 
+include tools/equiv.mk
+
 .PHONY: all release check-release synth bench early ci signoff model trace clean
 
 all: layout
@@ -31,7 +33,7 @@ $(BUILD)/synth/orford_txg.v: $(RTL_FILES) $(BUILD)/rtl.f flow/orford_txg.sdc too
 	$(SYNTH_RUN) tools/synth.tcl $(BUILD)/synth $(BUILD)/rtl.f $(THREADS) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
 	grep -E "FLOW-04[0-9]" $(BUILD)/synth/synth.log | tail -3
 
-include flow/layout.mk
+-include flow/layout.mk
 
 # Sign-off checks that need only the sources
 bench:
