@@ -117,11 +117,16 @@ bytes (zero length, neither opening nor completing a record) still sends one
 beat with ``out_tkeep`` zero and ``out_tlast`` set, so that the receiver can
 match outputs to descriptors by order alone.
 
-``out_tuser`` is set on every beat of a fragment output whose flow has failed
-(a read error on its payload or on its context fill, in this or an earlier
-fragment since the flow was last filled). The fragment still has its normal
-length. The tag of a failed record is the correct tag with every bit inverted,
-so no receiver can accept it.
+``out_tuser`` marks a fragment output whose flow has failed (a read error on
+its payload or on its context fill, in this or an earlier fragment since the
+flow was last filled). A fragment that starts on a failed flow has it on every
+beat. A fragment in which a payload read error first appears has it from the
+beat that holds the first byte of the failing GCM block, or the first beat not
+yet sent, to its last beat, because earlier beats may already have left. The
+last beat of a failed fragment therefore always carries ``out_tuser``, and a
+receiver judges each fragment by its last beat. The fragment still has its
+normal length. The tag of a failed record is the correct tag with every bit
+inverted, so no receiver can accept it.
 
 AES-GCM use
 -----------
