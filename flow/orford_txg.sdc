@@ -85,6 +85,9 @@ set_output_delay {*}$core_ref -min 0 $scan_out_ports
 
 # Asynchronous resets
 # Each reset pin reaches only the first stage of its synchronizers; the bound keeps its wire short.
+# The zero input delays only give the pins a clock, so that no endpoint is left unconstrained.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock rng_clk [get_ports rng_rst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n rng_rst_n}]
 set_false_path -hold -from [get_ports {rst_n rng_rst_n}]
 

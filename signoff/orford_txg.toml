@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/orford_txg.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/orford_txg.gds"
 
 # Modes
 [[mode]]

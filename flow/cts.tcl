@@ -1,0 +1,120 @@
+# Clock trees for clk and rng_clk, macros hung on the register tree, then timing repair
+source flow/setup.tcl
+source flow/scan.tcl
+
+load_stage 3_place
+load_constraints
+
+# The tree builder would give the macros a tree of their own, clocked well ahead of the
+# registers, so their clock pins are taken off the net here and put back on a leaf below.
+set macro_clocks {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend macro_clocks $inst [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
+  {*}[tool_options cts]
+
+# Clock net that a leaf net hangs from, through the tree's buffers
+proc tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# Leaf buffers of the register tree: tree buffers that drive flop clock pins
+set leaves {}
+foreach inst [[block] getInsts] {
+  if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+      dict set leaves [$driver getName] [list $driver [[tree_root $net] getName]]
+    }
+  }
+}
+
+# Each macro gets a buffer of its own at its clock pin, fed from the same net as the nearest
+# leaf buffer of its clock's tree, so that it sits at the registers' level. Hung on a leaf
+# itself, a macro clock pin (25 fF) would slow that leaf and its registers.
+set count 0
+foreach {inst net} $macro_clocks {
+  set pin_box [[$inst findITerm clk] getBBox]
+  set best ""
+  set best_distance 1e12
+  dict for {name leaf} $leaves {
+    lassign $leaf buffer root
+    if {$root ne [$net getName]} {
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+    if {$distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts "cts: no register leaf under [$net getName] for [$inst getName], kept on its net"
+    [$inst findITerm clk] connect $net
+    continue
+  }
+  set buffer [odb::dbInst_create [block] [$best getMaster] clkbuf_macro_$count]
+  set leaf_net [odb::dbNet_create [block] clknet_macro_$count]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $leaf_net
+  [$inst findITerm clk] connect $leaf_net
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s fed beside %s, %.1f um away" [$inst getName] [$best getName] [um $best_distance]]
+  incr count
+}
+detailed_placement
+
+# The chains are cut again along the leaves of the tree. Flops on one leaf follow each other,
+# so few links cross between leaves, where skew and derates would ask for hold buffers.
+scan_stitch leaf_order
+
+# Port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+load_constraints
+estimate_parasitics -placement
+report_clock_latency -corner [lindex $corners 0]
+report_clock_skew -corner [lindex $corners 0]
+
+repair_timing -setup -hold -hold_margin $hold_margin
+cap_slvt
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+foreach corner $corners {
+  report_clock_latency -corner $corner
+  report_clock_skew -corner $corner
+}
+report_clock_targets clk
+report_clock_targets rng_clk
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_slvt
+
+save_stage 4_cts

@@ -1,0 +1,75 @@
+# Layout stages of orford_txg; each stage starts from the database that the one before saved
+
+PNR_DIR := $(BUILD)/pnr
+PNR_NETLIST := $(BUILD)/synth/orford_txg.v
+PNR_ENV := PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=flow/orford_txg.sdc \
+	RELEASE_DIR=$(BUILD)/release THREADS=$(THREADS) PNR_TOOL_OPTIONS=$(PNR_TOOL_OPTIONS)
+PNR_COMMON := flow/setup.tcl flow/settings.tcl flow/orford_txg.sdc $(BUILD)/release/shapes.txt
+
+# $< is the stage script; its log goes beside the database
+define pnr_stage
+	mkdir -p $(PNR_DIR)
+	$(PNR_ENV) $(PNR_RUN) $< > $(basename $@).log 2>&1 || (tail -30 $(basename $@).log; exit 1)
+endef
+
+.PHONY: outline floorplan pdn place cts route final views layout gds picture check-floorplan
+
+outline: $(PNR_NETLIST) $(PNR_COMMON)
+	mkdir -p $(PNR_DIR)
+	$(PNR_ENV) $(PNR_RUN) flow/size.tcl
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/scan.tcl $(PNR_COMMON) $(PNR_NETLIST)
+	$(pnr_stage)
+
+pdn: $(PNR_DIR)/2_pdn.odb
+$(PNR_DIR)/2_pdn.odb: flow/pdn.tcl $(PNR_DIR)/1_floorplan.odb
+	$(pnr_stage)
+
+place: $(PNR_DIR)/3_place.odb
+$(PNR_DIR)/3_place.odb: flow/place.tcl flow/scan.tcl $(PNR_DIR)/2_pdn.odb
+	$(pnr_stage)
+
+cts: $(PNR_DIR)/4_cts.odb
+$(PNR_DIR)/4_cts.odb: flow/cts.tcl $(PNR_DIR)/3_place.odb
+	$(pnr_stage)
+
+route: $(PNR_DIR)/5_route.odb
+$(PNR_DIR)/5_route.odb: flow/route.tcl $(PNR_DIR)/4_cts.odb
+	$(pnr_stage)
+
+final: $(PNR_DIR)/6_final.odb
+$(PNR_DIR)/6_final.odb: flow/finish.tcl $(PNR_DIR)/5_route.odb
+	$(pnr_stage)
+
+# Timing views are written one corner a session, so that no corner's delays leak into another
+views: $(PNR_DIR)/orford_txg.lef $(PNR_DIR)/orford_txg_ss.lib $(PNR_DIR)/orford_txg_ff.lib
+$(PNR_DIR)/orford_txg_%.lib: flow/views.tcl $(PNR_DIR)/6_final.odb
+	$(PNR_ENV) CORNERS=$* $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/views_$*.log 2>&1 || (tail -30 $(PNR_DIR)/views_$*.log; exit 1)
+$(PNR_DIR)/orford_txg.lef: $(PNR_DIR)/orford_txg_ss.lib
+
+gds: $(PNR_DIR)/orford_txg.gds
+$(PNR_DIR)/orford_txg.gds: scripts/gds_merge.py $(PNR_DIR)/6_final.odb
+	$(PYTHON) scripts/gds_merge.py --def $(PNR_DIR)/6_final.def --release $(BUILD)/release \
+		--out $@ > $(PNR_DIR)/gds.log 2>&1 || (tail -30 $(PNR_DIR)/gds.log; exit 1)
+
+picture: $(PNR_DIR)/orford_txg.png
+$(PNR_DIR)/orford_txg.png: flow/picture.tcl $(PNR_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_FILE=$(abspath $@) \
+		RELEASE_DIR=$(BUILD)/release openroad -gui -no_init flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+
+layout: final views gds picture
+
+# Floorplan and scan targets on the placed design; each broken case derived from it must fail
+check-floorplan: $(PNR_DIR)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/3_place.def --floorplan $(PNR_DIR)/1_floorplan.def \
+		--release $(BUILD)/release
+	mkdir -p $(PNR_DIR)/cases
+	for change in macro_turned cell_in_keepout pin_moved; do \
+		$(PYTHON) tests/cases/break_floorplan.py $$change $(PNR_DIR)/3_place.def $(PNR_DIR)/cases/$$change.def || exit 1; \
+		if $(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/cases/$$change.def --floorplan $(PNR_DIR)/1_floorplan.def \
+			--release $(BUILD)/release > $(PNR_DIR)/cases/$$change.log; then \
+			echo "check_floorplan passed the broken case $$change"; exit 1; \
+		fi; \
+		grep FAIL $(PNR_DIR)/cases/$$change.log; \
+	done

@@ -1,0 +1,107 @@
+# Layout settings for orford_txg, by stage
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site_name asap7sc7p5t
+set vt_base L
+set vt_fast SL
+set tap_cell TAPCELL_ASAP7_75t_L
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
+
+# Outline
+# Fixed at RTL freeze from the scan netlist by flow/size.tcl: (cells + macros) / 0.52, core at 3:2,
+# and a pin margin of 3.24 um east and west and 2.16 um north and south, so the die is 3:2 too.
+set target_utilization 0.52
+set core_aspect 1.5
+set pin_margin_x 3.24
+set pin_margin_y 2.16
+set die_area {0 0 245.430 163.620}
+set core_area {3.240 2.160 242.190 161.460}
+
+# Macro rows
+set macro_channel 7.0
+set macro_back_gap 0.216
+set macro_halo_x 3.6
+set macro_halo_y 2.16
+set tag_stack_gap 0.54
+set north_row {u_cache.u_bank00 u_cache.u_bank01 u_cache.u_bank02 u_cache.u_bank03
+               u_cache.u_bank04 u_cache.u_bank05 u_cache.u_bank06 u_cache.u_bank07}
+set south_row {u_stitcher.u_stage_lo u_stitcher.u_stage_hi u_cache.u_bank08 u_cache.u_bank09
+               u_cache.u_bank10 u_cache.u_bank11 u_cache.u_bank12 u_cache.u_bank13}
+set tag_cluster {u_cache.u_tag0 u_cache.u_tag1 u_cache.u_tag2 u_cache.u_tag3}
+set frag_queue u_stitcher.u_frag_queue
+set north_orient {R180 MX}
+set south_orient {MY R0}
+
+# Monitor keep-out
+set keepout_size 12.0
+set keepout_layers {M1 M2 M3}
+set keepout_rail_gap 0.54
+
+# Pins
+set pin_layer_h M4
+set pin_layer_v M5
+set west_pins {dsc_* dma_* pay_*}
+set east_pins {out_*}
+set north_pins {fil_*}
+set south_pins {clk rst_n scan_* rng_*}
+
+# Taps
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 21.6
+set m67_cut_pitch 0.078
+set m89_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Scan
+set scan_chains 8
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# Synchronizer first stages by name; the netlist may escape the brackets of a bit index
+set sync_first_stage {\.stage1(\\?\[[0-9]+\\?\])?(\$.*)?$}
+# Height of the serpentine bands that order the flops of a chain
+set scan_band 10.8
+
+# Placement
+set place_density 0.62
+set slvt_cap 0.28
+
+# Clock tree
+# Targets at SS. The clock pins sit on the south edge, some 300 um of tree from the farthest
+# register, so the insertion delay may reach 380 ps. Skew stays within 30 ps, which keeps the
+# port registers within 30 ps of the mean arrival that the port budgets count from.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_max_skew 30
+set cts_insertion_target 380
+set hold_margin 15
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+
+# Finishing
+set fill_cells {}
+foreach vt [list $vt_base $vt_fast] {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# A trial netlist before RTL freeze brings its own outline
+if {[info exists ::env(TRIAL_OUTLINE)]} {
+  source $::env(TRIAL_OUTLINE)
+}
