@@ -13,3 +13,6 @@ PNR_RUN = $(PNR) -exit -no_init -threads $(THREADS)
 # simulator: compile and run at once, four-state unless told otherwise
 SIM_RUN = $(SIM) sim
 SYNTH_RUN = $(SYNTH)
+
+# Layout: options of the router's own commands
+PNR_TOOL_OPTIONS := tools/pnr_options.tcl

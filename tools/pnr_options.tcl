@@ -1,0 +1,4 @@
+# Options of the router's own commands, read by flow/setup.tcl through PNR_TOOL_OPTIONS
+
+# clock tree: bound the skew, or the tree builder spends it on timing
+dict set tool_options cts [list -max_skew $::cts_max_skew]
