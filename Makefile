@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/orford_txg.toml
 
 include tools/equiv.mk
 
-.PHONY: all release check-release synth bench early ci signoff model trace clean
+.PHONY: all release check-release synth bench early ci signoff model trace xcheck scan-shift clean
 
 all: layout
 
@@ -50,3 +50,40 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Four-state reset check on the RTL, and once with the core reset left out, which it must catch
+XCHECK_DIR := $(BUILD)/xcheck
+xcheck: $(BUILD)/rtl.f
+	mkdir -p $(XCHECK_DIR)
+	sed 's#^\([^/]\)#$(CURDIR)/\1#' $(BUILD)/rtl.f > $(XCHECK_DIR)/files.f
+	ls $(CURDIR)/tb/models/*.v >> $(XCHECK_DIR)/files.f
+	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v > $(XCHECK_DIR)/fakeram_256x64.v
+	echo $(CURDIR)/$(XCHECK_DIR)/fakeram_256x64.v >> $(XCHECK_DIR)/files.f
+	echo $(CURDIR)/tests/reset_xcheck_tb.v >> $(XCHECK_DIR)/files.f
+	cd $(XCHECK_DIR) && $(SIM_RUN) -f files.f --top reset_xcheck_tb > rtl.log 2>&1; grep -q "RESET XCHECK PASS" rtl.log || (tail -5 rtl.log; exit 1)
+	cd $(XCHECK_DIR) && $(SIM_RUN) -f files.f --top reset_xcheck_tb +skip_core_reset > broken.log 2>&1; grep -q "RESET XCHECK FAIL" broken.log
+	@echo "reset check: pass on the RTL, caught with the core reset left out"
+
+# Scan shift through every chain of the routed netlist, then once with a chain cut, which it must catch
+SCAN_DIR := $(BUILD)/scan
+SCAN_NETLIST := $(BUILD)/pnr/orford_txg_logic.v
+$(BUILD)/cells/cells.v: tools/cell_models.tcl
+	mkdir -p $(BUILD)/cells
+	$(SYNTH) tools/cell_models.tcl $@ > $(BUILD)/cells/log 2>&1 || (tail -5 $(BUILD)/cells/log; exit 1)
+
+scan-shift: $(BUILD)/cells/cells.v $(SCAN_NETLIST)
+	mkdir -p $(SCAN_DIR)
+	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
+		$(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v > $(SCAN_DIR)/fakeram_256x64.v
+	printf "%s\n" $(abspath $(BUILD)/cells/cells.v) $(wildcard $(CURDIR)/tb/models/*.v) \
+		$(abspath $(SCAN_DIR)/fakeram_256x64.v) $(abspath $(SCAN_NETLIST)) $(CURDIR)/tests/scan_shift_tb.v > $(SCAN_DIR)/files.f
+	lengths=$$(grep "scan: core chains" $(BUILD)/pnr/4_cts.log | tail -1 | \
+		awk '{for (i = 4; i <= 11; i++) printf "+chain%d=%s ", i - 4, $$i; print "+ring_chain=" $$NF}') && \
+	test -n "$$lengths" && echo "$$lengths" > $(SCAN_DIR)/lengths && \
+	(cd $(SCAN_DIR) && $(SIM_RUN) -f files.f --top scan_shift_tb $$lengths > shift.log 2>&1); \
+	grep -E "^chain|SCAN SHIFT" $(SCAN_DIR)/shift.log; grep -q "SCAN SHIFT PASS" $(SCAN_DIR)/shift.log
+	awk 'BEGIN { done = 0 } { if (!done && $$0 ~ /\.SI\(/) { sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); done = 1 } print }' \
+		$(SCAN_NETLIST) > $(SCAN_DIR)/cut.v
+	sed 's#$(abspath $(SCAN_NETLIST))#$(abspath $(SCAN_DIR)/cut.v)#' $(SCAN_DIR)/files.f > $(SCAN_DIR)/cut.f
+	(cd $(SCAN_DIR) && $(SIM_RUN) -f cut.f --top scan_shift_tb $$(cat lengths) > cut.log 2>&1); grep -q "SCAN SHIFT FAIL" $(SCAN_DIR)/cut.log
+	@echo "scan shift: every chain passes, and a cut chain is caught"
