@@ -87,3 +87,26 @@ scan-shift: $(BUILD)/cells/cells.v $(SCAN_NETLIST)
 	sed 's#$(abspath $(SCAN_NETLIST))#$(abspath $(SCAN_DIR)/cut.v)#' $(SCAN_DIR)/files.f > $(SCAN_DIR)/cut.f
 	(cd $(SCAN_DIR) && $(SIM_RUN) -f cut.f --top scan_shift_tb $$(cat lengths) > cut.log 2>&1); grep -q "SCAN SHIFT FAIL" $(SCAN_DIR)/cut.log
 	@echo "scan shift: every chain passes, and a cut chain is caught"
+
+# CI: sign-off's source checks, the project's own checks, the flow through placement, equivalence of
+# the placed netlist, and sign-off's early run on the placed design
+SIGNOFF_GATE = grep -E "^(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(1); ! grep -qE "^(FAIL|ERROR) " $(1)
+
+ci:
+	mkdir -p $(BUILD)
+	signoff lock
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci > $(BUILD)/signoff_ci.log 2>&1 || true
+	$(call SIGNOFF_GATE,$(BUILD)/signoff_ci.log)
+	$(MAKE) -C model reference
+	$(MAKE) xcheck trace
+	$(MAKE) synth check-release
+	$(MAKE) place
+	$(PYTHON) scripts/check_place_log.py $(BUILD)/pnr/3_place.log $(BUILD)/pnr/reports/check_setup.rpt
+	! $(PYTHON) scripts/check_place_log.py tests/cases/place_unmatched.log tests/cases/check_setup_unconstrained.rpt
+	$(MAKE) check-floorplan
+	$(PYTHON) scripts/check_vt.py $(BUILD)/pnr/3_place_logic.v
+	! $(PYTHON) scripts/check_vt.py tests/cases/slvt_heavy.v
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/pnr/3_place_logic.v EQUIV_DIR=$(BUILD)/equiv_place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early > $(BUILD)/signoff_early.log 2>&1 || true
+	$(call SIGNOFF_GATE,$(BUILD)/signoff_early.log)
+	@echo "CI PASS"

@@ -12,16 +12,7 @@ check_power_grid -net VSS
 save_stage 6_final
 write_verilog $pnr_dir/$design.v
 
-# Simulation and equivalence take the netlist without fill, decap and tap cells
-set physical {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $pnr_dir/${design}_logic.v
+write_logic_netlist $pnr_dir/${design}_logic.v
 file copy -force $sdc_file $pnr_dir/$design.sdc
 
 # One set of extraction rules covers the kit, so both corners take the same parasitics

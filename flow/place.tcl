@@ -74,3 +74,4 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 save_stage 3_place
+write_logic_netlist $pnr_dir/3_place_logic.v

@@ -105,6 +105,19 @@ proc save_stage {name} {
   write_def $pnr_dir/$name.def
 }
 
+# Netlist without fill, decap and tap cells, for simulation and equivalence
+proc write_logic_netlist {file} {
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $file
+}
+
 proc block {} {
   return [ord::get_db_block]
 }

@@ -31,3 +31,11 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module lookup_
 "$out/obj/Vlookup_trace_tb" +period_ns=0.909 > "$out/trace.log"
 grep -v "^- " "$out/trace.log" | tail -n 6
 grep -q '^TRACE PASS' "$out/trace.log"
+
+# The same trace against a bound of 4 cycles must fail
+"$out/obj/Vlookup_trace_tb" +period_ns=0.909 +bound=4 > "$out/tight.log"
+if ! grep -q '^TRACE FAIL' "$out/tight.log"; then
+  echo "lookup_trace: a bound of 4 cycles was not caught" >&2
+  exit 1
+fi
+echo "lookup trace: held at 5 cycles, and a 4-cycle bound is caught"

@@ -131,6 +131,7 @@ module lookup_trace_tb;
   int traced;
   int worst;
   int over_bound;
+  int bound;
   int histogram [16];
 
   initial begin
@@ -138,6 +139,9 @@ module lookup_trace_tb;
     traced = 0;
     worst = 0;
     over_bound = 0;
+    // +bound=N tightens the limit, to see the trace fail
+    if (!$value$plusargs("bound=%d", bound))
+      bound = 5;
     foreach (histogram[i])
       histogram[i] = 0;
   end
@@ -161,7 +165,7 @@ module lookup_trace_tb;
           histogram[latency < 15 ? latency : 15]++;
           if (latency > worst)
             worst = latency;
-          if (latency > 5)
+          if (latency > bound)
             over_bound++;
         end
         void'(accepted_cycle.pop_front());
@@ -209,7 +213,7 @@ module lookup_trace_tb;
     models.wait_idle(70000, "trace");
     tracing = 0;
 
-    $display("lookups traced: %0d, worst latency %0d cycles, over 5 cycles: %0d", traced, worst, over_bound);
+    $display("lookups traced: %0d, worst latency %0d cycles, over %0d cycles: %0d", traced, worst, bound, over_bound);
     for (int i = 1; i < 16; i++)
       if (histogram[i] != 0)
         $display("  %0d cycles: %0d lookups", i, histogram[i]);
