@@ -52,7 +52,9 @@ set tap_distance 25
 # Power grid
 set rail_width 0.018
 set m5_width 0.12
-set m5_pitch 5.4
+# M5 at 2.7 um puts five straps of each net across a 14.6 um tag macro; at 5.4 um the tag
+# cluster dropped 21.5 mV (3.08%), since each of those macros draws about 3.7 mW in 88 um2.
+set m5_pitch 2.7
 set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
