@@ -238,6 +238,8 @@ module orford_txg_tb;
   // Fragment patterns and flow switches
 
   task automatic run_fragments();
+    int other;
+
     board.dma_latency = 40;
     board.dma_ready_percent = 90;
     board.pay_bubble_percent = 10;
@@ -286,6 +288,22 @@ module orford_txg_tb;
       end
     end
     models.wait_idle(4000, "alternating");
+
+    // A, B, A where B differs from A in one bit of the flow ID, for every bit and both of its
+    // values. The long DMA latency keeps the first A's state write pending while A is looked up
+    // again, so a lookup that is not held back picks up A's stale state from the banks.
+    board.dma_latency = 150;
+    board.new_flow(6, flow_on_set(board.random_range(0, 63)), 1);
+    board.new_flow(7, ~board.flow_id[6], 0);
+    for (int position = 0; position < 32; position++)
+      for (int f = 6; f <= 7; f++) begin
+        other = 8 + 2 * position + f - 6;
+        board.new_flow(other, board.flow_id[f] ^ (32'h1 << position), position % 2);
+        board.send_fragment(f, 64, 1, 128);
+        board.send_fragment(other, 16, 1, 16);
+        board.send_fragment(f, 64, 0, 0);
+      end
+    models.wait_idle(20000, "flow IDs one bit apart");
   endtask
 
   // ---------------------------------------------------------------------------

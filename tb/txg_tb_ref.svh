@@ -17,7 +17,7 @@ package txg_tb_ref;
 
   localparam logic [31:0] ID_VALUE = 32'h4f540001;
 
-  localparam int FLOWS = 24;
+  localparam int FLOWS = 80;
 
   function automatic logic [7:0] xtime(input logic [7:0] a);
     return {a[6:0], 1'b0} ^ (a[7] ? 8'h1b : 8'h00);
