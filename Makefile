@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/orford_txg.toml
 
 include tools/equiv.mk
 
-.PHONY: all release check-release synth bench early ci signoff model trace xcheck scan-shift clean
+.PHONY: all release check-release synth bench early ci signoff model trace xcheck scan-shift handoff clean
 
 all: layout
 
@@ -45,8 +45,16 @@ model:
 trace:
 	scripts/lookup_trace.sh
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# Whole sign-off from a clean checkout: the layout and hand-off views, the sign-off command, then the
+# project's own checks of what the command doesn't measure
+signoff: handoff
+	signoff run $(SIGNOFF_CONFIG) > $(BUILD)/signoff.log 2>&1 || true
+	grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(BUILD)/signoff.log
+	$(MAKE) check-release scan-shift xcheck trace
+	$(PYTHON) scripts/check_vt.py $(BUILD)/pnr/orford_txg_logic.v
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/pnr/6_final.def --floorplan $(BUILD)/pnr/1_floorplan.def --release $(BUILD)/release
+	$(MAKE) -C model murphi
+	grep -qE "^SIGNOFF (PASS|OPEN)" $(BUILD)/signoff.log
 
 clean:
 	rm -rf $(BUILD)/*
@@ -110,3 +118,14 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early > $(BUILD)/signoff_early.log 2>&1 || true
 	$(call SIGNOFF_GATE,$(BUILD)/signoff_early.log)
 	@echo "CI PASS"
+
+# Hand-off views for chip integration
+HANDOFF := $(BUILD)/handoff
+handoff: layout
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/pnr/orford_txg.gds $(BUILD)/pnr/orford_txg.lef $(BUILD)/pnr/orford_txg_ss.lib \
+		$(BUILD)/pnr/orford_txg_ff.lib $(BUILD)/pnr/orford_txg.v $(BUILD)/pnr/orford_txg.ss.spef \
+		$(BUILD)/pnr/orford_txg.ff.spef $(HANDOFF)/
+	cp flow/orford_txg.sdc $(HANDOFF)/
+	$(PYTHON) scripts/bank_map.py
+	ls -l $(HANDOFF)
