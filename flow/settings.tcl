@@ -23,7 +23,9 @@ set macro_channel 7.0
 set macro_back_gap 0.216
 set macro_halo_x 3.6
 set macro_halo_y 2.16
-set tag_stack_gap 0.54
+# The two tag pairs stand 8.1 um apart so that each macro has straps of its own above it: stacked
+# at 0.54 um they shared them, and the cluster was the grid's worst drop.
+set tag_stack_gap 8.1
 set north_row {u_cache.u_bank00 u_cache.u_bank01 u_cache.u_bank02 u_cache.u_bank03
                u_cache.u_bank04 u_cache.u_bank05 u_cache.u_bank06 u_cache.u_bank07}
 set south_row {u_stitcher.u_stage_lo u_stitcher.u_stage_hi u_cache.u_bank08 u_cache.u_bank09
@@ -58,11 +60,11 @@ set m5_pitch 2.7
 set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
-set m7_pitch 10.8
+set m7_pitch 5.4
 set m8_width 1.6
-set m8_pitch 21.6
+set m8_pitch 10.8
 set m9_width 1.6
-set m9_pitch 21.6
+set m9_pitch 10.8
 set m67_cut_pitch 0.078
 set m89_cut_pitch 0.114
 set m8_resistance 8.4e-3
