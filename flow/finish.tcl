@@ -2,7 +2,7 @@
 source flow/setup.tcl
 
 set ::clock_tree_built 1
-load_stage 5_route
+load_stage 5_eco
 load_constraints
 global_connect
 check_power_grid -net VDD

@@ -12,7 +12,7 @@ define pnr_stage
 	$(PNR_ENV) $(PNR_RUN) $< > $(basename $@).log 2>&1 || (tail -30 $(basename $@).log; exit 1)
 endef
 
-.PHONY: outline floorplan pdn place cts route final views layout gds picture check-floorplan
+.PHONY: outline floorplan pdn place cts route eco final views layout gds picture check-floorplan
 
 outline: $(PNR_NETLIST) $(PNR_COMMON)
 	mkdir -p $(PNR_DIR)
@@ -38,8 +38,12 @@ route: $(PNR_DIR)/5_route.odb
 $(PNR_DIR)/5_route.odb: flow/route.tcl $(PNR_DIR)/4_cts.odb
 	$(pnr_stage)
 
+eco: $(PNR_DIR)/5_eco.odb
+$(PNR_DIR)/5_eco.odb: flow/eco.tcl $(PNR_DIR)/5_route.odb
+	$(pnr_stage)
+
 final: $(PNR_DIR)/6_final.odb
-$(PNR_DIR)/6_final.odb: flow/finish.tcl $(PNR_DIR)/5_route.odb
+$(PNR_DIR)/6_final.odb: flow/finish.tcl $(PNR_DIR)/5_eco.odb
 	$(pnr_stage)
 
 # Timing views are written one corner a session, so that no corner's delays leak into another
