@@ -688,7 +688,7 @@ module orford_txg_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Flush, then a core reset, and the flows go on from the committed contexts
+  // Flushes, a core reset and a rekey, and the flows go on from the committed contexts
 
   task automatic flush(logic [31:0] control);
     logic [31:0] status;
@@ -756,6 +756,37 @@ module orford_txg_tb;
     models.enable_descriptors();
     flush_traffic(40);
     board.close_records();
+    models.wait_idle(4000, "records closed");
+
+    // Rekey of flow 7 between two of its records. Its last fragment before the flush and its
+    // first after it are neighbours in descriptor order, so only the flush keeps the cipher
+    // from carrying the old sequence number over. Flow 8 keeps a record open across it.
+    board.new_flow(7, flow_on_set(set ^ 9), 1);
+    board.new_flow(8, flow_on_set(set ^ 10), 0);
+    board.send_fragment(7, 70, 1, 300);
+    board.send_record(8, 150, 20, 80);
+    board.send_fragment(7, 90, 0, 0);
+    board.send_fragment(8, 45, 1, 200);
+    board.send_fragment(7, 100, 0, 0);
+    board.send_fragment(7, 40, 0, 0);
+    models.wait_idle(4000, "records before the rekey");
+    flush(32'h7);
+    board.rekey_flow(7);
+
+    // new key on flow 7, committed state on flow 8
+    board.send_fragment(7, 33, 1, 120);
+    board.send_fragment(7, 50, 0, 0);
+    board.send_fragment(8, 155, 0, 0);
+    board.send_fragment(8, 60, 1, 60);
+    board.send_fragment(7, 37, 0, 0);
+    board.send_record(7, 80, 16, 48);
+    models.wait_idle(4000, "records after the rekey");
+
+    // the next write-back of flow 7 must hold the new context's state
+    count_before = board.writebacks;
+    flush(32'h3);
+    if (board.writebacks == count_before)
+      board.fail("no write-back after the rekey");
   endtask
 
   // ---------------------------------------------------------------------------

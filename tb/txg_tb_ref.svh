@@ -464,12 +464,16 @@ package txg_tb_ref;
       return entry;
     endfunction
 
+    function void draw_keys(int f);
+      flow_key[f] = {random64(), random64(), random64(), random64()};
+      flow_iv[f] = {random64(), random_step(scenario_random)};
+    endfunction
+
     // A new context as software writes it into the store
     function void new_flow(int f, logic [31:0] id, bit aes256);
       flow_id[f] = id;
       flow_aes256[f] = aes256;
-      flow_key[f] = {random64(), random64(), random64(), random64()};
-      flow_iv[f] = {random64(), random_step(scenario_random)};
+      draw_keys(f);
       flow_seq[f] = random64();
       flow_h[f] = txg_tb_crypto::aes_encrypt(flow_key[f], aes256, '0);
       flow_open[f] = 0;
@@ -480,6 +484,27 @@ package txg_tb_ref;
       flow_used[f] = 1;
       store_entry[id] = context_entry(f);
       store_fill_error[id] = 0;
+    endfunction
+
+    // Software's part of a rekey, once a flush with invalidate has read done. The flow's
+    // earlier snapshots are dropped, so a late write-back of the old state fails.
+    function void rekey_flow(int f);
+      if (flow_open[f])
+        fail($sformatf("bench: rekey of flow %0d with a record open", f));
+      draw_keys(f);
+      flow_seq[f] = '0;
+      flow_h[f] = txg_tb_crypto::aes_encrypt(flow_key[f], flow_aes256[f], '0);
+      flow_done[f] = 0;
+      flow_failed[f] = 0;
+      flow_stream_block[f] = -1;
+      store_entry[flow_id[f]] = context_entry(f);
+      store_fill_error[flow_id[f]] = 0;
+      for (int i = snap_flow.size() - 1; i >= 0; i--)
+        if (snap_flow[i] == flow_id[f]) begin
+          snap_flow.delete(i);
+          snap_value.delete(i);
+          snap_mask.delete(i);
+        end
     endfunction
 
     // After a core reset without a flush, software rewrites every context it uses
