@@ -102,7 +102,6 @@ SIGNOFF_GATE = grep -E "^(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(1); ! grep -qE "^(FA
 
 ci:
 	mkdir -p $(BUILD)
-	signoff lock
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci > $(BUILD)/signoff_ci.log 2>&1 || true
 	$(call SIGNOFF_GATE,$(BUILD)/signoff_ci.log)
 	$(MAKE) -C model reference
