@@ -222,12 +222,10 @@ and the store, where a message that a state does not expect is an error. The
 other models the lookup pipeline cycle by cycle, with the in-flight list, the
 state writes, the bypass and the victim choice. They check that no flow runs
 with another flow's state, that no state is lost or applied twice, that
-fragments complete in order and that nothing deadlocks. They must also
-confirm the two choices behind row 21 of *Design review of orford_txg*: a way
-is held from acceptance rather than from issue, and a miss with all four
-ways held waits rather than evicting. Each counterexample
-they give becomes a testbench case. Their sizes, what they leave out and
-their results are recorded in runs/.
+fragments complete in order and that nothing deadlocks. The pipeline model
+holds a way from the lookup's acceptance and lets a miss with every way held
+wait, as row 21 of *Design review of orford_txg* asks. Their sizes, what
+they leave out and their results are in the run record *Protocol models*.
 
 Cipher, GHASH and throughput
 ----------------------------
@@ -268,15 +266,16 @@ always-ready output. N must be at most 7.0.
 Choice of R and the S-box
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The S-box form sets both the size and the depth of a round. A table S-box
-synthesizes to several hundred cells and about 10 levels, which puts one AES
-unit near 20,000 cells. A composite-field S-box of about 120 gates and 16 to
-20 levels puts it near 7,000. These are estimates until the trial synthesis.
-The trial synthesizes one unit both ways, places it and picks the form on
-slack at SS with scan flops and OCV in. R is then set from the first full
-count to come nearest the planned 50,000 cells, within 2 to 3. If R = 2
-already lies well above 50,000, the planned size is corrected here and
-nothing is cut. The trial and the R choice are recorded in runs/.
+The S-box form sets both the size and the depth of a round. The plan put a
+table-S-box unit near 20,000 cells and a composite-field unit near 7,000.
+Trial synthesis gave 8,733 and 5,319 cells, with the two forms within a few
+picoseconds of each other at 909 ps, so we use the composite form. R is the
+sizing parameter, between 2 and 3: the slice came to 42,307 cells at R = 2
+and 47,182 at R = 3, and with scan and the layout's buffers R = 3 lands
+nearest the planned 50,000 placed cells, so R = 3. It also leaves the 7-cycle
+goal margin (4.67 cycles a block from AES at R = 3). The run record *Trial
+synthesis* has the figures; the planned placement of one unit in each form
+was not run.
 
 Clocks, resets, modes and test
 ------------------------------
