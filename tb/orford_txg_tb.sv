@@ -511,6 +511,21 @@ module orford_txg_tb;
     board.send_fragment(4, 33, 0, 0);
     models.wait_idle(4000, "zero-length fragments");
 
+    // Flow 2 stops 4 bytes into a block, which leaves 12 bytes of keystream in its open block.
+    // Flow 4 then issues blocks, and flow 2 goes on with 4 bytes that issue no counter, then 64
+    // that do. Once more on flow 3 with an empty fragment in place of the 4 bytes.
+    board.send_fragment(2, 20, 1, 200);
+    board.send_fragment(4, 64, 1, 64);
+    board.send_fragment(2, 4, 0, 0);
+    board.send_fragment(2, 64, 0, 0);
+    board.send_fragment(2, 112, 0, 0);
+    board.send_fragment(3, 20, 1, 100);
+    board.send_fragment(4, 64, 1, 64);
+    board.send_fragment(3, 0, 0, 0);
+    board.send_fragment(3, 64, 0, 0);
+    board.send_fragment(3, 16, 0, 0);
+    models.wait_idle(4000, "a short fragment after another flow's blocks");
+
     // the other flows are unaffected
     board.send_record(2, 300, 16, 120);
     board.send_record(3, 300, 16, 120);
