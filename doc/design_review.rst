@@ -192,7 +192,8 @@ README's status table, and the runs in runs/.
      - serious
      - Every unit sees every fragment, zero-length ones included, and
        ``same`` compares with the immediately previous fragment.
-     - ``+test=errors`` (50, 0, 50 B then another flow), pipeline model
+     - ``+test=errors`` (50, 0, 50 B then another flow; 4 B and then 0 B
+       inside an open block after another flow's blocks), pipeline model
    * - 23
      - A fragment without output bytes would shift the receiver's matching
        of outputs to descriptors.
