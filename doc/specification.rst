@@ -479,7 +479,9 @@ Run                 Cases
 ``+test=keys``      AES-128 and AES-256 interleaved, from idle and after a
                     long output stall
 ``+test=errors``    errors on ``pay_tuser`` and ``fil_rsp_err``, a
-                    zero-length fragment, a record split as 50, 0 and 50 bytes
+                    zero-length fragment, a record split as 50, 0 and 50
+                    bytes, a 4-byte and an empty fragment inside the flow's
+                    open block after another flow's blocks
 ``+test=resets``    each reset alone and both together at 40 ns, in each
                     cycle of a ring-to-core transfer, an access in the first
                     cycle after each reset
