@@ -51,9 +51,11 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# Each macro gets a buffer of its own at its clock pin, fed from the same net as the nearest
-# leaf buffer of its clock's tree, so that it sits at the registers' level. Hung on a leaf
-# itself, a macro clock pin (25 fF) would slow that leaf and its registers.
+# Each macro gets a buffer of its own, fed from the same net as the nearest leaf buffer of its
+# clock's tree, so that it sits at the registers' level. Hung on a leaf itself, a macro clock
+# pin (25 fF) would slow that leaf and its registers. The buffer stands beside that leaf and
+# drives the wire to the macro: placed at the macro, its wire of up to 60 um loaded the tree
+# net, and the registers behind that net arrived 40 ps after the mean.
 set count 0
 foreach {inst net} $macro_clocks {
   set pin_box [[$inst findITerm clk] getBBox]
@@ -82,7 +84,7 @@ foreach {inst net} $macro_clocks {
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $leaf_net
   [$inst findITerm clk] connect $leaf_net
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setLocation {*}[$best getLocation]
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s fed beside %s, %.1f um away" [$inst getName] [$best getName] [um $best_distance]]
   incr count
@@ -99,6 +101,56 @@ load_constraints
 estimate_parasitics -placement
 report_clock_latency -corner [lindex $corners 0]
 report_clock_skew -corner [lindex $corners 0]
+
+# Port budgets hold only if every port register lies within 30 ps of the mean arrival. A port
+# register further out than the set offset moves to the nearest leaf in reach, under the same
+# clock net so that it stays behind the same clock gate, whose arrival lies within the window of
+# the mean.
+foreach clock {clk rng_clk} {
+  set arrivals [register_arrivals $clock]
+  set mean [mean [dict values $arrivals]]
+  foreach register [port_registers] {
+    if {![dict exists $arrivals $register]} {
+      continue
+    }
+    set offset [expr {[dict get $arrivals $register] - $mean}]
+    if {abs($offset) <= $port_register_offset} {
+      continue
+    }
+    set inst [[block] findInst $register]
+    set clock_pin [$inst findITerm CLK]
+    set root [[tree_root [$clock_pin getNet]] getName]
+    lassign [$inst getLocation] register_x register_y
+    set best ""
+    set best_distance [dbu $port_leaf_reach]
+    dict for {name leaf} $leaves {
+      lassign $leaf buffer leaf_root
+      if {$leaf_root ne $root} {
+        continue
+      }
+      if {abs([get_property [get_pins $name/Y] arrival_max_rise] - $mean) > $port_leaf_window} {
+        continue
+      }
+      lassign [$buffer getLocation] x y
+      set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
+      if {$distance < $best_distance} {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts [format "cts: %s %+.1f ps from the mean, no leaf in reach" $register $offset]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [[$best findITerm Y] getNet]
+    puts [format "cts: %s %+.1f ps from the mean, moved to %s, %.1f um away" \
+      $register $offset [$best getName] [um $best_distance]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_targets clk
 
 repair_timing -setup -hold -hold_margin $hold_margin
 cap_slvt

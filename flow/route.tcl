@@ -20,6 +20,10 @@ report_worst_slack -max
 report_worst_slack -min
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin
+
+# A delay cell from hold repair can end up driving a long wire, such as write data shared by two
+# banks 40 um apart, past the slew limit, so the design rules are repaired once more
+repair_design
 cap_slvt
 global_route -start_incremental
 detailed_placement

@@ -7,6 +7,7 @@ set vt_base L
 set vt_fast SL
 set tap_cell TAPCELL_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
+set hold_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}
 
 # Outline
 # Fixed at RTL freeze from the scan netlist by flow/size.tcl: (cells + macros) / 0.52, core at 3:2,
@@ -61,9 +62,11 @@ set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
 set m7_pitch 5.4
-set m8_width 1.6
+# M8 and M9 carry no signals, so their straps take the kit's widest, 2 um. From 1.6 um that cut
+# the worst drop from 2.99% to 2.37%, because the current spreads over them from bumps 43 um apart.
+set m8_width 2.0
 set m8_pitch 10.8
-set m9_width 1.6
+set m9_width 2.0
 set m9_pitch 10.8
 set m67_cut_pitch 0.078
 set m89_cut_pitch 0.114
@@ -91,6 +94,10 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30
 set cts_insertion_target 380
 set hold_margin 15
+# Port registers further than this from the mean arrival move to a leaf within the window of it
+set port_register_offset 20
+set port_leaf_window 10
+set port_leaf_reach 30
 
 # Routing
 set signal_layers M2-M7

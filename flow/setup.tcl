@@ -91,6 +91,9 @@ proc load_constraints {} {
     set_propagated_clock [all_clocks]
   }
   set_dont_use $dont_use_cells
+  # The delay cells fall under the barred *xp* sizes, but hold repair needs them: one gives the
+  # delay of two or three small buffers
+  unset_dont_use [get_lib_cells $::hold_cells]
   source $platform_dir/setRC.tcl
 
   # The kit leaves M8 and M9 without resistance, which stops any drop analysis on the mesh
@@ -180,9 +183,8 @@ proc cap_slvt {} {
   report_slvt
 }
 
-# Latest clock arrival against the target, and the port registers against the mean arrival,
-# which is the reference of the port budgets
-proc report_clock_targets {clock} {
+# Clock arrival at every register of a clock, by register name
+proc register_arrivals {clock} {
   set arrivals {}
   foreach pin [get_pins -hierarchical */CLK] {
     set clocks [get_property $pin clocks]
@@ -190,7 +192,11 @@ proc report_clock_targets {clock} {
       dict set arrivals [get_full_name [get_cells -of_objects $pin]] [get_property $pin arrival_max_rise]
     }
   }
-  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  return $arrivals
+}
+
+# Registers that take an input port or drive an output port, clocks and resets aside
+proc port_registers {} {
   set registers {}
   foreach port [get_ports -filter "direction == input"] {
     if {[get_name $port] ni {clk rng_clk rst_n rng_rst_n scan_en}} {
@@ -200,10 +206,22 @@ proc report_clock_targets {clock} {
   foreach port [get_ports -filter "direction == output"] {
     lappend registers {*}[get_fanin -to $port -startpoints_only -only_cells]
   }
+  return [lsort -unique [lmap cell $registers {get_full_name $cell}]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Latest clock arrival against the target, and the port registers against the mean arrival,
+# which is the reference of the port budgets
+proc report_clock_targets {clock} {
+  set arrivals [register_arrivals $clock]
+  set mean [mean [dict values $arrivals]]
   set worst 0.0
   set farthest ""
   set count 0
-  foreach register [lsort -unique [lmap cell $registers {get_full_name $cell}]] {
+  foreach register [port_registers] {
     if {[dict exists $arrivals $register]} {
       incr count
       set offset [expr {[dict get $arrivals $register] - $mean}]
