@@ -2,3 +2,8 @@
 
 # clock tree: bound the skew, or the tree builder spends it on timing
 dict set tool_options cts [list -max_skew $::cts_max_skew]
+
+# unit placement trial: another placement seed, where PLACE_SEED is set
+if {[info exists ::env(PLACE_SEED)]} {
+  dict set tool_options unit_place [list -random_seed $::env(PLACE_SEED)]
+}
