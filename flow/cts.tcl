@@ -152,7 +152,7 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_targets clk
 
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_setup_hold
 cap_slvt
 detailed_placement
 check_placement -verbose

@@ -19,7 +19,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_setup_hold
 
 # A delay cell from hold repair can end up driving a long wire, such as write data shared by two
 # banks 40 um apart, past the slew limit, so the design rules are repaired once more

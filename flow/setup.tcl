@@ -91,9 +91,6 @@ proc load_constraints {} {
     set_propagated_clock [all_clocks]
   }
   set_dont_use $dont_use_cells
-  # The delay cells fall under the barred *xp* sizes, but hold repair needs them: one gives the
-  # delay of two or three small buffers
-  unset_dont_use [get_lib_cells $::hold_cells]
   source $platform_dir/setRC.tcl
 
   # The kit leaves M8 and M9 without resistance, which stops any drop analysis on the mesh
@@ -119,6 +116,16 @@ proc write_logic_netlist {file} {
     }
   }
   write_verilog -remove_cells $physical $file
+}
+
+# Setup, then hold. Only hold repair may add the delay cells, which fall under the barred *xp*
+# sizes: one gives the delay of two or three small buffers, but on a data path it is slow. They
+# stay allowed afterwards, so that a later repair of slew can size them rather than swap them out.
+proc repair_setup_hold {} {
+  set_dont_use [get_lib_cells $::hold_cells]
+  repair_timing -setup
+  unset_dont_use [get_lib_cells $::hold_cells]
+  repair_timing -hold -hold_margin $::hold_margin
 }
 
 proc block {} {
