@@ -7,17 +7,8 @@ file mkdir $out_dir
 set_thread_count $threads
 
 # Libraries: LVT cells at SS, then the memory release
-set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set cell_libs {}
-foreach group {AO INVBUF OA SIMPLE} {
-  lappend cell_libs {*}[glob $kit/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib.gz]
-}
-lappend cell_libs {*}[glob $kit/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib]
+source tools/cell_libraries.tcl
 set release_libs [glob build/release/lib/fakeram_256x64.lib build/release/lib/fakeram7_128x64.lib build/release/lib/fakeram7_64x28.lib]
-
-# Flops without a scan twin, latches, falling-edge and asynchronous flops, and the smallest drive strengths
-set barred {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
-read_liberty -dont_use $barred {*}$cell_libs
 read_liberty {*}$release_libs
 
 # Registers keep their names and polarity, so that equivalence and sign-off pair them with the RTL

@@ -9,16 +9,8 @@ if {$form ni {composite table}} {
 file mkdir $out_dir
 set_thread_count $threads
 
-# Libraries: LVT cells at SS, as for the slice
-set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set cell_libs {}
-foreach group {AO INVBUF OA SIMPLE} {
-  lappend cell_libs {*}[glob $kit/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib.gz]
-}
-lappend cell_libs {*}[glob $kit/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib]
-
-set barred {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
-read_liberty -dont_use $barred {*}$cell_libs
+# Libraries as for the slice
+source tools/cell_libraries.tcl
 
 # Registers as in the slice
 set_register_policy keep
