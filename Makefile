@@ -28,12 +28,13 @@ $(BUILD)/rtl.f: design.json scripts/design_files.py
 	$(PYTHON) scripts/design_files.py rtl > $@
 
 synth: $(BUILD)/synth/orford_txg.v
-$(BUILD)/synth/orford_txg.v: $(RTL_FILES) $(BUILD)/rtl.f flow/orford_txg.sdc tools/synth.tcl $(BUILD)/release/shapes.txt
+$(BUILD)/synth/orford_txg.v: $(RTL_FILES) $(BUILD)/rtl.f flow/orford_txg.sdc tools/synth.tcl tools/cell_libraries.tcl $(BUILD)/release/shapes.txt
 	mkdir -p $(BUILD)/synth
 	$(SYNTH_RUN) tools/synth.tcl $(BUILD)/synth $(BUILD)/rtl.f $(THREADS) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
 	grep -E "FLOW-04[0-9]" $(BUILD)/synth/synth.log | tail -3
 
 -include flow/layout.mk
+include flow/unit_trial.mk
 
 # Sign-off checks that need only the sources
 bench:

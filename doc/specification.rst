@@ -274,8 +274,11 @@ sizing parameter, between 2 and 3: the slice came to 42,307 cells at R = 2
 and 47,182 at R = 3, and with scan and the layout's buffers R = 3 lands
 nearest the planned 50,000 placed cells, so R = 3. It also leaves the 7-cycle
 goal margin (4.67 cycles a block from AES at R = 3). The run record *Trial
-synthesis* has the figures; the planned placement of one unit in each form
-was not run.
+synthesis* has the figures. One unit was later placed in each form
+(``make unit-trial``, run record *Placement of one AES unit*). Placed slack
+at SS favours the table form by 43 to 106 ps, and the composite unit still
+meets 909 ps with 22 to 36 ps to spare, so we kept the composite form and
+its 3,600 fewer cells a unit.
 
 Clocks, resets, modes and test
 ------------------------------

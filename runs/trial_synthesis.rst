@@ -4,17 +4,19 @@ Trial synthesis: S-box form and round-unit count
 We synthesized one ``txg_aes_unit`` with each S-box form, then the whole slice
 at R = 2 and R = 3, all with LVT cells at the SS corner, at 909 ps, with
 registers kept by name. Figures are synthesis estimates (wires by the
-estimate of layout, ideal clocks). No placement of the single unit was run,
-so the choice below rests on synthesis slack, not on placed slack.
+estimate of layout, ideal clocks), and the choice below rests on synthesis
+slack. The single unit was placed in both forms later, and the run record
+"Placement of one AES unit" gives the placed slack and what it means for
+this choice.
 
-========================== ============ ========= ===================== ============================
-Run                        Cells        Area um2  Slack, layout estimate Worst path, ideal clocks
-========================== ============ ========= ===================== ============================
-AES unit, composite S-box  5,319 (655)  679.2     +3 ps                 -25.9 ps, round path
-AES unit, table S-box      8,733 (655)  828.6     +0 ps                 -23.4 ps, key path
+========================== ============ ========= ====================== ============================
+Run                        Cells        Area um2  Slack, layout estimate  Worst path, ideal clocks
+========================== ============ ========= ====================== ============================
+AES unit, composite S-box  5,319 (655)  679.2     +3 ps                  -25.9 ps, round path
+AES unit, table S-box      8,733 (655)  828.6     +0 ps                  -23.4 ps, key path
 Slice, R = 2, composite    42,307       18,006    +1 ps
 Slice, R = 3, composite    47,182       18,774    -2 ps
-========================== ============ ========= ===================== ============================
+========================== ============ ========= ====================== ============================
 
 Register counts are in parentheses. Areas include the 11,948 um2 of macros
 for the slice runs.
