@@ -2,23 +2,39 @@ Runs
 ====
 
 Each row is one run of the layout flow on the full netlist, with sign-off's
-figures where a sign-off run was made on it. WNS and hold are at SS and FF
-respectively; the flow's figures come from its own extraction, sign-off's
-from its own.
+figures where a sign-off run was made on it. WNS and hold are at SS and FF.
+Sign-off's figures come from its own extraction, and the flow's (rows marked
+flow only, and run 8 at the clock tree) from the flow's own. A commit is
+given where the run's scripts were committed as they ran. "Off" is the
+farthest port register from the mean clock arrival, against the plan's
+30 ps.
 
-==== ============================= ========= ========== ========== ===== ======== ========= =============== ===================================
-Run  Stage reached                 WNS, ps   TNS, ps    Hold, ps   Over- Router   Cells     Area, um2       Note
-                                                                   flow  DRC               (cells / die)
-==== ============================= ========= ========== ========== ===== ======== ========= =============== ===================================
-1    routed, whole sign-off        +33.6     0          +5.6       0     0        59,778    9,024 / 40,157  first layout; bench not built yet
-2    routed, power and IR          +12.5     0          +5.8       0     0        —         —               M5 at 2.7 um; IR 2.35% over M9 straps
-3    routed, power and IR          +7.5      0          +12.2      0     0        —         —               M8, M9 at 10.8 um; bumps; IR 3.46%
-4    routed, whole sign-off        +80.6     0          +12.1      0     0        —         9,055 / 40,157  M7 at 5.4 um, tags apart; IR 2.99%;
-                                                                                                            port buffer missing
-5    routed, ECO, whole sign-off   +60.4     0          +12.1      0     0        59,965    9,056 / 40,157  SIGNOFF PASS
-==== ============================= ========= ========== ========== ===== ======== ========= =============== ===================================
+=== ======= =========================== ======= ======= ======== ======== ========== ====== ============== =====================================================================
+Run Commit  Stage reached               WNS, ps TNS, ps Hold, ps Overflow Router DRC Cells  Cell area, um2 Note
+=== ======= =========================== ======= ======= ======== ======== ========== ====== ============== =====================================================================
+1           routed, whole sign-off      +33.6   0       +5.6     0        0          59,778 9,024          first layout; bench not built yet
+2           routed, power and IR        +12.5   0       +5.8     0        0          —      —              M5 at 2.7 um; IR 2.35% over M9 straps
+3           routed, power and IR        +7.5    0       +12.2    0        0          —      —              M8, M9 at 10.8 um; bumps; IR 3.46%
+4           routed, whole sign-off      +80.6   0       +12.1    0        0          —      9,055          M7 at 5.4 um, tags apart; IR 2.99%; port buffer missing
+5   b98afe0 routed, ECO, whole sign-off +60.4   0       +12.1    0        0          59,965 9,056          SIGNOFF PASS; port registers 38.3 ps off the mean
+6           routed, ECO (flow only)     +10.9   0       +7.7     0        0          60,047 —              late port registers moved to leaves; 18.6 ps off
+7           routed, ECO (flow only)     +30.3   0       +9.2     0        0          57,751 —              delay cells allowed; only leaves 100 um away qualify; 40.4 ps off
+8           clock tree (flow only)      −70.7   —       +14.7    —        —          —      —              own buffer for a late register; 51.6 ps off; stopped
+9           routed, ECO (flow only)     +20.0   0       +0.4     0        0          56,728 —              macro clock buffers beside their leaves; 19.7 ps off
+10          routed, ECO, whole sign-off +39.2   0       +10.5    0        0          57,017 8,700          M8, M9 at 2 um; IR 2.37%; slew over at 3 delay cells
+11  0b6c4b7 routed, ECO, whole sign-off +39.7   0       +8.1     0        0          57,019 8,700          slew repair after hold repair; SIGNOFF PASS
+12          routed, ECO (flow only)     +42.4   0       +2.1     0        0          57,358 —              delay cells for hold repair alone, barred again for slew repair
+13  16896b6 routed, ECO, whole sign-off +41.4   0       +10.1    0        0          57,359 8,752          delay cells kept for slew repair; SIGNOFF PASS; 14.4 ps off; IR 2.36%
+=== ======= =========================== ======= ======= ======== ======== ========== ====== ============== =====================================================================
 
-A dash is a figure that was not recorded. Runs 2 and 3 were judged on the flow's own figures (WNS, hold) and sign-off's
-power and IR checks alone. Run 1's WNS and hold are sign-off's; the flow read
-+30.0 and +9.8 ps. Run 5 is the signed-off layout; its figures are in
-``runs/signoff.csv`` and its verdict lines in ``runs/signoff_b98afe0.txt``.
+A dash is a figure that was not recorded. Runs 2 and 3 were judged on the
+flow's own figures (WNS, hold) and sign-off's power and IR checks alone. Run
+1's WNS and hold are sign-off's; the flow read +30.0 and +9.8 ps. Run 10 ran
+the whole sign-off on a copy of the configuration that pointed at its own
+layout folder. Runs 1 to 5 are described in the records *First layout and
+sign-off*, *Power grid against the bump sites* and *ECO: port buffer*, and runs 6 to 13
+in *Clock tree, hold cells and top straps*.
+
+Run 13 is the signed-off layout. Its figures are in ``runs/signoff.csv`` and
+its verdict lines in ``runs/signoff_16896b6.txt``. Run 5's verdict lines are
+kept in ``runs/signoff_b98afe0.txt``.

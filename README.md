@@ -6,7 +6,7 @@ bytes in GCM blocks, encrypts them with AES-128 or AES-256 GCM under a
 per-flow context held in a 256-entry cache, and streams the records out with
 header and tag. It is one flat block, `orford_txg`, in ASAP7 at 1.1 GHz, with
 21 SRAM macros of the new memory release (16 of 256x64, one 128x64, four
-64x28) and 59,965 placed cells.
+64x28) and 57,359 placed cells.
 
 ![Layout of orford_txg](runs/orford_txg.png)
 
@@ -16,13 +16,12 @@ walker and stitcher to the west, cipher, GHASH and tag inserter to the east.
 
 ## Status
 
-The layout built from commit `b98afe0` passed the whole sign-off command:
+The layout built from commit `16896b6` passed the whole sign-off command:
 `SIGNOFF PASS orford_txg: 28 passed` (verdict lines in
-`runs/signoff_b98afe0.txt`, figures in `runs/signoff.csv`), and the project's
+`runs/signoff_16896b6.txt`, figures in `runs/signoff.csv`), and the project's
 own checks below pass on it. Every figure in the table comes from that run
-unless it names another. Later commits extended the testbench (a rekey
-after a flush) and the documents; the extended bench passes sign-off's
-design and bench checks, and the design and layout are unchanged.
+(run 13 in `runs/runs.rst`) unless it names another. Later commits change
+only documents and run records.
 
 RTL freeze is declared at commit `568266f`, the last change under `rtl/`. The
 outline is fixed from that commit's scan netlist at 52% starting utilization
@@ -31,20 +30,21 @@ outline is fixed from that commit's scan netlist at 52% starting utilization
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +60.4 ps | sign-off, func mode |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +12.1 ps | sign-off, func and shift |
-| Ring clock and shift mode | 10 ns | +5.64 ns setup (shift, SS) | sign-off |
+| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +41.4 ps | sign-off, func mode |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +10.1 ps | sign-off, func and shift |
+| Ring clock and shift mode | 10 ns | +5.66 ns setup (shift, SS) | sign-off |
 | Port budgets (west 410, east 360, north 500, south 4000 ps) | as stated | met | sign-off slack and sdc |
-| Static IR drop, bumps every 43.2 x 40 um a rail | 3% a rail | 2.99% (VDD, 20.96 mV) | sign-off ir |
-| SLVT share of instances | <= 28% | 12.6% | `scripts/check_vt.py` |
+| Port registers from the mean clock arrival | 30 ps | 14.4 ps | sign-off port skew |
+| Static IR drop, bumps every 43.2 x 40 um a rail | 3% a rail | 2.36% (VDD, 16.54 mV) | sign-off ir |
+| SLVT share of instances | <= 28% | 12.4% | `scripts/check_vt.py` |
 | Signal layers | M1 to M7 | M2 to M7 used, power on M8 and M9 | sign-off routing, `check_floorplan.py` |
 | Keep-out 12 x 12 um, no cells, no M1 to M3 | empty | empty | `scripts/check_floorplan.py` |
-| Outline 3:2, 52% starting utilization | 3:2, 52% | 3:2, 51.9% (55.4% routed) | floorplan record |
+| Outline 3:2, 52% starting utilization | 3:2, 52% | 3:2, 51.9% (54.6% routed) | floorplan record, sign-off |
 | Context lookup | <= 5 cycles | 5 cycles on all 81 lookups | `scripts/lookup_trace.sh` |
 | Sustained workload, 256-bit keys | <= 7.0 cycles a block | 5.011 | bench workload run (goal) |
 | GHASH digit step | one cycle | one cycle, timed at 909 ps | RTL and sign-off slack |
 | Netlist uses release shapes only | release | 21 macros, all in the release | `scripts/memory_release.py` |
-| Size | about 50,000 placed cells (ceiling 100,000) | 59,965 placed, 46,817 synthesized | sign-off size, placement |
+| Size | about 50,000 placed cells (ceiling 100,000) | 57,359 placed, 46,817 synthesized | sign-off size, placement |
 | DRC, LVS, router | no violation | 0, clean, 0 | sign-off drc, lvs, routing |
 | Coverage | 90% lines and branches | 99.3% lines, 98.4% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | sign-off mutants |
@@ -55,31 +55,33 @@ estimates, so they are estimates.
 
 Every test and run that the review table (`doc/design_review.rst`) names as
 a cover passes: the eight bench runs, the lookup trace, the two protocol
-models, the floorplan check and picture. The trial synthesis record lacks the
-planned placement of a single AES unit.
+models, the floorplan check and picture. The own checks below were run on
+the layout of `16896b6` and pass.
 
 ### Open items and weaknesses
 
-- The plan asks for every port register within 30 ps of the mean clock
-  arrival. Sign-off's port skew is 38.3 ps and the flow's own report 43.5 ps.
-  Sign-off's own bound for ASAP7 (5% of the period) passes and the port
-  budgets are met, but the plan's 30 ps is missed. It is listed in
-  `signoff/pending` as `port_register_offset`.
-- The IR margin is 0.04 mV. The tag cluster is the peak, because the
-  fakeram Liberty gives each 64x28 macro the same 3 mW as a 256x64 one
-  (`runs/grid_and_bumps.rst`). The bump pitch is our assumption for the
-  chip's bump map.
-- 8,603 of the placed cells are hold buffers, mostly on the macros' inputs
-  and on scan paths, which puts the block 20% over the planned 50,000 cells.
-- The S-box form was chosen on synthesis slack of one AES unit. The planned
-  placement of that unit alone in both forms was not run
-  (`runs/trial_synthesis.rst`).
+No sign-off item is open, and `signoff/pending` is gone with its last row.
+What remains are weaknesses of the design and its checks:
+
+- The IR drop is 2.36% against 3%, with the bump sites as we assumed them
+  (one bump a rail every 43.2 x 40 um). The tag cluster is the peak, because
+  the fakeram Liberty gives each 64x28 macro the power of a 256x64 one
+  (`runs/grid_and_bumps.rst`).
+- 5,864 of the placed cells are hold buffers, and the block is 15% over the
+  planned 50,000 placed cells.
+- Hold at FF has 10.1 ps and setup at SS 41.4 ps. Both worst paths are
+  port paths (`fil_rsp_data` into the cache's response register,
+  `fil_rsp_valid` into its response clock gate).
+- Placed alone, one AES unit has 43 to 106 ps more slack with the table
+  S-box than with the composite one that the slice uses. We kept the
+  composite form, which meets 909 ps and costs 3,600 fewer cells a unit
+  (`runs/unit_placement.rst`).
 - Four mutants survive. Each was traced in the RTL and changes no port under
   any input (a redundant error flag, registers that are always reloaded
   before use, a reset term on data registers that only a valid bit reads, a
   flush-time guard that no lookup can reach).
 - ASAP7 has no sign-off DRC deck beyond the flow's. Sign-off's drc check runs
-  that deck and counts the 109,390 markers that stock blocks also show
+  that deck and counts the 118,342 markers that stock blocks also show
   separately. Its LVS traces metal to pins and extracts no device.
 - The Murphi models are at the smallest colliding size (two flows on one
   entry; three flows on a two-way set, five fragments). They leave out the
@@ -102,6 +104,7 @@ the model check) do the rest.
 | `make signoff` | the whole sign-off command, then the project's own checks |
 | `make ci` | the test command that CI runs (`.ci/run`) |
 | `make model` | the reference model's checks and the two protocol models with their planted faults |
+| `make unit-trial` | one AES unit synthesized and placed with each S-box form |
 
 `make ci` runs sign-off's lock, design, bench, coverage and mutant checks,
 the reference model against published vectors, the four-state reset check,
