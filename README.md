@@ -20,8 +20,13 @@ The layout built from commit `16896b6` passed the whole sign-off command:
 `SIGNOFF PASS orford_txg: 28 passed` (verdict lines in
 `runs/signoff_16896b6.txt`, figures in `runs/signoff.csv`), and the project's
 own checks below pass on it. Every figure in the table comes from that run
-(run 13 in `runs/runs.rst`) unless it names another. Later commits change
-only documents and run records.
+(run 13 in `runs/runs.rst`) unless it names another. With the release bars
+(`signoff run --release`, which fails on any open item) the same layout
+gives `SIGNOFF PASS orford_txg: 29 passed`, run at commit `19f81dc`
+(`runs/signoff_release_19f81dc.txt`). Later commits add the unit placement
+trial and change documents, run records and the way the synthesis scripts
+read the libraries. The slice's netlist and final DEF were compared by
+content after them and are unchanged.
 
 RTL freeze is declared at commit `568266f`, the last change under `rtl/`. The
 outline is fixed from that commit's scan netlist at 52% starting utilization
