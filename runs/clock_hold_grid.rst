@@ -5,7 +5,7 @@ The layout of run 5 (commit b98afe0) signed off, but it left three things
 short of the plan: the farthest port register sat 38.3 ps from the mean
 clock arrival by sign-off (43.5 ps by the flow) against the plan's 30 ps,
 8,759 of its 59,965 cells were hold buffers, and the worst static drop was
-2.99% against a limit of 3%. Runs 6 to 13 in *Runs* took these on. Each
+2.99% against a limit of 3%. Runs 6 to 14 in *Runs* took these on. Each
 layout run takes about three minutes, and a whole sign-off about nine.
 
 Port registers
@@ -52,6 +52,13 @@ apart. The route stage now repairs design rules once more after hold repair
 cells barred, and hold repair alone may add them (run 13). Barring them
 again before the slew repair (run 12) swapped them back to buffers and left
 2.1 ps of hold, so they stay allowed for it.
+
+We also fed each macro's clock buffer from one tree level above its leaf,
+so that the macros clock ahead of the registers and their inputs need less
+hold delay (run 14, at 4 threads rather than the flow's 8). It saved 526
+hold buffers, but the flow's setup fell from +40.5 to +30.5 ps and hold from
++9.6 to 0.0 ps, on a scan input, so we kept the macros at the registers'
+level.
 
 Top straps
 ----------

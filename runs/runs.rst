@@ -25,6 +25,7 @@ Run Commit  Stage reached               WNS, ps TNS, ps Hold, ps Overflow Router
 11  0b6c4b7 routed, ECO, whole sign-off +39.7   0       +8.1     0        0          57,019 8,700          slew repair after hold repair; SIGNOFF PASS
 12          routed, ECO (flow only)     +42.4   0       +2.1     0        0          57,358 —              delay cells for hold repair alone, barred again for slew repair
 13  16896b6 routed, ECO, whole sign-off +41.4   0       +10.1    0        0          57,359 8,752          delay cells kept for slew repair; SIGNOFF PASS; 14.4 ps off; IR 2.36%
+14          routed, ECO (flow only)     +30.5   0       −0.0     0        0          56,664 —              macro clocks one tree level earlier, 4 threads; not taken
 === ======= =========================== ======= ======= ======== ======== ========== ====== ============== =====================================================================
 
 A dash is a figure that was not recorded. Runs 2 and 3 were judged on the
@@ -32,7 +33,7 @@ flow's own figures (WNS, hold) and sign-off's power and IR checks alone. Run
 1's WNS and hold are sign-off's; the flow read +30.0 and +9.8 ps. Run 10 ran
 the whole sign-off on a copy of the configuration that pointed at its own
 layout folder. Runs 1 to 5 are described in the records *First layout and
-sign-off*, *Power grid against the bump sites* and *ECO: port buffer*, and runs 6 to 13
+sign-off*, *Power grid against the bump sites* and *ECO: port buffer*, and runs 6 to 14
 in *Clock tree, hold cells and top straps*.
 
 Run 13 is the signed-off layout. Its figures are in ``runs/signoff.csv`` and
