@@ -57,7 +57,7 @@ We also fed each macro's clock buffer from one tree level above its leaf,
 so that the macros clock ahead of the registers and their inputs need less
 hold delay (run 14, at 4 threads rather than the flow's 8). It saved 526
 hold buffers, but the flow's setup fell from +40.5 to +30.5 ps and hold from
-+9.6 to 0.0 ps, on a scan input, so we kept the macros at the registers'
++9.6 to -0.01 ps, a miss on a scan input, so we kept the macros at the registers'
 level.
 
 Top straps

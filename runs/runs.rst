@@ -25,7 +25,7 @@ Run Commit  Stage reached               WNS, ps TNS, ps Hold, ps Overflow Router
 11  0b6c4b7 routed, ECO, whole sign-off +39.7   0       +8.1     0        0          57,019 8,700          slew repair after hold repair; SIGNOFF PASS
 12          routed, ECO (flow only)     +42.4   0       +2.1     0        0          57,358 —              delay cells for hold repair alone, barred again for slew repair
 13  16896b6 routed, ECO, whole sign-off +41.4   0       +10.1    0        0          57,359 8,752          delay cells kept for slew repair; SIGNOFF PASS; 14.4 ps off; IR 2.36%
-14          routed, ECO (flow only)     +30.5   0       −0.0     0        0          56,664 —              macro clocks one tree level earlier, 4 threads; not taken
+14          routed, ECO (flow only)     +30.5   0       −0.01    0        0          56,664 —              macro clocks one tree level earlier, 4 threads; not taken
 === ======= =========================== ======= ======= ======== ======== ========== ====== ============== =====================================================================
 
 A dash is a figure that was not recorded. Runs 2 and 3 were judged on the
