@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements, with
 concrete cases worked through it and its budgets recomputed. Each fault that
 could be shown is listed below with its failing case, its severity, the fix
 now in the specification (or the reason for none) and the test or run meant
-to cover it. Rows 21 to 26 come from a second review of the same kind. This
+to cover it. Rows 21 to 26 come from a second review of the same kind, and row 27 from
+the layouts that followed. This
 table names the intended cover. Which of these checks pass is kept in the
 README's status table, and the runs in runs/.
 
@@ -120,7 +121,8 @@ README's status table, and the runs in runs/.
      - Choosing R = 3 by cell count could read as logic added for size.
      - minor
      - None. R is a sizing parameter of the statement of work with an
-       accepted range of 2 to 3, and R = 3 also gives the 7.0 goal slack.
+       accepted range of 2 to 3, and R = 3 also gave the 7.0 goal slack.
+       Row 27 later set R = 2 from the placed counts.
      - R choice in the trial synthesis record in runs/
    * - 14
      - The macros' supply is on horizontal M4 stripes that M6 straps cannot
@@ -222,3 +224,12 @@ README's status table, and the runs in runs/.
        sequencer's record of the previous flow, so the next fragment takes
        the new context from the store.
      - ``+test=flush``, with a flow rekeyed after the flush
+   * - 27
+     - With R = 3 the routed design held 57,359 cells, 15% over the planned
+       50,000, because the layout adds about a quarter to the synthesized
+       count.
+     - moderate
+     - R = 2 (``UNITS = 2``), an RTL change after freeze. Two units give one
+       block every 7 cycles, the goal itself.
+     - Synthesis and placement counts at R = 2 and R = 3 (run record *Trial
+       synthesis*), ``+test=workload`` (6.989 cycles a block)

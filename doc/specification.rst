@@ -270,10 +270,11 @@ The S-box form sets both the size and the depth of a round. The plan put a
 table-S-box unit near 20,000 cells and a composite-field unit near 7,000.
 Trial synthesis gave 8,733 and 5,319 cells, with the two forms within a few
 picoseconds of each other at 909 ps, so we use the composite form. R is the
-sizing parameter, between 2 and 3: the slice came to 42,307 cells at R = 2
-and 47,182 at R = 3, and with scan and the layout's buffers R = 3 lands
-nearest the planned 50,000 placed cells, so R = 3. It also leaves the 7-cycle
-goal margin (4.67 cycles a block from AES at R = 3). The run record *Trial
+sizing parameter, between 2 and 3, and is set to come nearest the planned
+50,000 placed cells. The routed design holds about 1.25 times the
+synthesized cells, so R = 2 places about 52,500 cells and R = 3 placed
+57,359, and R = 2. Two units meet the 7-cycle goal exactly (6.989 cycles a
+block in the workload run, against 5.011 at R = 3). The run record *Trial
 synthesis* has the figures. One unit was later placed in each form
 (``make unit-trial``, run record *Placement of one AES unit*). Placed slack
 at SS favours the table form by 43 to 106 ps, and the composite unit still

@@ -1,6 +1,6 @@
 // orford_txg: inline AES-GCM transmit gather slice
 module orford_txg #(
-  parameter UNITS = 3,
+  parameter UNITS = 2,
   parameter SBOX  = "composite"
 ) (
   input  wire         clk,

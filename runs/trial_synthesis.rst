@@ -27,12 +27,35 @@ plan had expected about 7,000 cells for a composite unit and 20,000 for a
 table unit; the synthesized units are far smaller, which is why the slice at
 R = 2 came to 42,000 cells and not the planned 50,000.
 
-R is the statement of work's sizing parameter, between 2 and 3. Each unit
-adds 4,875 cells. Scan flops and the layout's repair and hold buffers add
-10 to 25% on top of the synthesized count, so R = 3 lands nearest the planned
-50,000 placed cells, and it also gives the 7-cycle throughput goal margin
-(the cipher's own bench measured 7.000 cycles a block at R = 2, so any stall
-would have missed the goal, and 4.666 at R = 3). The top sets ``UNITS = 3``.
+R is the statement of work's sizing parameter, between 2 and 3, and is set
+to come nearest the planned 50,000 placed cells. We first chose R = 3,
+expecting scan and the layout's buffers to add 10 to 25% to the synthesized
+count. The layouts since then measured it, and R = 2 is the nearer one:
 
-The routed design later held 59,778 cells, 8,603 of them hold buffers (run
-record "First layout and sign-off").
+=== =========== ================= =================== ============ ===============
+R   Synthesized Placed, placement Placed, routed      Hold buffers Workload, cycles
+                stage                                              a block
+=== =========== ================= =================== ============ ===============
+3   46,817      51,042            57,359 (run 13)     5,864        5.011
+2   41,773      45,747            52,527 (run 15)     6,408        6.989
+=== =========== ================= =================== ============ ===============
+
+Each round unit adds about 5,000 synthesized cells, and the routed design
+holds 1.23 to 1.26 times the synthesized count. Run 15 is the layout flow
+of run 13 on the netlist with ``UNITS = 2``, before the hold work that
+followed (run record *Hold cells by endpoint class*). The workload figures
+are the bench's ``+test=workload`` run (sign-off's bench check, figure
+``bench_cycles_per_block``), whose goal is 7.0 with 256-bit keys.
+
+At R = 2 the two units give exactly one block every 7 cycles, so the
+workload has no margin beyond what the measured window leaves: 2,554 blocks
+in 17,850 cycles, 28 cycles under the bound, because the window runs from
+the first output beat to the last. We planted one idle AES cycle at the first
+block of every fragment in a scratch copy of the sequencer (the first issue
+after each fragment's issue context loads was held back one cycle) and ran
+the bench there. The workload figure went from 6.989 to 6.992 (17,858
+cycles), still under 7.0, since the window holds 21 fragments and the held
+cycle cost only 8 cycles in all. A stall at every switch would have to cost
+about two cycles to miss the goal. The copy was not committed.
+
+The top sets ``UNITS = 2``.
