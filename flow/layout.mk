@@ -12,7 +12,7 @@ define pnr_stage
 	$(PNR_ENV) $(PNR_RUN) $< > $(basename $@).log 2>&1 || (tail -30 $(basename $@).log; exit 1)
 endef
 
-.PHONY: outline floorplan pdn place cts route eco final views layout gds picture check-floorplan
+.PHONY: outline floorplan pdn supply place cts route eco final views layout gds picture check-floorplan
 
 outline: $(PNR_NETLIST) $(PNR_COMMON)
 	mkdir -p $(PNR_DIR)
@@ -25,6 +25,11 @@ $(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/scan.tcl $(PNR_COMMON) $(PNR
 pdn: $(PNR_DIR)/2_pdn.odb
 $(PNR_DIR)/2_pdn.odb: flow/pdn.tcl $(PNR_DIR)/1_floorplan.odb
 	$(pnr_stage)
+
+# Bump sites on the grid's M9 straps, for sign-off's IR check; sign-off compares the committed copy
+supply: $(PNR_DIR)/supply.toml
+$(PNR_DIR)/supply.toml: scripts/bump_sites.py $(PNR_DIR)/2_pdn.odb
+	$(PYTHON) scripts/bump_sites.py --def $(PNR_DIR)/2_pdn.def --out $@
 
 place: $(PNR_DIR)/3_place.odb
 $(PNR_DIR)/3_place.odb: flow/place.tcl flow/scan.tcl $(PNR_DIR)/2_pdn.odb
@@ -62,7 +67,7 @@ $(PNR_DIR)/orford_txg.png: flow/picture.tcl $(PNR_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_FILE=$(abspath $@) \
 		RELEASE_DIR=$(BUILD)/release openroad -gui -no_init flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
 
-layout: final views gds picture
+layout: final views gds picture supply
 
 # Floorplan and scan targets on the placed design; each broken case derived from it must fail
 check-floorplan: $(PNR_DIR)/3_place.odb

@@ -1,4 +1,4 @@
-include = "signoff/orford_txg.limits.toml"
+include = ["signoff/orford_txg.limits.toml", "signoff/supply.toml"]
 design = "design.json"
 patience = 3
 
@@ -75,7 +75,7 @@ what = "unread_input"
 names = ["pay_tkeep", "pay_tlast"]
 reason = "each fragment's length fixes which lanes and beats carry its payload, so keep and last add nothing"
 
-# Supply feed: the chip's bumps, each rail in columns 43.2 um apart and rows 40 um apart, on the M9 straps
-[power]
-sources.VDD = [["M9", 11.34, 21.81], ["M9", 11.34, 61.81], ["M9", 11.34, 101.81], ["M9", 11.34, 141.81], ["M9", 54.54, 21.81], ["M9", 54.54, 61.81], ["M9", 54.54, 101.81], ["M9", 54.54, 141.81], ["M9", 97.74, 21.81], ["M9", 97.74, 61.81], ["M9", 97.74, 101.81], ["M9", 97.74, 141.81], ["M9", 140.94, 21.81], ["M9", 140.94, 61.81], ["M9", 140.94, 101.81], ["M9", 140.94, 141.81], ["M9", 184.14, 21.81], ["M9", 184.14, 61.81], ["M9", 184.14, 101.81], ["M9", 184.14, 141.81], ["M9", 227.34, 21.81], ["M9", 227.34, 61.81], ["M9", 227.34, 101.81], ["M9", 227.34, 141.81]]
-sources.VSS = [["M9", 38.34, 21.81], ["M9", 38.34, 61.81], ["M9", 38.34, 101.81], ["M9", 38.34, 141.81], ["M9", 81.54, 21.81], ["M9", 81.54, 61.81], ["M9", 81.54, 101.81], ["M9", 81.54, 141.81], ["M9", 124.74, 21.81], ["M9", 124.74, 61.81], ["M9", 124.74, 101.81], ["M9", 124.74, 141.81], ["M9", 167.94, 21.81], ["M9", 167.94, 61.81], ["M9", 167.94, 101.81], ["M9", 167.94, 141.81], ["M9", 211.14, 21.81], ["M9", 211.14, 61.81], ["M9", 211.14, 101.81], ["M9", 211.14, 141.81]]
+# The supply feed is written from the layout's straps by scripts/bump_sites.py
+[[rebuilt]]
+committed = "signoff/supply.toml"
+built = "build/pnr/supply.toml"
