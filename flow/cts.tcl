@@ -51,11 +51,13 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# Each macro gets a buffer of its own, fed from the same net as the nearest leaf buffer of its
-# clock's tree, so that it sits at the registers' level. Hung on a leaf itself, a macro clock
-# pin (25 fF) would slow that leaf and its registers. The buffer stands beside that leaf and
-# drives the wire to the macro: placed at the macro, its wire of up to 60 um loaded the tree
-# net, and the registers behind that net arrived 40 ps after the mean.
+# Each macro gets a buffer of its own, fed from the tree above the nearest leaf buffer of its
+# clock's tree. Hung on a leaf itself, a macro clock pin (25 fF) would slow that leaf and its
+# registers. The buffer stands beside the tree buffer whose input it shares and drives the wire
+# to the macro: placed at the macro, that wire loaded the tree net, and the registers behind it
+# arrived 40 ps after the mean. Fed at the leaves' level, the macros were clocked up to 60 ps
+# after the registers that drive them at SS, and with the macros' 50 ps hold time every write
+# data pin needed two or three hold cells, so they are fed the set number of levels higher.
 set count 0
 foreach {inst net} $macro_clocks {
   set pin_box [[$inst findITerm clk] getBBox]
@@ -78,26 +80,42 @@ foreach {inst net} $macro_clocks {
     [$inst findITerm clk] connect $net
     continue
   }
-  set buffer [odb::dbInst_create [block] [$best getMaster] clkbuf_macro_$count]
+  set feed [[$best findITerm A] getNet]
+  set beside $best
+  for {set level 0} {$level < $macro_clock_lead} {incr level} {
+    set driver ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set feed [[$driver findITerm A] getNet]
+    set beside $driver
+  }
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cts_root_buffer] clkbuf_macro_$count]
   set leaf_net [odb::dbNet_create [block] clknet_macro_$count]
   $leaf_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $leaf_net
   [$inst findITerm clk] connect $leaf_net
-  $buffer setLocation {*}[$best getLocation]
+  $buffer setLocation {*}[$beside getLocation]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s fed beside %s, %.1f um away" [$inst getName] [$best getName] [um $best_distance]]
+  puts [format "cts: %s fed from %s beside %s" [$inst getName] [$feed getName] [$beside getName]]
   incr count
 }
 detailed_placement
 
-# The chains are cut again along the leaves of the tree. Flops on one leaf follow each other,
-# so few links cross between leaves, where skew and derates would ask for hold buffers.
-scan_stitch leaf_order
-
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 load_constraints
+estimate_parasitics -placement
+
+# The chains are cut again along the leaves of the tree. Flops on one leaf follow each other,
+# and within a chain the leaves run from the latest clock arrival to the earliest.
+scan_stitch leaf_order arrival_order
 estimate_parasitics -placement
 report_clock_latency -corner [lindex $corners 0]
 report_clock_skew -corner [lindex $corners 0]
@@ -152,7 +170,10 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_targets clk
 
-repair_setup_hold
+# Hold is repaired only once the routes are known: with the placement's wire estimate a
+# macro's clock wire read 45 ps where the routed one gives 20, and hold repair here padded
+# every macro input for the difference.
+repair_setup
 cap_slvt
 detailed_placement
 check_placement -verbose

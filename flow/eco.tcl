@@ -1,10 +1,20 @@
-# ECO on the routed database: a buffer of its own at every switching port that repair left bare
+# ECO on the routed database: a buffer of its own at every switching port that repair left bare,
+# and hold repair on the extracted routes
 source flow/setup.tcl
 
 set ::clock_tree_built 1
 load_stage 5_route
 load_constraints
+foreach corner $corners {
+  read_spef -corner $corner $pnr_dir/5_route.spef
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
+report_worst_slack -max
+report_worst_slack -min
+set routed {}
+foreach inst [[block] getInsts] {
+  dict set routed [$inst getName] 1
+}
 
 # Timing repair may hang logic straight on a port net, and sign-off wants a buffer between every
 # port and the logic behind it. Clock ports are left to the tree.
@@ -45,10 +55,24 @@ foreach bterm [[block] getBTerms] {
 }
 puts "eco: [llength $touched] ports buffered"
 
+# Hold on the extracted routes; the nets of every new buffer are routed anew
+repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options hold_repair]
+foreach inst [[block] getInsts] {
+  if {![dict exists $routed [$inst getName]] && ![string match eco_port* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+}
+set touched [lsort -unique $touched]
+puts "eco: [llength $touched] nets to route again"
+
 # Only the new buffers move; the rest stays where the router saw it
 set moved {}
 foreach inst [[block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_port* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend moved $inst
   }

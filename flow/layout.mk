@@ -12,7 +12,7 @@ define pnr_stage
 	$(PNR_ENV) $(PNR_RUN) $< > $(basename $@).log 2>&1 || (tail -30 $(basename $@).log; exit 1)
 endef
 
-.PHONY: outline floorplan pdn supply place cts route eco final views layout gds picture check-floorplan
+.PHONY: outline floorplan pdn supply place cts route eco final views layout gds picture hold-report check-floorplan
 
 outline: $(PNR_NETLIST) $(PNR_COMMON)
 	mkdir -p $(PNR_DIR)
@@ -43,8 +43,11 @@ route: $(PNR_DIR)/5_route.odb
 $(PNR_DIR)/5_route.odb: flow/route.tcl $(PNR_DIR)/4_cts.odb
 	$(pnr_stage)
 
+$(PNR_DIR)/5_route.spef: flow/extract.tcl $(PNR_DIR)/5_route.odb
+	$(PNR_ENV) $(PNR_RUN) $< > $(PNR_DIR)/5_extract.log 2>&1 || (tail -30 $(PNR_DIR)/5_extract.log; exit 1)
+
 eco: $(PNR_DIR)/5_eco.odb
-$(PNR_DIR)/5_eco.odb: flow/eco.tcl $(PNR_DIR)/5_route.odb
+$(PNR_DIR)/5_eco.odb: flow/eco.tcl $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.spef
 	$(pnr_stage)
 
 final: $(PNR_DIR)/6_final.odb
@@ -68,6 +71,11 @@ $(PNR_DIR)/orford_txg.png: flow/picture.tcl $(PNR_DIR)/6_final.odb
 		RELEASE_DIR=$(BUILD)/release openroad -gui -no_init flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
 
 layout: final views gds picture supply
+
+# Hold buffers by the class of endpoint they serve, at FF on the final parasitics
+hold-report: $(PNR_DIR)/6_final.odb
+	$(PNR_ENV) CORNERS=ff $(PNR_RUN) flow/hold_report.tcl > $(PNR_DIR)/hold_report.log 2>&1 || (tail -30 $(PNR_DIR)/hold_report.log; exit 1)
+	cat $(PNR_DIR)/reports/hold_cells_ff.txt
 
 # Floorplan and scan targets on the placed design; each broken case derived from it must fail
 check-floorplan: $(PNR_DIR)/3_place.odb

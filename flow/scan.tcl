@@ -152,6 +152,26 @@ proc leaf_order {flops} {
   return $ordered
 }
 
+# Within one chain, leaves from the latest clock arrival to the earliest, each leaf's flops in the
+# order given. A link then never launches from a leaf that is clocked ahead of the leaf it feeds,
+# so shift paths need no hold delay beyond what a link inside one leaf needs.
+proc arrival_order {flops} {
+  set leaves {}
+  foreach flop $flops {
+    dict lappend leaves [[iterm_net $flop CLK] getName] $flop
+  }
+  set keyed {}
+  dict for {leaf members} $leaves {
+    set arrival [get_property [get_pins [[lindex $members 0] getName]/CLK] arrival_max_rise]
+    lappend keyed [list $arrival $members]
+  }
+  set ordered {}
+  foreach item [lsort -real -decreasing -index 0 $keyed] {
+    lappend ordered {*}[lindex $item 1]
+  }
+  return $ordered
+}
+
 # Net that a chain starts from: the scan input port's net, or the output of its port buffer
 proc chain_head {port} {
   set net [port_net $port]
@@ -242,8 +262,8 @@ proc net_name {net} {
 }
 
 # Stitch all chains anew in the order that the given proc sets: eight core chains of equal
-# length over clk, one ring chain over rng_clk
-proc scan_stitch {order} {
+# length over clk, one ring chain over rng_clk. A second proc may reorder each chain's flops.
+proc scan_stitch {order {chain_order ""}} {
   set core {}
   set ring {}
   set loose {}
@@ -268,10 +288,18 @@ proc scan_stitch {order} {
   for {set k 0} {$k < $chains} {incr k} {
     set first [expr {$k * $total / $chains}]
     set last [expr {($k + 1) * $total / $chains - 1}]
-    lappend loose [net_name [stitch_chain [lrange $core $first $last] "scan_in\[$k\]" "scan_out\[$k\]"]]
+    set chain [lrange $core $first $last]
+    if {$chain_order ne ""} {
+      set chain [$chain_order $chain]
+    }
+    lappend loose [net_name [stitch_chain $chain "scan_in\[$k\]" "scan_out\[$k\]"]]
     lappend lengths [expr {$last - $first + 1}]
   }
-  lappend loose [net_name [stitch_chain [$order $ring] rng_scan_in rng_scan_out]]
+  set ring [$order $ring]
+  if {$chain_order ne ""} {
+    set ring [$chain_order $ring]
+  }
+  lappend loose [net_name [stitch_chain $ring rng_scan_in rng_scan_out]]
   puts "scan: core chains [join $lengths { }], ring chain [llength $ring]"
 
   foreach name [lsort -unique $loose] {

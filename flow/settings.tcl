@@ -16,8 +16,8 @@ set target_utilization 0.52
 set core_aspect 1.5
 set pin_margin_x 3.24
 set pin_margin_y 2.16
-set die_area {0 0 245.430 163.620}
-set core_area {3.240 2.160 242.190 161.460}
+set die_area {0 0 240.570 160.380}
+set core_area {3.240 2.160 237.330 158.220}
 
 # Macro rows
 set macro_channel 7.0
@@ -92,14 +92,21 @@ set slvt_cap 0.28
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30
+# Macros are clocked from one tree level above the leaves beside them, about 30 ps at SS
+# ahead of the registers' level
+set macro_clock_lead 1
 set cts_insertion_target 380
-set hold_margin 15
 # Port registers further than this from the mean arrival move to a leaf within the window of it
 set port_register_offset 20
 set port_leaf_window 10
 set port_leaf_reach 30
 
 # Routing
+# Hold is repaired on the global routes to a margin of 5 ps, and once more on the extracted
+# detailed routes in the ECO stage to 6 ps. Sign-off's extraction gives short paths a little less
+# capacitance than the flow's, and read a macro write data pin 3.8 ps worse (-1.4 against +2.4 ps).
+set hold_margin 5
+set eco_hold_margin 6
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15}

@@ -121,11 +121,15 @@ proc write_logic_netlist {file} {
 # Setup, then hold. Only hold repair may add the delay cells, which fall under the barred *xp*
 # sizes: one gives the delay of two or three small buffers, but on a data path it is slow. They
 # stay allowed afterwards, so that a later repair of slew can size them rather than swap them out.
-proc repair_setup_hold {} {
+proc repair_setup {} {
   set_dont_use [get_lib_cells $::hold_cells]
   repair_timing -setup
   unset_dont_use [get_lib_cells $::hold_cells]
-  repair_timing -hold -hold_margin $::hold_margin
+}
+
+proc repair_setup_hold {} {
+  repair_setup
+  repair_timing -hold -hold_margin $::hold_margin {*}[tool_options hold_repair]
 }
 
 proc block {} {
