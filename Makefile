@@ -120,12 +120,4 @@ ci:
 	@echo "CI PASS"
 
 # Hand-off views for chip integration
-HANDOFF := $(BUILD)/handoff
-handoff: layout
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/pnr/orford_txg.gds $(BUILD)/pnr/orford_txg.lef $(BUILD)/pnr/orford_txg_ss.lib \
-		$(BUILD)/pnr/orford_txg_ff.lib $(BUILD)/pnr/orford_txg.v $(BUILD)/pnr/orford_txg.ss.spef \
-		$(BUILD)/pnr/orford_txg.ff.spef $(HANDOFF)/
-	cp flow/orford_txg.sdc $(HANDOFF)/
-	$(PYTHON) scripts/bank_map.py
-	ls -l $(HANDOFF)
+include flow/handoff.mk
