@@ -44,8 +44,34 @@ They must clear nothing else. In particular the store keeps every committed
 context, and the slice fills it again on the next miss.
 
 ``rng_rst_n`` resets only the ring node and both ends of the register
-crossing, and core traffic goes on. Both resets must stay low for at least
-40 ns.
+crossing, and core traffic goes on.
+
+Resets
+------
+
+The chip may assert either reset at any time, alone or together with the
+other, and release them in either order. Both are asynchronous at the pins
+and synchronized inside the slice, so no reset edge needs timing against a
+clock. Each must stay low for at least 40 ns with both clocks running, since
+the synchronizers of both domains have to see it.
+
+============= ========================================= =========================================
+Reset         What the slice does                       What the chip must do
+============= ========================================= =========================================
+``rst_n``     clears the core and the register          clear the three queues that share the
+              crossing, then sweeps the cache's tags    reset, as above; expect ring accesses to
+              for 64 core cycles after the release      core registers to be refused (status 1)
+``rng_rst_n`` clears the ring node and both ends of     treat a frame in flight through the slice
+              the register crossing; core traffic       as lost, and send it again after a
+              goes on                                   timeout
+both          both of the above                         both of the above
+============= ========================================= =========================================
+
+No port accepts a transfer while the logic behind it is in reset.
+``dsc_ready``, ``pay_tready`` and ``fil_rsp_ready`` stay low during a core
+reset and the sweep after it, and ``dma_valid``, ``fil_req_valid`` and
+``out_tvalid`` stay low during the reset. A descriptor is accepted again
+only after software has set CONTROL[0].
 
 Software rules
 --------------
@@ -71,8 +97,33 @@ status registers".
    that opens a record, and a record's fragment lengths must add up to its
    record length.
 
+A rekey on the ring takes the frames below, where h is the slice's hop count
+from the ring master. A frame is seven bytes: hop count, command, register
+address and four data bytes, most significant first. The slice answers with
+the response flag (0x80) set in the command byte and the hop count at 0.
+
+==== ================================================= ==================================
+Step Sent                                              Answer
+==== ================================================= ==================================
+1    ``h 01 01 00 00 00 07``, write CONTROL = 7        ``00 81 01 00 00 00 07``
+     (enable, flush, invalidate)
+2    ``h 00 02 00 00 00 00``, read STATUS, repeated    ``00 80 02 00 00 00 0s``, until
+     until the flush is done                           s has bit 0 clear
+3    the new context, written into the context store   none from the slice
+4    the flow's next descriptor, from the DMA engine   a miss, which fills the new context
+==== ================================================= ==================================
+
+An answer with status 1 (command byte 0xA1 or 0xA0) means that the core was in
+reset. The flush then has not run, so software sets CONTROL[0] again and
+starts over at step 1.
+
 Clocks
 ------
+
+Both clocks come from the chip. ``clk`` is the core clock of the DMA engine,
+the context store and the record receiver, and ``rng_clk`` is the register
+ring's clock. Their pins sit on the south edge on M5, ``clk`` at x = 205.1 um
+and ``rng_clk`` at x = 202.1 um (run 20).
 
 =========== ================================= ================================
 Clock       Period                            Note
@@ -83,10 +134,11 @@ Clock       Period                            Note
                                               ``clk``
 =========== ================================= ================================
 
-In ``shift`` mode ``scan_en`` is held high and both clocks run at 100 MHz.
-There are eight core chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
-clocked by ``clk``, and one ring chain on ``rng_scan_in`` and
-``rng_scan_out``, clocked by ``rng_clk``.
+The constraints give each clock 27 ps of setup and 8 ps of hold uncertainty,
+and the chip's jitter must fit within them. The slice's own trees take each
+clock from its pin to the registers. Their mean arrivals are given below
+under port timing, and the Liberty views carry the shortest and longest
+paths of each tree.
 
 Port timing
 -----------
@@ -111,24 +163,136 @@ scan                                south  ``scan_*``                     40% of
 
 The scan budget is 4 ns in ``shift`` and 364 ps in ``func``. ``rst_n`` and
 ``rng_rst_n`` go straight to synchronizers and have no budget. The slice's
-clock tree brings every port register within 30 ps of the mean arrival.
+clock tree brings every port register within 30 ps of the mean arrival
+(20.4 ps at SS in run 20, from sign-off's port skew).
+
+Reference of the budgets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the slice's registers, not
+from its clock pins. In run 20 of the run table (*Runs*) the means were:
+
+=========== =========== ===========
+Clock       SS          FF
+=========== =========== ===========
+``clk``     299.9 ps    175.4 ps
+``rng_clk`` 216.9 ps    129.5 ps
+=========== =========== ===========
+
+The chip should clock the registers that face these ports at the slice's
+mean arrival. For example, if the chip's tree brings ``clk`` to a DMA engine
+register at the same moment as the slice's mean arrival, that register's
+output may take up to 410 ps at SS from its clock edge to the ``dsc_*`` pins,
+and must not change at the pins before that edge. Where the chip clocks its
+register earlier or later, the difference comes out of the chip's share.
+
+The hand-off SDC names the reference as the clock pin of one register whose
+arrival lies within 0.1 ps of the mean at both corners
+(``u_tag.tail_token[166]$_DFF_P_`` for ``clk`` and
+``u_ring.send_bytes[1]$_DFF_P_`` for ``rng_clk`` in run 20), and gives
+the means in a comment. Both the register and the means change with every
+layout.
+
+Scan
+----
+
+In ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is held high.
+In ``func`` it must be held low, because it also holds every clock gate open.
+
+===== ================= ================== =========== ================================
+Chain Input             Output             Clock       Flops in run 20
+===== ================= ================== =========== ================================
+0-7   ``scan_in[k]``    ``scan_out[k]``    ``clk``     1,170 in chains 3 and 7, 1,169 in
+                                                       the others
+ring  ``rng_scan_in``   ``rng_scan_out``   ``rng_clk`` 216
+===== ================= ================== =========== ================================
+
+The kit's scan flop has only an inverting output, so each flop passes on the
+inverse of what it shifted in, and a chain of odd length delivers its input
+inverted. The chains are stitched by location in the layout, so their
+lengths and order change with every layout.
+
+Supply
+------
+
+The slice's supply pins are its straps on M8 and M9. They are 2 um wide,
+VDD and VSS alternate, and each rail's straps are 10.8 um apart. The chip
+feeds each rail from bumps on the M9 straps. The IR drop below was computed
+with one bump a rail every 43.2 um across and 40 um up, at these points of
+the block:
+
+====== ================================================= ==============================
+Rail   x, um                                             y, um
+====== ================================================= ==============================
+VDD    11.34, 54.54, 97.74, 140.94, 184.14, 227.34       20.19, 60.19, 100.19, 140.19
+VSS    38.34, 81.54, 124.74, 167.94, 211.14              20.19, 60.19, 100.19, 140.19
+====== ================================================= ==============================
+
+The layout writes these sites from its own M9 straps into
+``signoff/supply.toml`` (``scripts/bump_sites.py``). With ideal supplies at
+these 24 VDD and 20 VSS points, sign-off's static
+analysis of run 20 gave a drop of 2.39% on VDD (16.8 mV, at ``u_cache.u_tag0``)
+and 2.03% on VSS (14.2 mV, at ``u_cache.u_tag2``) at the 0.7 V typical
+corner, with 110.8 mW for the block from sign-off's power check. The limit of 3% a rail (21 mV)
+covers the slice and the chip together, because their drops add. The
+chip's bumps and grid may therefore drop at most 0.61% (4.2 mV) on VDD and
+0.97% (6.8 mV) on VSS up to these points. These figures rest on the fakeram
+models' typical-only Liberty and on the specification's macro power
+estimates, so they are estimates. Bumps at other places need a new analysis
+of the slice.
+
+Keep-out
+--------
+
+The chip's voltage and thermal monitor has a keep-out in the slice at
+x = 75.222 to 87.318 um and y = 73.980 to 86.400 um (run 20). It is the
+specified 12 x 12 um square, one third of the core width in from the west
+edge and at mid-height, grown to whole placement sites and rows. The slice
+has no cells there and no wires on M1 to M3. Its straps on M5 to M9 cross
+the keep-out, and its signal wires may cross it on M4 to M7.
+
+Only the monitor may be placed there, and it may use M1 to M3 inside the
+keep-out. The LEF obstructs M1 to M7 over the whole block. On M1 to M3 that
+obstruction is drawn as four rectangles around the keep-out, and the
+keep-out itself as a fifth, so that the chip can remove that one rectangle
+on each layer when it places the monitor. The slice reserves no wiring path
+from its edge to the keep-out, so the monitor's connections must be agreed
+before it is placed.
 
 Hand-off views
 --------------
 
-The Makefile builds the views into ``build/handoff/``.
+``make handoff`` builds the views into ``build/handoff/`` from the routed
+block.
 
-====================== ==========================================================
-View                   Contents
-====================== ==========================================================
-GDS                    the routed block, merged with the kit's cell layouts
-LEF                    the block's abstract, pins on their sides
-Liberty                timing at SS and FF
-netlist                the final routed Verilog netlist
-SPEF                   parasitics at each corner
-SDC                    constraints for ``func`` and ``shift``
-``bank_map.csv``       the context bank map, generated from the RTL
-====================== ==========================================================
+================================= ===============================================================
+View                              Contents
+================================= ===============================================================
+``orford_txg.gds``                the routed block, merged with the kit's cell layouts
+``orford_txg.lef``                the abstract: signal pins on their sides (M4 on the west and
+                                  east, M5 on the north and south), ``clk`` and ``rng_clk`` as
+                                  clock pins, VDD and VSS on the M8 and M9 straps, obstructions
+                                  on M1 to M7 with the keep-out apart on M1 to M3
+``orford_txg_MODE_CORNER.lib``    one cell for ``func`` and ``shift`` at SS and FF: setup and
+                                  hold on every input, clock to output on every output, and the
+                                  clock trees
+``orford_txg.v``                  the final routed netlist
+``orford_txg.ss.spef``,           parasitics at each corner (the kit has one set of extraction
+``orford_txg.ff.spef``            rules, so both are the same)
+``orford_txg_func.sdc``,          the constraints of each mode with every value written out, the
+``orford_txg_shift.sdc``          reference registers resolved, and each exception's reason
+``bank_map.csv``                  for each of the 21 macros the fields and bits that it holds,
+                                  its instance and its placed position
+================================= ===============================================================
+
+The SDC files are written from the routed database, so they need no file of
+the project or of the sign-off tools. Each Liberty file is timed from the
+SDC of its mode without the driving cell, which would otherwise be counted
+into every arc, in a session with one corner only. The make target fails
+when a view is missing or empty, or when the LEF, a Liberty file or the
+netlist has a port that the final DEF lacks, lacks one, or gives it another
+direction. It also makes a copy of each of these three views without one
+port and fails unless the check refuses each copy.
 
 The SRAM views come from the new memory release, which the build makes from
 the installed kit. The SRAM Liberty is typical-only, so macro timing in

@@ -26,6 +26,12 @@ Run Commit  Stage reached               WNS, ps TNS, ps Hold, ps Overflow Router
 12          routed, ECO (flow only)     +42.4   0       +2.1     0        0          57,358 —              delay cells for hold repair alone, barred again for slew repair
 13  16896b6 routed, ECO, whole sign-off +41.4   0       +10.1    0        0          57,359 8,752          delay cells kept for slew repair; SIGNOFF PASS; 14.4 ps off; IR 2.36%
 14          routed, ECO (flow only)     +30.5   0       −0.01    0        0          56,664 —              macro clocks one tree level earlier, 4 threads; not taken
+15          routed, ECO (flow only)     +31.6   0       +5.8     0        0          52,527 —              R = 2 (8883631), flow of run 13; 6,408 hold buffers
+16          routed, ECO (flow only)     +14.2   0       +8.8     0        0          50,807 —              hold repair from global routes, ECO round; chains by leaf arrival
+17          routed, ECO (flow only)     +28.1   0       +2.7     0        0          48,485 —              hold repair of missed ends only, aimed at the margin
+18          routed, ECO (flow only)     +48.7   0       +2.3     0        0          47,867 —              macros one level up, buffer beside the leaf; 30.0 ps off; not taken
+19          routed, ECO, whole sign-off +68.6   0       −1.4     0        0          47,166 7,563          buffer beside the shared tree buffer; hold missed at u_bank10 data
+20  0507bc3 routed, ECO, whole sign-off +68.5   0       +1.5     0        0          47,319 7,574          ECO hold round at 6 ps; SIGNOFF PASS; 20.4 ps off; IR 2.39%
 === ======= =========================== ======= ======= ======== ======== ========== ====== ============== =====================================================================
 
 A dash is a figure that was not recorded. Runs 2 and 3 were judged on the
@@ -34,8 +40,12 @@ flow's own figures (WNS, hold) and sign-off's power and IR checks alone. Run
 the whole sign-off on a copy of the configuration that pointed at its own
 layout folder. Runs 1 to 5 are described in the records *First layout and
 sign-off*, *Power grid against the bump sites* and *ECO: port buffer*, and runs 6 to 14
-in *Clock tree, hold cells and top straps*.
+in *Clock tree, hold cells and top straps*. Runs 15 to 20 are at R = 2 on the
+outline fixed at 8883631, and the record *Hold cells by endpoint class*
+describes them. Their WNS and hold are the flow's on ``clk`` paths where no
+sign-off ran.
 
-Run 13 is the signed-off layout. Its figures are in ``runs/signoff.csv`` and
-its verdict lines in ``runs/signoff_16896b6.txt``. Run 5's verdict lines are
-kept in ``runs/signoff_b98afe0.txt``.
+Run 20 is the signed-off layout. Its figures are in ``runs/signoff.csv`` and
+its verdict lines in ``runs/signoff_0507bc3.txt``. Run 13, the signed-off
+layout at R = 3, keeps its verdict lines in ``runs/signoff_16896b6.txt``, and
+run 5 in ``runs/signoff_b98afe0.txt``.

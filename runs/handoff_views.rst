@@ -1,0 +1,122 @@
+Hand-off views
+==============
+
+Until now ``make handoff`` copied the flow's SDC, which sources the sign-off
+tool's own procedures for the mean clock arrival and takes its mode from the
+environment, so integration could read neither. The abstract came straight
+from the layout tool: supply pins on M9 only, an obstruction over the whole
+die on every layer (M8 and M9 over the supply pins included), ``clk`` as a
+signal pin and no sign of the keep-out. The Liberty was timed at SS and FF
+from the flow's constraints with ``scan_en`` left free, as the layout stages
+load them, so it belonged to neither mode.
+
+The views are now written from the routed database. ``flow/handoff_sdc.tcl``
+reads the flow's SDC for one mode, records every constraint as the timer
+receives it, and writes it back with numbers and names in place of the
+references to the mean arrival and the mode switch, each group under the
+comments that it had in the flow's file. The SPEF of both corners is loaded first, so the
+reference register that the flow's SDC picks is the one nearest the mean
+arrival at both corners. ``flow/views.tcl`` writes the Liberty from that SDC
+without its driving cell, one corner and one mode a session, and
+``flow/abstract.tcl`` writes the LEF. We first built them on a copy of run
+13's routed database. Everything below is from run 20, the signed-off
+layout, with ``make handoff`` and ``make handoff-timing``.
+
+Constraints
+-----------
+
+Worst slack, in ps, from the same routed netlist and SPEF, one corner a
+session, under the flow's SDC (with the sign-off tool's procedures, as
+sign-off reads it) and under the hand-off SDC of the same mode. These are
+the layout tool's figures on the flow's extraction. Sign-off's own
+extraction gave +68.5 ps setup and +1.5 ps hold for run 20.
+
+===== ====== ================ ================ ============== ==============
+Mode  Corner Setup, flow      Setup, hand-off  Hold, flow     Hold, hand-off
+===== ====== ================ ================ ============== ==============
+func  SS     +60.874          +60.874          +8.719         +8.275
+func  FF     +218.008         +218.273         +5.006         +4.872
+shift SS     +5634.174        +5633.729        +8.719         +8.275
+shift FF     +5788.163        +5788.029        +5.006         +4.872
+===== ====== ================ ================ ============== ==============
+
+::
+
+   make handoff
+   make handoff-timing
+
+Each timing session also wrote the constraints back as the timer held them,
+and the two sets are the same line for line (2,522 lines in each mode and
+corner) except the reference pin of 1,644 port delays. The flow picks the
+register nearest the mean at the one corner loaded, ``u_tag.head_token[397]``
+at SS and ``u_tag.st_data[372]`` at FF for ``clk``. The hand-off SDC must
+serve both corners with one register, ``u_tag.tail_token[166]``, whose
+arrival is 300.1 ps at SS and 175.2 ps at FF against means of 299.9 and
+175.4 ps. The differences in the table come from that choice: the
+reference's own arrival, and the credit for the clock path that a port path
+shares with its reference register, which depends on where in the tree
+that register sits. Hold differs by up to 0.44 ps, on input port paths, and
+setup by up to 0.45 ps.
+
+On run 13 we also read the ``func`` file in plain OpenSTA 3.1.0 with the
+routed netlist, the SS SPEF and the kit's SS Liberty, to see that the
+hand-off SDC needs nothing of the project. It read without a warning and
+gave +41.302 ps setup and +23.726 ps hold, against +41.313 and +23.730 in
+the layout tool. The required times at the ``rng_clk`` outputs differed by
+19.7 ps between the two timers, on paths with 5.6 ns of slack. We did not
+look into why, and did not repeat this on run 20.
+
+Liberty
+-------
+
+Each of the four files (``func`` and ``shift`` at SS and FF) holds one cell
+with 828 pins: setup and hold on each timed input, clock to output on each
+timed output, the shortest and longest clock tree paths, minimum pulse width
+and minimum period on both clocks. The 23 constant outputs ``dma_data[95:73]``
+have no arc. On run 13 the ``func`` and ``shift`` models differed only in
+the clocks' minimum period, by 0.1 fs, since case analysis on ``scan_en``
+changes none of the arcs at the ports. The tool warns that it leaves out
+exceptions with ``-through`` or ``-to``. Those are the two bounded crossings
+between the clocks, which no port path passes. The models' margins against
+the port budgets were read once on run 13 by a script that was not kept,
+and are not given here.
+
+Abstract
+--------
+
+The LEF has the 826 signal pins with the shapes from the layout (M4 on the
+west and east, M5 on the north and south), ``clk`` and ``rng_clk`` as clock
+pins, and VDD and VSS each with 15 straps on M8 and 22 on M9. M1 to M7 are
+obstructed over the die. On M1 to M3 the obstruction is four rectangles
+around the keep-out (75.222, 73.980 to 87.318, 86.400 um in run 20) and one over it,
+found from the floorplan's own obstructions. M8 and M9 carry only the supply
+pins. The layout tool read the file back as a block of 828 pins and 19
+obstructions.
+
+Checks
+------
+
+``make handoff`` copies the views and runs ``scripts/check_handoff.py``,
+which fails when a view is missing or empty, or when the LEF, a Liberty file
+or the netlist differs from the final DEF in a port or its direction. It
+then removes ``out_tready`` from a copy of each of the three views
+(``tests/cases/break_view.py``) and fails unless the check refuses each
+copy::
+
+   ok   .../handoff/orford_txg.lef: 828 ports as in the DEF
+   ok   .../handoff/orford_txg_func_ss.lib: 828 ports as in the DEF
+   ...
+   ok   .../handoff/orford_txg.v: 826 ports as in the DEF
+   FAIL .../cases/orford_txg.lef: 1 DEF ports missing (out_tready)
+   FAIL .../cases/orford_txg_func_ss.lib: 1 DEF ports missing (out_tready)
+   FAIL .../cases/orford_txg.v: 1 DEF ports missing (out_tready)
+
+An empty netlist gave ``FAIL ...: missing or empty``, and the bank map
+refused a DEF with ``u_cache.u_tag3`` taken out (20 macros, 21 planned).
+
+Not run
+-------
+
+Sign-off was not run on the hand-off SDC. The LEF was not tried in a chip-level floorplan,
+and the abstract carries no antenna figures. The Liberty was not checked
+against flat timing of a top level.
