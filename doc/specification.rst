@@ -357,8 +357,11 @@ logic band height             about 70 um             core height less two rows 
 ============================= ======================= ===========================================
 
 The utilization counts cell and macro area over the core. The outline is
-fixed from the first scan netlist at RTL freeze and written into the layout
-settings, and later runs keep it. The core height is a whole number of
+fixed from the scan netlist at RTL freeze and written into the layout
+settings, and later runs keep it. At the freeze that set R = 2 the scan
+netlist held 6,967 um2 of cells, which gave a core of 234.09 x 156.06 um and
+a die of 240.57 x 160.38 um (38,583 um2), with a pin margin of 3.24 um east
+and west and 2.16 um north and south. The core height is a whole number of
 0.270 um standard-cell rows on the kit's 0.054 um site.
 
 Macro placement

@@ -21,7 +21,14 @@ The layout built from commit `0507bc3` passed the whole sign-off command:
 `runs/signoff_0507bc3.txt`, figures in `runs/signoff.csv`), and the
 project's own checks below pass on it. Every figure in the table comes from
 that run (run 20 in `runs/runs.rst`) unless it names another. Later commits
-add the hand-off views and change documents and run records only.
+add the hand-off views and change documents and run records only. `make
+signoff` on a clean clone of commit `e3049f9` rebuilt synthesis, layout and
+views (netlist and final DEF identical by content), gave `SIGNOFF PASS
+orford_txg: 30 passed` with the recorded figures compared, and ran every own
+check, exit 0. The same layout also passes with the release bars (`signoff
+run --release`, 30 passed). Both verdicts are in
+`runs/signoff_clean_e3049f9.txt`. CI (`.ci/run`) passed on a clean clone of
+`e3049f9` with an empty HOME in 5 min 32 s.
 
 RTL freeze is declared at commit `8883631`, which set two round units
 (R = 2, `UNITS = 2`) after R = 3 had placed 15% over the planned size. The
