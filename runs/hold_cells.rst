@@ -134,10 +134,11 @@ Run 19's whole sign-off failed hold at FF by 1.4 ps at
 ``u_cache.u_bank10.u_ram/wd_in[2]`` (three endpoints, both modes), a path
 with no hold cell that the flow read at +2.4 ps. Sign-off's extraction gave
 its two nets 0.3 and 0.4 fF less, so the data arrived 2.3 ps sooner, and the
-macro clock 1.4 ps later. Over the whole block, the flow's extraction of run
-20 holds 92.6 pF of net capacitance and sign-off's 85.0 pF, from the same
-extraction rules (sign-off also sets its own via resistances), so the flow
-reads short paths slower than sign-off does. The ECO round now repairs to 6 ps (run 20), which
+macro clock 1.4 ps later. Over the whole block, the router's extraction of
+run 20's final DEF holds 92.6 pF of net capacitance, and OpenROAD's, which
+sign-off runs, 85.0 pF from the same DEF and the same extraction rules (both
+run by us on that DEF), so the flow reads short paths slower than sign-off
+does. The ECO round now repairs to 6 ps (run 20), which
 added 153 hold cells. Run 20 passed the whole sign-off (``SIGNOFF PASS
 orford_txg: 29 passed``, ``runs/signoff_0507bc3.txt``) with +68.5 ps of setup
 at SS and +1.5 ps of hold at FF, again at ``u_bank10``'s write data
