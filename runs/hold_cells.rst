@@ -173,4 +173,6 @@ banks (133 ps at SS) would allow, nor bound the tree's skew below 30 ps for
 the register-to-register class, whose capture still arrives a median 28 ps
 after launch at FF, most of it the 5% derates on the branches below the
 clock gates. Lockup latches were not needed once the chains followed the
-leaf arrivals.
+leaf arrivals. The ECO stage still extracts with the router, and we did not
+try OpenROAD's extractor there, which would read the short hold paths as
+sign-off does and let the last repair aim lower than 6 ps.
