@@ -78,3 +78,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 7.0
+
+# Outline fixed at RTL freeze: die 240.57 x 160.38 um, 3:2, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 38500
+max = 38670
