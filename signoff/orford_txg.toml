@@ -2,6 +2,12 @@ include = ["signoff/orford_txg.limits.toml", "signoff/supply.toml"]
 design = "design.json"
 patience = 3
 
+# Each mode's constraints; sign-off is also run with the hand-off SDC in their place
+# (-D func_sdc=build/handoff/orford_txg_func.sdc -D shift_sdc=build/handoff/orford_txg_shift.sdc)
+[vars]
+func_sdc = "flow/orford_txg.sdc"
+shift_sdc = "flow/orford_txg.sdc"
+
 [files]
 synth = "build/synth/orford_txg.v"
 def = "build/pnr/6_final.def"
@@ -10,11 +16,11 @@ gds = "build/pnr/orford_txg.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["flow/orford_txg.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/orford_txg.sdc"]
+sdc = ["$shift_sdc"]
 
 # Memories of the release; the two small shapes ship no model
 [[macro]]
