@@ -170,7 +170,10 @@ Reference of the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The budgets count from the mean clock arrival at the slice's registers, not
-from its clock pins. In run 20 of the run table (*Runs*) the means were:
+from its clock pins. The means are timed from the clock's source ahead of the
+``BUFx4_ASAP7_75t_L`` that the constraints put on each clock pin, so they
+include that cell's delay (about 15 ps for ``clk`` at SS and 8 ps at FF). In
+run 20 of the run table (*Runs*) the means were:
 
 =========== =========== ===========
 Clock       SS          FF
@@ -297,3 +300,82 @@ port and fails unless the check refuses each copy.
 The SRAM views come from the new memory release, which the build makes from
 the installed kit. The SRAM Liberty is typical-only, so macro timing in
 every view is an estimate with a 10% derate.
+
+Port timing of the Liberty views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty views of the release 1.0 layout leave every port group positive
+slack against its budget, in both modes and at both corners. The figures
+below are read from these views by ``make liberty-ports``
+(``scripts/liberty_ports.py``), which writes them to
+``build/handoff/liberty_ports.txt``. It fails on a port that fits no group or
+has no arc, on a group without arcs and on a value that it cannot read. It
+names the ports that have no arc by design: the constant outputs
+``dma_data[95:73]``, the inputs that the slice does not read
+(``dsc_data[127:125]``, ``pay_tkeep`` and ``pay_tlast``) and ``scan_en``,
+which each mode holds constant.
+
+The tables are read where the hand-off SDC puts them. The kit's
+``BUFx4_ASAP7_75t_L`` drives each input and clock pin, and each output carries
+4 fF besides its own wire. Input setup and hold are the largest requirements
+at a side's pins, and the outputs give the latest and earliest clock to
+output, all in ps from the clock edge at the slice's pin.
+
+The slack, in brackets, is what remains when the chip uses exactly its
+budget, counted from the mean arrival M that the hand-off SDC gives. M counts
+from the SDC's clock source ahead of the driving cell, so the driving cell's
+delay into the clock pin (d_clk, 15.3 ps for ``clk`` and 11.3 ps for
+``rng_clk`` at SS, 7.5 and 5.6 ps at FF) is added to every figure, and its
+delay into an input pin (d_in) to the input's arrival. The clock uncertainty
+counts as in the SDC:
+
+* input setup slack = period - 27 ps - (M + budget + d_in) - (setup - d_clk)
+* input hold slack = M + d_in - (d_clk + hold) - 8 ps
+* latest output slack = period + M - budget - 27 ps - (d_clk + latest)
+* earliest output slack = d_clk + earliest - M - 8 ps
+
+====== ====== ======= ======== =============== =============== =============== ================
+Side   Mode   Corner  Budget   Input setup     Input hold      Latest output   Earliest output
+====== ====== ======= ======== =============== =============== =============== ================
+west   func   SS      410      88.2 (+97.5)    250.8 (+28.7)   481.4 (+275.2)  388.1 (+95.5)
+west   func   FF      410      41.2 (+261.9)   145.8 (+15.7)   270.3 (+369.7)  227.7 (+51.8)
+west   shift  SS      410      88.2 (+9188.5)  250.8 (+28.7)   481.4 (+9366.2) 388.1 (+95.5)
+west   shift  FF      410      41.2 (+9352.9)  145.8 (+15.7)   270.3 (+9460.7) 227.7 (+51.8)
+east   func   SS      360      -59.4 (+293.7)  213.8 (+66.1)   467.6 (+339.0)  385.7 (+93.2)
+east   func   FF      360      -45.6 (+398.1)  131.2 (+30.4)   259.6 (+430.3)  224.1 (+48.2)
+east   shift  SS      360      -59.4 (+9384.7) 213.8 (+66.1)   467.6 (+9430.0) 385.7 (+93.2)
+east   shift  FF      360      -45.6 (+9489.1) 131.2 (+30.4)   259.6 (+9521.3) 224.1 (+48.2)
+north  func   SS      500      -43.4 (+130.9)  249.7 (+34.9)   528.2 (+138.4)  436.3 (+143.8)
+north  func   FF      500      -22.5 (+231.7)  148.3 (+16.3)   300.4 (+249.5)  250.5 (+74.6)
+north  shift  SS      500      -43.4 (+9221.9) 249.7 (+34.9)   528.2 (+9229.4) 436.3 (+143.8)
+north  shift  FF      500      -22.5 (+9322.7) 148.3 (+16.3)   300.4 (+9340.5) 250.5 (+74.6)
+south  func   SS      4000     -4.8 (+5758.8)  150.5 (+63.7)   476.0 (+5702.5) 386.2 (+172.7)
+south  func   FF      4000     -3.9 (+5846.5)  82.4 (+43.1)    272.4 (+5824.5) 230.0 (+98.1)
+south  shift  SS      4000     -4.8 (+5758.8)  150.5 (+63.7)   476.0 (+5702.5) 386.2 (+172.7)
+south  shift  FF      4000     -3.9 (+5846.5)  82.4 (+43.1)    272.4 (+5824.5) 230.0 (+98.1)
+scan   func   SS      363.6    -96.6 (+327.4)  233.5 (+52.9)   587.7 (+215.3)  405.4 (+112.9)
+scan   func   FF      363.6    -53.3 (+402.3)  129.2 (+35.8)   333.2 (+353.1)  230.7 (+54.8)
+scan   shift  SS      4000     -96.6 (+5782.0) 233.5 (+52.9)   587.7 (+5669.9) 405.4 (+112.9)
+scan   shift  FF      4000     -53.3 (+5856.9) 129.2 (+35.8)   333.2 (+5807.7) 230.7 (+54.8)
+====== ====== ======= ======== =============== =============== =============== ================
+
+The ``shift`` rows differ from ``func`` only in the period and the scan
+budget. The smallest margins are hold at FF, 15.7 ps on the west side
+(``dsc_data[21]``) and 16.3 ps on the north side (``fil_rsp_data[57]``).
+
+Sign-off's timing of the block under the hand-off SDC gives smaller input
+slacks, by 6 to 27 ps at SS and 5 to 15 ps at FF (8.1 ps of hold on the west
+side at SS, for example). Sign-off takes the reference register's own arrival
+with the 5% derate, late for setup and early for hold (320.4 and 278.3 ps at
+SS against a mean of 299.9 ps), while the budget counts from the mean. Its
+output slacks agree with the table within 10 ps. Its timer also puts 2 to
+4 ps more delay into the clock pin than d_clk above (19.3 against 15.3 ps for
+``clk`` at SS), so the table is good to a few ps.
+
+Note that the views write the clock-to-output arcs without the 5% derate,
+although the setup and hold arcs and the clock tree paths carry it. The
+layout tool timed ``rng_out_data[6]`` without load at 477.6 ps from the clock
+pin with the derate and at 454.9 ps without it, and the view gives 455.5 ps.
+The chip should therefore derate these arcs itself, or take 5% of the
+clock-to-output delay off the output slacks in the table (up to 30 ps at SS
+and 17 ps at FF), which leaves every output positive.

@@ -47,3 +47,14 @@ handoff-timing: $(VIEW_SDCS)
 			> $(PNR_DIR)/timing/$$name.log 2>&1 || (tail -30 $(PNR_DIR)/timing/$$name.log; exit 1); \
 		echo "$$name: $$(grep '^worst slack' $(PNR_DIR)/timing/$$name.log | tr '\n' ' ')"; \
 	done; done; done
+
+# Port timing of the hand-off Liberty views against the port budgets, with the SDC's driving cell
+# taken from the kit's Liberty at each corner
+LIBERTY_PORTS_KIT := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+.PHONY: liberty-ports
+liberty-ports:
+	$(PYTHON) scripts/liberty_ports.py $(HANDOFF)/*_ss.lib $(HANDOFF)/*_ff.lib \
+		--sdc $(HANDOFF)/orford_txg_func.sdc $(HANDOFF)/orford_txg_shift.sdc --limits signoff/orford_txg.limits.toml \
+		--driver ss=$(LIBERTY_PORTS_KIT)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+		--driver ff=$(LIBERTY_PORTS_KIT)/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz \
+		> $(HANDOFF)/liberty_ports.txt; status=$$?; cat $(HANDOFF)/liberty_ports.txt; exit $$status
