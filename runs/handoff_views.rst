@@ -114,9 +114,54 @@ copy::
 An empty netlist gave ``FAIL ...: missing or empty``, and the bank map
 refused a DEF with ``u_cache.u_tag3`` taken out (20 macros, 21 planned).
 
+Sign-off on the hand-off SDC
+----------------------------
+
+Each mode's SDC is a variable of the sign-off configuration (``func_sdc`` and
+``shift_sdc`` under ``[vars]``), so sign-off's constraint and timing groups
+were run once on the release 1.0 layout, from the clean checkout of commit
+``412a498``, with the hand-off SDC of each mode in place of the flow's::
+
+   signoff run signoff/orford_txg.toml --only sdc,constrained,exceptions,clocks,slack,corners \
+     -D func_sdc=build/handoff/orford_txg_func.sdc -D shift_sdc=build/handoff/orford_txg_shift.sdc \
+     --out build/signoff_handoff_sdc
+
+All six groups passed (``runs/signoff_release_412a498.txt``)::
+
+   PASS  corners      11 of 11 items passed, 134 s
+   PASS  slack        36 of 36 items passed, 135 s
+   PASS  constrained  19 of 19 items passed, 491 s
+   PASS  clocks       16 of 16 items passed, 491 s
+   PASS  exceptions   3 of 3 items passed, 491 s
+   PASS  sdc          21 of 21 items passed, 492 s
+
+Worst slack in ps, from sign-off's own extraction, beside the same figures of
+the release's whole sign-off run under the flow's SDC:
+
+===== ====== ============ =============== =========== ==============
+Mode  Corner Setup, flow  Setup, hand-off Hold, flow  Hold, hand-off
+===== ====== ============ =============== =========== ==============
+func  SS     +68.539      +68.539         +8.214      +7.517
+func  TT     +182.332     +182.529        +6.806      +6.581
+func  FF     +219.902     +220.186        +1.462      +1.462
+shift SS     +5679.508    +5679.861       +8.214      +7.517
+shift FF     +5813.118    +5812.834       +1.462      +1.462
+===== ====== ============ =============== =========== ==============
+
+The worst paths are the same under both (setup from
+``u_cipher.transport_key[140]`` to ``u_cipher.issue_key[16]``, hold from
+``u_tag.st_data[156]`` to ``u_bank10``'s ``wd_in[28]``), and so are the clock
+figures (port registers within 20.4 ps of the mean, 41,840 timed endpoints,
+300 excepted). The differences of up to 0.7 ps come from the reference
+register, as in the layout tool's timing above. Sign-off counts 14 exceptions
+in the hand-off files against 8 in the flow's. The hand-off SDC is one file a
+mode, each with the same six exception commands, and we did not look further
+into how sign-off counts them. The run is kept as a check of the views, and
+does not gate the release.
+
 Not run
 -------
 
-Sign-off was not run on the hand-off SDC. The LEF was not tried in a chip-level floorplan,
+The LEF was not tried in a chip-level floorplan,
 and the abstract carries no antenna figures. The Liberty was not checked
 against flat timing of a top level.

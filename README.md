@@ -16,25 +16,23 @@ walker and stitcher to the west, cipher, GHASH and tag inserter to the east.
 
 ## Status
 
-The layout built from commit `0507bc3` passed the whole sign-off command:
-`SIGNOFF PASS orford_txg: 29 passed` (verdict lines in
-`runs/signoff_0507bc3.txt`, figures in `runs/signoff.csv`), and the
-project's own checks below pass on it. Every figure in the table comes from
-that run (run 20 in `runs/runs.rst`) unless it names another. Later commits
-add the hand-off views and change documents and run records only. `make
-signoff` on a clean clone of commit `e3049f9` rebuilt synthesis, layout and
-views (netlist and final DEF identical by content), gave `SIGNOFF PASS
-orford_txg: 30 passed` with the recorded figures compared, and ran every own
-check, exit 0. The same layout also passes with the release bars (`signoff
-run --release`, 30 passed). Both verdicts are in
-`runs/signoff_clean_e3049f9.txt`. CI (`.ci/run`) passed on a clean clone of
-`e3049f9` with an empty HOME in 5 min 32 s.
+Release 1.0 is the layout built from commit `412a498` (release notes in
+`doc/release_1.0.rst`). `make signoff` on a clean checkout of that commit
+rebuilt synthesis, layout and views, gave `SIGNOFF PASS orford_txg: 30
+passed` with both goals met (6.989 cycles a block, die 38,583 um2) and ran
+every own check, exit 0, in 11 min 37 s. `signoff run --release` on the same
+checkout gave `SIGNOFF PASS orford_txg: 30 passed`. Both verdicts are in
+`runs/signoff_release_412a498.txt`. The netlist and final DEF are those of
+run 20 in `runs/runs.rst` (the layout of commit `0507bc3`, identical by
+content), and every figure in the table comes from that layout unless it
+names another source.
 
 RTL freeze is declared at commit `8883631`, which set two round units
 (R = 2, `UNITS = 2`) after R = 3 had placed 15% over the planned size. The
 outline is fixed from that commit's scan netlist at 52% starting utilization
 (cells 6,967 um2, macros 11,948 um2): die 240.57 x 160.38 um (38,583 um2),
-core 234.09 x 156.06 um (3:2), in `flow/settings.tcl`.
+core 234.09 x 156.06 um (3:2), in `flow/settings.tcl`, and the
+specification's limits hold it as a goal on the die area.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -48,8 +46,10 @@ core 234.09 x 156.06 um (3:2), in `flow/settings.tcl`.
 | Signal layers | M1 to M7 | M2 to M7 used, power on M8 and M9 | sign-off routing, `check_floorplan.py` |
 | Keep-out 12 x 12 um, no cells, no M1 to M3 | empty | empty | `scripts/check_floorplan.py` |
 | Outline 3:2, 52% starting utilization | 3:2, 52% | 3:2, 51.8% (53.7% routed) | floorplan record, sign-off |
+| Die area, fixed at RTL freeze | 38,500 to 38,670 um2 | 38,583 um2 (240.57 x 160.38 um) | sign-off goals |
+| Power, typical corner, workload activity | none | 110.75 mW | sign-off power |
 | Context lookup | <= 5 cycles | 5 cycles on all 81 lookups | `scripts/lookup_trace.sh` |
-| Sustained workload, 256-bit keys | <= 7.0 cycles a block | 6.989 | bench workload run (goal) |
+| Sustained workload, 256-bit keys | <= 7.0 cycles a block | 6.989 | sign-off goals (bench workload run) |
 | GHASH digit step | one cycle | one cycle, timed at 909 ps | RTL and sign-off slack |
 | Netlist uses release shapes only | release | 21 macros, all in the release | `scripts/memory_release.py` |
 | Size | about 50,000 placed cells (ceiling 100,000) | 47,319 placed (1,245 hold buffers), 41,773 synthesized | sign-off placement and size |
@@ -69,11 +69,8 @@ pass.
 
 ### Open items and weaknesses
 
-No sign-off item is open, and there is no `signoff/pending`. Release 1.0 is
-not marked: the hand-off views are built and checked, but the
-specification's limits do not yet carry the fixed outline as a goal on
-`die_area_um2`, and the release waits for that goal. What remains are
-weaknesses of the design and its checks:
+No sign-off item is open, and there is no `signoff/pending`. What remains
+are weaknesses of the design and its checks:
 
 - Hold at FF has 1.5 ps, at the write data of `u_cache.u_bank10` from
   `u_tag.st_data`. On these short paths sign-off's extraction reads 4 to 5 ps
@@ -100,9 +97,13 @@ weaknesses of the design and its checks:
   any input (a redundant error flag, registers that are always reloaded
   before use, a reset term on data registers that only a valid bit reads, a
   flush-time guard that no lookup can reach).
-- The hand-off views were checked for ports and timed against the flow's
-  constraints (`runs/handoff_views.rst`), but the LEF and Liberty were not
-  tried at a chip top, and sign-off was not run on the hand-off SDC.
+- The hand-off views were checked for ports, and sign-off's constraint and
+  timing groups pass on the hand-off SDC (`runs/handoff_views.rst`), but the
+  LEF and Liberty were not tried at a chip top.
+- The Liberty views write the clock-to-output arcs without the 5% derate
+  that their setup and hold arcs carry. Every output keeps positive slack
+  against its budget with 5% of that delay taken off (`doc/integration.rst`,
+  *Port timing of the Liberty views*).
 - ASAP7 has no sign-off DRC deck beyond the flow's. Sign-off's drc check runs
   that deck and counts the 115,004 markers that stock blocks also show
   separately. Its LVS traces metal to pins and extracts no device.
@@ -125,6 +126,7 @@ the model check) do the rest.
 | `make layout` | floorplan, grid, placement and scan stitching, clock tree, routing, ECO, GDS, views, picture |
 | `make handoff` | GDS, LEF, Liberty (`func` and `shift` at SS and FF), netlist, SPEF, SDC for each mode and the context bank map in `build/handoff/`, with a port check of the views |
 | `make handoff-timing` | worst slack under the flow's constraints and under each hand-off SDC, one corner a session |
+| `make liberty-ports` | worst setup, hold and clock to output of the Liberty views at each side's ports, against its budget |
 | `make hold-report` | hold buffers of the final layout by the class of endpoint that they serve |
 | `make signoff` | the whole sign-off command, then the project's own checks |
 | `make ci` | the test command that CI runs (`.ci/run`) |
