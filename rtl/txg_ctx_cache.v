@@ -320,39 +320,43 @@ module txg_ctx_cache (
   assign tag_we = {4{sweep_write}} | tag_own_write;
 
   txg_sram_64x28 u_tag0 (
-    .clk   (clk),
-    .ce    (tag_ce[0]),
-    .we    (tag_we[0]),
-    .addr  (tag_addr),
-    .wdata (tag_wdata),
-    .rdata (tag_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (tag_ce[0]),
+    .we      (tag_we[0]),
+    .addr    (tag_addr),
+    .wdata   (tag_wdata),
+    .rdata   (tag_rdata[0])
   );
 
   txg_sram_64x28 u_tag1 (
-    .clk   (clk),
-    .ce    (tag_ce[1]),
-    .we    (tag_we[1]),
-    .addr  (tag_addr),
-    .wdata (tag_wdata),
-    .rdata (tag_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (tag_ce[1]),
+    .we      (tag_we[1]),
+    .addr    (tag_addr),
+    .wdata   (tag_wdata),
+    .rdata   (tag_rdata[1])
   );
 
   txg_sram_64x28 u_tag2 (
-    .clk   (clk),
-    .ce    (tag_ce[2]),
-    .we    (tag_we[2]),
-    .addr  (tag_addr),
-    .wdata (tag_wdata),
-    .rdata (tag_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (tag_ce[2]),
+    .we      (tag_we[2]),
+    .addr    (tag_addr),
+    .wdata   (tag_wdata),
+    .rdata   (tag_rdata[2])
   );
 
   txg_sram_64x28 u_tag3 (
-    .clk   (clk),
-    .ce    (tag_ce[3]),
-    .we    (tag_we[3]),
-    .addr  (tag_addr),
-    .wdata (tag_wdata),
-    .rdata (tag_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (tag_ce[3]),
+    .we      (tag_we[3]),
+    .addr    (tag_addr),
+    .wdata   (tag_wdata),
+    .rdata   (tag_rdata[3])
   );
 
   // Bank addresses
@@ -399,130 +403,144 @@ module txg_ctx_cache (
 
   // Static banks
   txg_sram_256x64 u_bank00 (
-    .clk   (clk),
-    .ce    (bank_ce[BANK_KEY]),
-    .we    (bank_we[BANK_KEY]),
-    .addr  (north_addr),
-    .wdata (bank_wdata[BANK_KEY]),
-    .rdata (bank_rdata[BANK_KEY])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[BANK_KEY]),
+    .we      (bank_we[BANK_KEY]),
+    .addr    (north_addr),
+    .wdata   (bank_wdata[BANK_KEY]),
+    .rdata   (bank_rdata[BANK_KEY])
   );
 
   txg_sram_256x64 u_bank01 (
-    .clk   (clk),
-    .ce    (bank_ce[BANK_KEY + 1]),
-    .we    (bank_we[BANK_KEY + 1]),
-    .addr  (north_addr),
-    .wdata (bank_wdata[BANK_KEY + 1]),
-    .rdata (bank_rdata[BANK_KEY + 1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[BANK_KEY + 1]),
+    .we      (bank_we[BANK_KEY + 1]),
+    .addr    (north_addr),
+    .wdata   (bank_wdata[BANK_KEY + 1]),
+    .rdata   (bank_rdata[BANK_KEY + 1])
   );
 
   txg_sram_256x64 u_bank02 (
-    .clk   (clk),
-    .ce    (bank_ce[BANK_KEY + 2]),
-    .we    (bank_we[BANK_KEY + 2]),
-    .addr  (north_addr),
-    .wdata (bank_wdata[BANK_KEY + 2]),
-    .rdata (bank_rdata[BANK_KEY + 2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[BANK_KEY + 2]),
+    .we      (bank_we[BANK_KEY + 2]),
+    .addr    (north_addr),
+    .wdata   (bank_wdata[BANK_KEY + 2]),
+    .rdata   (bank_rdata[BANK_KEY + 2])
   );
 
   txg_sram_256x64 u_bank03 (
-    .clk   (clk),
-    .ce    (bank_ce[BANK_KEY + 3]),
-    .we    (bank_we[BANK_KEY + 3]),
-    .addr  (north_addr),
-    .wdata (bank_wdata[BANK_KEY + 3]),
-    .rdata (bank_rdata[BANK_KEY + 3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[BANK_KEY + 3]),
+    .we      (bank_we[BANK_KEY + 3]),
+    .addr    (north_addr),
+    .wdata   (bank_wdata[BANK_KEY + 3]),
+    .rdata   (bank_rdata[BANK_KEY + 3])
   );
 
   txg_sram_256x64 u_bank04 (
-    .clk   (clk),
-    .ce    (bank_ce[BANK_HASH]),
-    .we    (bank_we[BANK_HASH]),
-    .addr  (north_addr),
-    .wdata (bank_wdata[BANK_HASH]),
-    .rdata (bank_rdata[BANK_HASH])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[BANK_HASH]),
+    .we      (bank_we[BANK_HASH]),
+    .addr    (north_addr),
+    .wdata   (bank_wdata[BANK_HASH]),
+    .rdata   (bank_rdata[BANK_HASH])
   );
 
   txg_sram_256x64 u_bank05 (
-    .clk   (clk),
-    .ce    (bank_ce[BANK_HASH + 1]),
-    .we    (bank_we[BANK_HASH + 1]),
-    .addr  (north_addr),
-    .wdata (bank_wdata[BANK_HASH + 1]),
-    .rdata (bank_rdata[BANK_HASH + 1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[BANK_HASH + 1]),
+    .we      (bank_we[BANK_HASH + 1]),
+    .addr    (north_addr),
+    .wdata   (bank_wdata[BANK_HASH + 1]),
+    .rdata   (bank_rdata[BANK_HASH + 1])
   );
 
   txg_sram_256x64 u_bank06 (
-    .clk   (clk),
-    .ce    (bank_ce[BANK_IV]),
-    .we    (bank_we[BANK_IV]),
-    .addr  (north_addr),
-    .wdata (bank_wdata[BANK_IV]),
-    .rdata (bank_rdata[BANK_IV])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[BANK_IV]),
+    .we      (bank_we[BANK_IV]),
+    .addr    (north_addr),
+    .wdata   (bank_wdata[BANK_IV]),
+    .rdata   (bank_rdata[BANK_IV])
   );
 
   txg_sram_256x64 u_bank07 (
-    .clk   (clk),
-    .ce    (bank_ce[BANK_IV + 1]),
-    .we    (bank_we[BANK_IV + 1]),
-    .addr  (north_addr),
-    .wdata (bank_wdata[BANK_IV + 1]),
-    .rdata (bank_rdata[BANK_IV + 1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[BANK_IV + 1]),
+    .we      (bank_we[BANK_IV + 1]),
+    .addr    (north_addr),
+    .wdata   (bank_wdata[BANK_IV + 1]),
+    .rdata   (bank_rdata[BANK_IV + 1])
   );
 
   // Mutable banks
   txg_sram_256x64 u_bank08 (
-    .clk   (clk),
-    .ce    (bank_ce[BANK_SEQ]),
-    .we    (bank_we[BANK_SEQ]),
-    .addr  (south_addr),
-    .wdata (bank_wdata[BANK_SEQ]),
-    .rdata (bank_rdata[BANK_SEQ])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[BANK_SEQ]),
+    .we      (bank_we[BANK_SEQ]),
+    .addr    (south_addr),
+    .wdata   (bank_wdata[BANK_SEQ]),
+    .rdata   (bank_rdata[BANK_SEQ])
   );
 
   txg_sram_256x64 u_bank09 (
-    .clk   (clk),
-    .ce    (bank_ce[BANK_COUNTS]),
-    .we    (bank_we[BANK_COUNTS]),
-    .addr  (south_addr),
-    .wdata (bank_wdata[BANK_COUNTS]),
-    .rdata (bank_rdata[BANK_COUNTS])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[BANK_COUNTS]),
+    .we      (bank_we[BANK_COUNTS]),
+    .addr    (south_addr),
+    .wdata   (bank_wdata[BANK_COUNTS]),
+    .rdata   (bank_rdata[BANK_COUNTS])
   );
 
   txg_sram_256x64 u_bank10 (
-    .clk   (clk),
-    .ce    (bank_ce[BANK_GHASH]),
-    .we    (bank_we[BANK_GHASH]),
-    .addr  (south_addr),
-    .wdata (bank_wdata[BANK_GHASH]),
-    .rdata (bank_rdata[BANK_GHASH])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[BANK_GHASH]),
+    .we      (bank_we[BANK_GHASH]),
+    .addr    (south_addr),
+    .wdata   (bank_wdata[BANK_GHASH]),
+    .rdata   (bank_rdata[BANK_GHASH])
   );
 
   txg_sram_256x64 u_bank11 (
-    .clk   (clk),
-    .ce    (bank_ce[BANK_GHASH + 1]),
-    .we    (bank_we[BANK_GHASH + 1]),
-    .addr  (south_addr),
-    .wdata (bank_wdata[BANK_GHASH + 1]),
-    .rdata (bank_rdata[BANK_GHASH + 1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[BANK_GHASH + 1]),
+    .we      (bank_we[BANK_GHASH + 1]),
+    .addr    (south_addr),
+    .wdata   (bank_wdata[BANK_GHASH + 1]),
+    .rdata   (bank_rdata[BANK_GHASH + 1])
   );
 
   txg_sram_256x64 u_bank12 (
-    .clk   (clk),
-    .ce    (bank_ce[BANK_OPEN]),
-    .we    (bank_we[BANK_OPEN]),
-    .addr  (south_addr),
-    .wdata (bank_wdata[BANK_OPEN]),
-    .rdata (bank_rdata[BANK_OPEN])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[BANK_OPEN]),
+    .we      (bank_we[BANK_OPEN]),
+    .addr    (south_addr),
+    .wdata   (bank_wdata[BANK_OPEN]),
+    .rdata   (bank_rdata[BANK_OPEN])
   );
 
   txg_sram_256x64 u_bank13 (
-    .clk   (clk),
-    .ce    (bank_ce[BANK_OPEN + 1]),
-    .we    (bank_we[BANK_OPEN + 1]),
-    .addr  (south_addr),
-    .wdata (bank_wdata[BANK_OPEN + 1]),
-    .rdata (bank_rdata[BANK_OPEN + 1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[BANK_OPEN + 1]),
+    .we      (bank_we[BANK_OPEN + 1]),
+    .addr    (south_addr),
+    .wdata   (bank_wdata[BANK_OPEN + 1]),
+    .rdata   (bank_rdata[BANK_OPEN + 1])
   );
 
   // Output register
