@@ -6,14 +6,24 @@ load_stage 3_place
 load_constraints
 
 # The tree builder would give the macros a tree of their own, clocked well ahead of the
-# registers, so their clock pins are taken off the net here and put back on a leaf below.
+# registers, so each macro's clock gate is taken off the net here and put back on a leaf below.
 set macro_clocks {}
 foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm clk]
-    lappend macro_clocks $inst [$iterm getNet]
-    $iterm disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set gate ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
+    error "cts: no clock gate drives the clock of [$inst getName]"
+  }
+  set iterm [$gate findITerm CLK]
+  lappend macro_clocks $inst $gate [$iterm getNet]
+  $iterm disconnect
 }
 
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
@@ -51,15 +61,15 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# Each macro gets a buffer of its own, fed from the tree above the nearest leaf buffer of its
-# clock's tree. Hung on a leaf itself, a macro clock pin (25 fF) would slow that leaf and its
-# registers. The buffer stands beside the tree buffer whose input it shares and drives the wire
-# to the macro: placed at the macro, that wire loaded the tree net, and the registers behind it
-# arrived 40 ps after the mean. Fed at the leaves' level, the macros were clocked up to 60 ps
-# after the registers that drive them at SS, and with the macros' 50 ps hold time every write
-# data pin needed two or three hold cells, so they are fed the set number of levels higher.
-set count 0
-foreach {inst net} $macro_clocks {
+# The macros' clock gates are fed from the tree the set number of levels above the leaf buffer
+# nearest each macro. The gates that share a feed hang on one buffer of their own, which stands
+# beside the tree buffer whose input it shares, and each gate stands beside that buffer and drives
+# the wire to its macro. Hung straight on the tree, ten gates and their wires slowed one tree net
+# so much that the registers behind it arrived 47 ps after the mean. Fed at the leaves' level,
+# the macros were clocked up to 60 ps after the registers that drive them at SS, and with the
+# macros' 50 ps hold time every write data pin needed two or three hold cells.
+set macro_buffers {}
+foreach {inst gate net} $macro_clocks {
   set pin_box [[$inst findITerm clk] getBBox]
   set best ""
   set best_distance 1e12
@@ -77,7 +87,7 @@ foreach {inst net} $macro_clocks {
   }
   if {$best eq ""} {
     puts "cts: no register leaf under [$net getName] for [$inst getName], kept on its net"
-    [$inst findITerm clk] connect $net
+    [$gate findITerm CLK] connect $net
     continue
   }
   set feed [[$best findITerm A] getNet]
@@ -95,16 +105,25 @@ foreach {inst net} $macro_clocks {
     set feed [[$driver findITerm A] getNet]
     set beside $driver
   }
-  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cts_root_buffer] clkbuf_macro_$count]
-  set leaf_net [odb::dbNet_create [block] clknet_macro_$count]
-  $leaf_net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $leaf_net
-  [$inst findITerm clk] connect $leaf_net
-  $buffer setLocation {*}[$beside getLocation]
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s fed from %s beside %s" [$inst getName] [$feed getName] [$beside getName]]
-  incr count
+  if {![dict exists $macro_buffers [$feed getName]]} {
+    set count [dict size $macro_buffers]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cts_root_buffer] clkbuf_macro_$count]
+    set buffer_net [odb::dbNet_create [block] clknet_macro_$count]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $buffer_net
+    $buffer setLocation {*}[$beside getLocation]
+    $buffer setPlacementStatus PLACED
+    dict set macro_buffers [$feed getName] [list $buffer $buffer_net]
+  }
+  lassign [dict get $macro_buffers [$feed getName]] buffer buffer_net
+  $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
+  [$gate findITerm CLK] connect $buffer_net
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  $gate setLocation {*}[$buffer getLocation]
+  $gate setPlacementStatus PLACED
+  puts [format "cts: %s gated by %s on %s, fed from %s beside %s" [$inst getName] [$gate getName] \
+    [$buffer getName] [$feed getName] [$beside getName]]
 }
 detailed_placement
 

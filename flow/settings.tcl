@@ -92,9 +92,11 @@ set slvt_cap 0.28
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30
-# Macros are clocked from one tree level above the leaves beside them, about 30 ps at SS
-# ahead of the registers' level
-set macro_clock_lead 1
+# The macros' clock gates take their clock two tree levels above the leaves beside them, through
+# a buffer, which puts the macros about 30 ps at SS ahead of the registers' level
+set macro_clock_lead 2
+# A macro's clock gate drives the wire to the macro itself, in place of a tree buffer
+set macro_clock_gate ICGx4_ASAP7_75t_L
 set cts_insertion_target 380
 # Port registers further than this from the mean arrival move to a leaf within the window of it
 set port_register_offset 20
