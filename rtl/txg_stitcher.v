@@ -39,6 +39,7 @@ module txg_stitcher (
   localparam [1:0] OP_ZERO = 2'd3;
 
   genvar lane;
+  genvar row;
 
   // Payload input and staging writes
 
@@ -86,12 +87,29 @@ module txg_stitcher (
       write_pointer <= write_pointer + 9'd1;
   end
 
-  reg [255:0] entry_bad;
+  // Bad flags of the staged beats, in rows of 16 entries. Each row has a clock gate of its own, so
+  // a row is clocked only in the cycles that write one of its entries.
+  wire [255:0] entry_bad;
 
-  always @(posedge clk) begin
-    if (pay_held)
-      entry_bad[write_pointer[7:0]] <= pay_bad;
-  end
+  generate
+    for (row = 0; row < 16; row = row + 1) begin : g_bad_row
+      reg  [15:0] row_bad;
+      wire        row_clk;
+
+      txg_clock_gate u_cg_bad (
+        .clk         (clk),
+        .enable      (pay_held & (write_pointer[7:4] == row)),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+      );
+
+      always @(posedge row_clk) begin
+        row_bad[write_pointer[3:0]] <= pay_bad;
+      end
+
+      assign entry_bad[16*row +: 16] = row_bad;
+    end
+  endgenerate
 
   // Fragment queue
 
@@ -145,12 +163,13 @@ module txg_stitcher (
   wire [63:0] fq_rdata;
 
   txg_sram_128x64 u_frag_queue (
-    .clk   (clk),
-    .ce    (fq_held | fq_pop),
-    .we    (fq_held),
-    .addr  (fq_held ? fq_write_pointer[6:0] : fq_read_pointer[6:0]),
-    .wdata ({31'b0, fq_token}),
-    .rdata (fq_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (fq_held | fq_pop),
+    .we      (fq_held),
+    .addr    (fq_held ? fq_write_pointer[6:0] : fq_read_pointer[6:0]),
+    .wdata   ({31'b0, fq_token}),
+    .rdata   (fq_rdata)
   );
 
   // Current fragment
@@ -363,21 +382,23 @@ module txg_stitcher (
   wire [63:0] stage_hi_rdata;
 
   txg_sram_256x64 u_stage_lo (
-    .clk   (clk),
-    .ce    (stage_read | pay_held),
-    .we    (~stage_read),
-    .addr  (stage_address),
-    .wdata (pay_gcm[127:64]),
-    .rdata (stage_lo_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (stage_read | pay_held),
+    .we      (~stage_read),
+    .addr    (stage_address),
+    .wdata   (pay_gcm[127:64]),
+    .rdata   (stage_lo_rdata)
   );
 
   txg_sram_256x64 u_stage_hi (
-    .clk   (clk),
-    .ce    (stage_read | pay_held),
-    .we    (~stage_read),
-    .addr  (stage_address),
-    .wdata (pay_gcm[63:0]),
-    .rdata (stage_hi_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (stage_read | pay_held),
+    .we      (~stage_read),
+    .addr    (stage_address),
+    .wdata   (pay_gcm[63:0]),
+    .rdata   (stage_hi_rdata)
   );
 
   always @(posedge clk) begin
