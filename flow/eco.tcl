@@ -4,6 +4,12 @@ source flow/setup.tcl
 
 set ::clock_tree_built 1
 load_stage 5_route
+
+# The parasitics come before the constraints too, so that the port budgets count from the routed
+# clock arrivals, as at sign-off
+foreach corner $corners {
+  read_spef -corner $corner $pnr_dir/5_route.spef
+}
 load_constraints
 foreach corner $corners {
   read_spef -corner $corner $pnr_dir/5_route.spef

@@ -43,23 +43,33 @@ route: $(PNR_DIR)/5_route.odb
 $(PNR_DIR)/5_route.odb: flow/route.tcl $(PNR_DIR)/4_cts.odb
 	$(pnr_stage)
 
-$(PNR_DIR)/5_route.spef: flow/extract.tcl $(PNR_DIR)/5_route.odb
-	$(PNR_ENV) $(PNR_RUN) $< > $(PNR_DIR)/5_extract.log 2>&1 || (tail -30 $(PNR_DIR)/5_extract.log; exit 1)
+# Parasitics of a routed stage from its DEF, by the open tool's extractor, which sign-off runs. The
+# router's own extractor read 9% more net capacitance, so the flow saw short paths slower than sign-off.
+EXTRACT_RUN = openroad -exit -no_init -threads $(THREADS)
+$(PNR_DIR)/5_route.spef $(PNR_DIR)/6_final.spef: $(PNR_DIR)/%.spef: flow/extract.tcl $(PNR_DIR)/%.odb
+	$(PNR_ENV) EXTRACT_STAGE=$* $(EXTRACT_RUN) $< > $(PNR_DIR)/$*_extract.log 2>&1 || (tail -30 $(PNR_DIR)/$*_extract.log; exit 1)
 
 eco: $(PNR_DIR)/5_eco.odb
 $(PNR_DIR)/5_eco.odb: flow/eco.tcl $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.spef
 	$(pnr_stage)
 
-final: $(PNR_DIR)/6_final.odb
+# The kit has one set of extraction rules, so every corner takes the same parasitics
+FINAL_SPEFS := $(PNR_DIR)/orford_txg.ss.spef $(PNR_DIR)/orford_txg.ff.spef
+final: $(PNR_DIR)/6_final.odb $(FINAL_SPEFS) $(PNR_DIR)/6_report.log
 $(PNR_DIR)/6_final.odb: flow/finish.tcl $(PNR_DIR)/5_eco.odb
 	$(pnr_stage)
+$(FINAL_SPEFS): $(PNR_DIR)/6_final.spef
+	cp $< $@
+$(PNR_DIR)/6_report.log: flow/final_report.tcl $(PNR_DIR)/6_final.odb $(FINAL_SPEFS)
+	$(PNR_ENV) $(PNR_RUN) $< > $@.partial 2>&1 || (tail -30 $@.partial; exit 1)
+	mv $@.partial $@
 
 # Hand-off constraints for each mode, resolved on the routed block, then the Liberty models from them,
 # one corner and one mode a session, so that no corner's delays leak into another
 VIEW_SDCS := $(PNR_DIR)/orford_txg_func.sdc $(PNR_DIR)/orford_txg_shift.sdc
 VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,ss ff,$(PNR_DIR)/orford_txg_$(mode)_$(corner).lib))
 views: $(PNR_DIR)/orford_txg.lef $(VIEW_SDCS) $(VIEW_LIBS)
-$(VIEW_SDCS): $(PNR_DIR)/orford_txg_%.sdc: flow/handoff_sdc.tcl flow/orford_txg.sdc $(PNR_DIR)/6_final.odb
+$(VIEW_SDCS): $(PNR_DIR)/orford_txg_%.sdc: flow/handoff_sdc.tcl flow/orford_txg.sdc $(PNR_DIR)/6_final.odb $(FINAL_SPEFS)
 	$(PNR_ENV) SIGNOFF_MODE=$* $(PNR_RUN) flow/handoff_sdc.tcl > $(PNR_DIR)/handoff_sdc_$*.log 2>&1 || (tail -30 $(PNR_DIR)/handoff_sdc_$*.log; exit 1)
 define view_lib
 	$(PNR_ENV) SIGNOFF_MODE=$(1) CORNERS=$(2) $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/views_$(1)_$(2).log 2>&1 || (tail -30 $(PNR_DIR)/views_$(1)_$(2).log; exit 1)
@@ -84,7 +94,7 @@ $(PNR_DIR)/orford_txg.png: flow/picture.tcl $(PNR_DIR)/6_final.odb
 layout: final views gds picture supply
 
 # Hold buffers by the class of endpoint they serve, at FF on the final parasitics
-hold-report: $(PNR_DIR)/6_final.odb
+hold-report: $(PNR_DIR)/6_final.odb $(FINAL_SPEFS)
 	$(PNR_ENV) CORNERS=ff $(PNR_RUN) flow/hold_report.tcl > $(PNR_DIR)/hold_report.log 2>&1 || (tail -30 $(PNR_DIR)/hold_report.log; exit 1)
 	cat $(PNR_DIR)/reports/hold_cells_ff.txt
 

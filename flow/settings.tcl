@@ -113,6 +113,11 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
 
+# Extraction
+# Cut resistances in ohms: the kit's setRC.tcl for V1 to V8, and V9 as V8. Sign-off's extraction
+# sets the same.
+set cut_resistance {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # Finishing
 set fill_cells {}
 foreach vt [list $vt_base $vt_fast] {
