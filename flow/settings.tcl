@@ -104,9 +104,9 @@ set port_leaf_window 10
 set port_leaf_reach 30
 
 # Routing
-# Hold is repaired on the global routes to a margin of 5 ps, and once more on the extracted
-# detailed routes in the ECO stage to 6 ps. Sign-off's extraction gives short paths a little less
-# capacitance than the flow's, and read a macro write data pin 3.8 ps worse (-1.4 against +2.4 ps).
+# Hold is repaired on the global routes to a margin of 5 ps, and once more in the ECO stage on the
+# detailed routes, extracted as sign-off extracts them. The ECO's 6 ps is left for the chip's flat
+# timing of the slices, which on this kit read hold inside a block 4 to 6 ps worse than the block alone.
 set hold_margin 5
 set eco_hold_margin 6
 set signal_layers M2-M7
