@@ -12,7 +12,8 @@ define pnr_stage
 	$(PNR_ENV) $(PNR_RUN) $< > $(basename $@).log 2>&1 || (tail -30 $(basename $@).log; exit 1)
 endef
 
-.PHONY: outline floorplan pdn supply place cts route eco final views layout gds picture hold-report check-floorplan
+.PHONY: outline floorplan pdn supply place cts route eco final views layout gds picture hold-report hold-compare \
+	check-floorplan
 
 outline: $(PNR_NETLIST) $(PNR_COMMON)
 	mkdir -p $(PNR_DIR)
@@ -97,6 +98,16 @@ layout: final views gds picture supply
 hold-report: $(PNR_DIR)/6_final.odb $(FINAL_SPEFS)
 	$(PNR_ENV) CORNERS=ff $(PNR_RUN) flow/hold_report.tcl > $(PNR_DIR)/hold_report.log 2>&1 || (tail -30 $(PNR_DIR)/hold_report.log; exit 1)
 	cat $(PNR_DIR)/reports/hold_cells_ff.txt
+
+# Hold slack of every endpoint at FF against sign-off's timing of the same layout, in each mode; the
+# twenty worst must agree within 1 ps
+SIGNOFF_TIMING ?= $(BUILD)/signoff_slack/timing
+hold-compare: $(PNR_DIR)/6_final.odb $(FINAL_SPEFS)
+	for mode in func shift; do \
+		$(PNR_ENV) CORNERS=ff SIGNOFF_MODE=$$mode SIGNOFF_FACTS=$(SIGNOFF_TIMING)/$$mode/FF/sta.tsv $(PNR_RUN) \
+			flow/hold_compare.tcl > $(PNR_DIR)/hold_compare_$$mode.log 2>&1 || { tail -30 $(PNR_DIR)/hold_compare_$$mode.log; exit 1; }; \
+		cat $(PNR_DIR)/reports/hold_compare_$${mode}_ff.txt; \
+	done
 
 # Floorplan and scan targets on the placed design; each broken case derived from it must fail
 check-floorplan: $(PNR_DIR)/3_place.odb
