@@ -114,6 +114,7 @@ Run  Change                                                       Hold  Placed S
 18   macros one level up, buffer beside the leaf                  1,648 47,867 +48.7  +2.3
 19   macros one level up, buffer beside the shared tree buffer    1,092 47,166 +60.9  +2.2
 20   ECO round at 6 ps                                            1,245 47,319 +60.9  +6.1
+21   ECO round on the open extractor's parasitics, 6 ps           1,394 47,468 +64.8  +5.7
 ==== ============================================================ ===== ====== ====== ======
 
 Setup and hold are the flow's worst on ``clk`` paths at SS and FF. The flow
@@ -165,6 +166,89 @@ macro chip select (func)       4     4         168.0  187.5   50.0     0.0      
 Hold cells fell from 6,408 to 1,245 and placed cells from 52,527 to
 47,319.
 
+Extraction for the ECO
+----------------------
+
+Run 20's ECO round repaired hold on the router's own extraction, which holds
+9% more net capacitance than sign-off's, so short paths arrived later in the
+flow than at sign-off. On run 20's final layout, with its own parasitics, the
+flow read the twenty worst hold endpoints at FF 1.2 to 5.3 ps better than
+sign-off did (``u_bank10``'s ``wd_in[28]`` at +6.7 ps against +1.5 ps).
+
+The routed stages (``5_route`` for the ECO, ``6_final`` for the closing
+reports and the hand-off) are now extracted by the open tool that sign-off
+runs, with sign-off's cut resistances and the kit's rules (``flow/extract.tcl``,
+``EXTRACT_RUN`` in ``flow/layout.mk``). It reads the stage's DEF, because it
+can't read the router's database (``incompatible database schema revision
+0.139 > 0.129``). On run 20's final DEF its SPEF came out the same as
+sign-off's, byte for byte apart from the date. The ECO session and the closing
+reports read it with ``read_spef -corner`` for each corner, before the
+constraints and again after them as sign-off does, so that the port budgets
+count from the routed clock arrivals. The ECO's margin stays at 6 ps, but it
+is now kept for the chip's flat timing of the slices, which on this kit read
+hold inside a block 4 to 6 ps worse than the block alone, and no longer for
+the extraction.
+
+Run 21 reran extraction, the ECO and the later stages (``make layout``, 2
+minutes on 8 threads) on run 20's routed database, and sign-off's
+``parasitics`` and ``slack`` groups on the result (2 minutes). ``make
+hold-compare`` (``flow/hold_compare.tcl``) times the final layout at FF in the
+router with the flow's SPEF, one mode a session, and sets every endpoint's hold
+slack against sign-off's. The twenty worst in ``func``, in ps:
+
+============================================== ====== ======== ==========
+Endpoint                                       Flow   Sign-off Difference
+============================================== ====== ======== ==========
+``u_cache.u_bank08.u_ram/wd_in[29]``           5.68   5.72     -0.05
+``u_cipher.transport_key[151]$_DFF_P_/D``      5.85   5.88     -0.03
+``u_cipher.transport_key[146]$_DFF_P_/D``      6.09   6.12     -0.03
+``u_tag.tail_token[547]$_DFF_P_/D``            6.17   6.13     +0.04
+``u_cipher.transport_key[186]$_DFF_P_/D``      6.12   6.14     -0.02
+``u_tag.key_block[125]$_DFF_P_/SI``            6.22   6.14     +0.08
+``u_cipher.transport_hash_key[2]$_DFF_P_/D``   6.12   6.17     -0.05
+``u_cipher.ct_hash_key[35]$_DFF_P_/D``         6.16   6.17     -0.01
+``u_tag.item_data[53]$_DFF_P_/D``              6.18   6.17     +0.00
+``u_cipher.transport_key[169]$_DFF_P_/D``      6.14   6.17     -0.03
+``u_cache.u_tag0.u_ram/wd_in[22]``             6.05   6.18     -0.13
+``u_stitcher.u_stage_hi.u_ram/wd_in[5]``       6.23   6.19     +0.04
+``u_stitcher.u_stage_hi.u_ram/wd_in[9]``       6.24   6.20     +0.05
+``u_cache.u_bank04.u_ram/wd_in[33]``           6.20   6.20     +0.00
+``u_cipher.ct_length[2]$_DFF_P_/D``            6.18   6.22     -0.04
+``u_stitcher.u_stage_hi.u_ram/wd_in[58]``      6.21   6.22     -0.01
+``u_tag.item_data[21]$_DFF_P_/D``              6.24   6.24     +0.00
+``u_cipher.transport_hash_key[34]$_DFF_P_/D``  6.19   6.24     -0.05
+``u_stitcher.u_stage_lo.u_ram/wd_in[9]``       6.27   6.25     +0.02
+``u_stitcher.u_stage_lo.u_ram/wd_in[5]``       6.27   6.25     +0.01
+============================================== ====== ======== ==========
+
+They agree within 0.13 ps, and ``shift`` gives the same twenty with the same
+figures. Below 10 ps at sign-off, all 684 register and macro pins agree within
+0.6 ps, and over all 20,543 of them the flow is never more than 0.34 ps
+better than sign-off. It is up to 16 ps worse on 1,766 pins that keep 14 ps or
+more at sign-off, where the router's timer gives some AND-OR cells (AO332 and
+AO32 on ``u_cipher.unit[1].u_aes.state[7]``) a shorter early delay. The 371
+output ports read about 17 ps worse in the flow (29.0 against 46.4 ps at
+``out_tdata[22]``), because the two timers pick different reference registers
+for the output delays and the router counts from the late arrival there.
+
+==================================== ======== ========
+                                     Run 20   Run 21
+==================================== ======== ========
+Hold buffers                         1,245    1,394
+Of them added in the ECO round       183      332
+Placed cells                         47,319   47,468
+Largest difference, twenty worst     5.26 ps  0.13 ps
+Flow's hold at FF                    +6.1 ps  +5.7 ps
+Sign-off's hold at FF                +1.5 ps  +5.7 ps
+Sign-off's setup at SS               +68.5 ps +68.5 ps
+==================================== ======== ========
+
+Sign-off's worst hold is now ``u_tag.st_data[29]`` to ``u_bank08``'s
+``wd_in[29]`` (``hold/func/FF: 0.005725 ns``), and its extraction holds
+85.06 pF. Only the ``parasitics`` and ``slack`` groups were run on run 21, not
+the whole sign-off, and ``make handoff`` and ``make hold-report`` were not
+rerun on it.
+
 Not tried
 ---------
 
@@ -173,6 +257,4 @@ banks (133 ps at SS) would allow, nor bound the tree's skew below 30 ps for
 the register-to-register class, whose capture still arrives a median 28 ps
 after launch at FF, most of it the 5% derates on the branches below the
 clock gates. Lockup latches were not needed once the chains followed the
-leaf arrivals. The ECO stage still extracts with the router, and we did not
-try OpenROAD's extractor there, which would read the short hold paths as
-sign-off does and let the last repair aim lower than 6 ps.
+leaf arrivals.
