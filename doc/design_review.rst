@@ -5,8 +5,9 @@ The plan was reviewed before design work against the requirements, with
 concrete cases worked through it and its budgets recomputed. Each fault that
 could be shown is listed below with its failing case, its severity, the fix
 now in the specification (or the reason for none) and the test or run meant
-to cover it. Rows 21 to 26 come from a second review of the same kind, and row 27 from
-the layouts that followed. This
+to cover it. Rows 21 to 26 come from a second review of the same kind, row 27 from
+the layouts that followed, and rows 28 and 29 from the power breakdown of
+release 1.0. This
 table names the intended cover. Which of these checks pass is kept in the
 README's status table, and the runs in runs/.
 
@@ -233,3 +234,25 @@ README's status table, and the runs in runs/.
        block every 7 cycles, the goal itself.
      - Synthesis and placement counts at R = 2 and R = 3 (run record *Trial
        synthesis*), ``+test=workload`` (6.989 cycles a block)
+   * - 28
+     - The SRAMs' clock pins took 62.1 mW of the 110.75 mW that sign-off's
+       power check gave release 1.0, because the memory views charge a fixed
+       energy on every clock edge. The context banks, tags and fragment queue
+       have their chip enable high in under 1% of the workload's cycles, and
+       the staging buffer in 24%.
+     - moderate
+     - Each SRAM wrapper gates the macro's clock with its chip enable
+       through ``txg_clock_gate``, with ``scan_en`` on the test enable like
+       every other gate. The clock tree hangs the gates two levels above the
+       leaf beside each macro.
+     - Sign-off's power check with the power goal, the eight bench runs,
+       sign-off's timing of the macro pins, run record *Power breakdown*
+   * - 29
+     - The stitcher's 256 bad flags were clocked on every cycle (0.42 mW of
+       clock pins), although one entry is written only when a beat is staged
+       and the workload never sets a flag.
+     - minor
+     - The flags are clocked in rows of 16, each row behind a gate of its
+       own that opens only when one of its entries is written.
+     - ``+test=errors`` (a DMA read error flags a staged beat), sign-off's
+       power check

@@ -31,11 +31,13 @@ Wrappers
 --------
 
 ``txg_sram_256x64``, ``txg_sram_128x64``, ``txg_sram_64x28``
-  Ports ``clk``, ``ce`` (chip enable), ``we`` (write), ``addr``, ``wdata``,
-  ``rdata``. One access a cycle. A read with ``ce`` high and ``we`` low at an
-  edge gives ``rdata`` after that edge, valid until the next access. After a
-  write, treat ``rdata`` as unknown. The macro
-  instance inside each wrapper is named ``u_ram``.
+  Ports ``clk``, ``scan_en``, ``ce`` (chip enable), ``we`` (write), ``addr``,
+  ``wdata``, ``rdata``. One access a cycle. A read with ``ce`` high and ``we``
+  low at an edge gives ``rdata`` after that edge, valid until the next access.
+  After a write, treat ``rdata`` as unknown. The macro instance inside each
+  wrapper is named ``u_ram``. Its clock passes a ``txg_clock_gate``
+  (``u_cg_ram``) that opens only with ``ce``, because the macro draws its
+  clock energy on every edge whether it is enabled or not.
 
 ``txg_clock_gate``
   Ports ``clk``, ``enable``, ``test_enable``, ``gated_clk``. Around the kit's

@@ -334,7 +334,10 @@ through ``txg_clock_gate``, around the kit's ``ICGx1_ASAP7_75t_L``, with
 ``enable = load | rst`` and ``test_enable = scan_en``. The gate opens while
 its domain is in reset, so that a synchronous reset reaches registers whose
 load enable is idle then (keystream pointers and queue valid bits, for
-example). Small control registers use plain flops.
+example). Small control registers use plain flops. Each SRAM's clock also
+passes a gate of its own, opened by the macro's chip enable, so that a macro
+is clocked only in the cycles that access it. The stitcher's 256 bad flags
+are clocked in rows of 16, each row only when one of its entries is written.
 
 Floorplan and power
 -------------------
