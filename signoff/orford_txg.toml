@@ -85,3 +85,8 @@ reason = "each fragment's length fixes which lanes and beats carry its payload, 
 [[rebuilt]]
 committed = "signoff/supply.toml"
 built = "build/pnr/supply.toml"
+
+# Power of release 1.1: 10% below release 1.0's 110.75 mW at the same workload
+[[goal]]
+figure = "power_mw"
+max = 99.7
