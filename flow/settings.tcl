@@ -106,7 +106,7 @@ set port_leaf_reach 30
 # Routing
 # Hold is repaired on the global routes to a margin of 5 ps, and once more in the ECO stage on the
 # detailed routes, extracted as sign-off extracts them. The ECO's 6 ps is left for the chip's flat
-# timing of the slices, which on this kit read hold inside a block 4 to 6 ps worse than the block alone.
+# timing of the slices, which can read hold inside a block 4 to 6 ps worse than the block alone.
 set hold_margin 5
 set eco_hold_margin 6
 set signal_layers M2-M7
