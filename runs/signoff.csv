@@ -1,15 +1,15 @@
 name,figure,value
 orford_txg,bench_cycles_per_block,6.989
-orford_txg,cell_area_um2,7574.44
+orford_txg,cell_area_um2,7606.2
 orford_txg,core_area_um2,36532.1
 orford_txg,die_area_um2,38582.6
 orford_txg,excepted_endpoints,300
 orford_txg,exceptions,8
-orford_txg,hold_slack_ns,0.001462
+orford_txg,hold_slack_ns,0.005895
 orford_txg,max_delays_ns,10.909
 orford_txg,period_ns,0.909
-orford_txg,power_mw,110.755
-orford_txg,setup_slack_ns,0.068539
-orford_txg,synth_cells,41773
-orford_txg,timed_endpoints,41840
-orford_txg,wire_length_um,520598
+orford_txg,power_mw,48.9859
+orford_txg,setup_slack_ns,0.087189
+orford_txg,synth_cells,41735
+orford_txg,timed_endpoints,41914
+orford_txg,wire_length_um,518130
