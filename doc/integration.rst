@@ -164,7 +164,8 @@ scan                                south  ``scan_*``                     40% of
 The scan budget is 4 ns in ``shift`` and 364 ps in ``func``. ``rst_n`` and
 ``rng_rst_n`` go straight to synchronizers and have no budget. The slice's
 clock tree brings every port register within 30 ps of the mean arrival
-(20.4 ps at SS in run 20, from sign-off's port skew).
+(19.2 ps at SS in run 26, the layout of release 1.1, from sign-off's port
+skew).
 
 Reference of the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -173,13 +174,13 @@ The budgets count from the mean clock arrival at the slice's registers, not
 from its clock pins. The means are timed from the clock's source ahead of the
 ``BUFx4_ASAP7_75t_L`` that the constraints put on each clock pin, so they
 include that cell's delay (about 15 ps for ``clk`` at SS and 8 ps at FF). In
-run 20 of the run table (*Runs*) the means were:
+run 26 of the run table (*Runs*), the layout of release 1.1, the means were:
 
 =========== =========== ===========
 Clock       SS          FF
 =========== =========== ===========
-``clk``     299.9 ps    175.4 ps
-``rng_clk`` 216.9 ps    129.5 ps
+``clk``     296.4 ps    172.7 ps
+``rng_clk`` 250.0 ps    148.2 ps
 =========== =========== ===========
 
 The chip should clock the registers that face these ports at the slice's
@@ -191,8 +192,8 @@ register earlier or later, the difference comes out of the chip's share.
 
 The hand-off SDC names the reference as the clock pin of one register whose
 arrival lies within 0.1 ps of the mean at both corners
-(``u_tag.tail_token[166]$_DFF_P_`` for ``clk`` and
-``u_ring.send_bytes[1]$_DFF_P_`` for ``rng_clk`` in run 20), and gives
+(``u_cipher.unit[0].u_aes.slot1[73]$_DFF_P_`` for ``clk`` and
+``u_ring.exec_hop[7]$_DFF_P_`` for ``rng_clk`` in run 26), and gives
 the means in a comment. Both the register and the means change with every
 layout.
 
@@ -304,7 +305,7 @@ every view is an estimate with a 10% derate.
 Port timing of the Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty views of the release 1.0 layout leave every port group positive
+The Liberty views of the release 1.1 layout leave every port group positive
 slack against its budget, in both modes and at both corners. The figures
 below are read from these views by ``make liberty-ports``
 (``scripts/liberty_ports.py``), which writes them to
@@ -324,8 +325,8 @@ output, all in ps from the clock edge at the slice's pin.
 The slack, in brackets, is what remains when the chip uses exactly its
 budget, counted from the mean arrival M that the hand-off SDC gives. M counts
 from the SDC's clock source ahead of the driving cell, so the driving cell's
-delay into the clock pin (d_clk, 15.3 ps for ``clk`` and 11.3 ps for
-``rng_clk`` at SS, 7.5 and 5.6 ps at FF) is added to every figure, and its
+delay into the clock pin (d_clk, about 15 ps for ``clk`` and 11 ps for
+``rng_clk`` at SS, and half that at FF) is added to every figure, and its
 delay into an input pin (d_in) to the input's arrival. The clock uncertainty
 counts as in the SDC:
 
@@ -337,45 +338,45 @@ counts as in the SDC:
 ====== ====== ======= ======== =============== =============== =============== ================
 Side   Mode   Corner  Budget   Input setup     Input hold      Latest output   Earliest output
 ====== ====== ======= ======== =============== =============== =============== ================
-west   func   SS      410      88.2 (+97.5)    250.8 (+28.7)   481.4 (+275.2)  388.1 (+95.5)
-west   func   FF      410      41.2 (+261.9)   145.8 (+15.7)   270.3 (+369.7)  227.7 (+51.8)
-west   shift  SS      410      88.2 (+9188.5)  250.8 (+28.7)   481.4 (+9366.2) 388.1 (+95.5)
-west   shift  FF      410      41.2 (+9352.9)  145.8 (+15.7)   270.3 (+9460.7) 227.7 (+51.8)
-east   func   SS      360      -59.4 (+293.7)  213.8 (+66.1)   467.6 (+339.0)  385.7 (+93.2)
-east   func   FF      360      -45.6 (+398.1)  131.2 (+30.4)   259.6 (+430.3)  224.1 (+48.2)
-east   shift  SS      360      -59.4 (+9384.7) 213.8 (+66.1)   467.6 (+9430.0) 385.7 (+93.2)
-east   shift  FF      360      -45.6 (+9489.1) 131.2 (+30.4)   259.6 (+9521.3) 224.1 (+48.2)
-north  func   SS      500      -43.4 (+130.9)  249.7 (+34.9)   528.2 (+138.4)  436.3 (+143.8)
-north  func   FF      500      -22.5 (+231.7)  148.3 (+16.3)   300.4 (+249.5)  250.5 (+74.6)
-north  shift  SS      500      -43.4 (+9221.9) 249.7 (+34.9)   528.2 (+9229.4) 436.3 (+143.8)
-north  shift  FF      500      -22.5 (+9322.7) 148.3 (+16.3)   300.4 (+9340.5) 250.5 (+74.6)
-south  func   SS      4000     -4.8 (+5758.8)  150.5 (+63.7)   476.0 (+5702.5) 386.2 (+172.7)
-south  func   FF      4000     -3.9 (+5846.5)  82.4 (+43.1)    272.4 (+5824.5) 230.0 (+98.1)
-south  shift  SS      4000     -4.8 (+5758.8)  150.5 (+63.7)   476.0 (+5702.5) 386.2 (+172.7)
-south  shift  FF      4000     -3.9 (+5846.5)  82.4 (+43.1)    272.4 (+5824.5) 230.0 (+98.1)
-scan   func   SS      363.6    -96.6 (+327.4)  233.5 (+52.9)   587.7 (+215.3)  405.4 (+112.9)
-scan   func   FF      363.6    -53.3 (+402.3)  129.2 (+35.8)   333.2 (+353.1)  230.7 (+54.8)
-scan   shift  SS      4000     -96.6 (+5782.0) 233.5 (+52.9)   587.7 (+5669.9) 405.4 (+112.9)
-scan   shift  FF      4000     -53.3 (+5856.9) 129.2 (+35.8)   333.2 (+5807.7) 230.7 (+54.8)
+west   func   SS      410      45.0 (+144.5)   249.4 (+28.8)   437.9 (+314.8)  375.0 (+86.3)
+west   func   FF      410      8.1 (+297.9)    139.8 (+18.2)   246.7 (+390.5)  218.3 (+45.2)
+west   shift  SS      410      45.0 (+9235.5)  249.4 (+28.8)   437.9 (+9405.8) 375.0 (+86.3)
+west   shift  FF      410      8.1 (+9388.9)   139.8 (+18.2)   246.7 (+9481.5) 218.3 (+45.2)
+east   func   SS      360      -33.8 (+273.6)  188.4 (+85.9)   447.5 (+355.2)  365.8 (+77.1)
+east   func   FF      360      -30.9 (+387.0)  117.2 (+40.8)   248.5 (+438.6)  212.2 (+39.1)
+east   shift  SS      360      -33.8 (+9364.6) 188.4 (+85.9)   447.5 (+9446.2) 365.8 (+77.1)
+east   shift  FF      360      -30.9 (+9478.0) 117.2 (+40.8)   248.5 (+9529.6) 212.2 (+39.1)
+north  func   SS      500      -27.4 (+118.8)  242.7 (+35.5)   531.9 (+130.7)  401.0 (+112.3)
+north  func   FF      500      -19.8 (+231.9)  141.9 (+18.1)   305.9 (+241.2)  234.6 (+61.5)
+north  shift  SS      500      -27.4 (+9209.8) 242.7 (+35.5)   531.9 (+9221.7) 401.0 (+112.3)
+north  shift  FF      500      -19.8 (+9322.9) 141.9 (+18.1)   305.9 (+9332.2) 234.6 (+61.5)
+south  func   SS      4000     -53.5 (+5792.7) 174.4 (+51.6)   516.6 (+5687.7) 373.8 (+134.5)
+south  func   FF      4000     -25.5 (+5857.9) 92.5 (+40.0)    312.5 (+5799.8) 230.8 (+83.6)
+south  shift  SS      4000     -53.5 (+5792.7) 174.4 (+51.6)   516.6 (+5687.7) 373.8 (+134.5)
+south  shift  FF      4000     -25.5 (+5857.9) 92.5 (+40.0)    312.5 (+5799.8) 230.8 (+83.6)
+scan   func   SS      363.6    -56.4 (+291.1)  251.1 (+32.4)   549.9 (+249.2)  411.5 (+122.9)
+scan   func   FF      363.6    -39.4 (+391.2)  142.7 (+20.0)   319.8 (+363.7)  232.1 (+59.0)
+scan   shift  SS      4000     -56.4 (+5745.7) 251.1 (+32.4)   549.9 (+5703.8) 411.5 (+122.9)
+scan   shift  FF      4000     -39.4 (+5845.8) 142.7 (+20.0)   319.8 (+5818.3) 232.1 (+59.0)
 ====== ====== ======= ======== =============== =============== =============== ================
 
 The ``shift`` rows differ from ``func`` only in the period and the scan
-budget. The smallest margins are hold at FF, 15.7 ps on the west side
-(``dsc_data[21]``) and 16.3 ps on the north side (``fil_rsp_data[57]``).
+budget. The smallest margins are hold at FF, 18.1 ps on the north side
+(``fil_rsp_data[4]``) and 18.2 ps on the west side (``pay_tvalid``).
 
-Sign-off's timing of the block under the hand-off SDC gives smaller input
-slacks, by 6 to 27 ps at SS and 5 to 15 ps at FF (8.1 ps of hold on the west
-side at SS, for example). Sign-off takes the reference register's own arrival
-with the 5% derate, late for setup and early for hold (320.4 and 278.3 ps at
-SS against a mean of 299.9 ps), while the budget counts from the mean. Its
-output slacks agree with the table within 10 ps. Its timer also puts 2 to
-4 ps more delay into the clock pin than d_clk above (19.3 against 15.3 ps for
-``clk`` at SS), so the table is good to a few ps.
+On the release 1.0 layout we also ran sign-off's timing under the hand-off
+SDC. It gave input slacks smaller than this table, by 6 to 27 ps at SS and 5
+to 15 ps at FF. Sign-off takes the reference register's own arrival with the
+5% derate, late for setup and early for hold (320.4 and 278.3 ps at SS against
+a mean of 299.9 ps there), while the budget counts from the mean. Its output
+slacks agreed with the table within 10 ps, and its timer put 2 to 4 ps more
+delay into the clock pin than the driving cell's delay counted here, so the
+table is good to a few ps beyond that derate.
 
 Note that the views write the clock-to-output arcs without the 5% derate,
-although the setup and hold arcs and the clock tree paths carry it. The
-layout tool timed ``rng_out_data[6]`` without load at 477.6 ps from the clock
-pin with the derate and at 454.9 ps without it, and the view gives 455.5 ps.
-The chip should therefore derate these arcs itself, or take 5% of the
-clock-to-output delay off the output slacks in the table (up to 30 ps at SS
-and 17 ps at FF), which leaves every output positive.
+although the setup and hold arcs and the clock tree paths carry it. On the
+release 1.0 views, the layout tool timed ``rng_out_data[6]`` without load at
+477.6 ps from the clock pin with the derate and at 454.9 ps without it, and
+the view gave 455.5 ps. The chip should therefore derate these arcs itself,
+or take 5% of the clock-to-output delay off the output slacks in the table
+(up to 28 ps at SS and 16 ps at FF), which leaves every output positive.

@@ -185,9 +185,9 @@ sign-off's, byte for byte apart from the date. The ECO session and the closing
 reports read it with ``read_spef -corner`` for each corner, before the
 constraints and again after them as sign-off does, so that the port budgets
 count from the routed clock arrivals. The ECO's margin stays at 6 ps, but it
-is now kept for the chip's flat timing of the slices, which on this kit read
-hold inside a block 4 to 6 ps worse than the block alone, and no longer for
-the extraction.
+is now kept for the chip's flat timing of the slices, which can read hold
+inside a block 4 to 6 ps worse than the block alone, and no longer for the
+extraction.
 
 Run 21 reran extraction, the ECO and the later stages (``make layout``, 2
 minutes on 8 threads) on run 20's routed database, and sign-off's
@@ -248,6 +248,42 @@ Sign-off's worst hold is now ``u_tag.st_data[29]`` to ``u_bank08``'s
 85.06 pF. Only the ``parasitics`` and ``slack`` groups were run on run 21, not
 the whole sign-off, and ``make handoff`` and ``make hold-report`` were not
 rerun on it.
+
+Release 1.1
+-----------
+
+Run 26, the layout of release 1.1, has the SRAM clock gates and the bad-flag
+rows of the power recovery (*Power recovery*) on the flow of run 21. Its
+whole sign-off gave +5.9 ps of hold at FF, at ``u_bank08``'s ``wd_in[19]``
+(``hold/func/FF: 0.005895 ns``). ``make hold-compare``, set against that
+run's timing, gave these largest differences in both modes::
+
+   largest difference: 0.11 ps over these 20, 16.50 ps over all 20580 register and macro pins, 16.61 ps over 371 output ports
+   endpoints timed by sign-off only: 0, by the flow only: 0
+
+Set against release 1.0's sign-off timing instead, a layout that it does not
+belong to, the check failed as it must::
+
+   Error: hold_compare.tcl, 102 hold_compare: the flow and sign-off differ by 51.60 ps at the worst endpoints (tolerance 1.0 ps)
+
+``make hold-report`` on run 26 counts 1,526 hold cells:
+
+============================== ===== ========= ====== ======= ======== ========== ======= =====
+Class (mode)                   Cells Endpoints Launch Capture Lib hold Hold cells Slack   Worst
+============================== ===== ========= ====== ======= ======== ========== ======= =====
+register to register (func)    534   546       155.7  190.7   5.9      12.7       14.8    8.0
+macro data (func)              484   390       162.0  174.2   50.0     38.1       34.1    6.0
+input port (func and shift)    463   312       159.6  187.7   5.4      37.9       15.5    6.3
+scan input (shift)             27    26        159.6  184.9   6.0      15.2       21.4    13.0
+macro address (func)           8     4         159.3  173.2   50.0     45.0       49.9    11.7
+macro chip select (func)       7     3         161.0  180.7   50.0     24.5       38.6    29.8
+macro write enable (func)      2     1         152.8  177.1   50.0     43.8       30.1    30.1
+============================== ===== ========= ====== ======= ======== ========== ======= =====
+
+The input ports take 163 more cells than in run 20 and the macro write data
+144 more. The flow now reads these short paths as fast as sign-off does, where
+run 20's ECO saw them 4 to 5 ps slower, so more of them fall under the
+margin.
 
 Not tried
 ---------

@@ -32,6 +32,12 @@ Run Commit  Stage reached               WNS, ps TNS, ps Hold, ps Overflow Router
 18          routed, ECO (flow only)     +48.7   0       +2.3     0        0          47,867 —              macros one level up, buffer beside the leaf; 30.0 ps off; not taken
 19          routed, ECO, whole sign-off +68.6   0       −1.4     0        0          47,166 7,563          buffer beside the shared tree buffer; hold missed at u_bank10 data
 20  0507bc3 routed, ECO, whole sign-off +68.5   0       +1.5     0        0          47,319 7,574          ECO hold round at 6 ps; SIGNOFF PASS; 20.4 ps off; IR 2.39%
+21          routed, ECO, slack only     +68.5   0       +5.7     0        0          47,468 —              run 20 from extraction on, ECO on the open extractor's parasitics
+22          routed, ECO (flow only)     +37.8   0       +6.1     0        0          —      —              SRAM clocks gated, gate at the leaf's parent; 2,972 hold buffers; not taken
+23          routed, ECO (flow only)     +27.7   0       +6.1     0        0          —      —              gates two levels up, straight on the tree; 47.2 ps off; not taken
+24          routed, ECO, power only     +30.3   0       +6.1     0        0          —      —              gates two levels up behind one buffer a feed; 17.3 ps off; 49.9 mW
+25          routed, ECO (flow only)     +38.6   0       +6.1     0        0          —      —              bad flags clocked in rows of 16
+26  COMMIT  routed, ECO, whole sign-off +87.2   0       +5.9     0        0          47,863 7,606          runs 21 and 25 together; power 48.99 mW; 19.2 ps off; IR 0.73%
 === ======= =========================== ======= ======= ======== ======== ========== ====== ============== =====================================================================
 
 A dash is a figure that was not recorded. Runs 2 and 3 were judged on the
@@ -45,7 +51,15 @@ outline fixed at 8883631, and the record *Hold cells by endpoint class*
 describes them. Their WNS and hold are the flow's on ``clk`` paths where no
 sign-off ran.
 
-Run 20 is the signed-off layout. Its figures are in ``runs/signoff.csv`` and
-its verdict lines in ``runs/signoff_0507bc3.txt``. Run 13, the signed-off
-layout at R = 3, keeps its verdict lines in ``runs/signoff_16896b6.txt``, and
-run 5 in ``runs/signoff_b98afe0.txt``.
+Runs 21 to 26 belong to the power recovery after release 1.0, described in
+the records *Power recovery* and *Hold cells by endpoint class*. The WNS and
+hold of runs 22 to 25 are the flow's worst over both corners from its closing
+report, on the router's own extraction, and run 24's power is sign-off's
+power check alone.
+
+Run 26 is the layout of release 1.1. Its figures are in ``runs/signoff.csv``
+and its verdict lines in ``runs/signoff_release_COMMIT.txt``. Run 20, the
+layout of release 1.0, keeps its verdict lines in
+``runs/signoff_release_412a498.txt`` and ``runs/signoff_0507bc3.txt``, run 13,
+the signed-off layout at R = 3, in ``runs/signoff_16896b6.txt``, and run 5 in
+``runs/signoff_b98afe0.txt``.
