@@ -73,7 +73,8 @@ xcheck: $(BUILD)/rtl.f
 	cd $(XCHECK_DIR) && $(SIM_RUN) -f files.f --top reset_xcheck_tb +skip_core_reset > broken.log 2>&1; grep -q "RESET XCHECK FAIL" broken.log
 	@echo "reset check: pass on the RTL, caught with the core reset left out"
 
-# Scan shift through every chain of the routed netlist, then once with a chain cut, which it must catch
+# Scan shift through every chain of the routed netlist, then once with a chain cut, which it must catch.
+# The layout drives each macro's clock with a larger clock gate, which behaves as the one in the RTL.
 SCAN_DIR := $(BUILD)/scan
 SCAN_NETLIST := $(BUILD)/pnr/orford_txg_logic.v
 $(BUILD)/cells/cells.v: tools/cell_models.tcl
@@ -84,8 +85,10 @@ scan-shift: $(BUILD)/cells/cells.v $(SCAN_NETLIST)
 	mkdir -p $(SCAN_DIR)
 	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
 		$(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v > $(SCAN_DIR)/fakeram_256x64.v
+	sed 's/ICGx1_ASAP7_75t_L/ICGx4_ASAP7_75t_L/' tb/models/ICGx1_ASAP7_75t_L.v > $(SCAN_DIR)/ICGx4_ASAP7_75t_L.v
 	printf "%s\n" $(abspath $(BUILD)/cells/cells.v) $(wildcard $(CURDIR)/tb/models/*.v) \
-		$(abspath $(SCAN_DIR)/fakeram_256x64.v) $(abspath $(SCAN_NETLIST)) $(CURDIR)/tests/scan_shift_tb.v > $(SCAN_DIR)/files.f
+		$(abspath $(SCAN_DIR)/fakeram_256x64.v) $(abspath $(SCAN_DIR)/ICGx4_ASAP7_75t_L.v) $(abspath $(SCAN_NETLIST)) \
+		$(CURDIR)/tests/scan_shift_tb.v > $(SCAN_DIR)/files.f
 	lengths=$$(grep "scan: core chains" $(BUILD)/pnr/4_cts.log | tail -1 | \
 		awk '{for (i = 4; i <= 11; i++) printf "+chain%d=%s ", i - 4, $$i; print "+ring_chain=" $$NF}') && \
 	test -n "$$lengths" && echo "$$lengths" > $(SCAN_DIR)/lengths && \
