@@ -427,7 +427,8 @@ The static IR drop must stay within 3% of the supply on each rail, which is
 so the whole budget is its own. The analysis adds the macros at their
 full-activity estimates (1.8 mW for each 256x64, 1.2 mW for the 128x64 and
 0.6 mW for each 64x28, 32.4 mW in all) to the cell power from the workload
-run's activity.
+run's activity. The power of release 1.1 is held to at most 99.7 mW, 10%
+below release 1.0's 110.75 mW, as a goal of the sign-off configuration.
 
 LVT is the base threshold voltage. SLVT is kept to at most 28% of instances,
 and the congestion from the S-boxes and the stitcher's byte shifters is
@@ -454,8 +455,13 @@ installed tools. Which tool runs each stage is listed in tools/.
 6. Placement is legalized and repaired for timing, with SLVT swaps capped.
 7. The clock trees for ``clk`` and ``rng_clk`` are built, with the macros
    clocked from the register tree and the port registers within 30 ps of the
-   mean arrival. Timing is repaired for setup at SS and hold at FF.
-8. The router works on M1 to M7. Filler cells follow.
+   mean arrival. Each macro's clock gate is fed two tree levels above the leaf
+   beside it, through one buffer for each feed, so that the macros clock
+   ahead of the registers that drive them. Timing is repaired for setup at SS
+   and hold at FF.
+8. The router works on M1 to M7. The routed design is extracted as sign-off
+   extracts it, and an ECO stage repairs hold on those parasitics. Filler
+   cells follow.
 9. The hand-off views listed in *Integration notes for orford_txg* are
    written, with the GDS merged with the kit's cell layouts, and a picture of
    the layout is drawn.
