@@ -159,6 +159,25 @@ mode, each with the same six exception commands, and we did not look further
 into how sign-off counts them. The run is kept as a check of the views, and
 does not gate the release.
 
+The same groups passed once more on the release 1.1 layout (run 26), from
+the clean checkout of commit ``284a964``, with that layout's hand-off SDC
+(``runs/signoff_release_284a964.txt``):
+
+===== ====== ============ =============== =========== ==============
+Mode  Corner Setup, flow  Setup, hand-off Hold, flow  Hold, hand-off
+===== ====== ============ =============== =========== ==============
+func  SS     +87.189      +87.189         +7.990      +6.443
+func  TT     +175.558     +174.344        +9.490      +9.123
+func  FF     +218.845     +218.533        +5.895      +5.895
+shift SS     +5681.660    +5681.767       +7.990      +6.443
+shift FF     +5796.533    +5796.437       +5.895      +5.895
+===== ====== ============ =============== =========== ==============
+
+The worst setup and hold at the corners that bind are the same under both.
+The largest difference is 1.5 ps of hold at SS, where hold has 6.4 ps. We
+did not trace it on this layout, and take it to come from the reference
+register as on release 1.0.
+
 Not run
 -------
 

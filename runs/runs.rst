@@ -37,7 +37,7 @@ Run Commit  Stage reached               WNS, ps TNS, ps Hold, ps Overflow Router
 23          routed, ECO (flow only)     +27.7   0       +6.1     0        0          —      —              gates two levels up, straight on the tree; 47.2 ps off; not taken
 24          routed, ECO, power only     +30.3   0       +6.1     0        0          —      —              gates two levels up behind one buffer a feed; 17.3 ps off; 49.9 mW
 25          routed, ECO (flow only)     +38.6   0       +6.1     0        0          —      —              bad flags clocked in rows of 16
-26  COMMIT  routed, ECO, whole sign-off +87.2   0       +5.9     0        0          47,863 7,606          runs 21 and 25 together; power 48.99 mW; 19.2 ps off; IR 0.73%
+26  284a964 routed, ECO, whole sign-off +87.2   0       +5.9     0        0          47,863 7,606          runs 21 and 25 together; power 48.99 mW; 19.2 ps off; IR 0.73%
 === ======= =========================== ======= ======= ======== ======== ========== ====== ============== =====================================================================
 
 A dash is a figure that was not recorded. Runs 2 and 3 were judged on the
@@ -58,7 +58,7 @@ report, on the router's own extraction, and run 24's power is sign-off's
 power check alone.
 
 Run 26 is the layout of release 1.1. Its figures are in ``runs/signoff.csv``
-and its verdict lines in ``runs/signoff_release_COMMIT.txt``. Run 20, the
+and its verdict lines in ``runs/signoff_release_284a964.txt``. Run 20, the
 layout of release 1.0, keeps its verdict lines in
 ``runs/signoff_release_412a498.txt`` and ``runs/signoff_0507bc3.txt``, run 13,
 the signed-off layout at R = 3, in ``runs/signoff_16896b6.txt``, and run 5 in

@@ -6,7 +6,7 @@ bytes in GCM blocks, encrypts them with AES-128 or AES-256 GCM under a
 per-flow context held in a 256-entry cache, and streams the records out with
 header and tag. It is one flat block, `orford_txg`, in ASAP7 at 1.1 GHz, with
 21 SRAM macros of the new memory release (16 of 256x64, one 128x64, four
-64x28), two AES round units and 47,319 placed cells.
+64x28), two AES round units and 47,863 placed cells.
 
 ![Layout of orford_txg](runs/orford_txg.png)
 
@@ -16,16 +16,20 @@ walker and stitcher to the west, cipher, GHASH and tag inserter to the east.
 
 ## Status
 
-Release 1.0 is the layout built from commit `412a498` (release notes in
-`doc/release_1.0.rst`). `make signoff` on a clean checkout of that commit
-rebuilt synthesis, layout and views, gave `SIGNOFF PASS orford_txg: 30
-passed` with both goals met (6.989 cycles a block, die 38,583 um2) and ran
-every own check, exit 0, in 11 min 37 s. `signoff run --release` on the same
-checkout gave `SIGNOFF PASS orford_txg: 30 passed`. Both verdicts are in
-`runs/signoff_release_412a498.txt`. The netlist and final DEF are those of
-run 20 in `runs/runs.rst` (the layout of commit `0507bc3`, identical by
-content), and every figure in the table comes from that layout unless it
-names another source.
+Release 1.1 is the layout built from commit `284a964` (release notes in
+`doc/release_1.1.rst`), run 26 in `runs/runs.rst`. It cuts sign-off's power
+from release 1.0's 110.75 mW to 48.99 mW at the same function, clock, outline
+and limits, mainly by clocking each SRAM only in the cycles that access it
+(`runs/power_recovery.rst`). `make signoff` on a clean checkout of that commit
+gave `SIGNOFF PASS orford_txg: 30 passed` with the three goals met (6.989
+cycles a block, die 38,583 um2, 48.99 mW against at most 99.7 mW) and ran
+every own check, exit 0, in 12 min 46 s, and `signoff run --release` on the
+same checkout gave `SIGNOFF PASS orford_txg: 30 passed`. Both verdicts are in
+`runs/signoff_release_284a964.txt`, and every figure in the table comes from
+that run unless it names another source.
+
+Release 1.0, commit `412a498` (run 20, `doc/release_1.0.rst`), still builds
+from its own commit.
 
 RTL freeze is declared at commit `8883631`, which set two round units
 (R = 2, `UNITS = 2`) after R = 3 had placed 15% over the planned size. The
@@ -36,26 +40,26 @@ specification's limits hold it as a goal on the die area.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +68.5 ps | sign-off, func mode |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +1.5 ps | sign-off, func and shift |
-| Ring clock and shift mode | 10 ns | +5.75 ns setup (shift, SS) | sign-off |
+| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +87.2 ps | sign-off, func mode |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +5.9 ps | sign-off, func and shift |
+| Ring clock and shift mode | 10 ns | +5.68 ns setup (shift, SS) | sign-off |
 | Port budgets (west 410, east 360, north 500, south 4000 ps) | as stated | met | sign-off slack and sdc |
-| Port registers from the mean clock arrival | 30 ps | 20.4 ps | sign-off port skew |
-| Static IR drop, bumps every 43.2 x 40 um a rail | 3% a rail | 2.39% (VDD, 16.8 mV), 2.03% (VSS) | sign-off ir |
-| SLVT share of instances | <= 28% | 13.5% | `scripts/check_vt.py` |
+| Port registers from the mean clock arrival | 30 ps | 19.2 ps | sign-off port skew |
+| Static IR drop, bumps every 43.2 x 40 um a rail | 3% a rail | 0.73% (VDD, 5.1 mV), 0.65% (VSS) | sign-off ir |
+| SLVT share of instances | <= 28% | 11.4% | `scripts/check_vt.py` |
 | Signal layers | M1 to M7 | M2 to M7 used, power on M8 and M9 | sign-off routing, `check_floorplan.py` |
 | Keep-out 12 x 12 um, no cells, no M1 to M3 | empty | empty | `scripts/check_floorplan.py` |
-| Outline 3:2, 52% starting utilization | 3:2, 52% | 3:2, 51.8% (53.7% routed) | floorplan record, sign-off |
+| Outline 3:2, 52% starting utilization | 3:2, 52% | 3:2, 51.8% (53.8% routed) | floorplan record, sign-off |
 | Die area, fixed at RTL freeze | 38,500 to 38,670 um2 | 38,583 um2 (240.57 x 160.38 um) | sign-off goals |
-| Power, typical corner, workload activity | none | 110.75 mW | sign-off power |
+| Power, typical corner, workload activity | at most 99.7 mW (10% below release 1.0) | 48.99 mW (311.6 pJ a block) | sign-off goals and power |
 | Context lookup | <= 5 cycles | 5 cycles on all 81 lookups | `scripts/lookup_trace.sh` |
 | Sustained workload, 256-bit keys | <= 7.0 cycles a block | 6.989 | sign-off goals (bench workload run) |
 | GHASH digit step | one cycle | one cycle, timed at 909 ps | RTL and sign-off slack |
 | Netlist uses release shapes only | release | 21 macros, all in the release | `scripts/memory_release.py` |
-| Size | about 50,000 placed cells (ceiling 100,000) | 47,319 placed (1,245 hold buffers), 41,773 synthesized | sign-off placement and size |
+| Size | about 50,000 placed cells (ceiling 100,000) | 47,863 placed (1,526 hold buffers), 41,735 synthesized | sign-off placement and size |
 | DRC, LVS, router | no violation | 0, clean, 0 | sign-off drc, lvs, routing |
 | Coverage | 90% lines and branches | 99.3% lines, 98.4% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | sign-off mutants |
 
 Sign-off figures marked with SRAM paths or power rest on the fakeram models'
 typical-only Liberty (derated 10%) and on the specification's macro power
@@ -64,39 +68,46 @@ estimates, so they are estimates.
 Every test and run that the review table (`doc/design_review.rst`) names as
 a cover passes: the eight bench runs, the lookup trace, the two protocol
 models, the floorplan check and picture, and the synthesis and placement
-counts of row 27. The own checks below were run on the layout of run 20 and
-pass.
+counts of row 27, and sign-off's power check for rows 28 and 29. The own
+checks below were run on the layout of run 26 and pass.
 
 ### Open items and weaknesses
 
 No sign-off item is open, and there is no `signoff/pending`. What remains
 are weaknesses of the design and its checks:
 
-- Hold at FF has 1.5 ps, at the write data of `u_cache.u_bank10` from
-  `u_tag.st_data`. On these short paths sign-off's extraction reads 4 to 5 ps
-  worse than the flow's, and the flow's last hold repair aims at 6 ps
-  (`runs/hold_cells.rst`).
+- Hold at FF has 5.9 ps, at the write data of `u_cache.u_bank08`. The ECO
+  stage now repairs hold on the extraction that sign-off runs, and the flow's
+  and sign-off's hold agree within 0.11 ps at the twenty worst endpoints
+  (`make hold-compare`, `runs/hold_cells.rst`). Hold buffers rose to 1,526.
+- The power saving rests on the memory views, which charge each clock edge in
+  full whether a macro is enabled or not. A compiled SRAM that gates its own
+  clock would save much less. The specification's macro estimates, 32.4 mW,
+  are now two thirds of the total (`runs/power_recovery.rst`).
 - The workload runs at 6.989 cycles a block against the goal of 7.0. Two
   units give exactly one block in 7 cycles, so the margin is only what the
   measured window leaves (28 cycles in 17,850). One idle AES cycle at the
   first block of every fragment, planted in a scratch copy, moved it to 6.992
   (`runs/trial_synthesis.rst`).
-- The IR drop is 2.39% against 3%, with the bump sites as we assumed them
+- The IR drop is 0.73% against 3%, with the bump sites as we assumed them
   (one bump a rail every 43.2 x 40 um, written from the grid by
-  `scripts/bump_sites.py`). The tag cluster is the peak, because the fakeram
-  Liberty gives each 64x28 macro the power of a 256x64 one
-  (`runs/grid_and_bumps.rst`).
-- Input ports still take 300 of the 1,245 hold buffers. The budgets give a
+  `scripts/bump_sites.py`). The peak is at the tag macro `u_cache.u_tag0`
+  (`runs/grid_and_bumps.rst` for the grid).
+- Input ports take 463 of the 1,526 hold buffers. The budgets give a
   minimum input delay of 0 from the mean clock arrival, and a port register
   captures some 30 ps after that mean at FF.
 - Placed alone, one AES unit has 43 to 106 ps more slack with the table
   S-box than with the composite one that the slice uses. We kept the
   composite form, which meets 909 ps and costs 3,600 fewer cells a unit
   (`runs/unit_placement.rst`).
-- Four mutants survive. Each was traced in the RTL and changes no port under
-  any input (a redundant error flag, registers that are always reloaded
-  before use, a reset term on data registers that only a valid bit reads, a
-  flush-time guard that no lookup can reach).
+- Five mutants survive, and mutants are at their bar (26 of 30). Four were
+  traced in the RTL and change no port under any input (a redundant error
+  flag, registers that are always reloaded before use, a reset term on data
+  registers that only a valid bit reads, a flush-time guard that no lookup can
+  reach). The fifth holds one SRAM's clock gate open in `func` mode, which
+  changes only power. The testbench is locked as released, so the check that
+  would catch it (each SRAM's clock pulses only with its chip enable) was not
+  added.
 - The hand-off views were checked for ports, and sign-off's constraint and
   timing groups pass on the hand-off SDC (`runs/handoff_views.rst`), but the
   LEF and Liberty were not tried at a chip top.
@@ -105,7 +116,7 @@ are weaknesses of the design and its checks:
   against its budget with 5% of that delay taken off (`doc/integration.rst`,
   *Port timing of the Liberty views*).
 - ASAP7 has no sign-off DRC deck beyond the flow's. Sign-off's drc check runs
-  that deck and counts the 115,004 markers that stock blocks also show
+  that deck and counts the 115,159 markers that stock blocks also show
   separately. Its LVS traces metal to pins and extracts no device.
 - The Murphi models are at the smallest colliding size (two flows on one
   entry; three flows on a two-way set, five fragments). They leave out the
