@@ -139,6 +139,7 @@ the model check) do the rest.
 | `make handoff-timing` | worst slack under the flow's constraints and under each hand-off SDC, one corner a session |
 | `make liberty-ports` | worst setup, hold and clock to output of the Liberty views at each side's ports, against its budget |
 | `make hold-report` | hold buffers of the final layout by the class of endpoint that they serve |
+| `make hold-compare` | every FF hold endpoint's slack in the flow against sign-off's timing of the same layout (`SIGNOFF_TIMING`), failing where the twenty worst differ by more than 1 ps |
 | `make signoff` | the whole sign-off command, then the project's own checks |
 | `make ci` | the test command that CI runs (`.ci/run`) |
 | `make model` | the reference model's checks and the two protocol models with their planted faults |
@@ -164,6 +165,8 @@ The project's own checks, each seen to fail once on a bad input:
 | `scripts/check_place_log.py` | `tests/cases/place_unmatched.log` |
 | `make model` | a flush that ends before the store answers; no flow rule |
 | `scripts/check_handoff.py` (in `make handoff`) | a LEF, Liberty file and netlist each without `out_tready` |
+| `make hold-compare` | sign-off's timing of release 1.0 set against the layout of run 26 |
+| `scripts/liberty_ports.py` (`make liberty-ports`) | a Liberty view whose `out_tready` has no arc |
 
 ## Layout of the repository
 
