@@ -56,8 +56,8 @@ Run  Gate placement                                            Hold        Farth
 24   fed two levels up, through one buffer for each feed net   1,734       +17.3 ps                yes
 ==== ========================================================= =========== ======================= ========
 
-In run 22 the macros clocked 10 to 35 ps later than in release 1.0, and the
-write data pins took the difference in hold cells. In run 23 ten gates and
+In run 22 the macros clocked 10 to 35 ps later at SS than in release 1.0,
+and the write data pins took the difference in hold cells. In run 23 ten gates and
 their wires hung on one tree net driven by a ``BUFx4``, and the registers
 behind that net arrived 47 ps after the mean, beyond the port registers'
 30 ps. Run 24 gives the gates that share a feed one ``BUFx12`` of their own,
@@ -75,8 +75,8 @@ Judging
 -------
 
 The saving was worked out from release 1.0's activity before any layout, and
-sign-off's power check on run 24 measured 49.9 mW against the 50.3 mW that the
-breakdown gave (110.75 less 60.5). We did not make a power estimate at
+sign-off's power check on run 24 measured 49.9 mW against the 50.2 mW that
+the breakdown gave (110.75 less 60.5). We did not make a power estimate at
 placement or global routing, since each layout ran to the end in about two
 minutes and sign-off's own power check then judged it.
 
