@@ -71,6 +71,13 @@ open tool that sign-off runs (*Hold cells by endpoint class*, run 21). Run 26
 passed the whole sign-off apart from its record of figures, which
 ``signoff run --record`` then renewed.
 
+The first clean-checkout ``make signoff`` of these changes passed sign-off
+but failed the project's own scan shift run, since the layout swaps each
+macro's gate for an ``ICGx4_ASAP7_75t_L`` and the run had no model of that
+cell. The run now models it from the bench's model of the RTL's gate
+(``Makefile``, ``scan-shift``), and the release checkout passed every own
+check.
+
 Judging
 -------
 
