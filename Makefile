@@ -124,3 +124,6 @@ ci:
 
 # Hand-off views for chip integration
 include flow/handoff.mk
+
+# Release 1.2 functional ECO
+include flow/functional_eco.mk

@@ -139,6 +139,45 @@ record header. Payload block j (bytes 16j to 16j + 15 of the record) uses
 counter j + 2, and the tag mask is E(K, nonce || 1). The sequence number of a
 flow advances by one when a record completes.
 
+Sequence number limit
+---------------------
+
+A flow's sequence number never wraps into a nonce that the flow has used
+(RFC 8446, Section 5.3). The slice cannot rekey, so a flow that reaches the
+limit is stopped:
+
+- A record that completes at sequence number 2^64 - 1 is sent normally, with
+  its correct tag (inverted as usual if the flow has failed). It leaves its
+  flow exhausted, and an exhausted flow is also failed.
+- Every later fragment of an exhausted flow produces its output in descriptor
+  order at its normal length. Its record header, if it opens a record, is sent
+  as usual. Every payload byte and every tag byte is zero, and ``out_tuser`` is
+  set on every beat, the header's included.
+- The state that the slice writes back for such a fragment has bank 9 bits 33
+  and 34 set, and banks 10 to 13 zero, so no keystream or hash of the reused
+  nonce leaves the slice on either port. Bank 8 wraps to zero at the limit and
+  advances by one at each record end as before; its value has no meaning
+  while bit 34 is set.
+
+Both bits are written back with bank 9, so an exhausted flow stays exhausted
+through eviction and refill, and the state ends only when software writes a
+new context into the store (bank 9 zero) and the slice fills it. As for any
+context change, software first flushes with invalidate. The rule holds in
+every case of fragment and record boundaries:
+
+- The record with sequence number 2^64 - 1 is sent normally in every one of
+  its fragments, however many there are and whether or not the flow is
+  evicted between them. The first fragment of the next record is the first
+  with zero bytes.
+- A record that opens on an exhausted flow is zeroed in every fragment,
+  whether the flow stays in the cache between them or is evicted and filled
+  again.
+- A flow that has failed by a read error (payload or fill) and is exhausted
+  as well is treated as exhausted. Its bank 9 has both bits set.
+
+Exhausted records still count in RECORDS, and READ_ERRORS counts only read
+errors. Other flows are not affected, and the throughput is the same.
+
 Context store port
 ------------------
 
@@ -177,7 +216,8 @@ Bank   Contents
 6      static IV bytes 0 to 7, byte 0 in bits [63:56]
 7      [63:32] static IV bytes 8 to 11 (byte 8 in bits [63:56]), [31:1] zero, [0] key length (1 = AES-256)
 8      record sequence number
-9      [15:0] record length, [31:16] record bytes done, [32] record open, [33] flow failed, [63:34] zero
+9      [15:0] record length, [31:16] record bytes done, [32] record open, [33] flow failed, [34] flow exhausted,
+       [63:35] zero
 10, 11 running GHASH of the open record, bank 10 holds bits [127:64]
 12, 13 open block, bank 12 holds bits [127:64], byte 0 in bits [127:120]
 ====== ========================================================================

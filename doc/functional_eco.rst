@@ -1,0 +1,89 @@
+Functional ECO of release 1.2
+=============================
+
+Release 1.1 advances a flow's 64-bit record sequence number at each record
+end, and from 2^64 - 1 it wraps to zero, so the next record would reuse a
+nonce under the same key. Release 1.2 stops the flow at that limit, as the
+section *Sequence number limit* of *Interface of orford_txg* gives it. The
+change is made as an ECO on release 1.1's routed database, which stays as
+released: ``make`` still builds it from the unchanged RTL and scripts, and the
+ECO starts from its final database.
+
+Logic change
+------------
+
+The change touches two units and adds five registers.
+
+============================== ================== ==================================================
+Register                       Unit               Holds
+============================== ================== ==================================================
+``transport_exhausted``        ``txg_cipher``     bank 9 bit 34 of the context from the cache
+``exhausted``                  ``txg_cipher``     the fragment's flow is exhausted (step 1)
+``ct_exhausted``               ``txg_cipher``     the same, in the completion token
+``head_token[572]``            ``txg_tag_insert`` the token's exhausted flag, queue head
+``tail_token[572]``            ``txg_tag_insert`` the token's exhausted flag, queue tail
+============================== ================== ==================================================
+
+The cipher takes the exhausted flag like the failed flag: from bank 9 when
+the context comes from the cache, and from the previous token on the
+same-flow bypass. The previous token's flow is exhausted after it if it was
+already, or if it ended a record with a sequence number after of zero, which
+only 2^64 - 1 plus one gives. The token's bank 9 carries bits 33 and 34 of
+that state, and the tag inserter writes them back. Release 1.1 already keeps
+the registers of those bank 9 bits (synthesis keeps constant registers), so
+they only get new inputs.
+
+The tag inserter reads the head token's exhausted flag for the whole
+fragment. It then replaces every ciphertext and tag byte with zero, leaves
+the header's bytes as they are, sets ``out_tuser`` on every chunk, and writes
+banks 10 to 13 back as zero. The packer, the stitcher, the cache and the AES
+units are not changed, so the timing of every fragment is as in release 1.1.
+
+Method
+------
+
+``eco/rtl.patch`` and ``eco/tb.patch`` are applied by make to copies of
+``rtl/`` and ``tb/`` under ``build/eco/src``. The patched RTL is synthesized
+by the release's own synthesis script.
+
+The netlist edit is derived by comparing the two synthesized netlists.
+Signals are matched by structure from the registers, ports and macro pins,
+which keep their names, with buffers passed through. Every gate of the new
+netlist whose function has no match in the old one belongs to the cone, and
+every register, macro or port pin whose input differs is an endpoint to
+rewire. ``scripts/netlist_patch.py`` writes the edit as Tcl commands that
+find every existing object by name in the routed database. The cone's size
+is the ECO's estimate: the edit may add at most twice as many cells.
+
+The ECO stage then runs on release 1.1's final database:
+
+1. Fill is removed, and every existing cell is locked in place.
+2. The edit adds the cone's cells and the new registers as scan flops, each
+   on the leaf clock net of a register that shares its clock gate, and
+   rewires the endpoints.
+3. New cells are placed beside the cells they connect to and legalized,
+   with every existing cell locked.
+4. The new registers join the scan chain nearest to them.
+5. Wires are removed only on nets whose pins changed. Global routing and
+   detailed routing then run incrementally.
+6. Hold and slew repair may insert buffers only on the cone's nets.
+7. Fill is placed again, and the parasitics are extracted by the open
+   extractor that sign-off runs. The stage ends in its own GDS.
+
+Sign-off
+--------
+
+The ECO has its own sign-off configuration with the same locked limits and
+release 1.1's power goal. Its ``[frozen]`` table starts from release 1.1's
+final DEF and keeps the ports, pins, pin order, outline, placement and clock
+tree, except the five new registers, which join the clock tree. Its goals
+are that no start cell moved, none was removed but fill, and no more cells
+were added than twice the cone. Equivalence proves the ECO netlist against
+the patched RTL's synthesis and against the patched RTL.
+
+Tests
+-----
+
+The testbench patch adds one run on the sequence number limit and a check
+that each SRAM's clock pin pulses only in cycles in which its chip enable is
+high in ``func`` mode. It removes nothing.
