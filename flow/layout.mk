@@ -12,7 +12,7 @@ define pnr_stage
 	$(PNR_ENV) $(PNR_RUN) $< > $(basename $@).log 2>&1 || (tail -30 $(basename $@).log; exit 1)
 endef
 
-.PHONY: outline floorplan pdn supply place cts route eco final views layout gds picture hold-report hold-compare \
+.PHONY: outline floorplan pdn supply place cts route eco final layout gds picture hold-report hold-compare \
 	check-floorplan
 
 outline: $(PNR_NETLIST) $(PNR_COMMON)
@@ -64,23 +64,6 @@ $(FINAL_SPEFS): $(PNR_DIR)/6_final.spef
 $(PNR_DIR)/6_report.log: flow/final_report.tcl $(PNR_DIR)/6_final.odb $(FINAL_SPEFS)
 	$(PNR_ENV) $(PNR_RUN) $< > $@.partial 2>&1 || (tail -30 $@.partial; exit 1)
 	mv $@.partial $@
-
-# Hand-off constraints for each mode, resolved on the routed block, then the Liberty models from them,
-# one corner and one mode a session, so that no corner's delays leak into another
-VIEW_SDCS := $(PNR_DIR)/orford_txg_func.sdc $(PNR_DIR)/orford_txg_shift.sdc
-VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,ss ff,$(PNR_DIR)/orford_txg_$(mode)_$(corner).lib))
-views: $(PNR_DIR)/orford_txg.lef $(VIEW_SDCS) $(VIEW_LIBS)
-$(VIEW_SDCS): $(PNR_DIR)/orford_txg_%.sdc: flow/handoff_sdc.tcl flow/orford_txg.sdc $(PNR_DIR)/6_final.odb $(FINAL_SPEFS)
-	$(PNR_ENV) SIGNOFF_MODE=$* $(PNR_RUN) flow/handoff_sdc.tcl > $(PNR_DIR)/handoff_sdc_$*.log 2>&1 || (tail -30 $(PNR_DIR)/handoff_sdc_$*.log; exit 1)
-define view_lib
-	$(PNR_ENV) SIGNOFF_MODE=$(1) CORNERS=$(2) $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/views_$(1)_$(2).log 2>&1 || (tail -30 $(PNR_DIR)/views_$(1)_$(2).log; exit 1)
-endef
-$(filter %_func_ss.lib %_func_ff.lib,$(VIEW_LIBS)): $(PNR_DIR)/orford_txg_func_%.lib: flow/views.tcl $(PNR_DIR)/orford_txg_func.sdc
-	$(call view_lib,func,$*)
-$(filter %_shift_ss.lib %_shift_ff.lib,$(VIEW_LIBS)): $(PNR_DIR)/orford_txg_shift_%.lib: flow/views.tcl $(PNR_DIR)/orford_txg_shift.sdc
-	$(call view_lib,shift,$*)
-$(PNR_DIR)/orford_txg.lef: flow/abstract.tcl $(PNR_DIR)/orford_txg_func.sdc
-	$(PNR_ENV) $(PNR_RUN) flow/abstract.tcl > $(PNR_DIR)/abstract.log 2>&1 || (tail -30 $(PNR_DIR)/abstract.log; exit 1)
 
 gds: $(PNR_DIR)/orford_txg.gds
 $(PNR_DIR)/orford_txg.gds: scripts/gds_merge.py $(PNR_DIR)/6_final.odb
