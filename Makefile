@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/orford_txg.toml
 
 include tools/equiv.mk
 
-.PHONY: all release check-release synth bench early ci signoff model trace xcheck scan-shift handoff clean
+.PHONY: all release check-release synth bench early ci signoff check-tools model trace xcheck scan-shift handoff clean
 
 all: layout
 
@@ -46,9 +46,26 @@ model:
 trace:
 	scripts/lookup_trace.sh
 
+# Every program that make signoff runs, the Python module of the GDS merge and the kit's platform,
+# checked at once so that a missing one stops the run before synthesis rather than hours into it
+SIGNOFF_PROGRAMS = signoff $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad klayout verilator rumur $(CC) $(CXX) patch \
+	timeout $(PYTHON)
+SIGNOFF_MODULES = klayout.db
+check-tools:
+	@missing=""; \
+	for program in $(SIGNOFF_PROGRAMS); do \
+		command -v $$program > /dev/null || missing="$$missing $$program"; \
+	done; \
+	for module in $(SIGNOFF_MODULES); do \
+		$(PYTHON) -c "import $$module" 2> /dev/null || missing="$$missing $(PYTHON):$$module"; \
+	done; \
+	test -d "$(FLOW_HOME)/platforms/asap7" || missing="$$missing FLOW_HOME/platforms/asap7"; \
+	if [ -n "$$missing" ]; then echo "check-tools: missing$$missing (README.md, Building)"; exit 1; fi; \
+	echo "check-tools: $(words $(SIGNOFF_PROGRAMS)) programs, $(SIGNOFF_MODULES) and the kit are there"
+
 # Whole sign-off from a clean checkout: the layout and hand-off views, the sign-off command, then the
-# project's own checks of what the command doesn't measure
-signoff: handoff
+# project's own checks of what the command doesn't measure. .WAIT keeps the tool check first under -j.
+signoff: check-tools .WAIT handoff
 	signoff run $(SIGNOFF_CONFIG) > $(BUILD)/signoff.log 2>&1 || true
 	grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(BUILD)/signoff.log
 	$(MAKE) check-release scan-shift xcheck trace
