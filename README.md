@@ -131,16 +131,31 @@ versions and the steps each runs are listed in `tools/README.rst`; OpenROAD,
 KLayout, Verilator, rumur and Python 3 (with the `cryptography` package for
 the model check) do the rest.
 
+`make signoff` starts with `make check-tools`, which fails at once and names
+whatever is missing of the following.
+
+| Needed | Install |
+|---|---|
+| `signoff`, and the four tools of `tools/README.rst` | installed on the machine; no package |
+| `openroad`, and `$FLOW_HOME` with the asap7 platform | installed on the machine with OpenROAD-flow-scripts; Debian has no package |
+| `klayout`, and its Python module `klayout.db` | `apt-get install klayout`, `python3 -m pip install klayout` |
+| `verilator` | installed on the machine (5.046, ahead of Debian's 5.032 in `/usr/bin`) |
+| `rumur` | `apt-get install rumur` |
+| `cc`, `g++` | `apt-get install gcc g++` |
+| `patch`, `timeout`, `python3` (3.11 or newer) | `apt-get install patch coreutils python3` |
+
 | Command | What it does |
 |---|---|
 | `make synth` | memory release views, then synthesis with scan-ready flops and clock gates |
 | `make layout` | floorplan, grid, placement and scan stitching, clock tree, routing, ECO, GDS, views, picture |
 | `make handoff` | GDS, LEF, Liberty (`func` and `shift` at SS and FF), netlist, SPEF, SDC for each mode and the context bank map in `build/handoff/`, with a port check of the views |
+| `make handoff LAYOUT_DIR=build/eco/pnr` | the same from the functional ECO's final database, into `build/eco/handoff/`; `LAYOUT_DIR` also serves `views`, `handoff-timing` and `liberty-ports` |
 | `make handoff-timing` | worst slack under the flow's constraints and under each hand-off SDC, one corner a session |
 | `make liberty-ports` | worst setup, hold and clock to output of the Liberty views at each side's ports, against its budget |
 | `make hold-report` | hold buffers of the final layout by the class of endpoint that they serve |
 | `make hold-compare` | every FF hold endpoint's slack in the flow against sign-off's timing of the same layout (`SIGNOFF_TIMING`), failing where the twenty worst differ by more than 1 ps |
-| `make signoff` | the whole sign-off command, then the project's own checks |
+| `make signoff` | the tool check, the whole sign-off command, then the project's own checks |
+| `make check-tools` | fails naming each program, Python module or kit folder that `make signoff` needs and lacks |
 | `make ci` | the test command that CI runs (`.ci/run`) |
 | `make model` | the reference model's checks and the two protocol models with their planted faults |
 | `make unit-trial` | one AES unit synthesized and placed with each S-box form |
@@ -167,6 +182,8 @@ The project's own checks, each seen to fail once on a bad input:
 | `scripts/check_handoff.py` (in `make handoff`) | a LEF, Liberty file and netlist each without `out_tready` |
 | `make hold-compare` | sign-off's timing of release 1.0 set against the layout of run 26 |
 | `scripts/liberty_ports.py` (`make liberty-ports`) | a Liberty view whose `out_tready` has no arc |
+| `make check-tools` | a path without `rumur` |
+| clock to output of the Liberty views against the flow's derated timing (in `make views`) | the views without the derate scaled in |
 
 ## Layout of the repository
 
