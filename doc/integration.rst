@@ -267,7 +267,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views into ``build/handoff/`` from the routed
-block.
+block. Release 1.2's views come from the functional ECO's own final database
+in ``build/eco/pnr/``: ``make handoff LAYOUT_DIR=build/eco/pnr`` writes them
+into ``build/eco/handoff/`` by the same steps and checks.
 
 ================================= ===============================================================
 View                              Contents
@@ -305,7 +307,8 @@ every view is an estimate with a 10% derate.
 Port timing of the Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty views of the release 1.1 layout leave every port group positive
+The Liberty views of the release 1.1 layout (run 26), written with the
+derated clock to output described below, leave every port group positive
 slack against its budget, in both modes and at both corners. The figures
 below are read from these views by ``make liberty-ports``
 (``scripts/liberty_ports.py``), which writes them to
@@ -338,26 +341,26 @@ counts as in the SDC:
 ====== ====== ======= ======== =============== =============== =============== ================
 Side   Mode   Corner  Budget   Input setup     Input hold      Latest output   Earliest output
 ====== ====== ======= ======== =============== =============== =============== ================
-west   func   SS      410      45.0 (+144.5)   249.4 (+28.8)   437.9 (+314.8)  375.0 (+86.3)
-west   func   FF      410      8.1 (+297.9)    139.8 (+18.2)   246.7 (+390.5)  218.3 (+45.2)
-west   shift  SS      410      45.0 (+9235.5)  249.4 (+28.8)   437.9 (+9405.8) 375.0 (+86.3)
-west   shift  FF      410      8.1 (+9388.9)   139.8 (+18.2)   246.7 (+9481.5) 218.3 (+45.2)
-east   func   SS      360      -33.8 (+273.6)  188.4 (+85.9)   447.5 (+355.2)  365.8 (+77.1)
-east   func   FF      360      -30.9 (+387.0)  117.2 (+40.8)   248.5 (+438.6)  212.2 (+39.1)
-east   shift  SS      360      -33.8 (+9364.6) 188.4 (+85.9)   447.5 (+9446.2) 365.8 (+77.1)
-east   shift  FF      360      -30.9 (+9478.0) 117.2 (+40.8)   248.5 (+9529.6) 212.2 (+39.1)
-north  func   SS      500      -27.4 (+118.8)  242.7 (+35.5)   531.9 (+130.7)  401.0 (+112.3)
-north  func   FF      500      -19.8 (+231.9)  141.9 (+18.1)   305.9 (+241.2)  234.6 (+61.5)
-north  shift  SS      500      -27.4 (+9209.8) 242.7 (+35.5)   531.9 (+9221.7) 401.0 (+112.3)
-north  shift  FF      500      -19.8 (+9322.9) 141.9 (+18.1)   305.9 (+9332.2) 234.6 (+61.5)
-south  func   SS      4000     -53.5 (+5792.7) 174.4 (+51.6)   516.6 (+5687.7) 373.8 (+134.5)
-south  func   FF      4000     -25.5 (+5857.9) 92.5 (+40.0)    312.5 (+5799.8) 230.8 (+83.6)
-south  shift  SS      4000     -53.5 (+5792.7) 174.4 (+51.6)   516.6 (+5687.7) 373.8 (+134.5)
-south  shift  FF      4000     -25.5 (+5857.9) 92.5 (+40.0)    312.5 (+5799.8) 230.8 (+83.6)
-scan   func   SS      363.6    -56.4 (+291.1)  251.1 (+32.4)   549.9 (+249.2)  411.5 (+122.9)
-scan   func   FF      363.6    -39.4 (+391.2)  142.7 (+20.0)   319.8 (+363.7)  232.1 (+59.0)
-scan   shift  SS      4000     -56.4 (+5745.7) 251.1 (+32.4)   549.9 (+5703.8) 411.5 (+122.9)
-scan   shift  FF      4000     -39.4 (+5845.8) 142.7 (+20.0)   319.8 (+5818.3) 232.1 (+59.0)
+west   func   SS      410      45.0 (+144.5)   249.4 (+28.8)   459.8 (+292.9)  356.3 (+67.6)
+west   func   FF      410      8.1 (+297.9)    139.8 (+18.2)   259.0 (+378.1)  207.4 (+34.3)
+west   shift  SS      410      45.0 (+9235.5)  249.4 (+28.8)   459.8 (+9383.9) 356.3 (+67.6)
+west   shift  FF      410      8.1 (+9388.9)   139.8 (+18.2)   259.0 (+9469.1) 207.4 (+34.3)
+east   func   SS      360      -33.8 (+273.6)  188.4 (+85.9)   469.9 (+332.8)  347.5 (+58.8)
+east   func   FF      360      -30.9 (+387.0)  117.2 (+40.8)   261.0 (+426.2)  201.6 (+28.5)
+east   shift  SS      360      -33.8 (+9364.6) 188.4 (+85.9)   469.9 (+9423.8) 347.5 (+58.8)
+east   shift  FF      360      -30.9 (+9478.0) 117.2 (+40.8)   261.0 (+9517.2) 201.6 (+28.5)
+north  func   SS      500      -27.4 (+118.8)  242.7 (+35.5)   558.5 (+104.1)  381.0 (+92.3)
+north  func   FF      500      -19.8 (+231.9)  141.9 (+18.1)   321.2 (+225.9)  222.9 (+49.8)
+north  shift  SS      500      -27.4 (+9209.8) 242.7 (+35.5)   558.5 (+9195.1) 381.0 (+92.3)
+north  shift  FF      500      -19.8 (+9322.9) 141.9 (+18.1)   321.2 (+9316.9) 222.9 (+49.8)
+south  func   SS      4000     -53.5 (+5792.7) 174.4 (+51.6)   542.5 (+5661.9) 355.1 (+115.8)
+south  func   FF      4000     -25.5 (+5857.9) 92.5 (+40.0)    328.1 (+5784.2) 219.3 (+72.0)
+south  shift  SS      4000     -53.5 (+5792.7) 174.4 (+51.6)   542.5 (+5661.9) 355.1 (+115.8)
+south  shift  FF      4000     -25.5 (+5857.9) 92.5 (+40.0)    328.1 (+5784.2) 219.3 (+72.0)
+scan   func   SS      363.6    -56.4 (+291.1)  251.1 (+32.4)   577.4 (+221.7)  391.0 (+102.3)
+scan   func   FF      363.6    -39.4 (+391.2)  142.7 (+20.0)   335.8 (+347.7)  220.5 (+47.4)
+scan   shift  SS      4000     -56.4 (+5745.7) 251.1 (+32.4)   577.4 (+5676.3) 391.0 (+102.3)
+scan   shift  FF      4000     -39.4 (+5845.8) 142.7 (+20.0)   335.8 (+5802.3) 220.5 (+47.4)
 ====== ====== ======= ======== =============== =============== =============== ================
 
 The ``shift`` rows differ from ``func`` only in the period and the scan
@@ -373,10 +376,15 @@ slacks agreed with the table within 10 ps, and its timer put 2 to 4 ps more
 delay into the clock pin than the driving cell's delay counted here, so the
 table is good to a few ps beyond that derate.
 
-Note that the views write the clock-to-output arcs without the 5% derate,
-although the setup and hold arcs and the clock tree paths carry it. On the
-release 1.0 views, the layout tool timed ``rng_out_data[6]`` without load at
-477.6 ps from the clock pin with the derate and at 454.9 ps without it, and
-the view gave 455.5 ps. The chip should therefore derate these arcs itself,
-or take 5% of the clock-to-output delay off the output slacks in the table
-(up to 28 ps at SS and 16 ps at FF), which leaves every output positive.
+The clock to output and clock tree arcs carry the same 5% derate as the
+setup and hold arcs, early on the earliest values and late on the latest.
+The model writer leaves the SDC's derates out of its delay arcs, so
+``flow/views.tcl`` scales those arcs by 0.95 and 1.05, and fails unless each
+output's arcs then lie within 2 ps of the flow's own derated timing of its
+path. On the release 1.1 layout (run 26), the flow times ``rng_out_data[6]``
+at SS, with no load beyond its pin, at 517.3 ps from the ``rng_clk`` pin at
+the latest and 453.6 ps at the earliest. The view gives 517.7 and 453.6 ps,
+where it gave 493.0 and 477.5 ps before the arcs were derated. Over every
+output the views come within 1.0 ps of the flow at SS and 0.6 ps at FF,
+against 17 to 26 ps at SS before. The chip should therefore not derate the
+slice's arcs again.
