@@ -178,6 +178,57 @@ The largest difference is 1.5 ps of hold at SS, where hold has 6.4 ps. We
 did not trace it on this layout, and take it to come from the reference
 register as on release 1.0.
 
+Derated delay arcs
+------------------
+
+Release 1.1 listed the views' clock to output as written without the 5%
+derate that their setup and hold arcs carry. We wrote the ``func`` view at
+SS on a copy of run 26's database twice, from its hand-off SDC with and
+without the two design derates. The setup and hold arcs moved
+(``rng_in_data[0]`` setup from -67.7 to -50.5 ps, hold from 88.0 to
+105.3 ps), and the minimum pulse width and period with them, but every clock
+to output and clock tree value came out the same to the last digit. It was
+the same with the derates given by kind (cells and nets), by path (clock and
+data), on every library cell, and with ``-scene`` in place of ``-corner``.
+OpenROAD's ``write_timing_model`` gave identical views with and without the
+derates, checks included, since its model writer sets the SDC's derating
+factors aside while it builds the model. The layout tool keeps them only in
+its checks. The view's values are the flow's arrivals without the derate:
+``rng_out_data[6]`` at 492.7 ps (latest, rise) and 477.5 ps (earliest, fall)
+underated, against 493.0 and 477.5 ps in the view.
+
+``flow/views.tcl`` now scales the delay tables of the clock to output arcs
+and the clock tree paths in the written file, by the SDC's early derate in
+the earliest groups and its late derate in the latest, and leaves the slews
+alone, since a derate scales delay only. The scaling is exact where every
+cell and wire of the path has the design derate, which holds because each
+output is driven from a register beside its pin and no macro lies on those
+paths. The step then sets each output's load to zero and fails unless its
+four arcs at their first point lie within 2 ps of the flow's derated
+arrival. With the scaling left out, it failed at ``scan_out[7]`` by
+25.85 ps.
+
+Figures from the ``func`` views of the copy of run 26, in ps:
+
+=============================================== ================ ================
+Figure                                          Before           After
+=============================================== ================ ================
+``rng_out_data[6]`` latest at SS (flow 517.3)   493.0            517.7
+``rng_out_data[6]`` earliest at SS (flow 453.6) 477.5            453.6
+Latest outputs, view less flow, SS              -25.7 to -17.8   +0.1 to +1.0
+Earliest outputs, view less flow, SS            +17.2 to +25.9   -0.1 to 0.0
+Latest outputs, view less flow, FF              -15.2 to -10.3   +0.2 to +0.5
+``rng_clk`` tree at SS (flow 206.1 to 240.1)    216.9 to 228.7   206.1 to 240.1
+Least latest output slack (north, SS)           +130.7           +104.1
+Least earliest output slack (east, FF)          +39.1            +28.5
+=============================================== ================ ================
+
+The slacks are those of ``make liberty-ports``, and every output keeps a
+positive one. The input setup and hold figures are unchanged. The views of
+release 1.1 as released keep the underated arcs. The derated views were not
+tried at a chip top, and we did not check whether a chip-level timer derates
+a Liberty block's arcs once more by default.
+
 Not run
 -------
 
