@@ -111,10 +111,11 @@ are weaknesses of the design and its checks:
 - The hand-off views were checked for ports, and sign-off's constraint and
   timing groups pass on the hand-off SDC (`runs/handoff_views.rst`), but the
   LEF and Liberty were not tried at a chip top.
-- The Liberty views write the clock-to-output arcs without the 5% derate
-  that their setup and hold arcs carry. Every output keeps positive slack
-  against its budget with 5% of that delay taken off (`doc/integration.rst`,
-  *Port timing of the Liberty views*).
+- Release 1.1's Liberty views were written with clock to output and the
+  clock trees at nominal delay, without the 5% derate that their setup and
+  hold arcs carry. The views are now scaled to it and checked against the
+  flow's derated timing, and every output keeps positive slack against its
+  budget (`doc/integration.rst`, *Port timing of the Liberty views*).
 - ASAP7 has no sign-off DRC deck beyond the flow's. Sign-off's drc check runs
   that deck and counts the 115,159 markers that stock blocks also show
   separately. Its LVS traces metal to pins and extracts no device.
