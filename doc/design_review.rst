@@ -6,8 +6,9 @@ concrete cases worked through it and its budgets recomputed. Each fault that
 could be shown is listed below with its failing case, its severity, the fix
 now in the specification (or the reason for none) and the test or run meant
 to cover it. Rows 21 to 26 come from a second review of the same kind, row 27 from
-the layouts that followed, and rows 28 and 29 from the power breakdown of
-release 1.0. This
+the layouts that followed, rows 28 and 29 from the power breakdown of
+release 1.0, and rows 30 to 36 from a review of release 1.2's sequence number
+limit (the interface change and the ECO plan, before the RTL patch landed). This
 table names the intended cover. Which of these checks pass is kept in the
 README's status table, and the runs in runs/.
 
@@ -256,3 +257,75 @@ README's status table, and the runs in runs/.
        own that opens only when one of its entries is written.
      - ``+test=errors`` (a DMA read error flags a staged beat), sign-off's
        power check
+   * - 30
+     - An exhausted flow is flushed with invalidate and refilled, and the store
+       answers with ``fil_rsp_err`` and zero data on the beat of banks 8 and
+       9. The cache writes bank 9 from that beat with bit 33 added, so the flow
+       comes back failed but not exhausted, with sequence number 0, and its
+       next record leaves encrypted under a nonce that the flow has used.
+     - serious
+     - No logic change: marking every failed fill as exhausted would change
+       release 1.1's output for failed fills, which must stay. The interface
+       now requires the store to return bank 9 as committed even on an
+       errored beat, and states the limit of the guarantee.
+     - *Interface of orford_txg*, Sequence number limit. ``+test=limit`` checks
+       a fill error on an exhausted flow with bank 9 intact. Listed as a
+       weakness in the release notes.
+   * - 31
+     - The specification, the microarchitecture and the bank map still describe
+       release 1.1: bank 9 [63:34] zero, ``ct_data`` [95:89] zero, no zeroing
+       in the tag inserter, no ``+test=limit`` in the run table. The hand-off
+       bank map would tell integration that bit 34 is zero.
+     - moderate
+     - The rule, the token bit, the tag inserter's zeroing and bank 9 bit 34
+       are added to the specification, the microarchitecture and the bank map
+       of release 1.2.
+     - The hand-off bank map of the ECO's database lists bank 9 bit 34
+   * - 32
+     - *Record stream* says that a failed record's tag is the correct tag
+       inverted, and defines failure by read errors since the flow was last
+       filled, so a refill would seem to end it. An exhausted flow is failed
+       but sends a zero tag, and stays failed through refill.
+     - moderate
+     - The section lists exhaustion as a cause of failure, says that a failed
+       flow stays failed through eviction and refill until software writes a
+       new context, and excepts exhausted flows from the inverted tag.
+     - ``+test=limit`` (zero tag and ``out_tuser`` after an eviction and refill)
+   * - 33
+     - Scan is stitched in the layout and repair is limited to the cone, so a
+       new flop spliced between registers on other clock leaves makes a scan
+       link that no repair may pad. Release 1.1 needed 746 hold cells on 677
+       scan inputs.
+     - moderate
+     - Each new flop takes the leaf clock net of a register on the same clock
+       gate and goes into the chain just ahead of it. The nets of the new
+       flop's scan input and of that register's are in the cone, so hold
+       repair may pad them.
+     - Sign-off's hold check in ``shift`` at FF on the ECO's layout
+   * - 34
+     - The scan shift simulation reads release 1.1's netlist and its chain
+       lengths from the clock tree stage's log. Run unchanged it never sees the
+       new flops, and on the ECO netlist it expects one flop less in a
+       chain.
+     - moderate
+     - The ECO stage traces each chain on its database and prints the lengths,
+       and make runs the scan shift check on the ECO netlist with them.
+     - Scan shift on the ECO netlist, and its cut-chain case
+   * - 35
+     - The ECO's sign-off configuration as first committed has no ``[frozen]``
+       table and no cell goals, so sign-off would report the frozen check as
+       not applicable, and ``+test=limit`` had no bench patch yet.
+     - moderate
+     - ``[frozen]`` from release 1.1's final DEF with ports, pins, pin order,
+       outline, placement and clock tree, the five new registers excepted, and
+       goals on cells moved, removed and added. The bench patch lands with
+       the run.
+     - Sign-off's frozen and goals checks on the ECO configuration
+   * - 36
+     - Points a testbench writer must decide: the write-back of the fragment
+       that completes the record at 2^64 - 1; whether zero-length fragments
+       after it are zeroed; DMA reads and READ_ERRORS on exhausted fragments;
+       a core reset without a flush; ``out_tkeep`` on zeroed lanes.
+     - minor
+     - Each is stated in the section *Sequence number limit*.
+     - ``+test=limit``

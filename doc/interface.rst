@@ -117,16 +117,19 @@ bytes (zero length, neither opening nor completing a record) still sends one
 beat with ``out_tkeep`` zero and ``out_tlast`` set, so that the receiver can
 match outputs to descriptors by order alone.
 
-``out_tuser`` marks a fragment output whose flow has failed (a read error on
-its payload or on its context fill, in this or an earlier fragment since the
-flow was last filled). A fragment that starts on a failed flow has it on every
-beat. A fragment in which a payload read error first appears has it from the
+``out_tuser`` marks a fragment output whose flow has failed, by a read error
+on its payload or on its context fill in this or an earlier fragment, or by
+reaching the sequence number limit (below). A failed flow stays failed
+through eviction and refill, because bank 9 bit 33 is written back, until
+software writes a new context. A fragment that starts on a failed flow has it
+on every beat. A fragment in which a payload read error first appears has it from the
 beat that holds the first byte of the failing GCM block, or the first beat not
 yet sent, to its last beat, because earlier beats may already have left. The
 last beat of a failed fragment therefore always carries ``out_tuser``, and a
 receiver judges each fragment by its last beat. The fragment still has its
 normal length. The tag of a failed record is the correct tag with every bit
-inverted, so no receiver can accept it.
+inverted, so no receiver can accept it, except on an exhausted flow, whose tag
+bytes are zero.
 
 AES-GCM use
 -----------
@@ -149,15 +152,18 @@ limit is stopped:
 - A record that completes at sequence number 2^64 - 1 is sent normally, with
   its correct tag (inverted as usual if the flow has failed). It leaves its
   flow exhausted, and an exhausted flow is also failed.
-- Every later fragment of an exhausted flow produces its output in descriptor
-  order at its normal length. Its record header, if it opens a record, is sent
-  as usual. Every payload byte and every tag byte is zero, and ``out_tuser`` is
-  set on every beat, the header's included.
+- Every later fragment of an exhausted flow, zero-length ones included,
+  produces its output in descriptor order at its normal length. Its record header, if it opens a record, is sent
+  as usual. Every payload byte and every tag byte is zero (their lanes keep
+  ``out_tkeep`` set), and ``out_tuser`` is set on every beat, the header's
+  included. The fragment still issues its DMA reads, and a ``pay_tuser`` on
+  them counts in READ_ERRORS.
 - The state that the slice writes back for such a fragment has bank 9 bits 33
   and 34 set, and banks 10 to 13 zero, so no keystream or hash of the reused
   nonce leaves the slice on either port. Bank 8 wraps to zero at the limit and
-  advances by one at each record end as before; its value has no meaning
-  while bit 34 is set.
+  advances by one at each record end as before, and its value has no meaning
+  while bit 34 is set. The write-back of the fragment that completes the
+  record at 2^64 - 1 already carries bank 8 zero and bits 33 and 34 set.
 
 Both bits are written back with bank 9, so an exhausted flow stays exhausted
 through eviction and refill, and the state ends only when software writes a
@@ -177,6 +183,14 @@ every case of fragment and record boundaries:
 
 Exhausted records still count in RECORDS, and READ_ERRORS counts only read
 errors. Other flows are not affected, and the throughput is the same.
+
+The guarantee rests on bank 9 as the store returns it. A core reset without a
+flush loses dirty contexts (see Resets), so the store may still hold the last
+sequence number with bit 34 clear, and the next record would then reuse its
+nonce: software flushes before a core reset. An errored fill beat is not
+trusted for its data, but the slice keeps what it carries. The store must
+therefore return bank 9 as committed even on a beat that it marks with
+``fil_rsp_err``, or an exhausted flow could come back with bit 34 clear.
 
 Context store port
 ------------------
