@@ -4,6 +4,7 @@
 
 EQUIV_NETLIST ?= $(BUILD)/synth/orford_txg.v
 EQUIV_DIR ?= $(BUILD)/equiv
+EQUIV_RTL ?= $(BUILD)/rtl.f
 EQUIV_WALL ?= 1500
 EQUIV_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) \
              $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*) \
@@ -12,11 +13,11 @@ EQUIV_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_
 SCAN_OUTPUTS = scan_out rng_scan_out
 
 .PHONY: equiv
-equiv: $(EQUIV_NETLIST) $(BUILD)/rtl.f $(BUILD)/release/shapes.txt
+equiv: $(EQUIV_NETLIST) $(EQUIV_RTL) $(BUILD)/release/shapes.txt
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	real=$$(realpath $(EQUIV_DIR)) && \
 	$(SYNTH) ref --top orford_txg $(addprefix --lib ,$(EQUIV_LIBS)) \
-	  $(addprefix --remove-port ,$(SCAN_OUTPUTS)) -o $$real/in/ref.v --findings $$real/in/ref.found $$(cat $(BUILD)/rtl.f) \
+	  $(addprefix --remove-port ,$(SCAN_OUTPUTS)) -o $$real/in/ref.v --findings $$real/in/ref.found $$(cat $(EQUIV_RTL)) \
 	  > $$real/ref.log 2>&1 || (tail -20 $$real/ref.log; exit 1)
 	$(PYTHON) scripts/strip_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v $(SCAN_OUTPUTS)
 	real=$$(realpath $(EQUIV_DIR)) && libs="$(foreach lib,$(EQUIV_LIBS),'$(abspath $(lib))',)" && { \
