@@ -63,25 +63,32 @@ check-tools:
 	if [ -n "$$missing" ]; then echo "check-tools: missing$$missing (README.md, Building)"; exit 1; fi; \
 	echo "check-tools: $(words $(SIGNOFF_PROGRAMS)) programs, $(SIGNOFF_MODULES) and the kit are there"
 
-# Whole sign-off from a clean checkout: the layout and hand-off views, the sign-off command, then the
-# project's own checks of what the command doesn't measure. .WAIT keeps the tool check first under -j.
-signoff: check-tools .WAIT handoff
+# Whole sign-off from a clean checkout: release 1.1's layout, the functional ECO on it and the
+# hand-off views from the ECO's database, the sign-off command on both, then the project's own checks
+# of what the command doesn't measure, on both. .WAIT keeps the tool check first under -j.
+ECO_SIGNOFF_CONFIG := signoff/orford_txg_eco.toml
+signoff: check-tools .WAIT layout eco-layout eco-handoff
 	signoff run $(SIGNOFF_CONFIG) > $(BUILD)/signoff.log 2>&1 || true
 	grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(BUILD)/signoff.log
+	signoff run $(ECO_SIGNOFF_CONFIG) > $(BUILD)/signoff_eco.log 2>&1 || true
+	grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(BUILD)/signoff_eco.log
 	$(MAKE) check-release scan-shift xcheck trace
 	$(PYTHON) scripts/check_vt.py $(BUILD)/pnr/orford_txg_logic.v
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/pnr/6_final.def --floorplan $(BUILD)/pnr/1_floorplan.def --release $(BUILD)/release
+	$(MAKE) eco-checks
 	$(MAKE) -C model murphi
 	grep -qE "^SIGNOFF (PASS|OPEN)" $(BUILD)/signoff.log
+	grep -qE "^SIGNOFF (PASS|OPEN)" $(BUILD)/signoff_eco.log
 
 clean:
 	rm -rf $(BUILD)/*
 
 # Four-state reset check on the RTL, and once with the core reset left out, which it must catch
-XCHECK_DIR := $(BUILD)/xcheck
-xcheck: $(BUILD)/rtl.f
+XCHECK_DIR ?= $(BUILD)/xcheck
+XCHECK_RTL ?= $(BUILD)/rtl.f
+xcheck: $(XCHECK_RTL)
 	mkdir -p $(XCHECK_DIR)
-	sed 's#^\([^/]\)#$(CURDIR)/\1#' $(BUILD)/rtl.f > $(XCHECK_DIR)/files.f
+	sed 's#^\([^/]\)#$(CURDIR)/\1#' $(XCHECK_RTL) > $(XCHECK_DIR)/files.f
 	ls $(CURDIR)/tb/models/*.v >> $(XCHECK_DIR)/files.f
 	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v > $(XCHECK_DIR)/fakeram_256x64.v
 	echo $(CURDIR)/$(XCHECK_DIR)/fakeram_256x64.v >> $(XCHECK_DIR)/files.f
@@ -92,8 +99,9 @@ xcheck: $(BUILD)/rtl.f
 
 # Scan shift through every chain of the routed netlist, then once with a chain cut, which it must catch.
 # The layout drives each macro's clock with a larger clock gate, which behaves as the one in the RTL.
-SCAN_DIR := $(BUILD)/scan
-SCAN_NETLIST := $(BUILD)/pnr/orford_txg_logic.v
+SCAN_DIR ?= $(BUILD)/scan
+SCAN_NETLIST ?= $(BUILD)/pnr/orford_txg_logic.v
+SCAN_LOG ?= $(BUILD)/pnr/4_cts.log
 $(BUILD)/cells/cells.v: tools/cell_models.tcl
 	mkdir -p $(BUILD)/cells
 	$(SYNTH) tools/cell_models.tcl $@ > $(BUILD)/cells/log 2>&1 || (tail -5 $(BUILD)/cells/log; exit 1)
@@ -106,7 +114,7 @@ scan-shift: $(BUILD)/cells/cells.v $(SCAN_NETLIST)
 	printf "%s\n" $(abspath $(BUILD)/cells/cells.v) $(wildcard $(CURDIR)/tb/models/*.v) \
 		$(abspath $(SCAN_DIR)/fakeram_256x64.v) $(abspath $(SCAN_DIR)/ICGx4_ASAP7_75t_L.v) $(abspath $(SCAN_NETLIST)) \
 		$(CURDIR)/tests/scan_shift_tb.v > $(SCAN_DIR)/files.f
-	lengths=$$(grep "scan: core chains" $(BUILD)/pnr/4_cts.log | tail -1 | \
+	lengths=$$(grep "scan: core chains" $(SCAN_LOG) | tail -1 | \
 		awk '{for (i = 4; i <= 11; i++) printf "+chain%d=%s ", i - 4, $$i; print "+ring_chain=" $$NF}') && \
 	test -n "$$lengths" && echo "$$lengths" > $(SCAN_DIR)/lengths && \
 	(cd $(SCAN_DIR) && $(SIM_RUN) -f files.f --top scan_shift_tb $$lengths > shift.log 2>&1); \
@@ -125,6 +133,10 @@ ci:
 	mkdir -p $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci > $(BUILD)/signoff_ci.log 2>&1 || true
 	$(call SIGNOFF_GATE,$(BUILD)/signoff_ci.log)
+	$(MAKE) eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_eco \
+		> $(BUILD)/signoff_ci_eco.log 2>&1 || true
+	$(call SIGNOFF_GATE,$(BUILD)/signoff_ci_eco.log)
 	$(MAKE) -C model reference
 	$(MAKE) xcheck trace
 	$(MAKE) synth check-release

@@ -22,7 +22,8 @@ Bank Instance             Field                    Bank bits
 7    ``u_cache.u_bank07`` zero                     [31:1]
 7    ``u_cache.u_bank07`` key length (1 = AES-256) [0]
 8    ``u_cache.u_bank08`` record sequence number   [63:0]
-9    ``u_cache.u_bank09`` zero                     [63:34]
+9    ``u_cache.u_bank09`` zero                     [63:35]
+9    ``u_cache.u_bank09`` flow exhausted (1.2)     [34]
 9    ``u_cache.u_bank09`` flow failed              [33]
 9    ``u_cache.u_bank09`` record open              [32]
 9    ``u_cache.u_bank09`` record bytes done        [31:16]
@@ -48,3 +49,6 @@ four from the final DEF. It covers all 21 macros, the tag macros, staging
 buffer and fragment queue too. It fails when a localparam or a bank instance
 is missing, when the fields overlap or leave a bank unused, or when the DEF
 does not hold exactly the 21 macros that it maps.
+
+Bank 9 bit 34 holds a flow's exhausted state from release 1.2 on (see
+*Interface of orford_txg*, Sequence number limit). In release 1.1 it is zero.

@@ -170,6 +170,10 @@ Sequencer, per fragment, with ``same = (flow == flow of the previous fragment)``
 * New counter blocks: j = ceil(s/16) to ceil(e/16) - 1, counter j + 2.
   Then, if record end, the tag mask block (counter 1).
 * After: bytes done = e, or on record end bytes done = 0 and seq + 1.
+* Release 1.2: exhausted, from bank 9 bit 34 or, if same, from the previous
+  token (exhausted on entry, or record end with seq after = 0, which only
+  2^64 - 1 gives). The token's bank 9 after carries bits 33 and 34 set when
+  the flow is exhausted after the fragment.
 
 It pushes a stitcher token and a completion token for the fragment, and loads
 the issue context (key, key length, nonce, next counter, blocks left, tag
@@ -216,9 +220,11 @@ Bits        Field
 [86]        record end
 [87]        same (flow equals the previous fragment's)
 [88]        failed on entry
-[95:89]     zero
+[89]        exhausted on entry (release 1.2)
+[95:90]     zero
 [159:96]    sequence number after the fragment (bank 8 to write back)
-[223:160]   bank 9 after the fragment, failed bit as on entry
+[223:160]   bank 9 after the fragment, failed bit as on entry; from release 1.2
+            bits 33 and 34 also set if the flow is exhausted after it
 [351:224]   H
 [479:352]   running GHASH from the banks (used when same is clear)
 [607:480]   open block from the banks (used when same is clear)
@@ -283,6 +289,9 @@ from the fragment before. Otherwise they are the token's (zero when first).
   packer.
 * Fragment end: state write of {seq after, bank 9 after (failed set if any
   ``pt_err`` or failed on entry), GHASH, open block}.
+* Release 1.2, exhausted on entry: every ciphertext and tag chunk goes to the
+  packer as zeros (header chunks unchanged), every chunk is marked failed,
+  and the state write carries GHASH and open block as zero.
 
 The packer rotates each fragment's bytes to wire lanes from lane 0 and emits
 full beats, then the last one with ``out_tlast``. A fragment with no bytes

@@ -317,6 +317,13 @@ A read error arrives on ``pay_tuser`` or ``fil_rsp_err``. The record in
 progress then closes with an inverted tag and ``out_tuser``, the flow is
 marked failed in bank 9, and READ_ERRORS counts the event.
 
+From release 1.2 a flow whose record completes at sequence number 2^64 - 1
+is exhausted (bank 9 bits 33 and 34). Its later fragments keep their length
+and headers, but every payload and tag byte is zero and every beat carries
+``out_tuser``, so no nonce is used twice. *Interface of orford_txg*, Sequence
+number limit, gives the rule, and *Functional ECO of release 1.2* the change
+and how it was made on release 1.1's layout.
+
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -465,6 +472,10 @@ installed tools. Which tool runs each stage is listed in tools/.
 9. The hand-off views listed in *Integration notes for orford_txg* are
    written, with the GDS merged with the kit's cell layouts, and a picture of
    the layout is drawn.
+10. Release 1.2 only: the patched RTL is synthesized, the netlist edit is
+    derived from both syntheses, and the functional ECO runs on release
+    1.1's final database, followed by its own extraction, repair in the
+    cone, GDS and hand-off views (*Functional ECO of release 1.2*).
 
 Every stage saves its database, and the next one starts from it. CI runs the
 testbench and the flow through global placement, proves that netlist
@@ -502,7 +513,14 @@ Run                 Cases
                     cycle of a ring-to-core transfer, an access in the first
                     cycle after each reset
 ``+test=flush``     a flush, a core reset, then the same flows continue
+``+test=limit``     release 1.2: records through the sequence number limit,
+                    as *Functional ECO of release 1.2* lists
 =================== =========================================================
+
+Release 1.2's testbench is release 1.1's with a patch that adds the
+``+test=limit`` run and, in the macro models, a check that each SRAM's clock
+pin pulses only in cycles in which its chip enable is high while
+``scan_en`` is low.
 
 Besides the testbench, the lookup trace script and the Murphi models run
 outside CI. A four-state simulation checks that no control output is unknown

@@ -57,7 +57,7 @@ handoff:
 	mkdir -p $(HANDOFF) $(HANDOFF_CASES)
 	cp $(LAYOUT_DIR)/orford_txg.gds $(LAYOUT_DIR)/orford_txg.lef $(VIEW_LIBS) $(VIEW_SDCS) $(LAYOUT_DIR)/orford_txg.v \
 		$(LAYOUT_SPEFS) $(HANDOFF)/
-	$(PYTHON) scripts/bank_map.py --def $(LAYOUT_DIR)/6_final.def --out $(HANDOFF)/bank_map.csv
+	$(PYTHON) scripts/bank_map.py --def $(LAYOUT_DIR)/6_final.def --out $(HANDOFF)/bank_map.csv $(BANK_MAP_OPTIONS)
 	$(call handoff_check,$(HANDOFF)/orford_txg.lef,$(HANDOFF_LIBS),$(HANDOFF)/orford_txg.v)
 	$(call handoff_case,lef,$(HANDOFF)/orford_txg.lef,\
 		$(call handoff_check,$(HANDOFF_CASES)/orford_txg.lef,$(HANDOFF_LIBS),$(HANDOFF)/orford_txg.v))

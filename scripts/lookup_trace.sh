@@ -3,11 +3,12 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/lookup_trace
+out=${TRACE_DIR:-build/lookup_trace}
+design=${DESIGN_JSON:-design.json}
 mkdir -p "$out/models"
 
-if [ -f design.json ]; then
-  rtl=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("tb/")))')
+if [ -f "$design" ]; then
+  rtl=$(python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("tb/")))' "$design")
 else
   rtl=$(ls rtl/*.v)
 fi

@@ -92,3 +92,25 @@ built = "build/pnr/supply.toml"
 [[goal]]
 figure = "power_mw"
 max = 99.7
+
+# The ECO starts from release 1.1's final layout, which must stay as it was but for the edit
+[frozen]
+start = "build/pnr/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_cipher.transport_exhausted$_DFF_P_", "u_cipher.exhausted$_DFF_P_", "u_cipher.ct_exhausted$_DFF_P_",
+          "u_tag.head_token[572]$_DFF_P_", "u_tag.tail_token[572]$_DFF_P_"]
+reason = "the five registers of the exhausted state are new sinks of the clock tree, each on the leaf net of a released register behind the same clock gate"
+
+# No released cell moves or goes, fill aside, and the edit adds at most twice the cone of the patched
+# RTL's synthesis (598 cells and 5 registers, from scripts/netlist_patch.py)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1206
