@@ -27,6 +27,7 @@ sdc = ["$shift_sdc"]
 # Memories of the release; the two small shapes ship no model
 [[macro]]
 name = "fakeram_256x64"
+model = ["build/eco/src/tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_128x64"
