@@ -68,6 +68,70 @@ for trial in range(40):
     check(f"fragmented record {trial} ({length} bytes in {len(pieces)})", wire, header + ciphertext + tag)
     check(f"sequence advance {trial}", context.sequence, sequence + 1)
 
+# Sequence number limit: records at 2^64 - 3 to 2^64 - 1 are normal GCM, later ones are zeroed
+def one_shot(key, iv, sequence, payload):
+    nonce = bytes(a ^ b for a, b in zip(iv, sequence.to_bytes(12, "big")))
+    header = model.record_header(len(payload))
+    ciphertext, tag = model.gcm_encrypt(key, nonce, payload, header)
+    return header + ciphertext + tag
+
+
+def send(context, payload, cuts, error_piece=None):
+    pieces = [payload[a:b] for a, b in zip([0] + cuts, cuts + [len(payload)])]
+    wire = b""
+    users = []
+    for index, piece in enumerate(pieces):
+        out, user = model.fragment(context, piece, first=(index == 0),
+                                   record_length=len(payload) if index == 0 else None,
+                                   error=(index == error_piece))
+        wire += out
+        users.append(user)
+    return wire, users
+
+
+limit = model.LAST_SEQUENCE
+key = bytes(generator.randrange(256) for _ in range(32))
+iv = bytes(generator.randrange(256) for _ in range(12))
+context = model.FlowContext(key, iv, limit - 2)
+for sequence, length, cuts in ((limit - 2, 100, []), (limit - 1, 37, [20]), (limit, 300, [50, 120, 200])):
+    payload = bytes(generator.randrange(256) for _ in range(length))
+    wire, users = send(context, payload, cuts)
+    check(f"record at 2^64 - {limit - sequence + 1}", wire, one_shot(key, iv, sequence, payload))
+    check(f"record at 2^64 - {limit - sequence + 1} tuser", users, [False] * (len(cuts) + 1))
+check("exhausted after 2^64 - 1", context.exhausted, True)
+check("sequence number wraps", context.sequence, 0)
+check("write-back after 2^64 - 1", context.banks()[1] >> 33, 3)
+
+for record, (length, cuts) in enumerate(((200, [40, 40, 104]), (33, []))):
+    payload = bytes(generator.randrange(256) for _ in range(length))
+    wire, users = send(context, payload, cuts)
+    check(f"exhausted record {record}", wire, model.record_header(length) + bytes(length + 16))
+    check(f"exhausted record {record} tuser", users, [True] * (len(cuts) + 1))
+    check(f"exhausted record {record} sequence number", context.sequence, record + 1)
+model.fragment(context, bytes(10), first=True, record_length=50)
+banks = context.banks()
+check("exhausted write-back, bank 9 bits 33 and 34", banks[1] >> 33, 3)
+check("exhausted write-back, bank 9 record state", banks[1] & (2 ** 33 - 1), 50 | 10 << 16 | 1 << 32)
+check("exhausted write-back, banks 10 to 13", banks[2:], [0, 0, 0, 0])
+
+# A read error in the record at 2^64 - 1 inverts its tag, and the flow is exhausted after it
+context = model.FlowContext(key[:16], iv, limit)
+payload = bytes(generator.randrange(256) for _ in range(120))
+wire, users = send(context, payload, [40, 80], error_piece=1)
+expected = one_shot(key[:16], iv, limit, payload)
+check("failed record at 2^64 - 1", wire, expected[:-16] + bytes(b ^ 0xFF for b in expected[-16:]))
+check("failed record at 2^64 - 1 tuser", users, [False, True, True])
+wire, users = send(context, payload[:90], [50])
+check("failed and exhausted record", wire, model.record_header(90) + bytes(106))
+check("failed and exhausted write-back", context.banks()[1] >> 33, 3)
+
+# A new context at sequence number 0 sends normally
+context = model.FlowContext(key, iv, 0)
+payload = bytes(generator.randrange(256) for _ in range(77))
+wire, users = send(context, payload, [30])
+check("new context after the limit", wire, one_shot(key, iv, 0, payload))
+check("new context after the limit tuser", users, [False, False])
+
 # The cryptography package, where installed
 try:
     from cryptography.hazmat.primitives.ciphers.aead import AESGCM

@@ -119,6 +119,9 @@ def gcm_encrypt(key, nonce, plaintext, aad):
 
 # The slice, fragment by fragment
 
+LAST_SEQUENCE = 2 ** 64 - 1
+
+
 class FlowContext:
     """One context entry; the mutable fields follow banks 8 to 13."""
 
@@ -132,6 +135,7 @@ class FlowContext:
         self.bytes_done = 0
         self.record_open = False
         self.failed = False
+        self.exhausted = False
         self.ghash = 0
         self.open_block = bytes(16)
 
@@ -142,13 +146,27 @@ class FlowContext:
     def keystream(self, counter):
         return aes_encrypt(self.key, self.nonce() + counter.to_bytes(4, "big"))
 
+    def banks(self):
+        """Banks 8 to 13 as the slice writes them back."""
+        counts = (self.record_length | self.bytes_done << 16 | self.record_open << 32
+                  | (self.failed or self.exhausted) << 33 | self.exhausted << 34)
+        ghash = 0 if self.exhausted else self.ghash
+        open_block = 0 if self.exhausted else int.from_bytes(self.open_block, "big")
+        return [self.sequence, counts, ghash >> 64, ghash & (2 ** 64 - 1), open_block >> 64,
+                open_block & (2 ** 64 - 1)]
+
 
 def record_header(record_length):
     return bytes([0x17, 0x03, 0x03]) + (record_length + 16).to_bytes(2, "big")
 
 
 def fragment(context, payload, first=False, record_length=None, error=False):
-    """Encrypt one fragment; returns (wire bytes, tuser). Updates the context as the slice does."""
+    """Encrypt one fragment; returns (wire bytes, tuser). Updates the context as the slice does.
+
+    The record that completes at sequence number 2^64 - 1 leaves the flow exhausted. Every later
+    fragment keeps its header but has zeros in place of its payload and tag bytes, and tuser set.
+    """
+    exhausted = context.exhausted
     output = bytearray()
     if first:
         assert record_length and 1 <= record_length <= 16385
@@ -178,6 +196,8 @@ def fragment(context, payload, first=False, record_length=None, error=False):
             ciphertext = bytes(block[:filled]).ljust(16, b"\0")
             context.ghash = ghash_block(context.ghash, ciphertext, context.hash_key)
     context.open_block = bytes(block)
+    if exhausted:
+        output[len(output) - len(payload):] = bytes(len(payload))
 
     if context.bytes_done == context.record_length:
         lengths = (40).to_bytes(8, "big") + (8 * context.record_length).to_bytes(8, "big")
@@ -186,13 +206,17 @@ def fragment(context, payload, first=False, record_length=None, error=False):
         tag = bytes(a ^ b for a, b in zip(context.ghash.to_bytes(16, "big"), mask))
         if context.failed:
             tag = bytes(b ^ 0xFF for b in tag)
+        if exhausted:
+            tag = bytes(16)
         output += tag
-        context.sequence += 1
+        if context.sequence == LAST_SEQUENCE:
+            context.exhausted = True
+        context.sequence = (context.sequence + 1) & LAST_SEQUENCE
         context.bytes_done = 0
         context.record_open = False
         context.ghash = 0
         context.open_block = bytes(16)
-    return bytes(output), context.failed
+    return bytes(output), context.failed or exhausted
 
 
 def beats(wire):
