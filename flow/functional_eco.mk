@@ -4,24 +4,29 @@
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PNR := $(ECO_DIR)/pnr
-ECO_PATCHES := $(wildcard eco/*.patch)
 ECO_ENV := PNR_DIR=$(ECO_PNR) SDC_FILE=flow/orford_txg.sdc RELEASE_DIR=$(BUILD)/release THREADS=$(THREADS) \
 	PNR_TOOL_OPTIONS=$(PNR_TOOL_OPTIONS)
 
 .PHONY: eco-src eco-synth eco-edit eco eco-layout
 
-# Patched copies of the RTL and testbench
-eco-src: $(ECO_SRC)/applied
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.v) $(wildcard tb/*.sv tb/*.svh tb/models/*.v)
-	rm -rf $(ECO_SRC)
+# Patched copies of the RTL and of the testbench, each from its own patch, so that a change of the
+# bench does not redo the layout
+eco-src: $(ECO_SRC)/rtl.applied $(ECO_SRC)/tb.applied
+define apply_patch
+	rm -rf $(ECO_SRC)/$(1)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do (cd $(ECO_SRC) && patch -s -p1 < $(CURDIR)/$$patch) || exit 1; done
+	cp -r $(1) $(ECO_SRC)/
+	cd $(ECO_SRC) && patch -s -p1 < $(CURDIR)/eco/$(1).patch
 	touch $@
+endef
+$(ECO_SRC)/rtl.applied: eco/rtl.patch $(wildcard rtl/*.v)
+	$(call apply_patch,rtl)
+$(ECO_SRC)/tb.applied: eco/tb.patch $(wildcard tb/*.sv tb/*.svh tb/models/*.v)
+	$(call apply_patch,tb)
 
 # Synthesis of the patched RTL by the release's own script
 eco-synth: $(ECO_DIR)/synth/orford_txg.v
-$(ECO_DIR)/rtl.f: $(ECO_SRC)/applied design.json scripts/design_files.py
+$(ECO_DIR)/rtl.f: $(ECO_SRC)/rtl.applied design.json scripts/design_files.py
 	$(PYTHON) scripts/design_files.py rtl | sed 's#^rtl/#$(ECO_SRC)/rtl/#' > $@
 $(ECO_DIR)/synth/orford_txg.v: $(ECO_DIR)/rtl.f tools/synth.tcl tools/cell_libraries.tcl flow/orford_txg.sdc \
 		$(BUILD)/release/shapes.txt
@@ -34,10 +39,10 @@ $(ECO_DIR)/synth/orford_txg.v: $(ECO_DIR)/rtl.f tools/synth.tcl tools/cell_libra
 ECO_LIBERTY := "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*" \
 	"$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*" "$(BUILD)/release/lib/*.lib"
 eco-edit: $(ECO_DIR)/netlist_edit.tcl
-$(ECO_DIR)/netlist_edit.tcl: scripts/netlist_patch.py $(BUILD)/synth/orford_txg.v $(ECO_DIR)/synth/orford_txg.v \
+$(ECO_DIR)/netlist_edit.tcl: scripts/netlist_patch.py $(ECO_DIR)/synth/orford_txg.v \
 		$(PNR_DIR)/6_final.odb
-	$(PYTHON) scripts/netlist_patch.py --old $(BUILD)/synth/orford_txg.v --new $(ECO_DIR)/synth/orford_txg.v \
-		--routed $(PNR_DIR)/orford_txg_logic.v --liberty $(ECO_LIBERTY) --out $@.new --summary $(ECO_DIR)/netlist_edit.txt
+	$(PYTHON) scripts/netlist_patch.py --new $(ECO_DIR)/synth/orford_txg.v \
+		--routed $(PNR_DIR)/orford_txg_logic.v --liberty $(ECO_LIBERTY) --scan-outputs $(SCAN_OUTPUTS) --out $@.new --summary $(ECO_DIR)/netlist_edit.txt
 	cmp $@.new eco/netlist_edit.tcl || (echo "the netlist edit differs from eco/netlist_edit.tcl"; exit 1)
 	mv $@.new $@
 

@@ -113,8 +113,10 @@ proc attach {inst pin net} {
 }
 
 # A new register is a scan flop on its sibling's leaf clock net and scan enable, and goes into
-# the sibling's chain just ahead of it
+# the sibling's chain just ahead of it. The database keeps brackets in a flat name escaped, as
+# the netlist reader made them; an unescaped one reads as a bus bit in the timer and the SPEF.
 proc eco_register {name master sibling} {
+  set name [string map {"\[" "\\\[" "\]" "\\\]"} $name]
   set flop [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
   set near [find_inst $sibling]
   attach $flop CLK [pin_net $near CLK]
@@ -227,9 +229,10 @@ proc unlock_released {} {
   }
 }
 
+# Released cells stay locked through placement and repair, since repair may legalize what it
+# resizes and push a neighbour aside
 lock_released
 detailed_placement
-unlock_released
 
 # Slew and load repair in the cone alone: every released cell and every net that the edit did not
 # touch is kept as it is. Timing is repaired on the extracted routes in the next stage.
@@ -239,7 +242,6 @@ estimate_parasitics -placement
 repair_design
 release_outside_cone
 
-lock_released
 detailed_placement
 unlock_released
 
@@ -314,11 +316,11 @@ puts "scan: core chains [join $lengths { }], ring chain [chain_length rng_scan_i
 set cone [open $pnr_dir/eco_cone.txt w]
 foreach inst [[block] getInsts] {
   if {![dict exists $released [$inst getName]] && ![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-    puts $cone "cell [$inst getName]"
+    puts $cone [list cell [$inst getName]]
   }
 }
 foreach net $touched {
-  puts $cone "net [$net getName]"
+  puts $cone [list net [$net getName]]
 }
 close $cone
 

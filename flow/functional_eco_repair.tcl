@@ -1,6 +1,10 @@
 # Timing repair of the functional ECO on its extracted routes, in the cone alone
 source flow/setup.tcl
 
+# The router may still move wires of the cone's nets to make way for others after this stage, so
+# the cone's setup is repaired with a margin, as far as the cone's own cells and nets allow
+set eco_setup_margin 40
+
 set ::clock_tree_built 1
 load_stage 5_eco_edit
 load_constraints
@@ -41,11 +45,25 @@ foreach net [[block] getNets] {
 puts "eco repair: [dict size $cone_cells] cells and [dict size $cone_nets] nets in the cone"
 
 remove_fillers
+
+# Cells outside the cone stay locked through repair and placement, since repair may legalize what
+# it resizes and push a neighbour aside
+set locked {}
+foreach inst [[block] getInsts] {
+  if {![dict exists $cone_cells [$inst getName]] && [$inst getPlacementStatus] ni {NONE UNPLACED}} {
+    dict set locked [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+
 global_route -start_incremental
 set_dont_touch $kept_nets
 set_dont_touch $kept_cells
 repair_design
-repair_setup_hold
+set_dont_use [get_lib_cells $hold_cells]
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options hold_repair]
 unset_dont_touch $kept_nets
 unset_dont_touch $kept_cells
 
@@ -62,15 +80,6 @@ foreach inst [[block] getInsts] {
 }
 puts "eco repair: [expr {[llength $added] - $resized}] cells added, $resized resized"
 
-# Only the repair's new cells move
-set locked {}
-foreach inst [[block] getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] ni {NONE UNPLACED}
-      && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
-    dict set locked [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-}
 detailed_placement
 foreach inst [[block] getInsts] {
   if {[dict exists $locked [$inst getName]]} {

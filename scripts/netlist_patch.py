@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
-"""Derive a functional netlist edit from two syntheses of orford_txg.
+"""Derive a functional netlist edit of orford_txg from the synthesis of the patched RTL and the
+netlist of the released routed database.
 
-Signals of both netlists are matched by structure from registers, clock gates, macros and ports,
-which keep their names, with buffers passed through. Gates of the new netlist without a match form
-the cone; register, gate and port pins whose input changed are rewired. The edit is written as Tcl
-calls of the ECO stage (flow/functional_eco.tcl), which find every existing object by name in the
-routed database.
+Every net of both netlists gets a signature, its values under the same random patterns on the leaves
+(registers, clock gates and macros by instance and pin, and input ports), which keep their names. A
+net of the new netlist whose signature, or its complement, a net of the routed netlist has is taken
+from there; the gates of the new netlist without such a match form the cone. Register and macro pins
+and output ports whose input signature changed are rewired. The layout renames and restructures
+gates (an inverter pair may take a buffer's name), so signals are found in the routed netlist itself,
+never by a synthesis name. The equivalence checks then prove the result. The edit is written as Tcl
+calls of the ECO stage (flow/functional_eco.tcl), which find every object by name in the database.
 """
 
 import argparse
@@ -240,24 +244,17 @@ def endpoints(netlist, hasher):
     return result
 
 
-def routed_cells(path):
-    cells = {}
-    text = open(path).read()
-    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.M):
-        cells[Netlist.name(match.group(2))] = match.group(1)
-    return cells
-
-
 def tcl_word(text):
     return "{%s}" % text
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--old", required=True, help="synthesis of the released RTL")
     parser.add_argument("--new", required=True, help="synthesis of the patched RTL")
     parser.add_argument("--routed", required=True, help="netlist of the released routed database")
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--scan-outputs", nargs="*", default=[],
+                        help="output ports that scan stitching drives in the layout alone (bus names)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -266,9 +263,8 @@ def main():
     for pattern in args.liberty:
         paths.extend(sorted(glob.glob(pattern)))
     liberty = read_liberty(paths)
-    old = Netlist(args.old, liberty)
+    old = Netlist(args.routed, liberty)
     new = Netlist(args.new, liberty)
-    routed = routed_cells(args.routed)
     old_signal = Simulator(old)
     new_signal = Simulator(new)
     old_ends = endpoints(old, old_signal)
@@ -276,23 +272,30 @@ def main():
     old_leaves = {leaf_name(inst): inst for inst, (cell, _) in old.insts.items() if LEAF.match(cell)}
     new_leaves = {leaf_name(inst): inst for inst, (cell, _) in new.insts.items() if LEAF.match(cell)}
 
-    # Old signals that the routed database still drives, by signature. Ports and leaves come first,
-    # then gates; buffers and cells that the layout removed are passed over.
+    # Signals of the routed database, by signature: ports first, then leaves and gates, and buffer
+    # outputs (hold and repair buffers among them) only where nothing else carries the signal
     existing = {}
-    for net, driver in sorted(old.driver.items(), key=lambda item: item[1][0] != "port"):
+    ranked = sorted(old.driver.items(), key=lambda item: (
+        item[1][0] != "port",
+        item[1][0] == "inst" and bool(BUFFER.match(base_function(old.insts[item[1][1]][0]))),
+        item[0]))
+    for net, driver in ranked:
         value = old_signal.of(net)
         if value in (0, MASK) or value in existing:
             continue
         if driver[0] == "port":
             existing[value] = ("port", driver[1])
-            continue
-        _, inst, pin = driver
-        cell = old.insts[inst][0]
-        if BUFFER.match(base_function(cell)) or inst not in routed:
-            continue
-        existing.setdefault(value, ("pin", inst, pin))
+        else:
+            existing[value] = ("pin", driver[1], driver[2])
 
-    removed_ends = sorted(key for key in old_ends if key not in new_ends)
+    # Scan pins and scan outputs are the layout's alone
+    def scan_output(key):
+        return key[0] == "port" and re.sub(r"\[\d+\]$", "", key[1]) in args.scan_outputs
+
+    for key in [key for key in new_ends if scan_output(key)]:
+        del new_ends[key]
+    removed_ends = sorted(key for key in old_ends
+                          if key not in new_ends and key[1] not in ("SI", "SE") and not scan_output(key))
     if removed_ends:
         raise SystemExit("netlist_patch: endpoints gone from the new netlist: %s" % removed_ends[:5])
     new_registers = sorted({name for (name, pin) in new_ends if name != "port" and name not in old_leaves})
@@ -378,8 +381,7 @@ def main():
         cell, pins = new.insts[new_leaves[name]]
         clock_value = new_signal.of(pins["CLK"])
         siblings = sorted(other for other, (other_cell, other_pins) in old.insts.items()
-                          if other_cell.startswith("DFF") and other in routed
-                          and old_signal.of(other_pins["CLK"]) == clock_value)
+                          if other_cell.startswith("SDF") and old_signal.of(other_pins["CLK"]) == clock_value)
         if not siblings:
             raise SystemExit("netlist_patch: no released register shares the clock of %s" % name)
         stem = re.sub(r"\[\d+\]", "", name)
