@@ -46,14 +46,28 @@ Method
 ``rtl/`` and ``tb/`` under ``build/eco/src``. The patched RTL is synthesized
 by the release's own synthesis script.
 
-The netlist edit is derived by comparing the two synthesized netlists.
-Signals are matched by structure from the registers, ports and macro pins,
-which keep their names, with buffers passed through. Every gate of the new
-netlist whose function has no match in the old one belongs to the cone, and
-every register, macro or port pin whose input differs is an endpoint to
-rewire. ``scripts/netlist_patch.py`` writes the edit as Tcl commands that
-find every existing object by name in the routed database. The cone's size
-is the ECO's estimate: the edit may add at most twice as many cells.
+The netlist edit is derived by comparing the patched RTL's synthesis with
+the netlist of release 1.1's routed database. Every net of both gets a
+signature, its values under the same 1,024 random patterns on the leaves
+(registers, clock gates, macros and input ports, which keep their names). A
+share of the patterns sets few or most bits, so that wide compares such as
+the sequence number's zero test are exercised. A net of the new netlist
+whose signature, or its complement, a net of the routed netlist has is taken
+from there, and every gate of the new netlist without such a match belongs
+to the cone. Every register or macro pin whose input signature differs is an
+endpoint to rewire. ``scripts/netlist_patch.py`` writes the edit as Tcl calls
+(``eco/netlist_edit.tcl``) that find every existing object by name in the
+database. The cone's size is the ECO's estimate, and the edit may add at most
+twice as many cells. Random patterns can only suggest that two nets are
+equal, so the equivalence checks below are what proves the edit.
+
+Two simpler matches failed first (record *Functional ECO of release 1.2*).
+Structural hashing against release 1.1's synthesis put 21,681 cells in the
+cone, because synthesis of the patched RTL mapped unrelated logic and named
+some registers differently. Signatures against release 1.1's synthesis,
+mapped to the database by gate name, failed equivalence, because the layout's
+repair had given a buffer's name to one inverter of a pair. The routed
+netlist is the only sound reference.
 
 The ECO stage then runs on release 1.1's final database:
 
@@ -63,12 +77,17 @@ The ECO stage then runs on release 1.1's final database:
    rewires the endpoints.
 3. New cells are placed beside the cells they connect to and legalized,
    with every existing cell locked.
-4. The new registers join the scan chain nearest to them.
+4. Each new register goes into the scan chain just ahead of the register
+   whose leaf clock net it shares, and the stage traces every chain's
+   length for the scan shift check.
 5. Wires are removed only on nets whose pins changed. Global routing and
    detailed routing then run incrementally.
-6. Hold and slew repair may insert buffers only on the cone's nets.
-7. Fill is placed again, and the parasitics are extracted by the open
-   extractor that sign-off runs. The stage ends in its own GDS.
+6. The result is extracted by the open extractor that sign-off runs. A
+   second stage then repairs slew, setup (with 40 ps of margin) and hold
+   with every cell and net outside the cone held, and routes its own
+   buffers incrementally.
+7. Fill is placed again, the final database is extracted, and the ECO ends
+   in its own GDS and hand-off views.
 
 Sign-off
 --------

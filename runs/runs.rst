@@ -38,6 +38,11 @@ Run Commit  Stage reached               WNS, ps TNS, ps Hold, ps Overflow Router
 24          routed, ECO, power only     +30.3   0       +6.1     0        0          —      —              gates two levels up behind one buffer a feed; 17.3 ps off; 49.9 mW
 25          routed, ECO (flow only)     +38.6   0       +6.1     0        0          —      —              bad flags clocked in rows of 16
 26  284a964 routed, ECO, whole sign-off +87.2   0       +5.9     0        0          47,863 7,606          runs 21 and 25 together; power 48.99 mW; 19.2 ps off; IR 0.73%
+27          functional ECO (flow only)  -73.2   —       +2.7     —        0          —      —              release 1.2 edit, repair at placement on estimates; not taken
+28          functional ECO, checks only +2.7    0       +3.8     0        0          —      —              equivalence fails at u_cipher.exhausted; 10 nets partial; 1 cell moved
+29          functional ECO (flow only)  —       —       —        —        —          —      —              repair stage stopped, DPL-0038 (fill locked before removal)
+30          functional ECO, checks only -8.7    -8.7    —        0        0          —      —              equivalence, frozen pass; chunk_bytes[59] misses setup; slew 0.334 ns
+31          functional ECO, whole       +87.2   0       +3.4     0        0          48,564 7,673          release 1.2; 701 cells added, none moved; power 49.29 mW
 === ======= =========================== ======= ======= ======== ======== ========== ====== ============== =====================================================================
 
 A dash is a figure that was not recorded. Runs 2 and 3 were judged on the
@@ -56,6 +61,11 @@ the records *Power recovery* and *Hold cells by endpoint class*. The WNS and
 hold of runs 22 to 25 are the flow's worst over both corners from its closing
 report, on the router's own extraction, and run 24's power is sign-off's
 power check alone.
+
+Runs 27 to 31 are the functional ECO of release 1.2 on run 26's final
+database, described in the record *Functional ECO of release 1.2*. Run 31 is
+the layout of release 1.2, and its figures are in ``runs/signoff.csv`` under
+``orford_txg-eco``.
 
 Run 26 is the layout of release 1.1. Its figures are in ``runs/signoff.csv``
 and its verdict lines in ``runs/signoff_release_284a964.txt``. Run 20, the

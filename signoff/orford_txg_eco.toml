@@ -103,7 +103,7 @@ except = ["u_cipher.transport_exhausted$_DFF_P_", "u_cipher.exhausted$_DFF_P_", 
 reason = "the five registers of the exhausted state are new sinks of the clock tree, each on the leaf net of a released register behind the same clock gate"
 
 # No released cell moves or goes, fill aside, and the edit adds at most twice the cone of the patched
-# RTL's synthesis (598 cells and 5 registers, from scripts/netlist_patch.py)
+# RTL's synthesis (596 cells and 5 registers, from scripts/netlist_patch.py)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -114,4 +114,4 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1206
+max = 1202
