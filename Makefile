@@ -67,7 +67,7 @@ check-tools:
 # hand-off views from the ECO's database, the sign-off command on both, then the project's own checks
 # of what the command doesn't measure, on both. .WAIT keeps the tool check first under -j.
 ECO_SIGNOFF_CONFIG := signoff/orford_txg_eco.toml
-signoff: check-tools .WAIT layout eco-layout eco-handoff
+signoff: check-tools .WAIT layout eco-src eco-layout eco-handoff
 	signoff run $(SIGNOFF_CONFIG) > $(BUILD)/signoff.log 2>&1 || true
 	grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(BUILD)/signoff.log
 	signoff run $(ECO_SIGNOFF_CONFIG) > $(BUILD)/signoff_eco.log 2>&1 || true
