@@ -164,8 +164,8 @@ scan                                south  ``scan_*``                     40% of
 The scan budget is 4 ns in ``shift`` and 364 ps in ``func``. ``rst_n`` and
 ``rng_rst_n`` go straight to synchronizers and have no budget. The slice's
 clock tree brings every port register within 30 ps of the mean arrival
-(19.2 ps at SS in run 26, the layout of release 1.1, from sign-off's port
-skew).
+(20.7 ps at SS in run 31, the layout of release 1.2, from sign-off's port
+skew; 19.2 ps in run 26, release 1.1).
 
 Reference of the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -174,14 +174,15 @@ The budgets count from the mean clock arrival at the slice's registers, not
 from its clock pins. The means are timed from the clock's source ahead of the
 ``BUFx4_ASAP7_75t_L`` that the constraints put on each clock pin, so they
 include that cell's delay (about 15 ps for ``clk`` at SS and 8 ps at FF). In
-run 26 of the run table (*Runs*), the layout of release 1.1, the means were:
+run 31 of the run table (*Runs*), the layout of release 1.2, the means were
+(run 26, release 1.1, in brackets):
 
-=========== =========== ===========
-Clock       SS          FF
-=========== =========== ===========
-``clk``     296.4 ps    172.7 ps
-``rng_clk`` 250.0 ps    148.2 ps
-=========== =========== ===========
+=========== ==================== ====================
+Clock       SS                   FF
+=========== ==================== ====================
+``clk``     298.3 ps (296.4 ps)  173.8 ps (172.7 ps)
+``rng_clk`` 250.0 ps (250.0 ps)  148.3 ps (148.2 ps)
+=========== ==================== ====================
 
 The chip should clock the registers that face these ports at the slice's
 mean arrival. For example, if the chip's tree brings ``clk`` to a DMA engine
@@ -192,8 +193,8 @@ register earlier or later, the difference comes out of the chip's share.
 
 The hand-off SDC names the reference as the clock pin of one register whose
 arrival lies within 0.1 ps of the mean at both corners
-(``u_cipher.unit[0].u_aes.slot1[73]$_DFF_P_`` for ``clk`` and
-``u_ring.exec_hop[7]$_DFF_P_`` for ``rng_clk`` in run 26), and gives
+(``u_cipher.unit[0].u_aes.state[14]$_DFF_P_`` for ``clk`` and
+``u_ring.exec_hop[7]$_DFF_P_`` for ``rng_clk`` in run 31), and gives
 the means in a comment. Both the register and the means change with every
 layout.
 
@@ -307,12 +308,12 @@ every view is an estimate with a 10% derate.
 Port timing of the Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty views of the release 1.1 layout (run 26), written with the
-derated clock to output described below, leave every port group positive
-slack against its budget, in both modes and at both corners. The figures
-below are read from these views by ``make liberty-ports``
-(``scripts/liberty_ports.py``), which writes them to
-``build/handoff/liberty_ports.txt``. It fails on a port that fits no group or
+The Liberty views of the release 1.2 layout (run 31, the ECO's database),
+written with the derated clock to output described below, leave every port
+group positive slack against its budget, in both modes and at both corners.
+The figures below are read from these views by ``make liberty-ports
+LAYOUT_DIR=build/eco/pnr`` (``scripts/liberty_ports.py``), which writes them
+to ``build/eco/handoff/liberty_ports.txt``. It fails on a port that fits no group or
 has no arc, on a group without arcs and on a value that it cannot read. It
 names the ports that have no arc by design: the constant outputs
 ``dma_data[95:73]``, the inputs that the slice does not read
@@ -341,31 +342,31 @@ counts as in the SDC:
 ====== ====== ======= ======== =============== =============== =============== ================
 Side   Mode   Corner  Budget   Input setup     Input hold      Latest output   Earliest output
 ====== ====== ======= ======== =============== =============== =============== ================
-west   func   SS      410      45.0 (+144.5)   249.4 (+28.8)   459.8 (+292.9)  356.3 (+67.6)
-west   func   FF      410      8.1 (+297.9)    139.8 (+18.2)   259.0 (+378.1)  207.4 (+34.3)
-west   shift  SS      410      45.0 (+9235.5)  249.4 (+28.8)   459.8 (+9383.9) 356.3 (+67.6)
-west   shift  FF      410      8.1 (+9388.9)   139.8 (+18.2)   259.0 (+9469.1) 207.4 (+34.3)
-east   func   SS      360      -33.8 (+273.6)  188.4 (+85.9)   469.9 (+332.8)  347.5 (+58.8)
-east   func   FF      360      -30.9 (+387.0)  117.2 (+40.8)   261.0 (+426.2)  201.6 (+28.5)
-east   shift  SS      360      -33.8 (+9364.6) 188.4 (+85.9)   469.9 (+9423.8) 347.5 (+58.8)
-east   shift  FF      360      -30.9 (+9478.0) 117.2 (+40.8)   261.0 (+9517.2) 201.6 (+28.5)
-north  func   SS      500      -27.4 (+118.8)  242.7 (+35.5)   558.5 (+104.1)  381.0 (+92.3)
-north  func   FF      500      -19.8 (+231.9)  141.9 (+18.1)   321.2 (+225.9)  222.9 (+49.8)
-north  shift  SS      500      -27.4 (+9209.8) 242.7 (+35.5)   558.5 (+9195.1) 381.0 (+92.3)
-north  shift  FF      500      -19.8 (+9322.9) 141.9 (+18.1)   321.2 (+9316.9) 222.9 (+49.8)
+west   func   SS      410      44.3 (+143.1)   250.2 (+30.1)   460.5 (+294.2)  356.9 (+66.2)
+west   func   FF      410      7.7 (+297.1)    140.2 (+18.9)   259.4 (+378.9)  207.7 (+33.5)
+west   shift  SS      410      44.3 (+9234.1)  250.2 (+30.1)   460.5 (+9385.2) 356.9 (+66.2)
+west   shift  FF      410      7.7 (+9388.1)   140.2 (+18.9)   259.4 (+9469.9) 207.7 (+33.5)
+east   func   SS      360      -35.2 (+272.9)  192.2 (+84.1)   477.9 (+326.9)  349.2 (+58.4)
+east   func   FF      360      -31.8 (+386.8)  119.3 (+39.7)   264.9 (+423.3)  202.5 (+28.3)
+east   shift  SS      360      -35.2 (+9363.9) 192.2 (+84.1)   477.9 (+9417.9) 349.2 (+58.4)
+east   shift  FF      360      -31.8 (+9477.8) 119.3 (+39.7)   264.9 (+9514.3) 202.5 (+28.3)
+north  func   SS      500      -28.2 (+117.4)  249.6 (+33.1)   575.7 (+89.1)   385.9 (+95.2)
+north  func   FF      500      -20.3 (+231.3)  146.4 (+15.8)   326.1 (+222.1)  225.4 (+51.2)
+north  shift  SS      500      -28.2 (+9208.4) 249.6 (+33.1)   575.7 (+9180.1) 385.9 (+95.2)
+north  shift  FF      500      -20.3 (+9322.3) 146.4 (+15.8)   326.1 (+9313.1) 225.4 (+51.2)
 south  func   SS      4000     -53.5 (+5792.7) 174.4 (+51.6)   542.5 (+5661.9) 355.1 (+115.8)
 south  func   FF      4000     -25.5 (+5857.9) 92.5 (+40.0)    328.1 (+5784.2) 219.3 (+72.0)
 south  shift  SS      4000     -53.5 (+5792.7) 174.4 (+51.6)   542.5 (+5661.9) 355.1 (+115.8)
 south  shift  FF      4000     -25.5 (+5857.9) 92.5 (+40.0)    328.1 (+5784.2) 219.3 (+72.0)
-scan   func   SS      363.6    -56.4 (+291.1)  251.1 (+32.4)   577.4 (+221.7)  391.0 (+102.3)
-scan   func   FF      363.6    -39.4 (+391.2)  142.7 (+20.0)   335.8 (+347.7)  220.5 (+47.4)
-scan   shift  SS      4000     -56.4 (+5745.7) 251.1 (+32.4)   577.4 (+5676.3) 391.0 (+102.3)
-scan   shift  FF      4000     -39.4 (+5845.8) 142.7 (+20.0)   335.8 (+5802.3) 220.5 (+47.4)
+scan   func   SS      363.6    -57.1 (+289.7)  254.7 (+30.9)   580.0 (+221.2)  393.1 (+102.4)
+scan   func   FF      363.6    -39.8 (+390.5)  143.8 (+20.0)   337.5 (+347.1)  223.9 (+49.7)
+scan   shift  SS      4000     -57.1 (+5744.3) 254.7 (+30.9)   580.0 (+5675.8) 393.1 (+102.4)
+scan   shift  FF      4000     -39.8 (+5845.1) 143.8 (+20.0)   337.5 (+5801.7) 223.9 (+49.7)
 ====== ====== ======= ======== =============== =============== =============== ================
 
 The ``shift`` rows differ from ``func`` only in the period and the scan
-budget. The smallest margins are hold at FF, 18.1 ps on the north side
-(``fil_rsp_data[4]``) and 18.2 ps on the west side (``pay_tvalid``).
+budget. The smallest margins are hold at FF, 15.8 ps on the north side
+(``fil_rsp_data[104]``) and 18.9 ps on the west side (``pay_tvalid``).
 
 On the release 1.0 layout we also ran sign-off's timing under the hand-off
 SDC. It gave input slacks smaller than this table, by 6 to 27 ps at SS and 5

@@ -137,3 +137,12 @@ clock gate tied high, every bench run failed with ``clock edge at 20.475 ns
 with ce_in low``, and the same on the fragment queue and on tag macro 0.
 With it, the mutant that holds one SRAM's clock gate open, which survived in
 release 1.1, is caught (27 of 30 and 19 of 20 on the patched RTL).
+
+The first clean-checkout ``make signoff`` of the release candidate
+(``ea6b4a5``) built both layouts with final DEFs identical to runs 26 and 31
+and passed every own check on both, and release 1.1's sign-off, but the
+ECO's sign-off failed its design, bench, coverage, mutants, gatesim, power,
+macros, IR and goals checks: ``there is no file
+build/eco/src/tb/orford_txg_tb.sv``. Only the synthesis needs the patched RTL
+copy, so make had never made the testbench copy. ``make signoff`` now makes
+both copies first (``7abb2cb``).

@@ -229,6 +229,32 @@ release 1.1 as released keep the underated arcs. The derated views were not
 tried at a chip top, and we did not check whether a chip-level timer derates
 a Liberty block's arcs once more by default.
 
+Release 1.2 views
+-----------------
+
+The views of release 1.2 were written from the ECO's database (run 31) by
+``make eco-handoff``, with the derated arcs above. The port check passed, and
+its three broken cases failed as they must. Sign-off's constraint and timing
+groups on the ECO's layout under the hand-off SDC in place of the flow's
+(``signoff run signoff/orford_txg_eco.toml --only
+sdc,constrained,exceptions,clocks,slack,corners -D
+func_sdc=build/eco/handoff/orford_txg_func.sdc -D
+shift_sdc=build/eco/handoff/orford_txg_shift.sdc``) all passed:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          21 of 21 items passed
+
+Worst setup +87.2 ps and hold +3.4 ps, as under the flow's SDC, with 14
+exceptions against the flow's 8 over the same 300 excepted endpoints. The
+Liberty port timing of these views is in *Integration notes for
+orford_txg*.
+
 Not run
 -------
 

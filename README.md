@@ -23,11 +23,15 @@ used twice (`doc/interface.rst`, *Sequence number limit*). The ECO was made
 on release 1.1's routed database by a scripted stage, with the RTL and
 testbench changes as patches in `eco/` (`doc/functional_eco.rst`, release
 notes in `doc/release_1.2.rst`, run record `runs/functional_eco.rst`). Its
-layout is run 31 in `runs/runs.rst`, built by the scripts of commit
-`a1d1f4c`, and every figure in the table comes from the sign-off of that
-layout with this commit's ECO configuration (`SIGNOFF PASS orford_txg-eco: 30
-passed`, `runs/signoff.csv`), unless it names another source. The
-clean-checkout `make signoff` of the release commit is still to be run.
+layout is run 31 in `runs/runs.rst`. The release commit is `7abb2cb`: `make
+signoff` on a clean checkout of it rebuilt release 1.1's layout and the ECO
+(final DEFs identical to runs 26 and 31), gave `SIGNOFF PASS orford_txg: 30
+passed` and `SIGNOFF PASS orford_txg-eco: 31 passed` with every goal met, ran
+every own check on both layouts, and ended with exit 0 in 41 min 16 s.
+`signoff run --release` on the same checkout gave `SIGNOFF PASS orford_txg: 30
+passed` (9 min 31 s) and `SIGNOFF PASS orford_txg-eco: 31 passed` (9 min 45 s).
+Every figure in the table comes from the ECO's sign-off in that
+run (`runs/signoff_release_7abb2cb.txt`) unless it names another source.
 
 Release 1.1 is commit `284a964` (run 26, `doc/release_1.1.rst`), and `make`
 still rebuilds its database, with a final DEF identical to run 26's, as the
@@ -131,10 +135,10 @@ are weaknesses of the design and its checks:
   starts once a chip enable has been low for 20 ns, so it relies on reset
   holding every chip enable low.
 - The hand-off views of release 1.2 come from the ECO's database and were
-  checked for ports, and their Liberty port timing against the budgets is in
-  `doc/integration.rst`. Sign-off's constraint and timing groups were run on
-  release 1.1's hand-off SDC (`runs/handoff_views.rst`), not on release
-  1.2's. The LEF and Liberty were not tried at a chip top.
+  checked for ports, their Liberty port timing against the budgets is in
+  `doc/integration.rst`, and sign-off's constraint and timing groups pass on
+  the ECO's layout under its hand-off SDC (`runs/handoff_views.rst`). The
+  LEF and Liberty were not tried at a chip top.
 - Release 1.1's Liberty views were written with clock to output and the
   clock trees at nominal delay, without the 5% derate that their setup and
   hold arcs carry. The views are now scaled to it and checked against the
