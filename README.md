@@ -78,10 +78,13 @@ typical-only Liberty (derated 10%) and on the specification's macro power
 estimates, so they are estimates.
 
 Every test and run that the review table (`doc/design_review.rst`) names as
-a cover passes: the eight bench runs, the lookup trace, the two protocol
-models, the floorplan check and picture, and the synthesis and placement
-counts of row 27, and sign-off's power check for rows 28 and 29. The own
-checks below were run on the layout of run 26 and pass.
+a cover passes: the eight bench runs and, for rows 30 to 36, the ninth
+(`+test=limit`) of the ECO's bench, the lookup trace, the two protocol
+models, the floorplan check and picture, the synthesis and placement counts
+of row 27, sign-off's power check for rows 28 and 29, and for rows 31 to 35
+the ECO's hand-off bank map, its hold in `shift`, the scan shift on the ECO's
+netlist and sign-off's frozen and goals checks. The own checks below were run
+on the layouts of runs 26 and 31 in the clean-checkout run and pass.
 
 ### Open items and weaknesses
 
