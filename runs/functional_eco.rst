@@ -125,6 +125,11 @@ The flow's own final report shows one slew of 320.26 ps against 320 ps at
 ``eco_cell_497/B`` on its estimate, which sign-off's electrical check, on its
 own extraction, passes.
 
+``make eco-equiv`` also proved the ECO's routed netlist equal to the patched
+RTL with the project's own equivalence checker (``EQUIVALENT (exit 0)``, scan
+enable held at 0, the 21 macros compared at their pins), outside ``make
+signoff``.
+
 The scan shift check passes on the ECO's netlist with the traced chains
 (1,171, 1,169, 1,171, 1,170, 1,169, 1,169, 1,170 and 1,170 flops, and 216 in
 the ring chain; five more than release 1.1) and still catches a cut chain.
