@@ -1,8 +1,10 @@
-# Synthesis of orford_txg: gatesyn script, run as `gatesyn tools/synth.tcl OUT_DIR FILELIST [THREADS]`
+# Synthesis of orford_txg: gatesyn script, run as `gatesyn tools/synth.tcl OUT_DIR FILELIST THREADS SDC`,
+# where SDC is the speed grade's constraints file that the layout closes at
 
 set out_dir [lindex $argv 0]
 set file_list [lindex $argv 1]
-set threads [expr {[llength $argv] > 2 ? [lindex $argv 2] : 8}]
+set threads [lindex $argv 2]
+set sdc [lindex $argv 3]
 file mkdir $out_dir
 set_thread_count $threads
 
@@ -25,7 +27,7 @@ foreach line [split [string trim [read [open $file_list]]] "\n"] {
 }
 read_rtl -top orford_txg {*}$sources
 
-read_sdc -read_dir /opt/signoff flow/orford_txg.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out_dir/stages
 report_results
