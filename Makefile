@@ -5,6 +5,14 @@ include tools/tools.mk
 PYTHON ?= python3
 BUILD := build
 SIGNOFF_CONFIG := signoff/orford_txg.toml
+SIGNOFF_CONFIG_1250 := signoff/orford_txg_1250.toml
+
+# Speed grades: each has one SDC, which sets its core clock and port budgets and reads the common
+# constraints. The layout is synthesized and closed at the faster grade, and signed off at both.
+GRADE_SDC_1100 := flow/grade_1100.sdc
+GRADE_SDC_1250 := flow/grade_1250.sdc
+LAYOUT_SDC := $(GRADE_SDC_1250)
+SDC_SOURCES := flow/orford_txg.sdc $(GRADE_SDC_1100) $(GRADE_SDC_1250)
 
 include tools/equiv.mk
 
@@ -28,9 +36,9 @@ $(BUILD)/rtl.f: design.json scripts/design_files.py
 	$(PYTHON) scripts/design_files.py rtl > $@
 
 synth: $(BUILD)/synth/orford_txg.v
-$(BUILD)/synth/orford_txg.v: $(RTL_FILES) $(BUILD)/rtl.f flow/orford_txg.sdc tools/synth.tcl tools/cell_libraries.tcl $(BUILD)/release/shapes.txt
+$(BUILD)/synth/orford_txg.v: $(RTL_FILES) $(BUILD)/rtl.f $(SDC_SOURCES) tools/synth.tcl tools/cell_libraries.tcl $(BUILD)/release/shapes.txt
 	mkdir -p $(BUILD)/synth
-	$(SYNTH_RUN) tools/synth.tcl $(BUILD)/synth $(BUILD)/rtl.f $(THREADS) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
+	$(SYNTH_RUN) tools/synth.tcl $(BUILD)/synth $(BUILD)/rtl.f $(THREADS) $(LAYOUT_SDC) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
 	grep -E "FLOW-04[0-9]" $(BUILD)/synth/synth.log | tail -3
 
 -include flow/layout.mk
@@ -48,7 +56,7 @@ trace:
 
 # Every program that make signoff runs, the Python module of the GDS merge and the kit's platform,
 # checked at once so that a missing one stops the run before synthesis rather than hours into it
-SIGNOFF_PROGRAMS = signoff $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad klayout verilator rumur $(CC) $(CXX) patch \
+SIGNOFF_PROGRAMS = signoff $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad klayout verilator rumur $(CC) $(CXX) \
 	timeout $(PYTHON)
 SIGNOFF_MODULES = klayout.db
 check-tools:
@@ -63,22 +71,20 @@ check-tools:
 	if [ -n "$$missing" ]; then echo "check-tools: missing$$missing (README.md, Building)"; exit 1; fi; \
 	echo "check-tools: $(words $(SIGNOFF_PROGRAMS)) programs, $(SIGNOFF_MODULES) and the kit are there"
 
-# Whole sign-off from a clean checkout: release 1.1's layout, the functional ECO on it and the
-# hand-off views from the ECO's database, the sign-off command on both, then the project's own checks
-# of what the command doesn't measure, on both. .WAIT keeps the tool check first under -j.
-ECO_SIGNOFF_CONFIG := signoff/orford_txg_eco.toml
-signoff: check-tools .WAIT layout eco-src eco-layout eco-handoff
+# Whole sign-off from a clean checkout: the layout and its hand-off views, the sign-off command at
+# each speed grade on the same layout, then the project's own checks of what the command doesn't
+# measure. .WAIT keeps the tool check first under -j.
+signoff: check-tools .WAIT layout handoff
 	signoff run $(SIGNOFF_CONFIG) > $(BUILD)/signoff.log 2>&1 || true
 	grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(BUILD)/signoff.log
-	signoff run $(ECO_SIGNOFF_CONFIG) > $(BUILD)/signoff_eco.log 2>&1 || true
-	grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(BUILD)/signoff_eco.log
+	signoff run $(SIGNOFF_CONFIG_1250) > $(BUILD)/signoff_1250.log 2>&1 || true
+	grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(BUILD)/signoff_1250.log
 	$(MAKE) check-release scan-shift xcheck trace
 	$(PYTHON) scripts/check_vt.py $(BUILD)/pnr/orford_txg_logic.v
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/pnr/6_final.def --floorplan $(BUILD)/pnr/1_floorplan.def --release $(BUILD)/release
-	$(MAKE) eco-checks
 	$(MAKE) -C model murphi
 	grep -qE "^SIGNOFF (PASS|OPEN)" $(BUILD)/signoff.log
-	grep -qE "^SIGNOFF (PASS|OPEN)" $(BUILD)/signoff_eco.log
+	grep -qE "^SIGNOFF (PASS|OPEN)" $(BUILD)/signoff_1250.log
 
 clean:
 	rm -rf $(BUILD)/*
@@ -133,10 +139,6 @@ ci:
 	mkdir -p $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci > $(BUILD)/signoff_ci.log 2>&1 || true
 	$(call SIGNOFF_GATE,$(BUILD)/signoff_ci.log)
-	$(MAKE) eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_eco \
-		> $(BUILD)/signoff_ci_eco.log 2>&1 || true
-	$(call SIGNOFF_GATE,$(BUILD)/signoff_ci_eco.log)
 	$(MAKE) -C model reference
 	$(MAKE) xcheck trace
 	$(MAKE) synth check-release
@@ -149,10 +151,10 @@ ci:
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/pnr/3_place_logic.v EQUIV_DIR=$(BUILD)/equiv_place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early > $(BUILD)/signoff_early.log 2>&1 || true
 	$(call SIGNOFF_GATE,$(BUILD)/signoff_early.log)
+	signoff run $(SIGNOFF_CONFIG_1250) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early_1250 \
+		> $(BUILD)/signoff_early_1250.log 2>&1 || true
+	$(call SIGNOFF_GATE,$(BUILD)/signoff_early_1250.log)
 	@echo "CI PASS"
 
 # Hand-off views for chip integration
 include flow/handoff.mk
-
-# Release 1.2 functional ECO
-include flow/functional_eco.mk

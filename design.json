@@ -65,7 +65,8 @@
       "+test=keys",
       "+test=errors",
       "+test=resets",
-      "+test=flush"
+      "+test=flush",
+      "+test=limit"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,7 +8,7 @@ ifeq ($(abspath $(HANDOFF)),$(abspath $(LAYOUT_DIR)))
 $(error LAYOUT_DIR $(LAYOUT_DIR) would be its own hand-off folder, which make handoff empties first)
 endif
 LAYOUT_SPEFS := $(LAYOUT_DIR)/orford_txg.ss.spef $(LAYOUT_DIR)/orford_txg.ff.spef
-VIEWS_ENV := PNR_DIR=$(LAYOUT_DIR) SDC_FILE=flow/orford_txg.sdc RELEASE_DIR=$(BUILD)/release THREADS=$(THREADS) \
+VIEWS_ENV := PNR_DIR=$(LAYOUT_DIR) SDC_FILE=$(LAYOUT_SDC) RELEASE_DIR=$(BUILD)/release THREADS=$(THREADS) \
 	PNR_TOOL_OPTIONS=$(PNR_TOOL_OPTIONS)
 
 # Hand-off constraints for each mode, resolved on the routed block, then the Liberty models from them,
@@ -17,7 +17,7 @@ VIEWS_ENV := PNR_DIR=$(LAYOUT_DIR) SDC_FILE=flow/orford_txg.sdc RELEASE_DIR=$(BU
 VIEW_SDCS := $(LAYOUT_DIR)/orford_txg_func.sdc $(LAYOUT_DIR)/orford_txg_shift.sdc
 VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,ss ff,$(LAYOUT_DIR)/orford_txg_$(mode)_$(corner).lib))
 views: $(LAYOUT_DIR)/orford_txg.lef $(VIEW_SDCS) $(VIEW_LIBS)
-$(VIEW_SDCS): $(LAYOUT_DIR)/orford_txg_%.sdc: flow/handoff_sdc.tcl flow/orford_txg.sdc $(LAYOUT_DIR)/6_final.odb $(LAYOUT_SPEFS)
+$(VIEW_SDCS): $(LAYOUT_DIR)/orford_txg_%.sdc: flow/handoff_sdc.tcl $(SDC_SOURCES) $(LAYOUT_DIR)/6_final.odb $(LAYOUT_SPEFS)
 	$(VIEWS_ENV) SIGNOFF_MODE=$* $(PNR_RUN) flow/handoff_sdc.tcl > $(LAYOUT_DIR)/handoff_sdc_$*.log 2>&1 || (tail -30 $(LAYOUT_DIR)/handoff_sdc_$*.log; exit 1)
 define view_lib
 	$(VIEWS_ENV) SIGNOFF_MODE=$(1) CORNERS=$(2) $(PNR_RUN) flow/views.tcl > $(LAYOUT_DIR)/views_$(1)_$(2).log 2>&1 || (tail -30 $(LAYOUT_DIR)/views_$(1)_$(2).log; exit 1)
@@ -57,7 +57,7 @@ handoff:
 	mkdir -p $(HANDOFF) $(HANDOFF_CASES)
 	cp $(LAYOUT_DIR)/orford_txg.gds $(LAYOUT_DIR)/orford_txg.lef $(VIEW_LIBS) $(VIEW_SDCS) $(LAYOUT_DIR)/orford_txg.v \
 		$(LAYOUT_SPEFS) $(HANDOFF)/
-	$(PYTHON) scripts/bank_map.py --def $(LAYOUT_DIR)/6_final.def --out $(HANDOFF)/bank_map.csv $(BANK_MAP_OPTIONS)
+	$(PYTHON) scripts/bank_map.py --def $(LAYOUT_DIR)/6_final.def --out $(HANDOFF)/bank_map.csv
 	$(call handoff_check,$(HANDOFF)/orford_txg.lef,$(HANDOFF_LIBS),$(HANDOFF)/orford_txg.v)
 	$(call handoff_case,lef,$(HANDOFF)/orford_txg.lef,\
 		$(call handoff_check,$(HANDOFF_CASES)/orford_txg.lef,$(HANDOFF_LIBS),$(HANDOFF)/orford_txg.v))
@@ -74,7 +74,7 @@ handoff:
 handoff-timing: $(VIEW_SDCS)
 	mkdir -p $(LAYOUT_DIR)/timing
 	for mode in func shift; do for corner in ss ff; do for source in flow handoff; do \
-		constraints=flow/orford_txg.sdc; \
+		constraints=$(LAYOUT_SDC); \
 		if [ $$source = handoff ]; then constraints=$(LAYOUT_DIR)/orford_txg_$$mode.sdc; fi; \
 		name=$${mode}_$${corner}_$$source; \
 		$(VIEWS_ENV) CORNERS=$$corner SIGNOFF_MODE=$$mode TIMING_SDC=$$constraints \

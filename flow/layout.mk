@@ -2,9 +2,9 @@
 
 PNR_DIR := $(BUILD)/pnr
 PNR_NETLIST := $(BUILD)/synth/orford_txg.v
-PNR_ENV := PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=flow/orford_txg.sdc \
+PNR_ENV := PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
 	RELEASE_DIR=$(BUILD)/release THREADS=$(THREADS) PNR_TOOL_OPTIONS=$(PNR_TOOL_OPTIONS)
-PNR_COMMON := flow/setup.tcl flow/settings.tcl flow/orford_txg.sdc $(BUILD)/release/shapes.txt
+PNR_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_SOURCES) $(BUILD)/release/shapes.txt
 
 # $< is the stage script; its log goes beside the database
 define pnr_stage

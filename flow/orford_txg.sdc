@@ -1,4 +1,12 @@
-# orford_txg constraints, in ps and fF; mode from SIGNOFF_MODE (func or shift)
+# orford_txg constraints, in ps and fF, common to both speed grades; mode from SIGNOFF_MODE (func or
+# shift). A grade's file (flow/grade_1100.sdc, flow/grade_1250.sdc) sets the core clock's period in
+# func and the core ports' budgets, then reads this one.
+
+foreach name {grade_core_period grade_west_budget grade_east_budget grade_north_budget} {
+  if {![info exists ::$name]} {
+    error "orford_txg.sdc: $name is not set; read a grade's SDC, not this file"
+  }
+}
 
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
@@ -9,7 +17,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 if {$mode eq "shift"} {
   set core_period 10000
 } else {
-  set core_period 909
+  set core_period $::grade_core_period
 }
 set ring_period 10000
 
@@ -45,25 +53,25 @@ set ring_ref [at_mean_arrival rng_clk]
 # West: descriptors, DMA requests, payload
 set west_in [get_ports {dsc_valid dsc_data[*] dma_ready pay_tvalid pay_tdata[*] pay_tkeep[*] pay_tlast pay_tuser}]
 set west_out [get_ports {dsc_ready dma_valid dma_data[*] pay_tready}]
-set_input_delay {*}$core_ref -max 410 $west_in
+set_input_delay {*}$core_ref -max $::grade_west_budget $west_in
 set_input_delay {*}$core_ref -min 0 $west_in
-set_output_delay {*}$core_ref -max 410 $west_out
+set_output_delay {*}$core_ref -max $::grade_west_budget $west_out
 set_output_delay {*}$core_ref -min 0 $west_out
 
 # East: record stream
 set east_in [get_ports out_tready]
 set east_out [get_ports {out_tvalid out_tdata[*] out_tkeep[*] out_tlast out_tuser}]
-set_input_delay {*}$core_ref -max 360 $east_in
+set_input_delay {*}$core_ref -max $::grade_east_budget $east_in
 set_input_delay {*}$core_ref -min 0 $east_in
-set_output_delay {*}$core_ref -max 360 $east_out
+set_output_delay {*}$core_ref -max $::grade_east_budget $east_out
 set_output_delay {*}$core_ref -min 0 $east_out
 
 # North: context fill and write-back
 set north_in [get_ports {fil_req_ready fil_rsp_valid fil_rsp_data[*] fil_rsp_err}]
 set north_out [get_ports {fil_req_valid fil_req_data[*] fil_rsp_ready}]
-set_input_delay {*}$core_ref -max 500 $north_in
+set_input_delay {*}$core_ref -max $::grade_north_budget $north_in
 set_input_delay {*}$core_ref -min 0 $north_in
-set_output_delay {*}$core_ref -max 500 $north_out
+set_output_delay {*}$core_ref -max $::grade_north_budget $north_out
 set_output_delay {*}$core_ref -min 0 $north_out
 
 # South: register ring

@@ -11,7 +11,7 @@ proc env_or {name default} {
 set design orford_txg
 set pnr_dir [env_or PNR_DIR build/pnr]
 set netlist [env_or NETLIST build/synth/orford_txg.v]
-set sdc_file [env_or SDC_FILE flow/orford_txg.sdc]
+set sdc_file [env_or SDC_FILE flow/grade_1250.sdc]
 set release_dir [env_or RELEASE_DIR build/release]
 file mkdir $pnr_dir $pnr_dir/reports
 set_thread_count [env_or THREADS 8]

@@ -51,6 +51,7 @@ module txg_cipher #(
   reg [15:0]  transport_done;
   reg         transport_open;
   reg         transport_failed;
+  reg         transport_exhausted;
   reg [127:0] transport_ghash;
   reg [127:0] transport_open_block;
 
@@ -79,6 +80,7 @@ module txg_cipher #(
     transport_done <= ctx_data[64 * 9 + 16 +: 16];
     transport_open <= ctx_data[64 * 9 + 32];
     transport_failed <= ctx_data[64 * 9 + 33];
+    transport_exhausted <= ctx_data[64 * 9 + 34];
     transport_ghash <= {ctx_data[64 * 10 +: 64], ctx_data[64 * 11 +: 64]};
     transport_open_block <= {ctx_data[64 * 12 +: 64], ctx_data[64 * 13 +: 64]};
   end
@@ -100,6 +102,7 @@ module txg_cipher #(
   reg         ct_end;
   reg         ct_same;
   reg         ct_failed;
+  reg         ct_exhausted;
   reg [63:0]  ct_seq_after;
   reg [15:0]  ct_done_after;
   reg         ct_open_after;
@@ -115,6 +118,7 @@ module txg_cipher #(
   reg [63:0]  seq;
   reg [15:0]  reclen;
   reg         failed;
+  reg         exhausted;
   reg         record_open;
   reg [15:0]  start_offset;
   reg [15:0]  end_offset;
@@ -124,6 +128,10 @@ module txg_cipher #(
   wire same_next = previous_valid & (transport_flow == ct_flow);
   wire [15:0] done_in = same_next ? ct_done_after : transport_done;
   wire [15:0] start_next = frag_first ? 16'd0 : done_in;
+
+  // A record that completes at the last sequence number leaves its flow
+  // exhausted, and the bypass must see that before the write-back does.
+  wire        ct_exhausted_after = ct_exhausted | (ct_end & (ct_seq_after == 64'd0));
   wire resolved_clk;
 
   txg_clock_gate u_cg_resolved (
@@ -139,6 +147,7 @@ module txg_cipher #(
     length <= frag_length;
     seq <= same_next ? ct_seq_after : transport_seq;
     failed <= same_next ? ct_failed : transport_failed;
+    exhausted <= same_next ? ct_exhausted_after : transport_exhausted;
     record_open <= same_next ? ct_open_after : transport_open;
     start_offset <= start_next;
     end_offset <= start_next + {3'd0, frag_length};
@@ -219,6 +228,7 @@ module txg_cipher #(
     ct_end <= record_end;
     ct_same <= same_flow;
     ct_failed <= failed;
+    ct_exhausted <= exhausted;
     ct_seq_after <= seq_after;
     ct_done_after <= done_after;
     ct_open_after <= open_after;
@@ -229,10 +239,11 @@ module txg_cipher #(
 
   assign fq_data = {30'd0, ct_failed, ct_reclen[14:0], ct_first, ct_start[3:0], ct_length};
 
-  wire [63:0] bank9_after = {30'd0, ct_failed, ct_open_after, ct_done_after, ct_reclen};
+  wire [63:0] bank9_after = {29'd0, ct_exhausted_after, ct_failed | ct_exhausted_after, ct_open_after, ct_done_after,
+                             ct_reclen};
 
   assign ct_data = {160'd0, ct_open_block, ct_ghash, ct_hash_key, bank9_after, ct_seq_after,
-                    7'd0, ct_failed, ct_same, ct_end, ct_first, ct_reclen, ct_start, ct_length,
+                    6'd0, ct_exhausted, ct_failed, ct_same, ct_end, ct_first, ct_reclen, ct_start, ct_length,
                     ct_flow[5:0], ct_way, ct_flow};
 
   always @(posedge clk) begin

@@ -49,7 +49,7 @@ module txg_tag_insert (
   output reg          err_count
 );
 
-  localparam TOKEN_BITS = 572;
+  localparam TOKEN_BITS = 573;
 
   localparam PHASE_IDLE   = 3'd0;
   localparam PHASE_ITEMS  = 3'd1;
@@ -57,8 +57,10 @@ module txg_tag_insert (
   localparam PHASE_MASK   = 3'd3;
   localparam PHASE_END    = 3'd4;
 
-  // Token fields kept from ct_data
+  // Token fields kept from ct_data. The exhausted flag went in last, on top, so
+  // that the other fields keep their register names.
   wire [TOKEN_BITS-1:0] ct_token = {
+    ct_data[89],
     ct_data[31:0],
     ct_data[33:32],
     ct_data[39:34],
@@ -80,6 +82,7 @@ module txg_tag_insert (
   reg [TOKEN_BITS-1:0] tail_token;
   reg [TOKEN_BITS-1:0] head_token;
 
+  wire         head_exhausted;
   wire  [31:0] head_flow;
   wire   [1:0] head_way;
   wire   [5:0] head_set;
@@ -94,7 +97,7 @@ module txg_tag_insert (
   wire [127:0] head_ghash;
   wire [127:0] head_open;
 
-  assign {head_flow, head_way, head_set, head_reclen, head_first, head_rec_end, head_same, head_failed,
+  assign {head_exhausted, head_flow, head_way, head_set, head_reclen, head_first, head_rec_end, head_same, head_failed,
           head_seq, head_bank9, head_h, head_ghash, head_open} = head_token;
 
   reg [2:0] phase;
@@ -297,12 +300,16 @@ module txg_tag_insert (
   );
 
   // Chunks to the packer
+  // An exhausted flow sends its header as usual and zeros in place of every
+  // payload and tag byte, since its nonce has been used before.
   wire         chunk_valid = item_go | tag_go;
-  wire [127:0] chunk_data = items_phase ? (item_aad ? item_data : cipher_block) : tag;
+  wire [127:0] sent_block = head_exhausted ? 128'd0 : cipher_block;
+  wire [127:0] sent_tag = head_exhausted ? 128'd0 : tag;
+  wire [127:0] chunk_data = items_phase ? (item_aad ? item_data : sent_block) : sent_tag;
   wire   [3:0] chunk_first = (items_phase & !item_aad) ? first_lane : 4'd0;
   wire   [4:0] chunk_count = !items_phase ? 5'd16 : (item_aad ? 5'd5 : item_count);
   wire         chunk_last = items_phase ? (item_last & !head_rec_end) : 1'b1;
-  wire         chunk_user = failed | (items_phase & item_err);
+  wire         chunk_user = failed | head_exhausted | (items_phase & item_err);
 
   txg_tag_pack u_pack (
     .clk         (clk),
@@ -381,8 +388,9 @@ module txg_tag_insert (
   end
 
   // State write, held until the cache takes it
-  wire [127:0] state_ghash = head_rec_end ? 128'd0 : ghash_acc;
-  wire [127:0] state_open = head_rec_end ? 128'd0 : open_block;
+  wire         state_clear = head_rec_end | head_exhausted;
+  wire [127:0] state_ghash = state_clear ? 128'd0 : ghash_acc;
+  wire [127:0] state_open = state_clear ? 128'd0 : open_block;
   wire  [63:0] state_bank9 = head_bank9 | {30'd0, failed, 33'd0};
   wire state_clk;
 

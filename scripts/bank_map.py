@@ -28,7 +28,7 @@ FIELDS = [
         [("sequence_number[63:0]", "63:0")],
     ]),
     ("BANK_COUNTS", [
-        [("zero", "63:34"), ("flow_failed", "33"), ("record_open", "32"),
+        [("zero", "63:35"), ("flow_exhausted", "34"), ("flow_failed", "33"), ("record_open", "32"),
          ("record_bytes_done[15:0]", "31:16"), ("record_length[15:0]", "15:0")],
     ]),
     ("BANK_GHASH", [
@@ -190,14 +190,7 @@ def main():
     parser.add_argument("--rtl", default="rtl/txg_ctx_cache.v")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the layout")
     parser.add_argument("--out", default="build/handoff/bank_map.csv")
-    parser.add_argument("--exhausted", action="store_true",
-                        help="release 1.2 and later: bank 9 bit 34 holds the flow's exhausted state")
     args = parser.parse_args()
-
-    if args.exhausted:
-        for index, (name, layout) in enumerate(FIELDS):
-            if name == "BANK_COUNTS":
-                FIELDS[index] = (name, [[("zero", "63:35"), ("flow_exhausted", "34")] + layout[0][1:]])
 
     if not os.path.exists(args.rtl):
         sys.exit(f"FAIL: no {args.rtl}")

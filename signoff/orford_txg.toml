@@ -1,3 +1,4 @@
+# The specification's 1.1 GHz grade; signoff/orford_txg_1250.toml judges the same layout at 1.25 GHz
 include = ["signoff/orford_txg.limits.toml", "signoff/supply.toml"]
 design = "design.json"
 patience = 3
@@ -5,8 +6,8 @@ patience = 3
 # Each mode's constraints; sign-off is also run with the hand-off SDC in their place
 # (-D func_sdc=build/handoff/orford_txg_func.sdc -D shift_sdc=build/handoff/orford_txg_shift.sdc)
 [vars]
-func_sdc = "flow/orford_txg.sdc"
-shift_sdc = "flow/orford_txg.sdc"
+func_sdc = "flow/grade_1100.sdc"
+shift_sdc = "flow/grade_1100.sdc"
 
 [files]
 synth = "build/synth/orford_txg.v"

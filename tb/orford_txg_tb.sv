@@ -805,6 +805,156 @@ module orford_txg_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Sequence number limit: records up to 2^64 - 1, exhausted records after them, and a rekey
+
+  localparam logic [63:0] LAST_SEQUENCE = 64'hffffffffffffffff;
+
+  // Flows 2 to 5 share flow 0's set, and a record on each of them pushes flow 0 out of the cache
+  // unless its way is busy. The caller checks that flow 0 was filled again.
+  task automatic crowd_set();
+    for (int f = 2; f < 6; f++)
+      board.send_fragment(f, 24, 1, 24);
+  endtask
+
+  task automatic expect_refill(int f, int fills_before, string where);
+    if (board.fills_of(f) <= fills_before)
+      board.fail($sformatf("%s: flow %0d was not filled again", where, f));
+  endtask
+
+  // The store's copy of a flow after a flush
+  task automatic expect_stored(int f, bit exhausted, string where);
+    logic [895:0] entry;
+    entry = board.store_entry[board.flow_id[f]];
+    if (exhausted && (entry[64 * 9 + 33 +: 2] !== 2'b11 || entry[64 * 10 +: 256] !== '0))
+      board.fail($sformatf("%s: exhausted flow %0d stored with bank 9 %h and banks 10 to 13 %h",
+                           where, f, entry[64 * 9 +: 64], entry[64 * 10 +: 256]));
+    if (!exhausted && entry[64 * 9 + 34] !== 1'b0)
+      board.fail($sformatf("%s: flow %0d stored with bank 9 %h", where, f, entry[64 * 9 +: 64]));
+    if (entry[64 * 8 +: 64] !== board.flow_seq[f])
+      board.fail($sformatf("%s: flow %0d stored with sequence number %h, expected %h",
+                           where, f, entry[64 * 8 +: 64], board.flow_seq[f]));
+  endtask
+
+  task automatic run_limit();
+    int set;
+    int fills_before;
+
+    board.dma_latency = 20;
+    board.fil_latency = 12;
+    board.out_ready_percent = 90;
+    set = board.random_range(0, 63);
+    board.new_flow_at(0, flow_on_set(set), 1, LAST_SEQUENCE - 2);
+    board.new_flow(1, flow_on_set(set ^ 1), 0);
+    for (int f = 2; f < 6; f++)
+      board.new_flow(f, flow_on_set(set), f % 2);
+    board.new_flow_at(6, flow_on_set(set ^ 2), 0, LAST_SEQUENCE - 1);
+    board.new_flow_at(7, flow_on_set(set ^ 3), 1, LAST_SEQUENCE);
+
+    // flow 1 runs through the whole test on its own records
+    board.traffic_flows = '{1};
+    board.traffic_min_fragment = 16;
+    board.traffic_max_fragment = 120;
+    board.traffic_min_record = 40;
+    board.traffic_max_record = 400;
+
+    // records at 2^64 - 3 and 2^64 - 2
+    board.traffic_step();
+    board.send_fragment(0, 100, 1, 100);
+    board.traffic_step();
+    board.send_fragment(0, 60, 1, 100);
+    board.traffic_step();
+    board.send_fragment(0, 40, 0, 0);
+
+    // The record at 2^64 - 1 in four fragments: back to back, after an eviction by the flows on
+    // its set, and after a flush with invalidate. Every one is sent normally.
+    board.send_fragment(0, 50, 1, 300);
+    board.send_fragment(0, 70, 0, 0);
+    fills_before = board.fills_of(0);
+    crowd_set();
+    board.traffic_step();
+    board.send_fragment(0, 80, 0, 0);
+    models.wait_idle(4000, "record at 2^64 - 1");
+    expect_refill(0, fills_before, "record at 2^64 - 1");
+    flush(32'h7);
+    board.traffic_step();
+    board.send_fragment(0, 100, 0, 0);
+
+    // The next record opens right behind it, so the cipher takes the exhausted state from the
+    // bypass. It is evicted and filled again between its second and third fragments.
+    board.send_fragment(0, 40, 1, 200);
+    board.traffic_step();
+    board.send_fragment(0, 0, 0, 0);
+    fills_before = board.fills_of(0);
+    crowd_set();
+    board.send_fragment(0, 64, 0, 0);
+    models.wait_idle(4000, "first exhausted record");
+    expect_refill(0, fills_before, "first exhausted record");
+    board.traffic_step();
+    board.send_fragment(0, 96, 0, 0);
+
+    // an exhausted record in one fragment, then the write-back as the store holds it
+    board.traffic_step();
+    board.send_fragment(0, 33, 1, 33);
+    models.wait_idle(4000, "second exhausted record");
+    flush(32'h3);
+    expect_stored(0, 1, "flush after the second exhausted record");
+
+    // a record opened on a header-only fragment while the flow stays in the cache
+    board.send_fragment(0, 0, 1, 50);
+    board.traffic_step();
+    board.send_fragment(0, 50, 0, 0);
+
+    // Flow 6 fails by a read error in its record at 2^64 - 1, whose tag is then inverted, and
+    // is exhausted after it. A fill error and a read error come later on the exhausted flow.
+    board.send_fragment(6, 30, 1, 30);
+    board.send_fragment(6, 40, 1, 120);
+    board.traffic_step();
+    board.send_fragment(6, 40, 0, 0, 1);
+    board.send_fragment(6, 40, 0, 0);
+    board.send_fragment(6, 50, 1, 90);
+    board.traffic_step();
+    board.send_fragment(6, 40, 0, 0);
+
+    // flow 7 fails by a fill error before its record at 2^64 - 1
+    board.set_fill_error(7);
+    board.send_fragment(7, 45, 1, 45);
+    board.send_fragment(7, 20, 1, 60);
+    models.wait_idle(4000, "failed flows at the limit");
+    flush(32'h7);
+    expect_stored(6, 1, "flush after flow 6's records");
+    expect_stored(7, 1, "flush after flow 7's records");
+
+    board.set_fill_error(6);
+    board.send_fragment(6, 70, 1, 70);
+    board.traffic_step();
+    board.send_fragment(6, 30, 1, 60);
+    board.send_fragment(6, 30, 0, 0, 1);
+    board.send_fragment(7, 40, 0, 0);
+    board.traffic_step();
+
+    // new contexts at sequence number 0 send normally again
+    models.wait_idle(4000, "exhausted flows before the rekey");
+    flush(32'h7);
+    expect_stored(0, 1, "flush before the rekey");
+    board.rekey_flow(0);
+    board.rekey_flow(6);
+    board.rekey_flow(7);
+    board.send_fragment(0, 48, 1, 48);
+    board.traffic_step();
+    board.send_fragment(6, 16, 1, 16);
+    board.send_record(0, 300, 16, 120);
+    board.send_record(7, 100, 30, 60);
+    board.traffic_step();
+    board.send_fragment(6, 40, 1, 40);
+    board.close_records();
+    models.wait_idle(4000, "records after the rekey");
+    flush(32'h3);
+    expect_stored(0, 0, "flush after the rekey");
+    expect_stored(6, 0, "flush after the rekey");
+    expect_stored(7, 0, "flush after the rekey");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
 
   initial begin
@@ -820,6 +970,7 @@ module orford_txg_tb;
       "errors": run_errors();
       "resets": run_resets();
       "flush": run_flush();
+      "limit": run_limit();
       default: board.fail($sformatf("unknown test %s", models.test_name));
     endcase
     finish_checks(20000);

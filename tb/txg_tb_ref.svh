@@ -266,6 +266,7 @@ package txg_tb_ref;
     logic [127:0] flow_stream [FLOWS];
     int           flow_stream_block [FLOWS];
     bit           flow_failed [FLOWS];
+    bit           flow_exhausted [FLOWS];
     bit           flow_used [FLOWS];
 
     // Descriptors waiting to be accepted
@@ -332,6 +333,7 @@ package txg_tb_ref;
     bit           fil_error;
     bit           fil_fire_now;
     int           fills;
+    int           flow_fills [logic [31:0]];
     int           writebacks;
     int           window_fills;
     int           fill_beat_now;
@@ -382,6 +384,7 @@ package txg_tb_ref;
         flow_used[f] = 0;
         flow_open[f] = 0;
         flow_failed[f] = 0;
+        flow_exhausted[f] = 0;
         flow_done[f] = 0;
         flow_reclen[f] = 0;
         flow_stream_block[f] = -1;
@@ -480,10 +483,17 @@ package txg_tb_ref;
       flow_done[f] = 0;
       flow_reclen[f] = 0;
       flow_failed[f] = 0;
+      flow_exhausted[f] = 0;
       flow_stream_block[f] = -1;
       flow_used[f] = 1;
       store_entry[id] = context_entry(f);
       store_fill_error[id] = 0;
+    endfunction
+
+    function void new_flow_at(int f, logic [31:0] id, bit aes256, logic [63:0] seq);
+      new_flow(f, id, aes256);
+      flow_seq[f] = seq;
+      store_entry[id] = context_entry(f);
     endfunction
 
     // Software's part of a rekey, once a flush with invalidate has read done. The flow's
@@ -496,6 +506,7 @@ package txg_tb_ref;
       flow_h[f] = txg_tb_crypto::aes_encrypt(flow_key[f], flow_aes256[f], '0);
       flow_done[f] = 0;
       flow_failed[f] = 0;
+      flow_exhausted[f] = 0;
       flow_stream_block[f] = -1;
       store_entry[flow_id[f]] = context_entry(f);
       store_fill_error[flow_id[f]] = 0;
@@ -514,6 +525,7 @@ package txg_tb_ref;
           flow_open[f] = 0;
           flow_done[f] = 0;
           flow_failed[f] = 0;
+          flow_exhausted[f] = 0;
           flow_stream_block[f] = -1;
           store_entry[flow_id[f]] = context_entry(f);
           store_fill_error[flow_id[f]] = 0;
@@ -540,7 +552,8 @@ package txg_tb_ref;
       mask = '0;
       value[0 +: 64] = flow_seq[f];
       mask[0 +: 64] = '1;
-      value[64 +: 64] = {30'h0, flow_failed[f], flow_open[f], 16'(flow_done[f]), 16'(flow_reclen[f])};
+      value[64 +: 64] = {29'h0, flow_exhausted[f], flow_failed[f] | flow_exhausted[f], flow_open[f],
+                         16'(flow_done[f]), 16'(flow_reclen[f])};
       mask[64 +: 64] = {48'hffffffffffff, flow_open[f] ? 16'hffff : 16'h0000};
       if (flow_open[f]) begin
         value[128 +: 64] = flow_ghash[f][127:64];
@@ -551,6 +564,10 @@ package txg_tb_ref;
           value[320 +: 64] = open_block[63:0];
           mask[256 +: 128] = '1;
         end
+      end
+      if (flow_exhausted[f]) begin
+        value[128 +: 256] = '0;
+        mask[128 +: 256] = '1;
       end
     endfunction
 
@@ -570,6 +587,7 @@ package txg_tb_ref;
       int lane;
       int count;
       bit complete;
+      bit exhausted;
 
       if (first && flow_open[f])
         fail($sformatf("bench: record opened on flow %0d while one is open", f));
@@ -580,6 +598,7 @@ package txg_tb_ref;
       reclen_field = first ? 15'(reclen) : 15'(random_step(scenario_random));
       descriptor = {3'b000, reclen_field, first, 13'(length), address, flow_id[f]};
       count = 0;
+      exhausted = flow_exhausted[f];
 
       if (first) begin
         flow_open[f] = 1;
@@ -599,7 +618,14 @@ package txg_tb_ref;
       if (pay_error)
         flow_failed[f] = 1;
 
-      for (int i = 0; i < length; i++) begin
+      // an exhausted flow sends zeros in place of every payload and tag byte
+      if (exhausted) begin
+        for (int i = 0; i < length; i++)
+          pend_bytes.push_back(8'h00);
+        count += length;
+      end
+
+      for (int i = 0; i < length && !exhausted; i++) begin
         offset = flow_done[f] + i;
         block_index = offset / 16;
         lane = offset % 16;
@@ -626,9 +652,13 @@ package txg_tb_ref;
         tag = flow_ghash[f] ^ txg_tb_crypto::aes_encrypt(flow_key[f], flow_aes256[f], counter_block(f, 1));
         if (flow_failed[f])
           tag = ~tag;
+        if (exhausted)
+          tag = '0;
         for (int b = 0; b < 16; b++)
           pend_bytes.push_back(tag[127 - 8 * b -: 8]);
         count += 16;
+        if (flow_seq[f] == '1)
+          flow_exhausted[f] = 1;
         flow_seq[f] = flow_seq[f] + 1;
         flow_open[f] = 0;
         flow_done[f] = 0;
@@ -642,11 +672,15 @@ package txg_tb_ref;
       pend_address.push_back(address);
       pend_pay_error.push_back(pay_error);
       pend_count.push_back(count);
-      pend_user.push_back(flow_failed[f]);
+      pend_user.push_back(flow_failed[f] | exhausted);
       pend_tag.push_back(complete);
       pend_window.push_back(window);
       pend_snap_value.push_back(value);
       pend_snap_mask.push_back(mask);
+    endfunction
+
+    function int fills_of(int f);
+      return flow_fills.exists(flow_id[f]) ? flow_fills[flow_id[f]] : 0;
     endfunction
 
     // The next fill of the flow returns an error beat, so the flow fails from its next fragment on
@@ -912,6 +946,7 @@ package txg_tb_ref;
       case (beat[33:32])
         2'd1: begin
           fills++;
+          flow_fills[flow] = flow_fills.exists(flow) ? flow_fills[flow] + 1 : 1;
           if (window_open)
             window_fills++;
           response_kind.push_back(1);

@@ -21,4 +21,22 @@ module fakeram7_64x28 (
     end
   end
 
+  // Clock edges only with ce_in
+  // In func mode the wrapper's clock gate passes an edge only in a cycle with ce_in high. The
+  // check starts once ce_in has been low for 20 ns, as every reset holds it, so the random state
+  // that a gate-level run starts from can't trip it.
+  realtime ce_low_since = 0.0;
+  bit      clock_check_on = 1'b0;
+
+  always @(negedge ce_in)
+    ce_low_since = $realtime;
+
+  always @(posedge ce_in)
+    if ($realtime - ce_low_since >= 20.0)
+      clock_check_on = 1'b1;
+
+  always @(posedge clk)
+    if (ce_in !== 1'b1 && (clock_check_on || $realtime - ce_low_since >= 20.0))
+      $error("clock edge at %0.3f ns with ce_in low", $realtime);
+
 endmodule

@@ -1,19 +1,19 @@
-# Release 1.2: the functional ECO on release 1.1's routed database
-include = ["signoff/orford_txg.limits.toml", "signoff/supply.toml"]
-name = "orford_txg-eco"
-design = "eco/design.json"
+# The 1.25 GHz speed grade: the same layout as signoff/orford_txg.toml, judged at 800 ps
+include = ["signoff/orford_txg_1250.limits.toml", "signoff/supply.toml"]
+name = "orford_txg_1250"
+design = "design.json"
 patience = 3
 
 # Each mode's constraints; sign-off is also run with the hand-off SDC in their place
 # (-D func_sdc=build/handoff/orford_txg_func.sdc -D shift_sdc=build/handoff/orford_txg_shift.sdc)
 [vars]
-func_sdc = "flow/orford_txg.sdc"
-shift_sdc = "flow/orford_txg.sdc"
+func_sdc = "flow/grade_1250.sdc"
+shift_sdc = "flow/grade_1250.sdc"
 
 [files]
-synth = "build/eco/synth/orford_txg.v"
-def = "build/eco/pnr/6_final.def"
-gds = "build/eco/pnr/orford_txg.gds"
+synth = "build/synth/orford_txg.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/orford_txg.gds"
 
 # Modes
 [[mode]]
@@ -27,15 +27,14 @@ sdc = ["$shift_sdc"]
 # Memories of the release; the two small shapes ship no model
 [[macro]]
 name = "fakeram_256x64"
-model = ["build/eco/src/tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["build/eco/src/tb/models/fakeram7_128x64.v"]
+model = ["tb/models/fakeram7_128x64.v"]
 
 [[macro]]
 name = "fakeram7_64x28"
-model = ["build/eco/src/tb/models/fakeram7_64x28.v"]
+model = ["tb/models/fakeram7_64x28.v"]
 
 # Scan is stitched in the layout
 [[inserted]]
@@ -89,29 +88,7 @@ reason = "each fragment's length fixes which lanes and beats carry its payload, 
 committed = "signoff/supply.toml"
 built = "build/pnr/supply.toml"
 
-# Power goal of release 1.1
+# Power of release 1.1: 10% below release 1.0's 110.75 mW at the same workload
 [[goal]]
 figure = "power_mw"
 max = 99.7
-
-# The ECO starts from release 1.1's final layout, which must stay as it was but for the edit
-[frozen]
-start = "build/pnr/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_cipher.transport_exhausted$_DFF_P_", "u_cipher.exhausted$_DFF_P_", "u_cipher.ct_exhausted$_DFF_P_",
-          "u_tag.head_token[572]$_DFF_P_", "u_tag.tail_token[572]$_DFF_P_"]
-reason = "the five registers of the exhausted state are new sinks of the clock tree, each on the leaf net of a released register behind the same clock gate"
-
-# No released cell moves or goes, fill aside, and the edit adds at most twice the cone of the patched
-# RTL's synthesis (596 cells and 5 registers, from scripts/netlist_patch.py)
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 1202
