@@ -329,3 +329,15 @@ README's status table, and the runs in runs/.
      - minor
      - Each is stated in the section *Sequence number limit*.
      - ``+test=limit``
+   * - 37
+     - After RTL freeze the sequence number limit lives only in release 1.2's
+       ECO patches. A new layout synthesized from the RTL as frozen would lose
+       it, so a flow would wrap to sequence 0 after 2^64 - 1 and reuse a
+       nonce, and ``+test=limit`` would not run on the RTL itself.
+     - serious
+     - For release 1.3 the ECO's RTL change is carried into the RTL and its
+       bench change into the testbench, unchanged, as a change after RTL
+       freeze whose reason is the new layout. The ECO's own files leave the
+       tree and release 1.2 builds from its release commit.
+     - ``+test=limit`` on the RTL, sign-off's equivalence and RTL checks on
+       the new layout

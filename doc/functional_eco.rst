@@ -9,6 +9,11 @@ change is made as an ECO on release 1.1's routed database, which stays as
 released: ``make`` still builds it from the unchanged RTL and scripts, and the
 ECO starts from its final database.
 
+This document describes release 1.2, which builds from commit ``7abb2cb``.
+From release 1.3 the change is part of the RTL and the testbench, and the
+ECO's patches, scripts and configuration named below are no longer in the
+current tree (*Release notes of orford_txg 1.3*).
+
 Logic change
 ------------
 

@@ -21,7 +21,8 @@ Targets
 =============================== ==============================================
 Target                          Value
 =============================== ==============================================
-Core clock ``clk``              1.1 GHz (909 ps) at SS, 0.63 V, 100 C
+Core clock ``clk``              1.1 GHz (909 ps) at SS, 0.63 V, 100 C, and
+                                a 1.25 GHz grade (800 ps) on the same layout
 Hold                            at SS and at FF
 Ring clock ``rng_clk``          100 MHz, asynchronous to ``clk``
 Clock uncertainty               27 ps setup, 8 ps hold
@@ -287,10 +288,49 @@ Clocks, resets, modes and test
 =========== ================== =================================== ========================
 Clock       Source             Period                              Domain
 =========== ================== =================================== ========================
-``clk``     port, south edge   909 ps in ``func``, 10 ns in        every unit but the ring
-                               ``shift``                           node
+``clk``     port, south edge   909 ps in ``func`` (800 ps in the   every unit but the ring
+                               1.25 GHz grade), 10 ns in ``shift`` node
 ``rng_clk`` port, south edge   10 ns in both modes                 ring node
 =========== ================== =================================== ========================
+
+Speed grades
+~~~~~~~~~~~~
+
+One layout is signed off at two speed grades. The 1.1 GHz grade is the one
+that the DPU's 20 Gb/s slices need. The 1.25 GHz grade serves a later DPU
+whose slices run at 800 ps, so that at 7 cycles a block one slice carries
+16 bytes every 5.6 ns, 22.9 Gb/s, and 16 slices carry 366 Gb/s. Only the
+core clock in ``func`` and the core ports' budgets differ between them.
+
+=============================== ================ ================
+Quantity                        1.1 GHz          1.25 GHz
+=============================== ================ ================
+``clk`` in ``func``             909 ps           800 ps
+west budget (``dsc_*``,         410 ps           361 ps
+``dma_*``, ``pay_*``)
+east budget (``out_*``)         360 ps           317 ps
+north budget (``fil_*``)        500 ps           440 ps
+scan budget in ``func``         364 ps           320 ps
+cycles a block (workload)       at most 7.0      at most 7.0
+one slice                       20.1 Gb/s        22.9 Gb/s
+16 slices                       322 Gb/s         366 Gb/s
+=============================== ================ ================
+
+The core ports keep the same share of the period at both grades, so each
+1.25 GHz budget is the 1.1 GHz one scaled by 800/909 and rounded to the ps.
+The chip's side of each interface then gets the same share of its own cycle
+too. The ring keeps its 100 MHz clock and 4 ns budgets, ``shift`` keeps
+10 ns on both clocks, and scan keeps 40% of the period. Uncertainty, OCV,
+corners, layers, IR drop, the SLVT share and the outline are the same at
+both grades. The SDC of each grade (``flow/grade_1100.sdc`` and
+``flow/grade_1250.sdc``) sets the period and the three budgets and reads the
+common constraints, and the sign-off configuration of each grade reads its
+own. The layout is synthesized and closed at 800 ps, since every path of the
+faster grade has less time than the same path at 909 ps. Hold does not
+depend on the period, so it is the same at both.
+
+The budget of 800 ps, where it binds and what the layout does about it, is
+set out in *Speed grade of 1.25 GHz*.
 
 The two clocks are asynchronous. Every control signal between them passes a
 ``txg_sync`` two-flop synchronizer. The register crossing is a toggle
@@ -317,12 +357,13 @@ A read error arrives on ``pay_tuser`` or ``fil_rsp_err``. The record in
 progress then closes with an inverted tag and ``out_tuser``, the flow is
 marked failed in bank 9, and READ_ERRORS counts the event.
 
-From release 1.2 a flow whose record completes at sequence number 2^64 - 1
-is exhausted (bank 9 bits 33 and 34). Its later fragments keep their length
-and headers, but every payload and tag byte is zero and every beat carries
-``out_tuser``, so no nonce is used twice. *Interface of orford_txg*, Sequence
-number limit, gives the rule, and *Functional ECO of release 1.2* the change
-and how it was made on release 1.1's layout.
+A flow whose record completes at sequence number 2^64 - 1 is exhausted
+(bank 9 bits 33 and 34). Its later fragments keep their length and headers,
+but every payload and tag byte is zero and every beat carries ``out_tuser``,
+so no nonce is used twice. *Interface of orford_txg*, Sequence number limit,
+gives the rule. Release 1.2 added it to release 1.1's layout as a functional
+ECO (*Functional ECO of release 1.2*). From release 1.3 it is part of the
+RTL, and the layout is built from it.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -472,10 +513,6 @@ installed tools. Which tool runs each stage is listed in tools/.
 9. The hand-off views listed in *Integration notes for orford_txg* are
    written, with the GDS merged with the kit's cell layouts, and a picture of
    the layout is drawn.
-10. Release 1.2 only: the patched RTL is synthesized, the netlist edit is
-    derived from both syntheses, and the functional ECO runs on release
-    1.1's final database, followed by its own extraction, repair in the
-    cone, GDS and hand-off views (*Functional ECO of release 1.2*).
 
 Every stage saves its database, and the next one starts from it. CI runs the
 testbench and the flow through global placement, proves that netlist
@@ -513,14 +550,15 @@ Run                 Cases
                     cycle of a ring-to-core transfer, an access in the first
                     cycle after each reset
 ``+test=flush``     a flush, a core reset, then the same flows continue
-``+test=limit``     release 1.2: records through the sequence number limit,
-                    as *Functional ECO of release 1.2* lists
+``+test=limit``     records through the sequence number limit: a record over
+                    the limit in four fragments with an eviction and a flush,
+                    the next records zeroed, eviction and refill between two
+                    fragments, read-error and fill-error flows exhausted too,
+                    and a new context that starts again at sequence 0
 =================== =========================================================
 
-Release 1.2's testbench is release 1.1's with a patch that adds the
-``+test=limit`` run and, in the macro models, a check that each SRAM's clock
-pin pulses only in cycles in which its chip enable is high while
-``scan_en`` is low.
+The macro models also check that each SRAM's clock pin pulses only in
+cycles in which its chip enable is high while ``scan_en`` is low.
 
 Besides the testbench, the lookup trace script and the Murphi models run
 outside CI. A four-state simulation checks that no control output is unknown
