@@ -15,12 +15,10 @@ foreach corner $corners {
   read_spef -corner $corner $pnr_dir/$design.$corner.spef
 }
 
-# Record each constraint with its values and its line in the flow's file
-set source [open $sdc_file]
-set sdc_lines [split [read $source] "\n"]
-close $source
-set sdc_path [file normalize $sdc_file]
-set recorded {}
+# Record each constraint with its values, its file and its line. A grade's file sets the period and
+# budgets and reads the common constraints beside it, so every file read from that folder is
+# recorded. The sign-off tool's procedures, which the common file reads from elsewhere, are not, so
+# a constraint that they set for their own use stays out.
 set sdc_commands {
   create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition
   set_clock_groups set_clock_sense set_sense set_propagated_clock set_case_analysis set_logic_zero
@@ -31,22 +29,42 @@ set sdc_commands {
   set_max_time_borrow group_path set_ideal_network set_ideal_net set_max_area set_operating_conditions
   set_wire_load_model set_wire_load_mode set_units set_cmd_units
 }
-foreach line $sdc_lines {
-  if {[regexp {^\s*((?:set|create|group)_\w+)} $line -> command] && $command ni $sdc_commands} {
-    error "handoff_sdc: $command in $sdc_file would not be carried over"
+set sdc_folder [file dirname [file normalize $sdc_file]]
+set sdc_lines {}
+set recorded {}
+
+proc note_sdc_file {command operation} {
+  set path [file normalize [lindex $command end]]
+  if {[file dirname $path] ne $::sdc_folder || [dict exists $::sdc_lines $path]} {
+    return
   }
+  set source [open $path]
+  set lines [split [read $source] "\n"]
+  close $source
+  foreach line $lines {
+    if {[regexp {^\s*((?:set|create|group)_\w+)} $line -> command] && $command ni $::sdc_commands} {
+      error "handoff_sdc: $command in $path would not be carried over"
+    }
+  }
+  dict set ::sdc_lines $path $lines
 }
+
 foreach command $sdc_commands {
   rename $command ::recorded_$command
   proc $command {args} [format {
     set frame [info frame -1]
-    if {[dict exists $frame file] && [file normalize [dict get $frame file]] eq $::sdc_path} {
-      lappend ::recorded [list %1$s $args [dict get $frame line]]
+    if {[dict exists $frame file]} {
+      set path [file normalize [dict get $frame file]]
+      if {[dict exists $::sdc_lines $path]} {
+        lappend ::recorded [list %1$s $args $path [dict get $frame line]]
+      }
     }
     uplevel 1 [list ::recorded_%1$s {*}$args]
   } $command]
 }
+trace add execution source enter note_sdc_file
 source $sdc_file
+trace remove execution source enter note_sdc_file
 foreach corner $corners {
   read_spef -corner $corner $pnr_dir/$design.$corner.spef
 }
@@ -55,15 +73,16 @@ if {![llength $recorded]} {
 }
 
 # The comment block above a line: code and blank lines of the same group are passed over up to
-# the first comment, since every group of the flow's file opens with one
-proc comment_above {line} {
+# the first comment, since every group of the flow's files opens with one
+proc comment_above {path line} {
+  set lines [dict get $::sdc_lines $path]
   set index [expr {$line - 2}]
-  while {$index >= 0 && [string index [string trim [lindex $::sdc_lines $index]] 0] ne "#"} {
+  while {$index >= 0 && [string index [string trim [lindex $lines $index]] 0] ne "#"} {
     incr index -1
   }
   set block {}
-  while {$index >= 0 && [string index [string trim [lindex $::sdc_lines $index]] 0] eq "#"} {
-    set block [linsert $block 0 [string trim [lindex $::sdc_lines $index]]]
+  while {$index >= 0 && [string index [string trim [lindex $lines $index]] 0] eq "#"} {
+    set block [linsert $block 0 [string trim [lindex $lines $index]]]
     incr index -1
   }
   return [join $block "\n"]
@@ -212,8 +231,8 @@ set group ""
 set clocks_open 0
 set references_written 0
 foreach item $recorded {
-  lassign $item command arguments line
-  set comment [comment_above $line]
+  lassign $item command arguments path line
+  set comment [comment_above $path $line]
   if {$comment ne $group} {
     if {$clocks_open} {
       puts $out "set_propagated_clock \[all_clocks\]"
