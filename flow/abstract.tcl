@@ -1,8 +1,8 @@
-# LEF abstract of the routed block
+# LEF abstract of the routed block; its clock pins come from hand-off constraints (HANDOFF_SDC)
 source flow/setup.tcl
 
 load_stage 6_final
-read_sdc $pnr_dir/${design}_func.sdc
+read_sdc $::env(HANDOFF_SDC)
 
 proc microns {dbu} {
   return [regsub {\.?0+$} [format %.3f [um $dbu]] ""]

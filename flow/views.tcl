@@ -1,4 +1,5 @@
-# Liberty model of the routed block for one corner and one mode (SIGNOFF_MODE)
+# Liberty model of the routed block for one corner and one mode (SIGNOFF_MODE), from that mode's
+# hand-off constraints (HANDOFF_SDC)
 source flow/setup.tcl
 
 set ::clock_tree_built 1
@@ -8,7 +9,7 @@ load_stage 6_final
 
 # The port driving cell would be counted into every arc of the model, so the model is timed from
 # a copy of the hand-off constraints without it. Case analysis stays, so each mode gets its own arcs.
-set source [open $pnr_dir/${design}_$mode.sdc]
+set source [open $::env(HANDOFF_SDC)]
 set views_sdc $pnr_dir/views_${mode}_$corner.sdc
 set copy [open $views_sdc w]
 set dropped 0
