@@ -164,11 +164,35 @@ def read_sdc(path):
             means[(clock, corner.lower())] = float(value)
     driver = re.findall(r"^set_driving_cell -lib_cell (\S+) -pin (\S+) \[get_ports \{([^}]*)\}\]$", text, flags=re.M)
     loads = re.findall(r"^set_load ([\d.]+) \[get_ports \{([^}]*)\}\]$", text, flags=re.M)
-    if not means or len(driver) != 1 or not loads:
-        raise ValueError(f"{path}: expected mean arrivals, one driving cell and the loads")
+    periods = re.findall(r"^create_clock -name (\S+) -period ([\d.]+) ", text, flags=re.M)
+    delays = re.findall(r"^set_(input|output)_delay -clock (\S+) .*-(min|max) ([\d.]+) \[get_ports \{([^}]*)\}\]$",
+                        text, flags=re.M)
+    if not means or len(driver) != 1 or not loads or not periods or not delays:
+        raise ValueError(f"{path}: expected mean arrivals, one driving cell, the loads, clocks and port delays")
     cell, pin, driven = driver[0]
     return {"means": means, "driver": (cell, pin, driven.split()),
-            "loads": [(float(value), ports.split()) for value, ports in loads]}
+            "loads": [(float(value), ports.split()) for value, ports in loads],
+            "periods": {clock: float(value) for clock, value in periods},
+            "delays": [(direction, clock, bound, float(value), ports.split())
+                       for direction, clock, bound, value, ports in delays]}
+
+
+def grade_problems(constraints, limits):
+    """Clock periods and port delays of the constraints that differ from the limits, as when the
+    SDC of one speed grade is read against the limits of another."""
+    problems = []
+    for mode, sdc in sorted(constraints.items()):
+        for clock, period in sdc["periods"].items():
+            expected = limits.clock(clock, mode)[0]
+            if abs(period - expected) > 0.05:
+                problems.append(f"{mode} constraints: {clock} period {period:g} ps, the limits' {expected:g} ps")
+        for direction, clock, bound, value, ports in sdc["delays"]:
+            period = sdc["periods"][clock]
+            budgets = {limits.budget(port, mode, direction, period)[bound == "max"] for port in ports}
+            if any(abs(value - budget) > 0.05 for budget in budgets):
+                problems.append(f"{mode} constraints: {direction} delay -{bound} {value:g} ps on {' '.join(ports)}, "
+                                f"the limits' {'/'.join(f'{budget:g}' for budget in sorted(budgets))} ps")
+    return problems
 
 
 class Driver:
@@ -387,7 +411,8 @@ def port_timing(path, constraints, limits, drivers, problems, notes, port_sets):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("liberty", nargs="+", help="hand-off views, named DESIGN_MODE_CORNER in the library line")
-    parser.add_argument("--sdc", nargs="+", required=True, help="hand-off constraints, DESIGN_MODE.sdc")
+    parser.add_argument("--sdc", nargs="+", required=True,
+                        help="hand-off constraints of the limits' speed grade, one a mode, named ..._MODE.sdc")
     parser.add_argument("--limits", required=True)
     parser.add_argument("--driver", action="append", default=[], metavar="CORNER=LIB",
                         help="kit Liberty with the SDC's driving cell; without it each table's worst value is taken")
@@ -396,7 +421,7 @@ def main():
     limits = Limits(options.limits)
     constraints = {re.sub(r"\.sdc$", "", path).rsplit("_", 1)[-1]: read_sdc(path) for path in options.sdc}
     drivers = dict(item.split("=", 1) for item in options.driver)
-    problems, notes, views, port_sets = [], {}, [], {}
+    problems, notes, views, port_sets = grade_problems(constraints, limits), {}, [], {}
     for path in options.liberty:
         views.append(port_timing(path, constraints, limits, drivers, problems, notes, port_sets))
 
@@ -415,6 +440,7 @@ def main():
                             f"not below SS ({latest[(mode, 'ss', side)]:.1f} ps)")
 
     print("Port timing of the hand-off Liberty views, in ps")
+    print(f"Budgets from {options.limits}, clock arrivals from {' '.join(options.sdc)}")
     if all(corner in drivers for _, corner, _ in views):
         print("Tables read at the SDC's driving cell on each input and clock pin and its load on each output")
     else:
