@@ -3,8 +3,8 @@ include = ["signoff/orford_txg.limits.toml", "signoff/supply.toml"]
 design = "design.json"
 patience = 3
 
-# Each mode's constraints; sign-off is also run with the hand-off SDC in their place
-# (-D func_sdc=build/handoff/orford_txg_func.sdc -D shift_sdc=build/handoff/orford_txg_shift.sdc)
+# Each mode's constraints; sign-off is also run with this grade's hand-off SDC in their place
+# (-D func_sdc=build/handoff/orford_txg_1100_func.sdc -D shift_sdc=build/handoff/orford_txg_1100_shift.sdc)
 [vars]
 func_sdc = "flow/grade_1100.sdc"
 shift_sdc = "flow/grade_1100.sdc"

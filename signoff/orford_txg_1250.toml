@@ -4,8 +4,8 @@ name = "orford_txg_1250"
 design = "design.json"
 patience = 3
 
-# Each mode's constraints; sign-off is also run with the hand-off SDC in their place
-# (-D func_sdc=build/handoff/orford_txg_func.sdc -D shift_sdc=build/handoff/orford_txg_shift.sdc)
+# Each mode's constraints; sign-off is also run with this grade's hand-off SDC in their place
+# (-D func_sdc=build/handoff/orford_txg_1250_func.sdc -D shift_sdc=build/handoff/orford_txg_1250_shift.sdc)
 [vars]
 func_sdc = "flow/grade_1250.sdc"
 shift_sdc = "flow/grade_1250.sdc"
