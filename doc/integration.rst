@@ -125,12 +125,18 @@ the context store and the record receiver, and ``rng_clk`` is the register
 ring's clock. Their pins sit on the south edge on M5, ``clk`` at x = 205.1 um
 and ``rng_clk`` at x = 202.1 um (run 20).
 
+One layout serves two speed grades: 1.1 GHz, the specification's, and
+1.25 GHz. They differ only in the period of ``clk`` in ``func`` and in the
+budgets of the west, east, north and scan ports below. The layout is closed
+at 1.25 GHz.
+
 =========== ================================= ================================
 Clock       Period                            Note
 =========== ================================= ================================
-``clk``     909 ps in ``func``, 10 ns in      core, every unit but the ring
-            ``shift``                         node
-``rng_clk`` 10 ns in both modes               ring node, asynchronous to
+``clk``     909 ps (1.1 GHz) or 800 ps        core, every unit but the ring
+            (1.25 GHz) in ``func``, 10 ns in  node
+            ``shift``
+``rng_clk`` 10 ns in both modes and grades    ring node, asynchronous to
                                               ``clk``
 =========== ================================= ================================
 
@@ -149,23 +155,25 @@ registers. It holds in both modes. Every port is driven by a
 ``BUFx4_ASAP7_75t_L`` and loads 4 fF, and is registered beside its pin, so
 no path runs from an input port to an output port.
 
-=================================== ====== ============================== ===============
-Interface                           Side   Ports                          Budget
-=================================== ====== ============================== ===============
-descriptors in                      west   ``dsc_*``                      410 ps
-DMA requests out                    west   ``dma_*``                      410 ps
-payload in                          west   ``pay_*``                      410 ps
-records out                         east   ``out_*``                      360 ps
-context fill and write-back         north  ``fil_*``                      500 ps
-register ring                       south  ``rng_*``                      4 ns
-scan                                south  ``scan_*``                     40% of the period
-=================================== ====== ============================== ===============
+=========================== ====== ============ ================== ==================
+Interface                   Side   Ports        Budget at 1.1 GHz  Budget at 1.25 GHz
+=========================== ====== ============ ================== ==================
+descriptors in              west   ``dsc_*``    410 ps             361 ps
+DMA requests out            west   ``dma_*``    410 ps             361 ps
+payload in                  west   ``pay_*``    410 ps             361 ps
+records out                 east   ``out_*``    360 ps             317 ps
+context fill and write-back north  ``fil_*``    500 ps             440 ps
+register ring               south  ``rng_*``    4 ns               4 ns
+scan                        south  ``scan_*``   40% of the period  40% of the period
+=========================== ====== ============ ================== ==================
 
-The scan budget is 4 ns in ``shift`` and 364 ps in ``func``. ``rst_n`` and
-``rng_rst_n`` go straight to synchronizers and have no budget. The slice's
-clock tree brings every port register within 30 ps of the mean arrival
-(20.7 ps at SS in run 31, the layout of release 1.2, from sign-off's port
-skew; 19.2 ps in run 26, release 1.1).
+The 1.25 GHz budgets are the 1.1 GHz ones scaled by 800/909 and rounded to
+the ps, so the chip keeps the same share of the period. The scan budget is
+4 ns in ``shift``, and in ``func`` 364 ps at 1.1 GHz and 320 ps at 1.25 GHz.
+``rst_n`` and ``rng_rst_n`` go straight to synchronizers and have no budget.
+The slice's clock tree brings every port register within 30 ps of the mean
+arrival (20.7 ps at SS in run 31, the layout of release 1.2, from sign-off's
+port skew; 19.2 ps in run 26, release 1.1).
 
 Reference of the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,8 +195,8 @@ Clock       SS                   FF
 The chip should clock the registers that face these ports at the slice's
 mean arrival. For example, if the chip's tree brings ``clk`` to a DMA engine
 register at the same moment as the slice's mean arrival, that register's
-output may take up to 410 ps at SS from its clock edge to the ``dsc_*`` pins,
-and must not change at the pins before that edge. Where the chip clocks its
+output may take up to 410 ps at SS (361 ps at 1.25 GHz) from its clock edge
+to the ``dsc_*`` pins, and must not change at the pins before that edge. Where the chip clocks its
 register earlier or later, the difference comes out of the chip's share.
 
 The hand-off SDC names the reference as the clock pin of one register whose
@@ -196,7 +204,9 @@ arrival lies within 0.1 ps of the mean at both corners
 (``u_cipher.unit[0].u_aes.state[14]$_DFF_P_`` for ``clk`` and
 ``u_ring.exec_hop[7]$_DFF_P_`` for ``rng_clk`` in run 31), and gives
 the means in a comment. Both the register and the means change with every
-layout.
+layout, but not with the grade, since the period does not move the clock
+tree's arrivals. The two grades' SDC files of one layout name the same
+registers and give the same means.
 
 Scan
 ----
@@ -268,9 +278,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views into ``build/handoff/`` from the routed
-block. Release 1.2's views come from the functional ECO's own final database
-in ``build/eco/pnr/``: ``make handoff LAYOUT_DIR=build/eco/pnr`` writes them
-into ``build/eco/handoff/`` by the same steps and checks.
+block. Another layout folder with the same final files gets its views beside
+it by the same steps and checks. Release 1.2's views, for example, were
+written from the functional ECO's database by ``make handoff
+LAYOUT_DIR=build/eco/pnr`` into ``build/eco/handoff/``.
 
 ================================= ===============================================================
 View                              Contents
@@ -286,17 +297,41 @@ View                              Contents
 ``orford_txg.v``                  the final routed netlist
 ``orford_txg.ss.spef``,           parasitics at each corner (the kit has one set of extraction
 ``orford_txg.ff.spef``            rules, so both are the same)
-``orford_txg_func.sdc``,          the constraints of each mode with every value written out, the
-``orford_txg_shift.sdc``          reference registers resolved, and each exception's reason
+``orford_txg_GRADE_MODE.sdc``     the constraints of one grade (1100 or 1250) and one mode
+                                  (``func`` or ``shift``) with every value written out, the
+                                  reference registers resolved, and each exception's reason
 ``bank_map.csv``                  for each of the 21 macros the fields and bits that it holds,
                                   its instance and its placed position
 ================================= ===============================================================
 
+Only the constraints differ between the grades. Each grade has its own pair
+of SDC files, and the other views serve both:
+
+============ ==================================== ====================================
+View         1.1 GHz                              1.25 GHz
+============ ==================================== ====================================
+SDC          ``orford_txg_1100_func.sdc``,        ``orford_txg_1250_func.sdc``,
+             ``orford_txg_1100_shift.sdc``        ``orford_txg_1250_shift.sdc``
+Liberty      the four ``orford_txg_MODE_CORNER``  the same files
+             files
+LEF, GDS,    the common files                     the same files
+netlist,
+SPEF
+Port timing  ``liberty_ports_1100.txt``           ``liberty_ports_1250.txt``
+============ ==================================== ====================================
+
 The SDC files are written from the routed database, so they need no file of
-the project or of the sign-off tools. Each Liberty file is timed from the
-SDC of its mode without the driving cell, which would otherwise be counted
-into every arc, in a session with one corner only. The make target fails
-when a view is missing or empty, or when the LEF, a Liberty file or the
+the project or of the sign-off tools. Each grade's pair is resolved from
+that grade's constraints, ``flow/grade_1100.sdc`` or ``flow/grade_1250.sdc``.
+The Liberty files and the LEF are written once, from the 1.25 GHz SDC of the
+same mode (the LEF from ``orford_txg_1250_func.sdc``), because the layout is
+closed at that grade and none of their arcs or pins depends on the period or
+the port budgets. On release 1.1's layout, the ``func`` views written from
+the 1.1 GHz SDC came out identical to those from the 1.25 GHz SDC at both
+corners. Each Liberty file is timed from the SDC of its mode without the
+driving cell, which would otherwise be counted into every arc, in a session
+with one corner only. The make target fails when a view is missing or empty,
+including any of the four SDC files, or when the LEF, a Liberty file or the
 netlist has a port that the final DEF lacks, lacks one, or gives it another
 direction. It also makes a copy of each of these three views without one
 port and fails unless the check refuses each copy.
@@ -308,14 +343,16 @@ every view is an estimate with a 10% derate.
 Port timing of the Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty views of the release 1.2 layout (run 31, the ECO's database),
-written with the derated clock to output described below, leave every port
-group positive slack against its budget, in both modes and at both corners.
-The figures below are read from these views by ``make liberty-ports
-LAYOUT_DIR=build/eco/pnr`` (``scripts/liberty_ports.py``), which writes them
-to ``build/eco/handoff/liberty_ports.txt``. It fails on a port that fits no group or
-has no arc, on a group without arcs and on a value that it cannot read. It
-names the ports that have no arc by design: the constant outputs
+The Liberty views are read against each grade's budgets by ``make
+liberty-ports`` (``scripts/liberty_ports.py``). It runs once a grade, with
+that grade's two hand-off SDC files for the mean arrivals and its sign-off
+limits for the periods and budgets, and writes
+``build/handoff/liberty_ports_1100.txt`` and
+``build/handoff/liberty_ports_1250.txt``. The target fails if either run
+fails. A run fails when an SDC's clock periods or port delays differ from
+the limits that it is read against, on a port that fits no group or has no
+arc, on a group without arcs and on a value that it cannot read. It names
+the ports that have no arc by design: the constant outputs
 ``dma_data[95:73]``, the inputs that the slice does not read
 (``dsc_data[127:125]``, ``pay_tkeep`` and ``pay_tlast``) and ``scan_en``,
 which each mode holds constant.
@@ -339,34 +376,43 @@ counts as in the SDC:
 * latest output slack = period + M - budget - 27 ps - (d_clk + latest)
 * earliest output slack = d_clk + earliest - M - 8 ps
 
-====== ====== ======= ======== =============== =============== =============== ================
-Side   Mode   Corner  Budget   Input setup     Input hold      Latest output   Earliest output
-====== ====== ======= ======== =============== =============== =============== ================
-west   func   SS      410      44.3 (+143.1)   250.2 (+30.1)   460.5 (+294.2)  356.9 (+66.2)
-west   func   FF      410      7.7 (+297.1)    140.2 (+18.9)   259.4 (+378.9)  207.7 (+33.5)
-west   shift  SS      410      44.3 (+9234.1)  250.2 (+30.1)   460.5 (+9385.2) 356.9 (+66.2)
-west   shift  FF      410      7.7 (+9388.1)   140.2 (+18.9)   259.4 (+9469.9) 207.7 (+33.5)
-east   func   SS      360      -35.2 (+272.9)  192.2 (+84.1)   477.9 (+326.9)  349.2 (+58.4)
-east   func   FF      360      -31.8 (+386.8)  119.3 (+39.7)   264.9 (+423.3)  202.5 (+28.3)
-east   shift  SS      360      -35.2 (+9363.9) 192.2 (+84.1)   477.9 (+9417.9) 349.2 (+58.4)
-east   shift  FF      360      -31.8 (+9477.8) 119.3 (+39.7)   264.9 (+9514.3) 202.5 (+28.3)
-north  func   SS      500      -28.2 (+117.4)  249.6 (+33.1)   575.7 (+89.1)   385.9 (+95.2)
-north  func   FF      500      -20.3 (+231.3)  146.4 (+15.8)   326.1 (+222.1)  225.4 (+51.2)
-north  shift  SS      500      -28.2 (+9208.4) 249.6 (+33.1)   575.7 (+9180.1) 385.9 (+95.2)
-north  shift  FF      500      -20.3 (+9322.3) 146.4 (+15.8)   326.1 (+9313.1) 225.4 (+51.2)
-south  func   SS      4000     -53.5 (+5792.7) 174.4 (+51.6)   542.5 (+5661.9) 355.1 (+115.8)
-south  func   FF      4000     -25.5 (+5857.9) 92.5 (+40.0)    328.1 (+5784.2) 219.3 (+72.0)
-south  shift  SS      4000     -53.5 (+5792.7) 174.4 (+51.6)   542.5 (+5661.9) 355.1 (+115.8)
-south  shift  FF      4000     -25.5 (+5857.9) 92.5 (+40.0)    328.1 (+5784.2) 219.3 (+72.0)
-scan   func   SS      363.6    -57.1 (+289.7)  254.7 (+30.9)   580.0 (+221.2)  393.1 (+102.4)
-scan   func   FF      363.6    -39.8 (+390.5)  143.8 (+20.0)   337.5 (+347.1)  223.9 (+49.7)
-scan   shift  SS      4000     -57.1 (+5744.3) 254.7 (+30.9)   580.0 (+5675.8) 393.1 (+102.4)
-scan   shift  FF      4000     -39.8 (+5845.1) 143.8 (+20.0)   337.5 (+5801.7) 223.9 (+49.7)
-====== ====== ======= ======== =============== =============== =============== ================
+The figures below come from the release layout and are filled in from its
+run of ``make liberty-ports``, each as the requirement or delay with its
+slack in brackets. Until then each cell reads "(release layout)". The table
+gives the ``func`` rows. The ``shift`` rows differ only in the period and
+the scan budget, leave nanoseconds of setup slack, and are in the two
+files.
 
-The ``shift`` rows differ from ``func`` only in the period and the scan
-budget. The smallest margins are hold at FF, 15.8 ps on the north side
-(``fil_rsp_data[104]``) and 18.9 ps on the west side (``pay_tvalid``).
+======== ===== ====== ====== ================ ================ ================ ================
+Grade    Side  Corner Budget Input setup      Input hold       Latest output    Earliest output
+======== ===== ====== ====== ================ ================ ================ ================
+1.1 GHz  west  SS     410    (release layout) (release layout) (release layout) (release layout)
+1.1 GHz  west  FF     410    (release layout) (release layout) (release layout) (release layout)
+1.1 GHz  east  SS     360    (release layout) (release layout) (release layout) (release layout)
+1.1 GHz  east  FF     360    (release layout) (release layout) (release layout) (release layout)
+1.1 GHz  north SS     500    (release layout) (release layout) (release layout) (release layout)
+1.1 GHz  north FF     500    (release layout) (release layout) (release layout) (release layout)
+1.1 GHz  south SS     4000   (release layout) (release layout) (release layout) (release layout)
+1.1 GHz  south FF     4000   (release layout) (release layout) (release layout) (release layout)
+1.1 GHz  scan  SS     363.6  (release layout) (release layout) (release layout) (release layout)
+1.1 GHz  scan  FF     363.6  (release layout) (release layout) (release layout) (release layout)
+1.25 GHz west  SS     361    (release layout) (release layout) (release layout) (release layout)
+1.25 GHz west  FF     361    (release layout) (release layout) (release layout) (release layout)
+1.25 GHz east  SS     317    (release layout) (release layout) (release layout) (release layout)
+1.25 GHz east  FF     317    (release layout) (release layout) (release layout) (release layout)
+1.25 GHz north SS     440    (release layout) (release layout) (release layout) (release layout)
+1.25 GHz north FF     440    (release layout) (release layout) (release layout) (release layout)
+1.25 GHz south SS     4000   (release layout) (release layout) (release layout) (release layout)
+1.25 GHz south FF     4000   (release layout) (release layout) (release layout) (release layout)
+1.25 GHz scan  SS     320    (release layout) (release layout) (release layout) (release layout)
+1.25 GHz scan  FF     320    (release layout) (release layout) (release layout) (release layout)
+======== ===== ====== ====== ================ ================ ================ ================
+
+The requirements and clock to output values are the same at both grades,
+since the Liberty views are common, and so are the hold and earliest output
+slacks, since the minimum budgets are zero at both. Only the setup and latest
+output slacks change with the grade. The smallest setup and hold margins of
+each grade, with their ports, are added with the figures: (release layout).
 
 On the release 1.0 layout we also ran sign-off's timing under the hand-off
 SDC. It gave input slacks smaller than this table, by 6 to 27 ps at SS and 5
