@@ -180,10 +180,10 @@ whatever is missing of the following.
 |---|---|
 | `make synth` | memory release views, then synthesis with scan-ready flops and clock gates |
 | `make layout` | floorplan, grid, placement and scan stitching, clock tree, routing, ECO, GDS, views, picture |
-| `make handoff` | GDS, LEF, Liberty (`func` and `shift` at SS and FF), netlist, SPEF, SDC for each mode and the context bank map in `build/handoff/`, with a port check of the views |
+| `make handoff` | GDS, LEF, Liberty (`func` and `shift` at SS and FF), netlist, SPEF, an SDC for each speed grade and mode (`orford_txg_1100_func.sdc` to `orford_txg_1250_shift.sdc`) and the context bank map in `build/handoff/`, with a port check of the views |
 | `make handoff LAYOUT_DIR=build/eco/pnr` | the same from the functional ECO's final database, into `build/eco/handoff/`; `LAYOUT_DIR` also serves `views`, `handoff-timing` and `liberty-ports` |
-| `make handoff-timing` | worst slack under the flow's constraints and under each hand-off SDC, one corner a session |
-| `make liberty-ports` | worst setup, hold and clock to output of the Liberty views at each side's ports, against its budget |
+| `make handoff-timing` | worst slack at each grade under the flow's constraints and under each hand-off SDC, one corner a session |
+| `make liberty-ports` | worst setup, hold and clock to output of the Liberty views at each side's ports, against its budget at each grade (`liberty_ports_1100.txt`, `liberty_ports_1250.txt`) |
 | `make hold-report` | hold buffers of the final layout by the class of endpoint that they serve |
 | `make hold-compare` | every FF hold endpoint's slack in the flow against sign-off's timing of the same layout (`SIGNOFF_TIMING`), failing where the twenty worst differ by more than 1 ps |
 | `make eco-layout` | release 1.2: the patched copies, their synthesis, the netlist edit, the ECO and repair stages on release 1.1's final database, extraction, GDS and picture in `build/eco/pnr/` |
@@ -217,7 +217,7 @@ The project's own checks, each seen to fail once on a bad input:
 | `make model` | a flush that ends before the store answers; no flow rule |
 | `scripts/check_handoff.py` (in `make handoff`) | a LEF, Liberty file and netlist each without `out_tready` |
 | `make hold-compare` | sign-off's timing of release 1.0 set against the layout of run 26 |
-| `scripts/liberty_ports.py` (`make liberty-ports`) | a Liberty view whose `out_tready` has no arc |
+| `scripts/liberty_ports.py` (`make liberty-ports`) | a Liberty view whose `out_tready` has no arc; one grade's hand-off SDC against the other grade's limits |
 | `make check-tools` | a path without `rumur` |
 | the netlist edit against the committed `eco/netlist_edit.tcl` (in `make eco-edit`) | no committed copy, and one that differs |
 | the macro models' check that an SRAM clocks only with its chip enable (bench patch) | a copy of the patched RTL with one SRAM's clock gate test enable tied high (`runs/functional_eco.rst`) |
