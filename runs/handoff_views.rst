@@ -255,9 +255,96 @@ exceptions against the flow's 8 over the same 300 excepted endpoints. The
 Liberty port timing of these views is in *Integration notes for
 orford_txg*.
 
+Two speed grades
+----------------
+
+With the constraints split by speed grade, ``flow/grade_1100.sdc`` and
+``flow/grade_1250.sdc`` set the period and budgets and read the common
+``flow/orford_txg.sdc``. The hand-off SDC step recorded only the lines of the
+file that it was given, so on the grade's file it stopped with::
+
+   Error: handoff_sdc.tcl, 55 handoff_sdc: no constraint recorded from flow/grade_1250.sdc
+
+It now records every file that the grade's file reads from its own folder,
+and checks each of them for commands that it would not carry over. A copy of
+the common file with ``set_max_dynamic_power`` added was refused. On release
+1.1's routed layout (run 26, copied to ``build/ref/pnr``), the ``func`` SDC
+from ``flow/grade_1100.sdc`` came out equal to that release's hand-off SDC
+except for the header line that names its source.
+
+``make handoff`` now writes a pair of SDC files for each grade
+(``orford_txg_1100_func.sdc``, ``orford_txg_1100_shift.sdc``,
+``orford_txg_1250_func.sdc``, ``orford_txg_1250_shift.sdc``), and one set of
+Liberty views and one LEF from the layout grade's (1250) SDC. We also wrote
+the ``func`` views at SS and FF from the 1100 SDC, and they were identical to
+those from the 1250 SDC, byte for byte. The two grades' SDC files differ only
+in the core period, the west, east, north and scan budgets and the bounds
+that follow the period. They name the same reference registers
+(``u_cipher.unit[0].u_aes.slot1[73]$_DFF_P_`` and
+``u_ring.exec_hop[7]$_DFF_P_``) and the same means. The port check passed
+with 15 files, and its three broken copies failed as before. With
+``orford_txg_1100_shift.sdc`` taken away it failed with ``missing or
+empty``.
+
+::
+
+   make handoff LAYOUT_DIR=build/ref/pnr THREADS=4
+   make handoff-timing LAYOUT_DIR=build/ref/pnr THREADS=4
+   make liberty-ports LAYOUT_DIR=build/ref/pnr
+
+Worst slack in ps from ``make handoff-timing`` on that layout, in the layout
+tool with the flow's extraction. The 1.25 GHz grade fails setup in
+``func`` at SS, as expected of a layout closed at 909 ps.
+
+===== ===== ====== ============ =============== ========== ==============
+Grade Mode  Corner Setup, flow  Setup, hand-off Hold, flow Hold, hand-off
+===== ===== ====== ============ =============== ========== ==============
+1100  func  SS     +87.109      +87.109         +6.494     +6.552
+1100  func  FF     +218.554     +218.531        +5.978     +5.978
+1100  shift SS     +5664.447    +5668.067       +6.494     +6.552
+1100  shift FF     +5789.473    +5789.401       +5.978     +5.978
+1250  func  SS     -21.891      -21.891         +6.494     +6.552
+1250  func  FF     +169.554     +169.531        +5.978     +5.978
+1250  shift SS     +5664.447    +5668.067       +6.494     +6.552
+1250  shift FF     +5789.473    +5789.401       +5.978     +5.978
+===== ===== ====== ============ =============== ========== ==============
+
+The constraints as each session's timer held them agree between flow and
+hand-off line for line (2,522 lines) except the reference pin of 1,644 port
+delays, as on run 20. At one corner the flow picks
+``u_cipher.unit[0].u_aes.slot1[75]`` and ``u_ring.refused_count[22]``. The
+3.6 ps of ``shift`` setup at SS is at ``rng_out_data[6]``, whose required
+time moves with the ``rng_clk`` reference.
+
+``make liberty-ports`` wrote ``liberty_ports_1100.txt`` against
+``signoff/orford_txg.limits.toml`` and ``liberty_ports_1250.txt`` against
+``signoff/orford_txg_1250.limits.toml``, and both passed. The least slacks of
+the ``func`` rows, in ps:
+
+=============== ======================================== ========================================
+Figure          1.1 GHz                                  1.25 GHz
+=============== ======================================== ========================================
+Input setup     +118.8, north SS (``fil_rsp_valid``)     +69.8, north SS (``fil_rsp_valid``)
+Input hold      +18.1, north FF (``fil_rsp_data[4]``)    +18.1, north FF (``fil_rsp_data[4]``)
+Latest output   +104.1, north SS (``fil_req_data[46]``)  +55.1, north SS (``fil_req_data[46]``)
+Earliest output +28.5, east FF (``out_tdata[124]``)      +28.5, east FF (``out_tdata[124]``)
+=============== ======================================== ========================================
+
+The hold and earliest output figures are the same at both grades, since the
+views are common and the minimum budgets are zero. The 1.1 GHz output
+figures are those of the derated views above (+104.1 and +28.5 ps). The
+script now also compares each SDC's clock periods and port delays with the
+limits that it is given. The 1100 pair read against the 1250 limits failed
+with ``FAIL func constraints: clk period 909 ps, the limits' 800 ps`` and a
+line for each of the six west, east and north maximum delays in each mode,
+and so did the reverse. In both cases the other grade's
+table was still written, and the target failed.
+
 Not run
 -------
 
 The LEF was not tried in a chip-level floorplan,
 and the abstract carries no antenna figures. The Liberty was not checked
-against flat timing of a top level.
+against flat timing of a top level. The ``shift`` views and the LEF were
+not written from the 1100 SDC for comparison, and sign-off's timing groups
+were not run under the per-grade hand-off SDC files.
