@@ -17,26 +17,27 @@ on its extracted parasitics, in ``func`` (``flow/slack_profile.tcl``, which
 sorts the endpoints by unit). The histogram counts endpoints by setup slack
 in ps.
 
-============== ====== ====== ====== ====== ====== ====== ====== ====== =========
-Unit           -40    -20    0      20     40     60     100    more   worst ps
-               to -20 to 0   to 20  to 40  to 60  to 100
-============== ====== ====== ====== ====== ====== ====== ====== ====== =========
-AES rounds     2      46     121    64     46     277    980           -21.9
-key expansion  0      3      57     79     71     45     769           -4.4
-sequencer      1      11     28     33     36     53     4009          -20.3
-tag packer     0      1      4      3      7      48     1061          -2.4
-GHASH loop     0      0      8      33     48     80     351           3.8
-lookup         0      0      6      8      16     43     3341          10.2
-walker         0      0      5      12     10     30     396           10.5
-ring           0      0      0      3      5      10     696           20.7
-macro inputs   0      0      0      3      12     85     1270          24.9
-ports          0      0      0      1      17     59     294           33.7
-stitcher       0      0      0      0      3      13     2287          45.7
-============== ====== ====== ====== ====== ====== ====== ====== ====== =========
+============== ====== ====== ====== ====== ====== ====== ====== =========
+Unit           -40    -20    0      20     40     60     100    worst ps
+               to -20 to 0   to 20  to 40  to 60  to 100 and up
+============== ====== ====== ====== ====== ====== ====== ====== =========
+AES rounds     2      46     121    64     46     277    980    -21.9
+sequencer      1      11     28     33     36     53     4009   -20.3
+key expansion  0      3      57     79     71     45     769    -4.4
+tag packer     0      1      4      3      7      48     1061   -2.4
+GHASH loop     0      0      8      33     48     80     351    3.8
+lookup         0      0      6      8      16     43     3341   10.2
+walker         0      0      5      12     10     30     396    10.5
+tag inserter   0      0      1      1      6      49     3854   16.2
+ring           0      0      0      3      5      10     696    20.7
+macro inputs   0      0      0      3      12     85     1270   24.9
+ports          0      0      0      1      17     59     294    33.7
+stitcher       0      0      0      0      3      13     2287   45.7
+AES control    0      0      0      0      1      3      50     50.6
+============== ====== ====== ====== ====== ====== ====== ====== =========
 
-The last column of counts is 100 ps and more. 64 endpoints fail, with a
-total of -455 ps, and 231 more have less than 20 ps. Hold does not change
-with the period. The worst path of each failing group, and of the two
+64 endpoints fail, with a total of -455 ps, and 230 more have less than
+20 ps. Hold does not change with the period. The worst path of each failing group, and of the two
 groups nearest to failing, takes its time as follows (ps; the clock
 arrivals are at the launch and capture registers, the capture with the
 early derate, and the pessimism removal gives back the common part).

@@ -13,7 +13,7 @@ define pnr_stage
 endef
 
 .PHONY: outline floorplan pdn supply place cts route eco final layout gds picture hold-report hold-compare \
-	check-floorplan
+	check-floorplan slack-profile
 
 outline: $(PNR_NETLIST) $(PNR_COMMON)
 	mkdir -p $(PNR_DIR)
@@ -75,7 +75,19 @@ $(PNR_DIR)/orford_txg.png: flow/picture.tcl $(PNR_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_FILE=$(abspath $@) \
 		RELEASE_DIR=$(BUILD)/release openroad -gui -no_init flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
 
-layout: final views gds picture supply
+layout: final views gds picture supply slack-profile
+
+# Setup slack at SS by unit, with each unit's worst path, on one stage: 3_place and 4_cts on the
+# placement's estimate, 6_final on its extracted parasitics
+PROFILE_STAGE ?= 6_final
+PROFILE_FILE := $(PNR_DIR)/reports/slack_profile_$(PROFILE_STAGE).txt
+slack-profile: $(PROFILE_FILE)
+$(PROFILE_FILE): flow/slack_profile.tcl $(PNR_DIR)/$(PROFILE_STAGE).odb $(if $(filter 6_final,$(PROFILE_STAGE)),$(FINAL_SPEFS))
+	$(PNR_ENV) CORNERS=ss PROFILE_STAGE=$(PROFILE_STAGE) \
+		$(if $(filter 6_final,$(PROFILE_STAGE)),PROFILE_SPEF=$(PNR_DIR)/orford_txg.ss.spef) \
+		$(PNR_RUN) flow/slack_profile.tcl > $(PNR_DIR)/slack_profile_$(PROFILE_STAGE).log 2>&1 || \
+		(tail -30 $(PNR_DIR)/slack_profile_$(PROFILE_STAGE).log; exit 1)
+	head -18 $@
 
 # Hold buffers by the class of endpoint they serve, at FF on the final parasitics
 hold-report: $(PNR_DIR)/6_final.odb $(FINAL_SPEFS)

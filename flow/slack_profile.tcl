@@ -69,6 +69,11 @@ foreach pin [sta::endpoints] {
     continue
   }
   set name [get_full_name $pin]
+
+  # The adders' carry outputs that synthesis leaves unloaded end no path
+  if {[get_property $pin direction] eq "output" && [string match */* $name]} {
+    continue
+  }
   set unit [unit_of $name]
   if {[string match *fakeram* [get_property [get_cells -quiet -of_objects $pin] ref_name]]} {
     set unit macro_inputs
