@@ -44,6 +44,16 @@ $(BUILD)/synth/orford_txg.v: $(RTL_FILES) $(BUILD)/rtl.f $(SDC_SOURCES) tools/sy
 -include flow/layout.mk
 include flow/unit_trial.mk
 
+# Design file of the 1.25 GHz grade: design.json with clk at 800 ps. The committed copy must equal the
+# generator's, which in turn must differ from design.json.
+.PHONY: grade-design
+grade-design: $(BUILD)/design_1250.json
+$(BUILD)/design_1250.json: design.json design_1250.json scripts/grade_design.py
+	mkdir -p $(BUILD)
+	$(PYTHON) scripts/grade_design.py design.json --period-ns 0.8 --out $@
+	cmp $@ design_1250.json || (echo "design_1250.json differs from scripts/grade_design.py's"; exit 1)
+	! cmp -s $@ design.json
+
 # Sign-off checks that need only the sources
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
@@ -74,7 +84,7 @@ check-tools:
 # Whole sign-off from a clean checkout: the layout and its hand-off views, the sign-off command at
 # each speed grade on the same layout, then the project's own checks of what the command doesn't
 # measure. .WAIT keeps the tool check first under -j.
-signoff: check-tools .WAIT layout handoff
+signoff: check-tools .WAIT grade-design layout handoff
 	signoff run $(SIGNOFF_CONFIG) > $(BUILD)/signoff.log 2>&1 || true
 	grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(BUILD)/signoff.log
 	signoff run $(SIGNOFF_CONFIG_1250) > $(BUILD)/signoff_1250.log 2>&1 || true
@@ -95,7 +105,7 @@ XCHECK_RTL ?= $(BUILD)/rtl.f
 xcheck: $(XCHECK_RTL)
 	mkdir -p $(XCHECK_DIR)
 	sed 's#^\([^/]\)#$(CURDIR)/\1#' $(XCHECK_RTL) > $(XCHECK_DIR)/files.f
-	ls $(CURDIR)/tb/models/*.v >> $(XCHECK_DIR)/files.f
+	ls $(CURDIR)/tb/models/*.v | grep -v fakeram_256x64 >> $(XCHECK_DIR)/files.f
 	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v > $(XCHECK_DIR)/fakeram_256x64.v
 	echo $(CURDIR)/$(XCHECK_DIR)/fakeram_256x64.v >> $(XCHECK_DIR)/files.f
 	echo $(CURDIR)/tests/reset_xcheck_tb.v >> $(XCHECK_DIR)/files.f
@@ -117,7 +127,7 @@ scan-shift: $(BUILD)/cells/cells.v $(SCAN_NETLIST)
 	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
 		$(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v > $(SCAN_DIR)/fakeram_256x64.v
 	sed 's/ICGx1_ASAP7_75t_L/ICGx4_ASAP7_75t_L/' tb/models/ICGx1_ASAP7_75t_L.v > $(SCAN_DIR)/ICGx4_ASAP7_75t_L.v
-	printf "%s\n" $(abspath $(BUILD)/cells/cells.v) $(wildcard $(CURDIR)/tb/models/*.v) \
+	printf "%s\n" $(abspath $(BUILD)/cells/cells.v) $(filter-out %/fakeram_256x64.v,$(wildcard $(CURDIR)/tb/models/*.v)) \
 		$(abspath $(SCAN_DIR)/fakeram_256x64.v) $(abspath $(SCAN_DIR)/ICGx4_ASAP7_75t_L.v) $(abspath $(SCAN_NETLIST)) \
 		$(CURDIR)/tests/scan_shift_tb.v > $(SCAN_DIR)/files.f
 	lengths=$$(grep "scan: core chains" $(SCAN_LOG) | tail -1 | \
@@ -139,7 +149,7 @@ ci:
 	mkdir -p $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci > $(BUILD)/signoff_ci.log 2>&1 || true
 	$(call SIGNOFF_GATE,$(BUILD)/signoff_ci.log)
-	$(MAKE) -C model reference
+	$(MAKE) -C model reference grade-design
 	$(MAKE) xcheck trace
 	$(MAKE) synth check-release
 	$(MAKE) place

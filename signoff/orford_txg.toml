@@ -23,9 +23,11 @@ sdc = ["$func_sdc"]
 name = "shift"
 sdc = ["$shift_sdc"]
 
-# Memories of the release; the two small shapes ship no model
+# Memories of the release, each with the bench's model, which also checks that its clock runs only
+# in cycles that access it
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -1,7 +1,7 @@
 # The 1.25 GHz speed grade: the same layout as signoff/orford_txg.toml, judged at 800 ps
 include = ["signoff/orford_txg_1250.limits.toml", "signoff/supply.toml"]
 name = "orford_txg_1250"
-design = "design.json"
+design = "design_1250.json"
 patience = 3
 
 # Each mode's constraints; sign-off is also run with this grade's hand-off SDC in their place
@@ -24,9 +24,11 @@ sdc = ["$func_sdc"]
 name = "shift"
 sdc = ["$shift_sdc"]
 
-# Memories of the release; the two small shapes ship no model
+# Memories of the release, each with the bench's model, which also checks that its clock runs only
+# in cycles that access it
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -87,6 +89,12 @@ reason = "each fragment's length fixes which lanes and beats carry its payload, 
 [[rebuilt]]
 committed = "signoff/supply.toml"
 built = "build/pnr/supply.toml"
+
+# The design file of this grade is design.json with clk at 800 ps, written by scripts/grade_design.py,
+# so that the bench and the workload behind the power figure run at this grade's period
+[[rebuilt]]
+committed = "design_1250.json"
+built = "build/design_1250.json"
 
 # Power of release 1.1: 10% below release 1.0's 110.75 mW at the same workload
 [[goal]]
