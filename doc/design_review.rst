@@ -7,8 +7,11 @@ could be shown is listed below with its failing case, its severity, the fix
 now in the specification (or the reason for none) and the test or run meant
 to cover it. Rows 21 to 26 come from a second review of the same kind, row 27 from
 the layouts that followed, rows 28 and 29 from the power breakdown of
-release 1.0, and rows 30 to 36 from a review of release 1.2's sequence number
-limit (the interface change and the ECO plan, before the RTL patch landed). This
+release 1.0, rows 30 to 36 from a review of release 1.2's sequence number
+limit (the interface change and the ECO plan, before the RTL patch landed),
+row 37 from carrying that change into the RTL, and rows 38 to 46 from a
+review of the 1.25 GHz grade (the specification's grade section and the plan
+in *Speed grade of 1.25 GHz*, worked on release 1.2's layout at 800 ps). This
 table names the intended cover. Which of these checks pass is kept in the
 README's status table, and the runs in runs/.
 
@@ -341,3 +344,103 @@ README's status table, and the runs in runs/.
        tree and release 1.2 builds from its release commit.
      - ``+test=limit`` on the RTL, sign-off's equivalence and RTL checks on
        the new layout
+   * - 38
+     - The plan left the lookup's stage 2 unchanged on an estimate of 120 ps
+       to spare. Measured on release 1.2 at 800 ps, the tag macro to bank 9's
+       address has 70.6 ps, and the worst lookup endpoint is not a bank but
+       the in-flight list's entry clock gates, whose enable is the hit, at
+       10.4 to 24 ps. Both rest on the tag macro's typical view with a 10%
+       derate, while the kit's own cells are 1.34 to 1.53 times slower at SS
+       than at TT.
+     - serious
+     - No logic change. The specification's stage 2 section names the
+       in-flight gates, the plan gives their margin, and the slack profile
+       times the layout once more with the macros' late derate at 1.45 in
+       place of 1.10, to show what a slower memory would cost. That margin
+       is listed as a weakness.
+     - Slack profile of the release layout, plain and with the macro derate
+       at 1.45
+   * - 39
+     - The sequencer's ``end_offset[11]`` path is already 18 of 21 gates SLVT,
+       so a Vt swap cannot close it (in a what-if with every LVT cell on the
+       near-critical paths swapped it still missed by 8.8 ps), and the plan's
+       last resort, a pipeline stage, would cost cycles a block against a
+       goal with 0.011 to spare.
+     - serious
+     - The pipeline option leaves the plan. Synthesis at 800 ps restructured
+       the chain (17 gates, 605 ps on the worst sequencer path of run 33), so
+       no further change was needed. Had it been, the same-flow compare would
+       move to the transport register's load.
+     - Slack profile, sequencer row, runs 33 and 34
+   * - 40
+     - Clock gate enables are a path group that the plan leaves out. Their
+       gated clocks arrive 100 to 200 ps ahead of the registers they feed, so
+       18 enables had under 60 ps at 800 ps, the cipher's token gate 5.1 ps.
+       The plan's launch-to-capture figure (11 to 43 ps) was also wrong: it is
+       7 ps on the key expansion and 101 ps on the lookup's gate.
+     - moderate
+     - The slack profile counts gate enables as a group of their own, and the
+       plan's figures are corrected.
+     - Slack profile, gate enable row, runs 33 and 34
+   * - 41
+     - The 1.25 GHz configuration named the specification's design file, so
+       its bench and the workload behind its power figure ran at 909 ps, with
+       1 us of DMA latency as 1,101 cycles instead of 1,250.
+     - serious
+     - The 1.25 GHz configuration names ``design_1250.json``, the design file
+       with ``clk`` at 800 ps, which ``scripts/grade_design.py`` writes and
+       sign-off compares. Run at 800 ps, the workload gave 7.023 cycles a
+       block, over the goal (row 42).
+     - Sign-off's bench, goals and power checks in the 1.25 GHz
+       configuration; ``make grade-design``
+   * - 42
+     - At 800 ps the workload misses 7.0 cycles a block (7.023). In a scratch
+       copy of the bench with the DMA latency set by hand, the figure holds
+       at 6.989 up to 1,150 cycles and rises beyond (7.003 at 1,200, 7.048 at
+       1,300). The walker took its next descriptor only once the cache had
+       accepted the last lookup, so while the flow rule held a lookup back
+       the next fragment's DMA reads could not start, and after a short
+       fragment the staging buffer ran dry.
+     - serious
+     - The walker gets a queued lookup register. A second lookup waits
+       behind the held one, and the walker goes on to its reads. The
+       lookup latency from the cache's acceptance is unchanged. In the
+       scratch bench the workload then stayed at 6.989 up to 1,600 cycles of
+       DMA latency, where the staging buffer itself becomes the limit. A
+       16-entry in-flight list instead changed nothing.
+     - Every bench run at both grades, coverage, mutants, lookup trace,
+       trial synthesis count (run 34)
+   * - 43
+     - The plan's power estimate scaled the macros' fixed estimates with the
+       clock and counted macro leakage twice (36.70 mW of macro power already
+       holds 2.71 mW of the 2.85 mW leakage). The IR check at 1.25 GHz also
+       keeps the requirements' full-activity macro estimates, which would be
+       13.6% higher if they were stated at 1.1 GHz.
+     - moderate
+     - The plan's arithmetic is corrected, and power is taken from sign-off
+       at each grade on its own workload period. The macro estimates stay as
+       the requirements and both limits files give them, and the IR drop's
+       margin (under 1% against 3%) is far larger than that 13.6%.
+     - Sign-off's power and IR checks in both configurations
+   * - 44
+     - The tag packer's worst path at 800 ps was not an XOR tree but release
+       1.2's ECO cells behind ``u_tag.failed`` with five buffers, which a new
+       synthesis will not keep.
+     - moderate
+     - The plan says so, and the new layout is judged on its own synthesis.
+     - Slack profile, tag packer row, runs 33 and 34
+   * - 45
+     - The plan gave no figure for the SLVT share and hold that the fixes
+       would cost, and did not list a new sign-off at 1.1 GHz, although the
+       new layout must pass it too, hold included.
+     - minor
+     - The record gives the SLVT share and hold of each run, and ``make
+       signoff`` runs both configurations on the same layout.
+     - ``scripts/check_vt.py``, sign-off in both configurations
+   * - 46
+     - The documents gave 909 ps only: the interface's clock, the integration
+       notes' budgets and Liberty port table, the reset's 44 core cycles (50
+       at 800 ps). The profile counted unloaded adder outputs as endpoints.
+     - minor
+     - Each now gives both grades, and the profile skips unloaded outputs.
+     - ``make liberty-ports`` at both grades

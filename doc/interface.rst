@@ -14,7 +14,7 @@ Ports
 ============================ ====== ===== ============================================
 Port                         Dir    Bits  Meaning
 ============================ ====== ===== ============================================
-``clk``                      in     1     core clock, 909 ps
+``clk``                      in     1     core clock, 909 ps (800 ps in the 1.25 GHz grade)
 ``rst_n``                    in     1     core reset, asynchronous, active low
 ``scan_en``                  in     1     scan shift enable, also the clock gates' test enable
 ``scan_in``                  in     8     core scan chain inputs
@@ -303,7 +303,7 @@ Resets
 
 Both resets are asynchronous on assertion to the ports and are synchronized
 into each domain. Each must stay low for at least 40 ns (four ring cycles,
-at least 44 core cycles).
+at least 44 core cycles at 909 ps and 50 at 800 ps).
 
 A core reset (``rst_n``) clears every core register, drops every descriptor,
 payload beat and context request in flight, and invalidates the context cache

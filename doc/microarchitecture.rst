@@ -69,7 +69,14 @@ Walker (txg_walker)
 
 Accepts one descriptor at a time into its input register. For each one it
 sends a lookup request and the DMA read requests, in parallel, and accepts the
-next descriptor when both are done. DMA requests go out only when the staging
+next descriptor once its last read request is out. The lookup waits in the
+lookup register until the cache accepts it. A lookup that arrives while the
+lookup register is still waiting goes to the queued register and moves up
+when the cache accepts the one ahead, and no descriptor is accepted while the
+queued register is full. Without the queued register the walker could not
+start the next descriptor's reads while the flow rule held a lookup back, and
+at 800 ps, where 1 us of DMA latency is 1,250 cycles, the workload ran at
+7.023 cycles a block. DMA requests go out only when the staging
 buffer has free entries for the whole answer (16-byte entries, credit counter
 of 256 entries, returned by ``stg_free``).
 

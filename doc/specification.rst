@@ -72,8 +72,11 @@ A flow ID is 32 bits. Its low 6 bits index the set, and a tag word holds the
 upper 26 bits with a valid and a dirty bit, which fills the 28-bit tag macro
 exactly. The walker sends a lookup and the DMA reads of a descriptor side by
 side, splitting the reads into requests of at most 256 bytes as the staging
-buffer has room. With 256 entries of 16 bytes, the 4 KB buffer hides about
-1.5 us of DMA latency at line rate. Staging reads take priority over payload
+buffer has room. A lookup that the cache holds back under the flow rule waits
+in the walker, and one more descriptor's lookup can queue behind it, so the
+walker goes on to that descriptor's reads. With 256 entries of 16 bytes, the
+4 KB buffer holds 1.63 us of output at line rate at 909 ps and 1.43 us at
+800 ps, which covers the 1 us of DMA latency that the workload assumes. Staging reads take priority over payload
 writes on the single-ported macros, and ``pay_tready`` leaves them their
 slots.
 
@@ -181,7 +184,10 @@ total                                                632
 with 5% OCV and skew                                 about 680
 ==================================================== =========
 
-That leaves about 230 ps of the 909 ps period. The bank enables of a lookup
+That leaves about 230 ps of the 909 ps period and about 120 ps of 800 ps.
+The same tag macro output also reaches the in-flight list, whose entry clock
+gates take the hit as their enable (*Speed grade of 1.25 GHz* gives their
+margin). The bank enables of a lookup
 read never depend on the compare, and the set bits come from a register, so
 only the two way bits ride on it.
 
@@ -349,7 +355,7 @@ is the ring side of ``rst_n``. The ring clock samples a 40 ns pulse cleanly at
 least three times, so the synchronized reset stays high for at least three
 ring cycles. It needs two edges, one to open the clock gates and one to reset
 the registers behind them. In the core domain the same pulse spans 44
-cycles. After a core reset the cache sweeps the 64 sets of the tag macros,
+cycles at 909 ps and 50 at 800 ps. After a core reset the cache sweeps the 64 sets of the tag macros,
 one a cycle, before ``dsc_ready``, ``pay_tready`` and ``fil_rsp_ready``
 rise.
 

@@ -7,7 +7,9 @@ signs off at 909 ps with 87.2 ps of setup slack, so at 800 ps its worst path
 would miss by about 22 ps. This plan measures where the 800 ps budget binds
 on release 1.2's layout, gives the cause of each group of failing paths and
 the fix we plan for it, and what each fix costs. The result of the layout is
-in the run record *Closure at 800 ps*.
+in the run record *Closure at 800 ps*. The plan was amended after its review
+(rows 38 to 46 of *Design review of orford_txg*), and the amendments are
+marked as such below.
 
 Measurement on release 1.2's layout
 -----------------------------------
@@ -104,10 +106,17 @@ early derate, and the pessimism removal gives back the common part).
      - 10.2
 
 Every path also loses the 27 ps of setup uncertainty. Once the pessimism is
-removed, the launch clock still arrives 11 to 43 ps after the capture clock
-(11 ps on the AES round, 43 ps on GHASH). That is the 5% OCV on the branches
-below the common point, about 15 ps at a 300 ps insertion, plus the skew
-between the two registers. The logic is most of every path.
+removed, the launch clock arrives 7 to 43 ps after the capture clock at a
+register (7 ps on the key expansion, 11 ps on the AES round, 43 ps on
+GHASH). That is the 5% OCV on the branches below the common point, about
+15 ps at a 300 ps insertion, plus the skew between the two registers. The
+logic is most of every path.
+
+Amended after review: clock gate enables form a group of their own. A gated
+clock leaves its gate 100 to 200 ps ahead of the registers behind it, so an
+enable has that much less time, and the lookup's entry gates see the launch
+101 ps after their clock. 18 enables had less than 60 ps at 800 ps, the
+cipher's token gate 5.1 ps. The slack profile now counts them apart.
 
 Causes
 ------
@@ -123,19 +132,26 @@ AES rounds and key expansion
 
 Sequencer
   The byte offsets and the counter range are 16-bit adds and compares in a
-  chain of 21 gates, of which 18 are already SLVT. The synthesis at 909 ps
-  built the chain for that period.
+  chain of 21 gates, of which 18 are already SLVT, so a Vt swap cannot close
+  it. The synthesis at 909 ps built the chain for that period, and only a
+  new synthesis can build it shorter.
 
-Tag packer and GHASH
-  Both are wide XOR and select trees that were built for 909 ps and met it
-  with LVT cells. The GHASH digit step must stay in one cycle.
+GHASH
+  A wide XOR tree that was built for 909 ps and met it with LVT cells. The
+  GHASH digit step must stay in one cycle.
+
+Tag packer
+  Amended after review: its worst path runs from ``u_tag.failed`` through
+  five buffers into release 1.2's ECO cells, which a new synthesis replaces.
 
 Lookup
   Stage 2 runs from the tag macro through the compare to the bank address
-  pins. Its estimate in *Specification of orford_txg* (Context pipeline) is
-  about 680 ps with OCV and skew, which leaves about 120 ps at 800 ps. The
-  tag macro's clock to output is the typical view with a 10% derate, so
-  these paths are estimates.
+  pins and to the in-flight list's entry gates. Its estimate in
+  *Specification of orford_txg* (Context pipeline) is about 680 ps with OCV
+  and skew, which leaves about 120 ps at 800 ps. Measured, the bank address
+  had 70.6 ps and the entry gates 10.4 ps. The tag macro's clock to output is
+  the typical view with a 10% derate, while the kit's cells are 1.34 to 1.53
+  times slower at SS than at TT, so these paths are estimates.
 
 Plan
 ----
@@ -147,28 +163,45 @@ every unit       synthesize at 800 ps (the grade's  about 1.5% more cell area an
                  SDC), so that the logic is built   cells (43,487 against 41,919 at
                  for the period                     909 ps, same RTL)
 AES rounds, key  timing repair at 800 ps: LVT to    leakage of the swapped cells, several
-expansion,       SLVT on the failing paths, then    times that of LVT; SLVT may rise from
-sequencer, tag   sizing, within the 28% cap         11.4% towards 20% of instances; faster
-packer, GHASH                                       paths cost some hold buffers at FF
+expansion, tag   SLVT on the failing paths, then    times that of LVT; the failing paths'
+packer, GHASH,   sizing, within the 28% cap         cones hold about 1,100 LVT cells, which
+gate enables                                        would take SLVT from 11.4% to about
+                                                    14%; faster paths cost some hold
+                                                    buffers at FF
+sequencer        the new synthesis alone            as for every unit
 lookup           no change; its margin is checked   none
                  at sign-off on the macros'
-                 derated typical view
+                 derated typical view, and timed
+                 once more with their late derate
+                 at 1.45
 clock tree       no change: the same targets (30 ps none
                  of skew, port registers within
                  30 ps of the mean)
 placement and    no change: same outline, macro     none
 floorplan        rows and keep-out
-pipeline         none planned: the AES round and    would cost cycles a block; kept as
-                 GHASH digit step are architected   the last resort for the sequencer's
-                 as one cycle, and the sequencer's  offset chain only, with a timing
-                 chain has two resolve steps        report as its reason
+pipeline         none: the AES round and GHASH      a stage would cost cycles a block,
+                 digit step are architected as one  and the workload has 0.011 cycles a
+                 cycle, and a sequencer stage would block to spare
+                 cost a bubble at each fragment
 ================ ================================== ======================================
 
-Power rises with the clock. Release 1.2 took 49.29 mW at 909 ps, of which
-36.70 mW are the macros and 2.85 mW leakage at TT. With the same activity a
-cycle, the switching part scales by 909/800, which gives about 55.6 mW at
-800 ps before any change of leakage, and the same 49.3 mW or so at 909 ps
-on the new layout. Both stay far under the goal of 99.7 mW.
+Power rises with the clock. Release 1.2 took 49.29 mW at 909 ps. Of that,
+32.4 mW are the requirements' fixed macro estimates, 2.85 mW is leakage
+(2.71 mW of it in the macros' views), and the remaining 14.0 mW switch with
+the clock (amended after review: the first estimate scaled the fixed macro
+figures too and counted macro leakage twice). At 800 ps that gives about
+32.4 + 14.0 x 909/800 + 2.85, or 51.2 mW, before any change of leakage from
+SLVT cells. Both grades stay far under the goal of 99.7 mW. Sign-off gives
+the power of each grade from the workload run at that grade's period. Both
+grades must be signed off on the new layout, the 1.1 GHz one included, since
+hold and the ports change with any new layout.
+
+Amended after review: run at 800 ps, the workload gave 7.023 cycles a block
+against the goal of 7.0. The 1 us of DMA latency is 1,250 cycles there, and
+the walker could not start the next descriptor's reads while the cache held a
+lookup back under the flow rule. A queued lookup register in the walker
+restores 6.989 (review row 42). It is the one RTL change of this grade, and
+its reason is the workload figure rather than a timing report.
 
 The order is to resynthesize at 800 ps and run the unchanged flow first,
 judged at placement and after the clock tree on the slack histogram above.

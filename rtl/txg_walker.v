@@ -1,8 +1,10 @@
-// Descriptor walker. It holds one descriptor at a time, sends its context
-// lookup and cuts its payload into DMA reads of at most 256 bytes, both in
-// parallel. A read goes out only when the staging buffer has an entry free for
-// every beat of its answer, and the next descriptor is taken once the lookup
-// is accepted and the last read has been handed to the DMA request register.
+// Descriptor walker. It sends each descriptor's context lookup and cuts its
+// payload into DMA reads of at most 256 bytes, both in parallel. A read goes
+// out only when the staging buffer has an entry free for every beat of its
+// answer. A lookup that the cache holds back waits in the lookup register,
+// and the next descriptor's lookup waits behind it in the queued register, so
+// the walker can take that descriptor and start its reads once the last read
+// of the one before has been handed to the DMA request register.
 module txg_walker (
   input  wire         clk,
   input  wire         rst,
@@ -46,7 +48,16 @@ module txg_walker (
   // The request register only loads while empty, so dma_ready feeds nothing but dma_valid.
   wire dma_load = (bytes_left != 13'd0) & ~dma_valid & credit_ok;
 
-  wire done = held & ~lkp_valid & (bytes_left == 13'd0);
+  wire done = held & (bytes_left == 13'd0);
+
+  // Lookup queue. A descriptor is taken only while the queued register will be
+  // empty, so it goes to the lookup register if that is free in the same cycle
+  // and to the queued register otherwise.
+  reg  queued_valid;
+  wire lookup_free = ~lkp_valid | lkp_ready;
+  wire lookup_load = (dsc_accept | queued_valid) & lookup_free;
+  wire queue_load = dsc_accept & ~lookup_free;
+  wire queued_next = queue_load | (queued_valid & ~lkp_ready);
 
   // dsc_ready follows enable and cache_busy one cycle late, so one more
   // descriptor can be taken in the cycle in which either changes.
@@ -56,10 +67,37 @@ module txg_walker (
       held <= 1'b0;
       dsc_count <= 1'b0;
     end else begin
-      dsc_ready <= enable & ~cache_busy & ~dsc_accept & (~held | done);
+      dsc_ready <= enable & ~cache_busy & ~dsc_accept & (~held | done) & ~queued_next;
       held <= dsc_accept | (held & ~done);
       dsc_count <= dsc_accept;
     end
+  end
+
+  // Queued lookup, loaded at every accepted descriptor and used only while
+  // queued_valid is set
+  wire        queued_clk;
+  reg  [31:0] queued_flow;
+  reg  [28:0] queued_frag;
+
+  txg_clock_gate u_cg_queued (
+    .clk         (clk),
+    .enable      (dsc_accept | rst),
+    .test_enable (scan_en),
+    .gated_clk   (queued_clk)
+  );
+
+  always @(posedge queued_clk) begin
+    queued_flow <= dsc_data[31:0];
+    queued_frag <= dsc_data[124:96];
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      queued_valid <= 1'b0;
+    else if (queue_load)
+      queued_valid <= 1'b1;
+    else if (lkp_ready)
+      queued_valid <= 1'b0;
   end
 
   // Lookup request
@@ -67,20 +105,20 @@ module txg_walker (
 
   txg_clock_gate u_cg_lookup (
     .clk         (clk),
-    .enable      (dsc_accept | rst),
+    .enable      (lookup_load | rst),
     .test_enable (scan_en),
     .gated_clk   (lookup_clk)
   );
 
   always @(posedge lookup_clk) begin
-    lkp_flow <= dsc_data[31:0];
-    lkp_frag <= dsc_data[124:96];
+    lkp_flow <= queued_valid ? queued_flow : dsc_data[31:0];
+    lkp_frag <= queued_valid ? queued_frag : dsc_data[124:96];
   end
 
   always @(posedge clk) begin
     if (rst)
       lkp_valid <= 1'b0;
-    else if (dsc_accept)
+    else if (lookup_load)
       lkp_valid <= 1'b1;
     else if (lkp_ready)
       lkp_valid <= 1'b0;
