@@ -31,6 +31,12 @@ if {$spef ne ""} {
 }
 set_case_analysis 0 [get_ports scan_en]
 
+# A what-if on the macros' timing: their cell delays late by this factor in place of the SDC's 1.10
+set macro_derate [env_or PROFILE_MACRO_DERATE ""]
+if {$macro_derate ne ""} {
+  set_timing_derate -cell_delay -late $macro_derate [get_lib_cells */fakeram*]
+}
+
 # Units by the endpoint's register or port name
 set unit_rules {
   aes_round   {^u_cipher\.unit\[[0-9]\]\.u_aes\.(state|slot0|slot1)}
@@ -52,6 +58,9 @@ proc unit_of {name} {
     return ports
   }
   set name [string map {\\ ""} $name]
+  if {[string match *.u_icg/ENA $name]} {
+    return gate_enables
+  }
   foreach {unit pattern} $::unit_rules {
     if {[regexp $pattern $name]} {
       return $unit
@@ -93,7 +102,7 @@ foreach pin [sta::endpoints] {
 }
 
 set file [open $out w]
-puts $file "setup slack at $corner, stage $stage, constraints $sdc_file, parasitics [expr {$spef ne "" ? $spef : $estimate}]"
+puts $file "setup slack at $corner, stage $stage, constraints $sdc_file, parasitics [expr {$spef ne "" ? $spef : $estimate}][expr {$macro_derate ne "" ? ", macro delays late x$macro_derate" : ""}]"
 puts $file "endpoints by unit and slack (ps); the bins are -60 -40 -20 0 20 40 60 100"
 set header [format "%-13s" unit]
 for {set i 0} {$i < [llength $bins] - 1} {incr i} {
