@@ -149,7 +149,8 @@ ci:
 	mkdir -p $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci > $(BUILD)/signoff_ci.log 2>&1 || true
 	$(call SIGNOFF_GATE,$(BUILD)/signoff_ci.log)
-	$(MAKE) -C model reference grade-design
+	$(MAKE) -C model reference
+	$(MAKE) grade-design
 	$(MAKE) xcheck trace
 	$(MAKE) synth check-release
 	$(MAKE) place

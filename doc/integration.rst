@@ -172,8 +172,8 @@ the ps, so the chip keeps the same share of the period. The scan budget is
 4 ns in ``shift``, and in ``func`` 364 ps at 1.1 GHz and 320 ps at 1.25 GHz.
 ``rst_n`` and ``rng_rst_n`` go straight to synchronizers and have no budget.
 The slice's clock tree brings every port register within 30 ps of the mean
-arrival (20.7 ps at SS in run 31, the layout of release 1.2, from sign-off's
-port skew; 19.2 ps in run 26, release 1.1).
+arrival (18.0 ps at SS in run 34, the layout of release 1.3, from
+sign-off's port skew; 20.7 ps in run 31, release 1.2).
 
 Reference of the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -182,14 +182,14 @@ The budgets count from the mean clock arrival at the slice's registers, not
 from its clock pins. The means are timed from the clock's source ahead of the
 ``BUFx4_ASAP7_75t_L`` that the constraints put on each clock pin, so they
 include that cell's delay (about 15 ps for ``clk`` at SS and 8 ps at FF). In
-run 31 of the run table (*Runs*), the layout of release 1.2, the means were
-(run 26, release 1.1, in brackets):
+run 34 of the run table (*Runs*), the layout of release 1.3, the means were
+(run 31, release 1.2, in brackets):
 
 =========== ==================== ====================
 Clock       SS                   FF
 =========== ==================== ====================
-``clk``     298.3 ps (296.4 ps)  173.8 ps (172.7 ps)
-``rng_clk`` 250.0 ps (250.0 ps)  148.3 ps (148.2 ps)
+``clk``     296.2 ps (298.3 ps)  173.5 ps (173.8 ps)
+``rng_clk`` 118.0 ps (250.0 ps)  68.3 ps (148.3 ps)
 =========== ==================== ====================
 
 The chip should clock the registers that face these ports at the slice's
@@ -201,8 +201,8 @@ register earlier or later, the difference comes out of the chip's share.
 
 The hand-off SDC names the reference as the clock pin of one register whose
 arrival lies within 0.1 ps of the mean at both corners
-(``u_cipher.unit[0].u_aes.state[14]$_DFF_P_`` for ``clk`` and
-``u_ring.exec_hop[7]$_DFF_P_`` for ``rng_clk`` in run 31), and gives
+(``u_cipher.unit[1].u_aes.state[0]$_DFF_P_`` for ``clk`` and
+``u_ring.send_bytes[33]$_DFF_P_`` for ``rng_clk`` in run 34), and gives
 the means in a comment. Both the register and the means change with every
 layout, but not with the grade, since the period does not move the clock
 tree's arrivals. The two grades' SDC files of one layout name the same
@@ -376,9 +376,9 @@ counts as in the SDC:
 * latest output slack = period + M - budget - 27 ps - (d_clk + latest)
 * earliest output slack = d_clk + earliest - M - 8 ps
 
-The figures below come from the release layout and are filled in from its
-run of ``make liberty-ports``, each as the requirement or delay with its
-slack in brackets. Until then each cell reads "(release layout)". The table
+The figures below come from ``make liberty-ports`` on run 34 of the run
+table, the layout of release 1.3, each as the requirement or delay with its
+slack in brackets. The table
 gives the ``func`` rows. The ``shift`` rows differ only in the period and
 the scan budget, leave nanoseconds of setup slack, and are in the two
 files.
@@ -386,33 +386,37 @@ files.
 ======== ===== ====== ====== ================ ================ ================ ================
 Grade    Side  Corner Budget Input setup      Input hold       Latest output    Earliest output
 ======== ===== ====== ====== ================ ================ ================ ================
-1.1 GHz  west  SS     410    (release layout) (release layout) (release layout) (release layout)
-1.1 GHz  west  FF     410    (release layout) (release layout) (release layout) (release layout)
-1.1 GHz  east  SS     360    (release layout) (release layout) (release layout) (release layout)
-1.1 GHz  east  FF     360    (release layout) (release layout) (release layout) (release layout)
-1.1 GHz  north SS     500    (release layout) (release layout) (release layout) (release layout)
-1.1 GHz  north FF     500    (release layout) (release layout) (release layout) (release layout)
-1.1 GHz  south SS     4000   (release layout) (release layout) (release layout) (release layout)
-1.1 GHz  south FF     4000   (release layout) (release layout) (release layout) (release layout)
-1.1 GHz  scan  SS     363.6  (release layout) (release layout) (release layout) (release layout)
-1.1 GHz  scan  FF     363.6  (release layout) (release layout) (release layout) (release layout)
-1.25 GHz west  SS     361    (release layout) (release layout) (release layout) (release layout)
-1.25 GHz west  FF     361    (release layout) (release layout) (release layout) (release layout)
-1.25 GHz east  SS     317    (release layout) (release layout) (release layout) (release layout)
-1.25 GHz east  FF     317    (release layout) (release layout) (release layout) (release layout)
-1.25 GHz north SS     440    (release layout) (release layout) (release layout) (release layout)
-1.25 GHz north FF     440    (release layout) (release layout) (release layout) (release layout)
-1.25 GHz south SS     4000   (release layout) (release layout) (release layout) (release layout)
-1.25 GHz south FF     4000   (release layout) (release layout) (release layout) (release layout)
-1.25 GHz scan  SS     320    (release layout) (release layout) (release layout) (release layout)
-1.25 GHz scan  FF     320    (release layout) (release layout) (release layout) (release layout)
+1.1 GHz  west  SS     410    47.9 (+141.4)    245.3 (+30.3)    561.4 (+190.9)   349.6 (+61.2)
+1.1 GHz  west  FF     410    12.3 (+292.7)    142.1 (+17.4)    312.0 (+325.8)   204.2 (+30.4)
+1.1 GHz  east  SS     360    -54.4 (+294.1)   215.7 (+58.6)    457.5 (+344.8)   355.2 (+66.8)
+1.1 GHz  east  FF     360    -42.2 (+397.5)   135.3 (+23.4)    257.9 (+429.9)   206.2 (+32.4)
+1.1 GHz  north SS     500    -15.6 (+108.2)   242.9 (+34.1)    522.4 (+139.9)   380.4 (+92.0)
+1.1 GHz  north FF     500    -9.8 (+221.5)    142.6 (+17.6)    307.0 (+240.8)   225.6 (+51.8)
+1.1 GHz  south SS     4000   -11.1 (+5870.8)  69.2 (+36.1)     255.8 (+5828.5)  179.4 (+60.1)
+1.1 GHz  south FF     4000   -11.4 (+5918.5)  45.6 (+12.2)     139.3 (+5898.6)  102.5 (+29.6)
+1.1 GHz  scan  SS     363.6  -32.2 (+268.3)   240.1 (+34.9)    573.6 (+225.1)   367.9 (+79.6)
+1.1 GHz  scan  FF     363.6  -27.4 (+379.1)   134.4 (+24.8)    342.0 (+342.2)   212.5 (+38.7)
+1.25 GHz west  SS     361    47.9 (+81.4)     245.3 (+30.3)    561.4 (+130.9)   349.6 (+61.2)
+1.25 GHz west  FF     361    12.3 (+232.7)    142.1 (+17.4)    312.0 (+265.8)   204.2 (+30.4)
+1.25 GHz east  SS     317    -54.4 (+228.1)   215.7 (+58.6)    457.5 (+278.8)   355.2 (+66.8)
+1.25 GHz east  FF     317    -42.2 (+331.5)   135.3 (+23.4)    257.9 (+363.9)   206.2 (+32.4)
+1.25 GHz north SS     440    -15.6 (+59.2)    242.9 (+34.1)    522.4 (+90.9)    380.4 (+92.0)
+1.25 GHz north FF     440    -9.8 (+172.5)    142.6 (+17.6)    307.0 (+191.8)   225.6 (+51.8)
+1.25 GHz south SS     4000   -11.1 (+5870.8)  69.2 (+36.1)     255.8 (+5828.5)  179.4 (+60.1)
+1.25 GHz south FF     4000   -11.4 (+5918.5)  45.6 (+12.2)     139.3 (+5898.6)  102.5 (+29.6)
+1.25 GHz scan  SS     320    -32.2 (+202.9)   240.1 (+34.9)    573.6 (+159.7)   367.9 (+79.6)
+1.25 GHz scan  FF     320    -27.4 (+313.7)   134.4 (+24.8)    342.0 (+276.8)   212.5 (+38.7)
 ======== ===== ====== ====== ================ ================ ================ ================
 
 The requirements and clock to output values are the same at both grades,
 since the Liberty views are common, and so are the hold and earliest output
 slacks, since the minimum budgets are zero at both. Only the setup and latest
-output slacks change with the grade. The smallest setup and hold margins of
-each grade, with their ports, are added with the figures: (release layout).
+output slacks change with the grade. The smallest setup margin is the north
+input setup of ``fil_rsp_valid``, +108.2 ps at 1.1 GHz and +59.2 ps at
+1.25 GHz, and the smallest latest-output margin is north too
+(``fil_req_data[75]``, +139.9 and +90.9 ps). The smallest hold margin of a
+core port is +17.4 ps at FF on the west side (``dsc_data[0]``), and the
+ring's is +12.2 ps at its 100 MHz clock.
 
 On the release 1.0 layout we also ran sign-off's timing under the hand-off
 SDC. It gave input slacks smaller than this table, by 6 to 27 ps at SS and 5

@@ -43,6 +43,9 @@ Run Commit  Stage reached               WNS, ps TNS, ps Hold, ps Overflow Router
 29          functional ECO (flow only)  —       —       —        —        —          —      —              repair stage stopped, DPL-0038 (fill locked before removal)
 30          functional ECO, checks only -8.7    -8.7    —        0        0          —      —              equivalence, frozen pass; chunk_bytes[59] misses setup; slew 0.334 ns
 31          functional ECO, whole       +87.2   0       +3.4     0        0          48,564 7,673          release 1.2; 701 cells added, none moved; power 49.29 mW
+32          timing of run 31 at 800 ps  −21.9   −455.5  +3.4     —        —          48,564 7,673          plan's measurement: 64 endpoints fail (AES rounds, sequencer, key, packer)
+33  3740856 routed, timing groups       +18.6   0       +6.0     0        0          —      7,846          800 ps: synthesis at the grade, flow unchanged; SLVT 14.5%; not taken
+34          routed, whole sign-off      +34.3   0       +6.0     0        0          49,618 7,848          release 1.3: walker's queued lookup; both grades pass; 51.21 mW at 800 ps
 === ======= =========================== ======= ======= ======== ======== ========== ====== ============== =====================================================================
 
 A dash is a figure that was not recorded. Runs 2 and 3 were judged on the
@@ -64,8 +67,15 @@ power check alone.
 
 Runs 27 to 31 are the functional ECO of release 1.2 on run 26's final
 database, described in the record *Functional ECO of release 1.2*. Run 31 is
-the layout of release 1.2, and its figures are in ``runs/signoff.csv`` under
-``orford_txg-eco``.
+the layout of release 1.2, and its figures are kept with its release commit
+``7abb2cb``.
+
+Runs 32 to 34 belong to the 1.25 GHz grade and are described in the record
+*Closure at 800 ps*. Their WNS is at 800 ps. Run 34 is the layout of release
+1.3, signed off at both grades, and its figures are in ``runs/signoff.csv``
+under ``orford_txg`` (1.1 GHz, +83.3 ps of setup, 49.57 mW) and
+``orford_txg_1250``. Run 33's cell area is sign-off's, from a run that
+stopped at the power check.
 
 Run 26 is the layout of release 1.1. Its figures are in ``runs/signoff.csv``
 and its verdict lines in ``runs/signoff_release_284a964.txt``. Run 20, the

@@ -59,3 +59,21 @@ cycle cost only 8 cycles in all. A stall at every switch would have to cost
 about two cycles to miss the goal. The copy was not committed.
 
 The top sets ``UNITS = 2``.
+
+Release 1.3
+-----------
+
+Release 1.3 carries release 1.2's exhausted state in the RTL and adds the
+walker's queued lookup register (review row 42). Both syntheses below are at
+800 ps with the 1.25 GHz SDC, as the layout of release 1.3 is built:
+
+================================== =========== ========= ===========
+RTL                                Synthesized Registers Area, um2
+================================== =========== ========= ===========
+release 1.2's function (run 33)    43,487      9,581     18,153
+with the queued lookup (run 34)    43,602      9,643     18,182
+================================== =========== ========= ===========
+
+The queued lookup adds 61 data bits, its valid bit and 53 other cells. The
+same RTL as run 33 synthesized at 909 ps gave 41,919 cells and 17,910 um2, so
+synthesis at 800 ps costs 3.7% more cells and 1.4% more area.

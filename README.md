@@ -4,9 +4,10 @@ orford-txg is one transmit gather slice of a DPU's inline TLS 1.3 engine. It
 takes guest fragment descriptors, reads their payload over DMA, places the
 bytes in GCM blocks, encrypts them with AES-128 or AES-256 GCM under a
 per-flow context held in a 256-entry cache, and streams the records out with
-header and tag. It is one flat block, `orford_txg`, in ASAP7 at 1.1 GHz, with
-21 SRAM macros of the new memory release (16 of 256x64, one 128x64, four
-64x28), two AES round units and 48,564 placed cells.
+header and tag. It is one flat block, `orford_txg`, in ASAP7, with 21 SRAM
+macros of the new memory release (16 of 256x64, one 128x64, four 64x28), two
+AES round units and 49,618 placed cells. One layout is signed off at two
+speed grades: the specification's 1.1 GHz (909 ps) and 1.25 GHz (800 ps).
 
 ![Layout of orford_txg](runs/orford_txg.png)
 
@@ -16,143 +17,133 @@ walker and stitcher to the west, cipher, GHASH and tag inserter to the east.
 
 ## Status
 
-Release 1.2 is release 1.1 with one functional ECO: a flow whose record
-completes at sequence number 2^64 - 1 is exhausted, and its later fragments
-leave with zeros in place of every payload and tag byte, so that no nonce is
-used twice (`doc/interface.rst`, *Sequence number limit*). The ECO was made
-on release 1.1's routed database by a scripted stage, with the RTL and
-testbench changes as patches in `eco/` (`doc/functional_eco.rst`, release
-notes in `doc/release_1.2.rst`, run record `runs/functional_eco.rst`). Its
-layout is run 31 in `runs/runs.rst`. The release commit is `7abb2cb`: `make
-signoff` on a clean checkout of it rebuilt release 1.1's layout and the ECO
-(final DEFs identical to runs 26 and 31), gave `SIGNOFF PASS orford_txg: 30
-passed` and `SIGNOFF PASS orford_txg-eco: 31 passed` with every goal met, ran
-every own check on both layouts, and ended with exit 0 in 41 min 16 s.
-`signoff run --release` on the same checkout gave `SIGNOFF PASS orford_txg: 30
-passed` (9 min 31 s) and `SIGNOFF PASS orford_txg-eco: 31 passed` (9 min 45 s).
-Every figure in the table comes from the ECO's sign-off in that
-run (`runs/signoff_release_7abb2cb.txt`) unless it names another source.
+Release 1.3 is release 1.2's function laid out anew and closed at 800 ps on
+the same outline and memory release, and signed off at both grades
+(`doc/release_1.3.rst`). Release 1.2's exhausted state at the sequence number
+limit is now part of the RTL and the testbench. The one other RTL change is a
+queued lookup register in the walker, without which the workload ran at
+7.023 cycles a block at 800 ps (review row 42). The grade is specified in
+`doc/specification.rst` (*Speed grades*), planned and reviewed in
+`doc/speed_grade.rst`, and its runs are recorded in `runs/closure_800.rst`.
+The layout is run 34 in `runs/runs.rst`.
 
-Release 1.1 is commit `284a964` (run 26, `doc/release_1.1.rst`), and `make`
-still rebuilds its database, with a final DEF identical to run 26's, as the
-start of the ECO.
-Release 1.0, commit `412a498` (run 20, `doc/release_1.0.rst`), still builds
-from its own commit.
+The figures in the table come from sign-off of run 34 in the working build
+(`SIGNOFF PASS orford_txg: 29 passed` and `SIGNOFF PASS orford_txg_1250: 29
+passed`, recorded in `runs/signoff.csv`) unless they name another source. The
+release run on a clean checkout is recorded with the release notes.
+
+Earlier releases build from their own commits: `git checkout 7abb2cb && make
+signoff` rebuilds release 1.2 (release 1.1's layout with the functional ECO,
+`doc/release_1.2.rst`), `284a964` is release 1.1 and `412a498` release 1.0.
 
 RTL freeze is declared at commit `8883631`, which set two round units
-(R = 2, `UNITS = 2`) after R = 3 had placed 15% over the planned size. The
-outline is fixed from that commit's scan netlist at 52% starting utilization
-(cells 6,967 um2, macros 11,948 um2): die 240.57 x 160.38 um (38,583 um2),
-core 234.09 x 156.06 um (3:2), in `flow/settings.tcl`, and the
-specification's limits hold it as a goal on the die area.
+(R = 2, `UNITS = 2`). Two changes came after it, each with a review row:
+release 1.2's sequence number limit (row 37) and the walker's queued lookup
+(row 42). The outline is fixed from that commit's scan netlist at 52%
+starting utilization: die 240.57 x 160.38 um (38,583 um2), core 234.09 x
+156.06 um (3:2), in `flow/settings.tcl`, and both grades' limits hold it as a
+goal on the die area.
 
-| Target | Limit | Measured | From |
-|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +87.2 ps | sign-off, func mode |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +3.4 ps | sign-off, func and shift |
-| Ring clock and shift mode | 10 ns | +5.72 ns setup (shift, SS) | sign-off |
-| Port budgets (west 410, east 360, north 500, south 4000 ps) | as stated | met | sign-off slack and sdc |
-| Port registers from the mean clock arrival | 30 ps | 20.7 ps | sign-off port skew |
-| Static IR drop, bumps every 43.2 x 40 um a rail | 3% a rail | 0.73% (VDD, 5.1 mV), 0.65% (VSS) | sign-off ir |
-| SLVT share of instances | <= 28% | 11.4% | `scripts/check_vt.py` on the ECO's netlist |
-| Signal layers | M1 to M7 | M2 to M7 used, power on M8 and M9 | sign-off routing, `check_floorplan.py` |
-| Keep-out 12 x 12 um, no cells, no M1 to M3 | empty | empty | `scripts/check_floorplan.py` |
-| Outline 3:2, 52% starting utilization | 3:2, 52% | 3:2, 51.8% (54.0% after the ECO) | floorplan record, sign-off |
-| Die area, fixed at RTL freeze | 38,500 to 38,670 um2 | 38,583 um2 (240.57 x 160.38 um) | sign-off goals |
-| Power, typical corner, workload activity | at most 99.7 mW (release 1.1's goal) | 49.29 mW (release 1.1: 48.99 mW) | sign-off goals and power |
-| Context lookup | <= 5 cycles | 5 cycles on all 81 lookups | `scripts/lookup_trace.sh` |
-| Sustained workload, 256-bit keys | <= 7.0 cycles a block | 6.989 | sign-off goals (bench workload run) |
-| GHASH digit step | one cycle | one cycle, timed at 909 ps | RTL and sign-off slack |
-| Netlist uses release shapes only | release | 21 macros, all in the release | `scripts/memory_release.py` |
-| Size | about 50,000 placed cells (ceiling 100,000) | 48,564 placed, of which 701 added by the ECO | sign-off placement and size |
-| DRC, LVS, router | no violation | 0, clean, 0 | sign-off drc, lvs, routing |
-| Coverage | 90% lines and branches | 99.5% lines, 98.6% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | sign-off mutants |
-| ECO: no released cell moved or removed, fill aside | 0 and 0 | 0 and 0 | sign-off frozen and goals |
-| ECO: cells added, at most twice the cone (596 cells, 5 registers) | at most 1,202 | 701 (100 of them buffers of the ECO's repair) | sign-off frozen and goals |
-| ECO: ports, pins, pin order, outline, placement, clock tree frozen | unchanged but the 5 new registers | unchanged | sign-off frozen |
-| ECO: equivalence | ECO netlist = patched synthesis = patched RTL | proved | sign-off equiv and rtl |
+| Target | Limit | 1.1 GHz | 1.25 GHz | From |
+|---|---|---|---|---|
+| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 27 ps uncertainty | slack >= 0 | 909 ps: +83.3 ps | 800 ps: +34.3 ps | sign-off slack, func |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +6.0 ps | +6.0 ps | sign-off, func and shift |
+| Ring clock and shift mode | 10 ns | +5.70 ns setup (shift, SS) | +5.70 ns | sign-off |
+| Port budgets west, east, north (south 4 ns, scan 40%) | as stated | 410, 360, 500 ps: met | 361, 317, 440 ps: met | sign-off slack and sdc; Liberty port table in `doc/integration.rst` |
+| Port registers from the mean clock arrival | 30 ps | 18.0 ps | same layout | sign-off port skew |
+| Static IR drop, bumps every 43.2 x 40 um a rail | 3% a rail | 0.71% (5.0 mV) | 0.74% (5.2 mV) | sign-off ir |
+| Power, typical corner, workload activity at the grade's period | at most 99.7 mW | 49.57 mW | 51.21 mW | sign-off power and goals |
+| of which leakage | | 2.86 mW | 2.86 mW | sign-off power |
+| SLVT share of instances | <= 28% | 11.8% | same layout | `scripts/check_vt.py` |
+| Sustained workload, 256-bit keys, 1 us DMA latency | <= 7.0 cycles a block | 6.989 | 6.989 | sign-off goals (bench workload run at each period) |
+| Throughput of one slice at 7 cycles a block | 20 Gb/s | 20.1 Gb/s | 22.9 Gb/s | specification |
+| Context lookup | <= 5 cycles | 5 cycles on all 81 lookups | same RTL | `scripts/lookup_trace.sh` |
+| GHASH digit step | one cycle | one cycle | one cycle | RTL and sign-off slack |
+| Signal layers | M1 to M7 | M2 to M7 used, power on M8 and M9 | same layout | sign-off routing, `check_floorplan.py` |
+| Keep-out 12 x 12 um, no cells, no M1 to M3 | empty | empty | same layout | `scripts/check_floorplan.py` |
+| Die area, fixed at RTL freeze | 38,500 to 38,670 um2 | 38,583 um2 | same layout | sign-off goals |
+| Netlist uses release shapes only | release | 21 macros, all in the release | same layout | `scripts/memory_release.py` |
+| Size | about 50,000 placed cells (ceiling 100,000) | 49,618 placed | same layout | sign-off placement and size |
+| DRC, LVS, router | no violation | 0, clean, 0 | same layout | sign-off drc, lvs, routing |
+| Equivalence | netlist = synthesis = RTL | proved | same layout | sign-off equiv and rtl |
+| Coverage | 90% lines and branches | 99.5% lines, 98.7% branches | 99.5%, 98.7% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off mutants |
 
 Sign-off figures marked with SRAM paths or power rest on the fakeram models'
-typical-only Liberty (derated 10%) and on the specification's macro power
+typical-only Liberty (derated 10%) and on the requirements' macro power
 estimates, so they are estimates.
 
 Every test and run that the review table (`doc/design_review.rst`) names as
-a cover passes: the eight bench runs and, for rows 30 to 36, the ninth
-(`+test=limit`) of the ECO's bench, the lookup trace, the two protocol
-models, the floorplan check and picture, the synthesis and placement counts
-of row 27, sign-off's power check for rows 28 and 29, and for rows 31 to 35
-the ECO's hand-off bank map, its hold in `shift`, the scan shift on the ECO's
-netlist and sign-off's frozen and goals checks. The own checks below were run
-on the layouts of runs 26 and 31 in the clean-checkout run and pass.
+a cover passes: the nine bench runs at both grades, the lookup trace, the two
+protocol models, the floorplan check and picture, the synthesis and placement
+counts of rows 27 and 42, sign-off's power check for rows 28, 29 and 43, the
+hand-off bank map, the scan shift through every chain, the slack profiles of
+rows 38 to 40 and 44, `make grade-design` for row 41 and `make liberty-ports`
+at both grades for row 46. Rows 31 to 35 covered the functional ECO of
+release 1.2 and are kept with its commit. The own checks below were run on
+run 34 in the clean-checkout run and pass.
 
 ### Open items and weaknesses
 
 No sign-off item is open, and there is no `signoff/pending`. What remains
 are weaknesses of the design and its checks:
 
-- Hold at FF has 3.4 ps after the functional ECO (5.9 ps in release 1.1),
-  from `u_cipher.transport_open_block[5]` to `u_cipher.ct_open_block[5]`, a
-  released path outside the ECO's cone whose wires the router moved beside
-  the new cells. Repair may touch only the cone, so it was left as it is.
+- The lookup's stage 2 rests on the fakeram models' typical view with a 10%
+  derate. Timed once more with the macros' late derate at 1.45, the kit's
+  own SS to TT ratio for its cells, the in-flight list's entry gates miss by
+  1.1 ps and the bank addresses keep 0.6 ps at 800 ps, while 909 ps keeps
+  83 ps (`runs/closure_800.rst`). A memory as slow at SS as the cells would
+  need the lookup's hit moved a cycle later for the 1.25 GHz grade.
+- Hold at FF has +6.0 ps on the new layout. The flow repairs to 5 ps on the
+  global routes and 6 ps on the detailed routes, and sign-off reads it at
+  both grades alike, since hold does not depend on the period.
+- The workload runs at 6.989 cycles a block against the goal of 7.0 at both
+  grades. Two units give exactly one block in 7 cycles, so the margin is only
+  what the measured window leaves (28 cycles in 17,850). With the walker's
+  queued lookup the figure holds up to 1,600 cycles of DMA latency (2 us at
+  800 ps), where the 4 KB staging buffer becomes the limit; that sweep ran on
+  a scratch copy of the bench.
 - The exhausted state rests on bank 9 as the store returns it. A store that
   answers a fill with `fil_rsp_err` and a bank 9 without bit 34 brings an
   exhausted flow back with its old sequence number, so the interface
   requires the store to return bank 9 as committed (review row 30). A core
   reset without a flush loses the state, as it loses any dirty context.
-- The netlist edit was derived by matching signals under random patterns.
-  Only the equivalence checks prove it, and they pass (the ECO netlist
-  against the patched synthesis and against the patched RTL).
-- The router moved the wires of nets that the ECO did not touch to make way:
-  sign-off counts 3,016 nets rerouted, while the ECO removed the wires of
-  1,743 nets in its edit stage and 213 in its repair stage. No released cell
-  moved, and the clock tree is unchanged but for the five new sinks.
-- The power saving rests on the memory views, which charge each clock edge in
-  full whether a macro is enabled or not. A compiled SRAM that gates its own
-  clock would save much less. The specification's macro estimates, 32.4 mW,
-  are now two thirds of the total (`runs/power_recovery.rst`).
-- The workload runs at 6.989 cycles a block against the goal of 7.0. Two
-  units give exactly one block in 7 cycles, so the margin is only what the
-  measured window leaves (28 cycles in 17,850). One idle AES cycle at the
-  first block of every fragment, planted in a scratch copy, moved it to 6.992
-  (`runs/trial_synthesis.rst`).
-- The IR drop is 0.73% against 3%, with the bump sites as we assumed them
-  (one bump a rail every 43.2 x 40 um, written from the grid by
-  `scripts/bump_sites.py`). The peak is at the tag macro `u_cache.u_tag0`
-  (`runs/grid_and_bumps.rst` for the grid).
-- Input ports take 463 of release 1.1's 1,526 hold buffers. The budgets give
-  a minimum input delay of 0 from the mean clock arrival, and a port register
-  captures some 30 ps after that mean at FF.
+- The IR check at 1.25 GHz keeps the requirements' macro power estimates,
+  which give no frequency. Were they stated at 1.1 GHz, they would be 13.6%
+  higher at 800 ps, against a drop of under 1% of the 3% allowed.
+- The power saving of release 1.1 rests on the memory views, which charge
+  each clock edge in full whether a macro is enabled or not. A compiled SRAM
+  that gates its own clock would save much less.
+- The IR drop is computed with the bump sites as we assumed them (one bump a
+  rail every 43.2 x 40 um, written from the grid by `scripts/bump_sites.py`).
 - Placed alone, one AES unit has 43 to 106 ps more slack with the table
-  S-box than with the composite one that the slice uses. We kept the
-  composite form, which meets 909 ps and costs 3,600 fewer cells a unit
-  (`runs/unit_placement.rst`).
-- Four mutants of release 1.1 survive in release 1.2's draw (27 of 30
-  caught). They were traced in the RTL and change no port under any input (a
-  redundant error flag, registers that are always reloaded before use, a
-  reset term on data registers that only a valid bit reads, a flush-time
-  guard that no lookup can reach). The fifth survivor of release 1.1, one
-  SRAM's clock gate held open in `func` mode, is now caught by the check that
-  the bench patch adds to the macro models.
-- That check sits in the macro models, which cannot see `scan_en`, and it
-  starts once a chip enable has been low for 20 ns, so it relies on reset
-  holding every chip enable low.
-- The hand-off views of release 1.2 come from the ECO's database and were
-  checked for ports, their Liberty port timing against the budgets is in
-  `doc/integration.rst`, and sign-off's constraint and timing groups pass on
-  the ECO's layout under its hand-off SDC (`runs/handoff_views.rst`). The
-  LEF and Liberty were not tried at a chip top.
-- Release 1.1's Liberty views were written with clock to output and the
-  clock trees at nominal delay, without the 5% derate that their setup and
-  hold arcs carry. The views are now scaled to it and checked against the
-  flow's derated timing, and every output keeps positive slack against its
-  budget (`doc/integration.rst`, *Port timing of the Liberty views*).
+  S-box than with the composite one that the slice uses. The composite form
+  meets 800 ps after synthesis at that period, so we kept it.
+- Three mutants survive (28 of 30 and 19 of 20 caught, in both configurations).
+  Each was traced in the RTL and changes no port under any input that the
+  interface allows: the stitcher's tail-item error flag (the beat it carries
+  from flags the same error one item earlier), the reset value of the
+  stitcher's `s3_read` (it loads a slot register that only the slot count
+  reads), and the cache's `FLUSH_READ` term in `macros_busy` (it keeps a state
+  write out of a flush, and software starts a flush only with no descriptor
+  in flight). The testbench is locked, and no port-level test can tell these
+  mutants apart, so none was added.
+- The SRAM clock check sits in the macro models, which cannot see
+  `scan_en`, and it starts once a chip enable has been low for 20 ns, so it
+  relies on reset holding every chip enable low. Until release 1.3 the
+  specification's configuration gave the 256x64 macro the kit's model, so
+  the check ran only on the small macros there; both configurations now name
+  the bench's model.
+- The LEF and Liberty views were checked for ports and their port timing,
+  and sign-off's timing groups were run under the hand-off SDC on release
+  1.2's layout, but the views were not tried at a chip top.
 - ASAP7 has no sign-off DRC deck beyond the flow's. Sign-off's drc check runs
-  that deck and counts the 115,159 markers that stock blocks also show
-  separately. Its LVS traces metal to pins and extracts no device.
+  that deck and counts the markers that stock blocks also show separately.
+  Its LVS traces metal to pins and extracts no device.
 - The Murphi models are at the smallest colliding size (two flows on one
   entry; three flows on a two-way set, five fragments). They leave out the
-  data path, errors and resets of the pipeline.
+  data path, errors and resets of the pipeline, and the walker's queued
+  lookup.
 
 ## Building
 
@@ -174,34 +165,32 @@ whatever is missing of the following.
 | `verilator` | installed on the machine (5.046, ahead of Debian's 5.032 in `/usr/bin`) |
 | `rumur` | `apt-get install rumur` |
 | `cc`, `g++` | `apt-get install gcc g++` |
-| `patch`, `timeout`, `python3` (3.11 or newer) | `apt-get install patch coreutils python3` |
+| `timeout`, `python3` (3.11 or newer) | `apt-get install coreutils python3` |
 
 | Command | What it does |
 |---|---|
-| `make synth` | memory release views, then synthesis with scan-ready flops and clock gates |
-| `make layout` | floorplan, grid, placement and scan stitching, clock tree, routing, ECO, GDS, views, picture |
+| `make synth` | memory release views, then synthesis at 800 ps with scan-ready flops and clock gates |
+| `make layout` | floorplan, grid, placement and scan stitching, clock tree, routing, ECO, GDS, views, picture, slack profile |
 | `make handoff` | GDS, LEF, Liberty (`func` and `shift` at SS and FF), netlist, SPEF, an SDC for each speed grade and mode (`orford_txg_1100_func.sdc` to `orford_txg_1250_shift.sdc`) and the context bank map in `build/handoff/`, with a port check of the views |
-| `make handoff LAYOUT_DIR=build/eco/pnr` | the same from the functional ECO's final database, into `build/eco/handoff/`; `LAYOUT_DIR` also serves `views`, `handoff-timing` and `liberty-ports` |
 | `make handoff-timing` | worst slack at each grade under the flow's constraints and under each hand-off SDC, one corner a session |
 | `make liberty-ports` | worst setup, hold and clock to output of the Liberty views at each side's ports, against its budget at each grade (`liberty_ports_1100.txt`, `liberty_ports_1250.txt`) |
 | `make hold-report` | hold buffers of the final layout by the class of endpoint that they serve |
 | `make hold-compare` | every FF hold endpoint's slack in the flow against sign-off's timing of the same layout (`SIGNOFF_TIMING`), failing where the twenty worst differ by more than 1 ps |
-| `make eco-layout` | release 1.2: the patched copies, their synthesis, the netlist edit, the ECO and repair stages on release 1.1's final database, extraction, GDS and picture in `build/eco/pnr/` |
-| `make eco-handoff` | release 1.2's hand-off views from the ECO's database, in `build/eco/handoff/` |
-| `make eco-checks` | the project's own checks on the ECO (release shapes, scan shift with the ECO's chains, four-state reset and lookup trace on the patched RTL, SLVT, floorplan) |
-| `make eco-equiv` | the equivalence checker on the ECO's routed netlist against the patched RTL |
-| `make signoff` | the tool check, release 1.1's layout and the ECO with its hand-off, the whole sign-off command on both configurations, then the project's own checks on both layouts |
+| `make slack-profile` | setup slack at SS by unit, with each unit's worst path, on one stage (`PROFILE_STAGE`, 6_final by default) |
+| `make equiv` | the equivalence checker on a netlist (`EQUIV_NETLIST`) against the RTL |
+| `make grade-design` | writes the 1.25 GHz grade's design file and fails unless it equals `design_1250.json` |
+| `make signoff` | the tool check, the layout and its hand-off, the whole sign-off command at each speed grade (`signoff/orford_txg.toml` at 1.1 GHz, `signoff/orford_txg_1250.toml` at 1.25 GHz), then the project's own checks |
 | `make check-tools` | fails naming each program, Python module or kit folder that `make signoff` needs and lacks |
 | `make ci` | the test command that CI runs (`.ci/run`) |
 | `make model` | the reference model's checks and the two protocol models with their planted faults |
 | `make unit-trial` | one AES unit synthesized and placed with each S-box form |
 
-`make ci` runs sign-off's lock, design, bench, coverage and mutant checks on
-release 1.1's RTL and bench and on the ECO's patched copies, the reference model against published vectors, the four-state reset check,
+`make ci` runs sign-off's lock, design, bench, coverage and mutant checks once
+on the RTL and bench, the reference model against published vectors, the four-state reset check,
 the lookup trace, synthesis and the release check, the flow through
 placement with a gate on its log, the floorplan and SLVT checks, an
 equivalence check of the placed netlist against the RTL, and sign-off's
-early run on the placed design.
+early run on the placed design at each speed grade.
 
 The project's own checks, each seen to fail once on a bad input:
 
@@ -219,8 +208,8 @@ The project's own checks, each seen to fail once on a bad input:
 | `make hold-compare` | sign-off's timing of release 1.0 set against the layout of run 26 |
 | `scripts/liberty_ports.py` (`make liberty-ports`) | a Liberty view whose `out_tready` has no arc; one grade's hand-off SDC against the other grade's limits |
 | `make check-tools` | a path without `rumur` |
-| the netlist edit against the committed `eco/netlist_edit.tcl` (in `make eco-edit`) | no committed copy, and one that differs |
-| the macro models' check that an SRAM clocks only with its chip enable (bench patch) | a copy of the patched RTL with one SRAM's clock gate test enable tied high (`runs/functional_eco.rst`) |
+| `make grade-design` (`design_1250.json` against its generator) | a copy with `clk` left at 909 ps |
+| the macro models' check that an SRAM clocks only with its chip enable (in the bench) | a copy of the RTL with one SRAM's clock gate test enable tied high (`runs/functional_eco.rst`) |
 | clock to output of the Liberty views against the flow's derated timing (in `make views`) | the views without the derate scaled in |
 
 ## Layout of the repository
@@ -230,10 +219,10 @@ The project's own checks, each seen to fail once on a bad input:
 | `rtl/` | the RTL, one module a file |
 | `tb/` | the top-level testbench and the macro and clock gate models |
 | `model/` | the reference model and the protocol models |
-| `doc/` | specification, interface, microarchitecture, integration notes, bank map, design review |
-| `eco/` | release 1.2's functional ECO: the RTL and testbench patches, the ECO's design file and the generated netlist edit |
-| `flow/` | constraints and the layout stages |
-| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, microarchitecture, integration notes, bank map, design review, the 1.25 GHz plan, release notes |
+| `flow/` | constraints (common, and one file a speed grade) and the layout stages |
+| `design.json`, `design_1250.json` | the design file of each grade; the second is written by `scripts/grade_design.py` |
+| `signoff/` | sign-off configuration of each grade and the locked limits |
 | `scripts/`, `tests/` | the project's own checks and their test inputs |
 | `runs/` | the run table, run records, sign-off excerpts and the layout picture |
 | `tools/` | everything that names a particular tool |
