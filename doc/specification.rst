@@ -496,7 +496,8 @@ installed tools. Which tool runs each stage is listed in tools/.
 
 1. The memory release is built from the installed kit under build/, without
    the withdrawn 256x128 shape.
-2. Synthesis maps the RTL flat onto LVT and SLVT cells at SS, keeps the
+2. Synthesis maps the RTL flat onto LVT and SLVT cells at SS, under the
+   1.25 GHz grade's constraints, since every path is tighter there, keeps the
    instantiated clock gates and keeps registers that hold equal or constant
    values, so that equivalence and the RTL checks can follow them. A script
    (``scripts/memory_release.py``) checks that the netlist instantiates only
@@ -520,12 +521,14 @@ installed tools. Which tool runs each stage is listed in tools/.
    written, with the GDS merged with the kit's cell layouts, and a picture of
    the layout is drawn.
 
-Every stage saves its database, and the next one starts from it. CI runs the
+Every stage saves its database, and the next one starts from it. The layout
+stages time against the 1.25 GHz grade too. CI runs the
 testbench and the flow through global placement, proves that netlist
-equivalent to the RTL, runs the sign-off command's early checks and a script
+equivalent to the RTL, runs the sign-off command's early checks at both
+grades and a script
 that holds the placed design to this floorplan (utilization, keep-out, pin
 sides, macro orientation, chains and routing layers). ``make signoff``
-rebuilds every stage and runs the full sign-off.
+rebuilds every stage and runs the full sign-off at both grades.
 
 Verification
 ------------

@@ -340,11 +340,44 @@ line for each of the six west, east and north maximum delays in each mode,
 and so did the reverse. In both cases the other grade's
 table was still written, and the target failed.
 
+Release 1.3 views
+-----------------
+
+The same targets on run 34, the layout of release 1.3, closed at 800 ps.
+``make handoff`` passed with its three broken copies failing, and ``make
+handoff-timing`` gave, in ps (flow's SDC against the hand-off SDC, worst setup
+and hold):
+
+========= ======= ================ ================ ============== ==============
+Grade     Mode    Setup SS, flow   Setup SS,        Hold FF, flow  Hold FF,
+                                   hand-off                        hand-off
+========= ======= ================ ================ ============== ==============
+1.1 GHz   func    +83.297          +83.488          +5.774         +6.021
+1.1 GHz   shift   +5672.570        +5672.808        +5.774         +6.021
+1.25 GHz  func    +34.173          +34.173          +5.774         +6.021
+1.25 GHz  shift   +5672.570        +5672.808        +5.774         +6.021
+========= ======= ================ ================ ============== ==============
+
+Sign-off's ``sdc``, ``constrained``, ``exceptions``, ``clocks``, ``slack``
+and ``corners`` groups were also run on run 34 with each grade's hand-off SDC
+in place of the flow's (``-D func_sdc=build/handoff/orford_txg_1250_func.sdc
+-D shift_sdc=build/handoff/orford_txg_1250_shift.sdc`` in the 1.25 GHz
+configuration, and the 1100 files in the 1.1 GHz one). All six groups
+passed in both (``SIGNOFF PARTIAL ... 6 passed``), with +83.5 ps of setup at
+1.1 GHz, +34.5 ps at 1.25 GHz and +6.0 ps of hold, against +83.3, +34.3 and
++6.0 ps under the flow's SDC.
+
+``make liberty-ports`` passed at both grades. Its table is in *Integration
+notes for orford_txg*. The least ``func`` margins at 1.25 GHz are +59.2 ps of
+input setup on ``fil_rsp_valid`` and +90.9 ps of latest output on
+``fil_req_data[75]``, and the least hold of a core port is +17.4 ps on
+``dsc_data[0]`` at FF.
+
 Not run
 -------
 
 The LEF was not tried in a chip-level floorplan,
 and the abstract carries no antenna figures. The Liberty was not checked
 against flat timing of a top level. The ``shift`` views and the LEF were
-not written from the 1100 SDC for comparison, and sign-off's timing groups
-were not run under the per-grade hand-off SDC files.
+not written from the 1100 SDC for comparison. Sign-off's timing groups under
+the per-grade hand-off SDC files were run on release 1.3's layout only.

@@ -27,10 +27,14 @@ queued lookup register in the walker, without which the workload ran at
 `doc/speed_grade.rst`, and its runs are recorded in `runs/closure_800.rst`.
 The layout is run 34 in `runs/runs.rst`.
 
-The figures in the table come from sign-off of run 34 in the working build
-(`SIGNOFF PASS orford_txg: 29 passed` and `SIGNOFF PASS orford_txg_1250: 29
-passed`, recorded in `runs/signoff.csv`) unless they name another source. The
-release run on a clean checkout is recorded with the release notes.
+The release commit is `ea38c80`. `make signoff` on a clean checkout of it
+built the layout (final DEF identical to run 34's) and its hand-off, gave
+`SIGNOFF PASS orford_txg: 30 passed` and `SIGNOFF PASS orford_txg_1250: 30
+passed`, ran every own check, and ended with exit 0 in 22 min 1 s. `signoff
+run --release` on the same checkout gave `SIGNOFF PASS orford_txg: 30 passed`
+(8 min 56 s) and `SIGNOFF PASS orford_txg_1250: 30 passed` (8 min 20 s).
+Every figure in the table comes from sign-off in that run
+(`runs/signoff_release_ea38c80.txt`) unless it names another source.
 
 Earlier releases build from their own commits: `git checkout 7abb2cb && make
 signoff` rebuilds release 1.2 (release 1.1's layout with the functional ECO,
@@ -135,8 +139,8 @@ are weaknesses of the design and its checks:
   the check ran only on the small macros there; both configurations now name
   the bench's model.
 - The LEF and Liberty views were checked for ports and their port timing,
-  and sign-off's timing groups were run under the hand-off SDC on release
-  1.2's layout, but the views were not tried at a chip top.
+  and sign-off's timing groups pass on run 34 under each grade's hand-off SDC
+  (`runs/handoff_views.rst`), but the views were not tried at a chip top.
 - ASAP7 has no sign-off DRC deck beyond the flow's. Sign-off's drc check runs
   that deck and counts the markers that stock blocks also show separately.
   Its LVS traces metal to pins and extracts no device.
