@@ -6,8 +6,6 @@ PYTHON ?= python3
 BUILD := build
 SIGNOFF_CONFIG := signoff/orford_txg.toml
 SIGNOFF_CONFIG_1250 := signoff/orford_txg_1250.toml
-SIGNOFF_CONFIG_METAL := signoff/orford_txg_metal.toml
-SIGNOFF_CONFIG_1250_METAL := signoff/orford_txg_1250_metal.toml
 
 # Speed grades: each has one SDC, which sets its core clock and port budgets and reads the common
 # constraints. The layout is synthesized and closed at the faster grade, and signed off at both.
@@ -86,7 +84,7 @@ check-tools:
 # Whole sign-off from a clean checkout: the layout and its hand-off views, the sign-off command at
 # each speed grade on the same layout, then the project's own checks of what the command doesn't
 # measure. .WAIT keeps the tool check first under -j.
-signoff: check-tools .WAIT grade-design metal-grade-design metal-src layout handoff
+signoff: check-tools .WAIT grade-design layout handoff
 	signoff run $(SIGNOFF_CONFIG) > $(BUILD)/signoff.log 2>&1 || true
 	grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(BUILD)/signoff.log
 	signoff run $(SIGNOFF_CONFIG_1250) > $(BUILD)/signoff_1250.log 2>&1 || true
@@ -95,15 +93,8 @@ signoff: check-tools .WAIT grade-design metal-grade-design metal-src layout hand
 	$(PYTHON) scripts/check_vt.py $(BUILD)/pnr/orford_txg_logic.v
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/pnr/6_final.def --floorplan $(BUILD)/pnr/1_floorplan.def --release $(BUILD)/release
 	$(MAKE) -C model murphi
-	$(MAKE) revision-checks
-	signoff run $(SIGNOFF_CONFIG_METAL) > $(BUILD)/signoff_metal.log 2>&1 || true
-	grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(BUILD)/signoff_metal.log
-	signoff run $(SIGNOFF_CONFIG_1250_METAL) > $(BUILD)/signoff_1250_metal.log 2>&1 || true
-	grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(BUILD)/signoff_1250_metal.log
 	grep -qE "^SIGNOFF (PASS|OPEN)" $(BUILD)/signoff.log
 	grep -qE "^SIGNOFF (PASS|OPEN)" $(BUILD)/signoff_1250.log
-	grep -qE "^SIGNOFF (PASS|OPEN)" $(BUILD)/signoff_metal.log
-	grep -qE "^SIGNOFF (PASS|OPEN)" $(BUILD)/signoff_1250_metal.log
 
 clean:
 	rm -rf $(BUILD)/*
@@ -160,7 +151,6 @@ ci:
 	$(call SIGNOFF_GATE,$(BUILD)/signoff_ci.log)
 	$(MAKE) -C model reference
 	$(MAKE) grade-design
-	$(MAKE) ci-revision
 	$(MAKE) xcheck trace
 	$(MAKE) synth check-release
 	$(MAKE) place
@@ -181,12 +171,12 @@ ci:
 # Hand-off views for chip integration
 include flow/handoff.mk
 
-# Release 1.5, the metal-only revision
+# Metal-only revisions of the layout
 include flow/revision.mk
 include flow/metal_map.mk
 
-# Release 1.5: the metal edit on the base's final layout, routed on M1 to M4, its picture and its
-# hand-off views; the LEF must equal the base's
+# A metal-only revision: the edit on the base's final layout, routed on M1 to M4, its picture and
+# its hand-off views; the LEF must equal the base's
 METAL_EDIT := $(BUILD)/metal/metal_edit.tcl
 include flow/metal_eco.mk
 
@@ -201,14 +191,13 @@ $(METAL_PNR)/orford_txg.png: flow/picture.tcl $(METAL_PNR)/6_final.odb
 		RELEASE_DIR=$(BUILD)/release openroad -gui -no_init flow/picture.tcl > $(METAL_PNR)/picture.log 2>&1
 
 # The project's own checks on the revision: memory shapes, scan shift through every chain (the
-# chains are the base's), four-state reset and lookup trace on the patched RTL, SLVT share,
-# floorplan, and the spares, of which the used ones are listed
-revision-checks: revision $(METAL_SRC)/tb.applied
+# chains are the base's), four-state reset on the patched RTL, SLVT share, floorplan, and the
+# spares, of which the used ones are listed
+revision-checks: revision $(METAL_SRC)/rtl.applied
 	$(PYTHON) scripts/memory_release.py check $(BUILD)/release $(METAL_DIR)/synth/orford_txg.v
 	$(PYTHON) scripts/memory_release.py check $(BUILD)/release $(METAL_PNR)/orford_txg_logic.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_PNR)/orford_txg_logic.v SCAN_DIR=$(METAL_DIR)/scan
 	$(MAKE) xcheck XCHECK_RTL=$(METAL_DIR)/rtl.f XCHECK_DIR=$(METAL_DIR)/xcheck
-	DESIGN_JSON=metal/design.json TB_DIR=$(METAL_DIR)/src/tb TRACE_DIR=$(METAL_DIR)/lookup_trace scripts/lookup_trace.sh
 	$(PYTHON) scripts/check_vt.py $(METAL_PNR)/orford_txg_logic.v
 	$(PYTHON) scripts/check_floorplan.py $(METAL_PNR)/6_final.def --floorplan $(PNR_DIR)/1_floorplan.def \
 		--release $(BUILD)/release

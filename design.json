@@ -66,7 +66,9 @@
       "+test=errors",
       "+test=resets",
       "+test=flush",
-      "+test=limit"
+      "+test=limit",
+      "+test=refill",
+      "+test=fill_errors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -197,7 +197,15 @@ marks with ``fil_rsp_err``, or an exhausted flow can come back with bit 34
 clear and reuse a nonce. Software tells the releases apart by the ID
 register (see Control and status registers). The requirement holds for every
 slice whose ID reads 0x4f540001. From release 1.5 (ID 0x4f540002 and later)
-a failed fill sets bit 34 itself, and the requirement is dropped. The store
+a failed fill sets bit 34 itself, and the requirement is dropped.
+
+Release 1.6 has release 1.5's function in its RTL, laid out on two outlines:
+``orford_txg`` on the specification's outline and ``orford_txg_compact`` on a
+smaller one. Parts of both read 0x4f540002, as release 1.5 parts do. Software
+may rely on everything that 0x4f540002 gives, and on nothing that tells the
+outlines or the releases 1.5 and 1.6 apart: the register map, the formats,
+the fill-error behaviour and the throughput are the same on all of them, and
+only the physical views (see the integration notes) differ. The store
 need not return anything in particular on an errored beat, but a record that
 is open across such a fill may then lose its framing, as *Specification of
 orford_txg*, Failed fills, describes.
@@ -265,8 +273,8 @@ addresses are word indexes.
 ======= ============ ====== ==================================================
 Address Name         Access Meaning
 ======= ============ ====== ==================================================
-0x00    ID           RO     0x4f540001 up to release 1.4, 0x4f540002 from
-                            release 1.5
+0x00    ID           RO     0x4f540001 up to release 1.4, 0x4f540002 in
+                            releases 1.5 and 1.6 (both outlines)
 0x01    CONTROL      RW     [0] enable descriptors, [1] flush (write 1 to start, reads 0),
                             [2] invalidate during the flush
 0x02    STATUS       RO     [0] flush busy, [1] tag sweep busy

@@ -1,4 +1,4 @@
-# Release 1.5: metal-only change on the base layout's spare cells. The patched RTL's synthesis is
+# Metal-only change on the base layout's spare cells. The patched RTL's synthesis is
 # $(METAL_DIR)/synth/orford_txg.v, and the base layout is $(PNR_DIR).
 
 METAL_DIR ?= $(BUILD)/metal
@@ -21,15 +21,16 @@ define metal_map
 		--out $(3) --summary $(2)/metal_edit.txt $(if $(filter 1,$(METAL_ALLOW_UPPER)),--allow-upper)
 endef
 
-# The metal edit on the base; it must equal the committed copy, which is there to be read. The
-# derivation of release 1.5 before rectification at the existing driver (tests/cases/metal_upper_edit.json)
-# rewired the macro pin itself and touched four nets above M4 on base 35, so its mapping must fail.
+# The metal edit on the base. A released revision commits its edit, to be read, and names it in
+# METAL_EDIT_COMMITTED; the derived edit must then equal it. The derivation of release 1.5 before
+# rectification at the existing driver (tests/cases/metal_upper_edit.json) rewired the macro pin
+# itself and touched four nets above M4 on base 35, so its mapping must fail.
 .PHONY: metal-edit
 metal-edit: $(METAL_DIR)/metal_edit.tcl
 $(METAL_DIR)/metal_edit.tcl: $(METAL_SCRIPTS) $(METAL_DIR)/synth/orford_txg.v $(PNR_DIR)/6_final.def \
 		$(PNR_DIR)/orford_txg_logic.v $(BUILD)/release/shapes.txt tests/cases/metal_upper_edit.json
 	$(call metal_map,$(PNR_DIR),$(METAL_DIR),$@.new)
-	cmp $@.new metal/metal_edit.tcl || (echo "the metal edit differs from metal/metal_edit.tcl"; exit 1)
+	$(if $(METAL_EDIT_COMMITTED),cmp $@.new $(METAL_EDIT_COMMITTED) || (echo "the metal edit differs from $(METAL_EDIT_COMMITTED)"; exit 1))
 	! $(PYTHON) scripts/spare_map.py --data tests/cases/metal_upper_edit.json --def $(PNR_DIR)/6_final.def \
 		--netlist $(PNR_DIR)/orford_txg_logic.v --liberty $(METAL_LIBERTY) --lef "$(BUILD)/release/lef/*.lef" \
 		--out $(METAL_DIR)/upper_edit.tcl --summary $(METAL_DIR)/upper_edit.txt

@@ -1,34 +1,32 @@
-# Release 1.5: the metal-only revision of release 1.4's layout. The RTL and testbench stay as
-# released; their changes are patches in metal/, applied here to copies.
+# Metal-only revisions of the released layout. A revision's RTL change is a patch, applied here to
+# a copy of rtl/; the copy is synthesized as the base was, the edit is derived from both syntheses
+# onto the base's spare cells (flow/metal_map.mk), and only the nets it touches are routed again, on
+# M4 and below (flow/metal_eco.mk).
+#
+# Release 1.5's change is in rtl/ since release 1.6. Until the next revision, the patch is
+# tests/metal_trial.patch, which takes the RTL back to release 1.4 (bank 9 bit 34 on a failed fill,
+# and the ID value), so that the stage is tried on every new base.
 
 METAL_DIR := $(BUILD)/metal
 METAL_SRC := $(METAL_DIR)/src
+METAL_PATCH ?= tests/metal_trial.patch
 
-.PHONY: metal-src metal-synth metal-grade-design metal-bench-base ci-revision dma-sweep
+.PHONY: metal-src metal-synth metal-bench-base dma-sweep
 
-# Patched copies of the RTL and of the testbench, each from its own patch, so that a change of the
-# bench does not redo the synthesis
-metal-src: $(METAL_SRC)/rtl.applied $(METAL_SRC)/tb.applied
+metal-src: $(METAL_SRC)/rtl.applied
 
-define metal_patch
-	rm -rf $(METAL_SRC)/$(1) $@
+$(METAL_SRC)/rtl.applied: $(METAL_PATCH) $(wildcard rtl/*.v)
+	rm -rf $(METAL_SRC)/rtl $@
 	mkdir -p $(METAL_SRC)
-	cp -r $(1) $(METAL_SRC)/
-	cd $(METAL_SRC) && patch -s -p1 --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/metal/$(1).patch
+	cp -r rtl $(METAL_SRC)/
+	cd $(METAL_SRC) && patch -s -p1 --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$(METAL_PATCH)
 	touch $@
-endef
-
-$(METAL_SRC)/rtl.applied: metal/rtl.patch $(wildcard rtl/*.v)
-	$(call metal_patch,rtl)
-
-$(METAL_SRC)/tb.applied: metal/tb.patch $(wildcard tb/*.sv tb/*.svh tb/models/*.v)
-	$(call metal_patch,tb)
 
 # Synthesis of the patched RTL with the base layout's script, constraints and options
 metal-synth: $(METAL_DIR)/synth/orford_txg.v
 
-$(METAL_DIR)/rtl.f: $(METAL_SRC)/rtl.applied metal/design.json scripts/design_files.py
-	$(PYTHON) scripts/design_files.py rtl metal/design.json > $@
+$(METAL_DIR)/rtl.f: $(METAL_SRC)/rtl.applied design.json scripts/design_files.py
+	$(PYTHON) scripts/design_files.py rtl design.json | sed 's#^rtl/#$(METAL_SRC)/rtl/#' > $@
 
 $(METAL_DIR)/synth/orford_txg.v: $(METAL_DIR)/rtl.f $(SDC_SOURCES) tools/synth.tcl tools/cell_libraries.tcl \
 		$(BUILD)/release/shapes.txt
@@ -36,48 +34,28 @@ $(METAL_DIR)/synth/orford_txg.v: $(METAL_DIR)/rtl.f $(SDC_SOURCES) tools/synth.t
 	$(SYNTH_RUN) tools/synth.tcl $(METAL_DIR)/synth $(METAL_DIR)/rtl.f $(THREADS) $(LAYOUT_SDC) \
 		> $(METAL_DIR)/synth/synth.log 2>&1 || (tail -30 $(METAL_DIR)/synth/synth.log; exit 1)
 
-# Design file of the revision at 1.25 GHz, checked against its generator as make grade-design does
-metal-grade-design: $(METAL_DIR)/design_1250.json
-
-$(METAL_DIR)/design_1250.json: metal/design.json metal/design_1250.json scripts/grade_design.py
-	mkdir -p $(METAL_DIR)
-	$(PYTHON) scripts/grade_design.py metal/design.json --period-ns 0.8 --out $@
-	cmp $@ metal/design_1250.json || (echo "metal/design_1250.json differs from scripts/grade_design.py's"; exit 1)
-	! cmp -s $@ metal/design.json
-
-# The revision's testbench on the released RTL, where both of its new runs must fail
+# The bench's cases of release 1.5's fill errors on the trial patch's RTL, which is release 1.4's:
+# both must fail there
 METAL_NEW_TESTS := refill fill_errors
 METAL_BASE_DIR := $(METAL_DIR)/bench_base
 
-metal-bench-base: $(METAL_SRC)/tb.applied $(RTL_FILES)
+metal-bench-base: $(METAL_SRC)/rtl.applied $(METAL_DIR)/rtl.f
 	mkdir -p $(METAL_BASE_DIR)
-	printf "%s\n" $(abspath $(RTL_FILES)) $(abspath $(wildcard $(METAL_SRC)/tb/models/*.v)) \
-		$(abspath $(METAL_SRC)/tb/orford_txg_tb.sv) > $(METAL_BASE_DIR)/files.f
+	sed 's#^#$(CURDIR)/#' $(METAL_DIR)/rtl.f > $(METAL_BASE_DIR)/files.f
+	printf "%s\n" $(abspath $(wildcard tb/models/*.v)) $(abspath tb/orford_txg_tb.sv) >> $(METAL_BASE_DIR)/files.f
 	@status=0; \
 	for test in $(METAL_NEW_TESTS); do \
 		log=$(METAL_BASE_DIR)/$$test.log; \
-		(cd $(METAL_BASE_DIR) && $(SIM_RUN) -f files.f -I $(abspath $(METAL_SRC)/tb) --top orford_txg_tb \
+		(cd $(METAL_BASE_DIR) && $(SIM_RUN) -f files.f -I $(abspath tb) --top orford_txg_tb \
 			+test=$$test) > $$log 2>&1; \
-		echo "+test=$$test on the released RTL:"; \
+		echo "+test=$$test on $(METAL_PATCH)'s RTL:"; \
 		grep -E "^(fill error on beat|errored write-back answer|checks failed|BENCH)" $$log; \
-		grep -q "^BENCH FAIL" $$log || { echo "+test=$$test does not fail on the released RTL"; status=1; }; \
+		grep -q "^BENCH FAIL" $$log || { echo "+test=$$test does not fail on $(METAL_PATCH)'s RTL"; status=1; }; \
 	done; \
 	exit $$status
 
-# Sign-off's source checks of the revision at both grades, gated as in make ci
-METAL_CONFIG := signoff/orford_txg_metal.toml
-METAL_CONFIG_1250 := signoff/orford_txg_1250_metal.toml
-
-ci-revision: metal-src metal-grade-design
-	signoff run $(METAL_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_metal_ci \
-		> $(BUILD)/signoff_metal_ci.log 2>&1 || true
-	$(call SIGNOFF_GATE,$(BUILD)/signoff_metal_ci.log)
-	signoff run $(METAL_CONFIG_1250) --only lock,design,bench --out $(BUILD)/signoff_1250_metal_ci \
-		> $(BUILD)/signoff_1250_metal_ci.log 2>&1 || true
-	$(call SIGNOFF_GATE,$(BUILD)/signoff_1250_metal_ci.log)
-
-# Workload at several DMA latencies, at both grades, on the released RTL and a copy of the
-# testbench that takes the latency in cycles from +dma_latency. Every figure must meet the goal.
+# Workload at several DMA latencies, at both grades, on the RTL and a copy of the testbench that
+# takes the latency in cycles from +dma_latency. Every figure must meet the goal.
 SWEEP_DIR := $(BUILD)/dma_sweep
 SWEEP_LATENCIES ?= 400 800 1100 1250 1400 1600
 SWEEP_PERIODS ?= 0.909 0.8

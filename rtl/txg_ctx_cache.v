@@ -55,6 +55,7 @@ module txg_ctx_cache (
   localparam BANKS = 14;
 
   localparam COUNTS_FAILED = 33;
+  localparam COUNTS_EXHAUSTED = 34;
 
   localparam [1:0] OPCODE_FILL = 2'd1;
   localparam [1:0] OPCODE_WRITEBACK = 2'd2;
@@ -372,8 +373,11 @@ module txg_ctx_cache (
   assign beat_select = 7'd1 << beat;
 
   // The fill holds bank 9 back and writes it with the last beat, because an
-  // error on any beat must still set its failed bit.
-  assign counts_fill = counts_hold | (fill_error_any ? (64'd1 << COUNTS_FAILED) : 64'd0);
+  // error on any beat must still set its failed and exhausted bits. An errored
+  // beat may carry a stale sequence number, so the flow sends no ciphertext
+  // again until software writes a new context.
+  assign counts_fill = counts_hold
+                     | (fill_error_any ? ((64'd1 << COUNTS_FAILED) | (64'd1 << COUNTS_EXHAUSTED)) : 64'd0);
 
   genvar b;
   generate

@@ -27,7 +27,7 @@ module txg_ring_regs (
   input  wire        record_count
 );
 
-  localparam [31:0] ID_VALUE = 32'h4f540001;
+  localparam [31:0] ID_VALUE = 32'h4f540002;
 
   localparam [2:0] ADDR_ID          = 3'd0;
   localparam [2:0] ADDR_CONTROL     = 3'd1;

@@ -915,7 +915,7 @@ module orford_txg_tb;
     board.traffic_step();
     board.send_fragment(6, 40, 0, 0);
 
-    // flow 7 fails by a fill error before its record at 2^64 - 1
+    // flow 7 is exhausted by a fill error before its record at 2^64 - 1, which is then zeroed
     board.set_fill_error(7);
     board.send_fragment(7, 45, 1, 45);
     board.send_fragment(7, 20, 1, 60);
@@ -955,6 +955,160 @@ module orford_txg_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Failed fills: an error on any beat of a fill leaves the flow exhausted
+
+  // An exhausted flow is refilled with an error on the beat of banks 8 and 9, which carries zeros.
+  // It must stay exhausted rather than come back failed at sequence number 0.
+  task automatic run_refill();
+    int set;
+    int fills_before;
+
+    board.dma_latency = 20;
+    board.fil_latency = 12;
+    board.out_ready_percent = 90;
+    set = board.random_range(0, 63);
+    board.new_flow_at(0, flow_on_set(set), 1, LAST_SEQUENCE);
+    board.new_flow(1, flow_on_set(set), 0);
+    board.new_flow(2, flow_on_set(set ^ 1), 1);
+    board.traffic_flows = '{1, 2};
+    board.traffic_min_fragment = 16;
+    board.traffic_max_fragment = 120;
+    board.traffic_min_record = 40;
+    board.traffic_max_record = 300;
+
+    // the record at 2^64 - 1, committed exhausted by a flush with invalidate
+    board.send_fragment(0, 60, 1, 100);
+    board.traffic_step();
+    board.send_fragment(0, 40, 0, 0);
+    board.traffic_step();
+    models.wait_idle(4000, "record at 2^64 - 1");
+    flush(32'h7);
+    expect_stored(0, 1, "flush after the record at 2^64 - 1");
+
+    // the failed refill, then a record in two fragments and one in one
+    fills_before = board.fills_of(0);
+    board.set_fill_error(0, 4, 1);
+    board.send_fragment(0, 50, 1, 90);
+    board.traffic_step();
+    board.send_fragment(0, 40, 0, 0);
+    board.send_fragment(0, 33, 1, 33);
+    board.traffic_step();
+    models.wait_idle(4000, "records after the failed refill");
+    expect_refill(0, fills_before, "records after the failed refill");
+    flush(32'h7);
+    expect_stored(0, 1, "flush after the failed refill");
+
+    // a clean fill of that state keeps the flow exhausted
+    board.send_fragment(0, 70, 1, 70);
+    board.traffic_step();
+    models.wait_idle(4000, "record after a clean refill");
+    flush(32'h7);
+    expect_stored(0, 1, "flush after a clean refill");
+
+    // a new context sends normally again
+    board.rekey_flow(0);
+    board.send_record(0, 200, 16, 90);
+    board.traffic_step();
+    board.close_records();
+    models.wait_idle(4000, "records after the rekey");
+    flush(32'h3);
+    expect_stored(0, 0, "flush after the rekey");
+  endtask
+
+  // Flow b takes a fill error on beat b. On even beats the flow is between records and the beat
+  // carries zeros; on odd beats a record is open across the fill and the beat carries the store's
+  // data. Flow 10 then takes errors on two beats of one fill, which count once in READ_ERRORS, and
+  // flow 15's fill waits behind an errored write-back answer, which fails nothing. Flows 7 and 8 run
+  // beside them, and flow 9's payload read error leaves it failed only.
+  task automatic run_fill_errors();
+    int set;
+
+    board.dma_latency = 20;
+    board.fil_latency = 12;
+    board.out_ready_percent = 90;
+    for (int f = 0; f < 7; f++)
+      board.new_flow(f, flow_on_set(board.random_range(0, 63)), f % 2);
+    new_flows(7, 3, 1);
+    board.traffic_flows = '{7, 8};
+    board.traffic_min_fragment = 16;
+    board.traffic_max_fragment = 200;
+    board.traffic_min_record = 40;
+    board.traffic_max_record = 400;
+
+    for (int beat = 0; beat < 7; beat++) begin
+      // a record sent normally, then a flush with invalidate so that the next lookup fills
+      board.send_fragment(beat, 40, 1, 40);
+      board.traffic_step();
+      if (beat % 2 == 1)
+        board.send_fragment(beat, 30, 1, 100);
+      models.wait_idle(4000, $sformatf("flow %0d before its failed fill", beat));
+      flush(32'h7);
+
+      board.set_fill_error(beat, beat, beat % 2 == 0);
+      if (beat % 2 == 1) begin
+        board.send_fragment(beat, 40, 0, 0);
+        board.traffic_step();
+        board.send_fragment(beat, 30, 0, 0);
+      end else begin
+        board.send_fragment(beat, 50, 1, 80);
+        board.traffic_step();
+        board.send_fragment(beat, 30, 0, 0);
+      end
+      board.send_fragment(beat, 20, 1, 20);
+      board.traffic_step();
+      models.wait_idle(4000, $sformatf("flow %0d after a fill error on beat %0d", beat, beat));
+      flush(32'h3);
+      expect_stored(beat, 1, $sformatf("flush after a fill error on beat %0d", beat));
+      $display("fill error on beat %0d: %0d failed checks so far", beat, board.errors);
+    end
+
+    // errors on the first and last beats of one fill, with a record open across it
+    board.new_flow(10, flow_on_set(board.random_range(0, 63)), 1);
+    board.send_fragment(10, 40, 1, 40);
+    board.send_fragment(10, 30, 1, 90);
+    models.wait_idle(4000, "flow 10 before its failed fill");
+    flush(32'h7);
+    board.set_fill_error(10, 0, 0, 6);
+    board.send_fragment(10, 60, 0, 0);
+    board.traffic_step();
+    board.send_fragment(10, 25, 1, 25);
+    models.wait_idle(4000, "flow 10 after fill errors on beats 0 and 6");
+    models.ring_expect(REG_READ_ERRORS, board.exp_read_errors, "READ_ERRORS after a fill with two errored beats");
+    flush(32'h3);
+    expect_stored(10, 1, "flush after fill errors on beats 0 and 6");
+    $display("fill error on beats 0 and 6: %0d failed checks so far", board.errors);
+
+    // an errored write-back answer while the next fill waits, on a set full of dirty flows
+    set = board.random_range(0, 63);
+    for (int f = 11; f < 16; f++)
+      board.new_flow(f, flow_on_set(set), f % 2);
+    flush(32'h7);
+    for (int f = 11; f < 15; f++) begin
+      board.send_fragment(f, 50, 1, 50);
+      board.set_answer_error(f);
+    end
+    models.wait_idle(4000, "flows 11 to 14 on one set");
+    board.send_fragment(15, 70, 1, 70);
+    board.traffic_step();
+    models.wait_idle(4000, "flow 15 after an errored write-back answer");
+    models.ring_expect(REG_READ_ERRORS, board.exp_read_errors, "READ_ERRORS after an errored write-back answer");
+    flush(32'h3);
+    expect_stored(15, 0, "flush after an errored write-back answer");
+    $display("errored write-back answer: %0d failed checks so far", board.errors);
+
+    // a payload read error still leaves the flow failed and encrypting
+    board.send_fragment(9, 40, 1, 100);
+    board.traffic_step();
+    board.send_fragment(9, 60, 0, 0, 1);
+    board.send_fragment(9, 48, 1, 48);
+    board.traffic_step();
+    board.close_records();
+    models.wait_idle(4000, "payload read error");
+    flush(32'h3);
+    expect_stored(9, 0, "flush after the payload read error");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
 
   initial begin
@@ -971,6 +1125,8 @@ module orford_txg_tb;
       "resets": run_resets();
       "flush": run_flush();
       "limit": run_limit();
+      "refill": run_refill();
+      "fill_errors": run_fill_errors();
       default: board.fail($sformatf("unknown test %s", models.test_name));
     endcase
     finish_checks(20000);

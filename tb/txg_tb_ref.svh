@@ -15,7 +15,7 @@ package txg_tb_ref;
   localparam int STATUS_REFUSED = 1;
   localparam int STATUS_BAD_ADDRESS = 2;
 
-  localparam logic [31:0] ID_VALUE = 32'h4f540001;
+  localparam logic [31:0] ID_VALUE = 32'h4f540002;
 
   localparam int FLOWS = 80;
 
@@ -321,6 +321,10 @@ package txg_tb_ref;
     // Context store
     logic [895:0] store_entry [logic [31:0]];
     bit           store_fill_error [logic [31:0]];
+    logic [6:0]   store_fill_beats [logic [31:0]];
+    bit           store_fill_zero [logic [31:0]];
+    bit           store_fill_counted;
+    bit           store_answer_error [logic [31:0]];
     int           store_beats_left;
     logic [31:0]  store_wb_flow;
     logic [383:0] store_wb_data;
@@ -411,6 +415,7 @@ package txg_tb_ref;
       store_wb_flow = '0;
       store_wb_data = '0;
       response_beat = 0;
+      store_fill_counted = 0;
       fil_presenting = 0;
       fil_data = '0;
       fil_error = 0;
@@ -683,10 +688,26 @@ package txg_tb_ref;
       return flow_fills.exists(flow_id[f]) ? flow_fills[flow_id[f]] : 0;
     endfunction
 
-    // The next fill of the flow returns an error beat, so the flow fails from its next fragment on
-    function void set_fill_error(int f);
+    // The next fill of the flow returns an error on one beat, or on two with other_beat, so the flow
+    // is failed and exhausted from its next fragment on (release 1.5; earlier releases left it failed
+    // only). With zero_data the errored beats carry zeros, which the slice keeps: on beat 4 the
+    // sequence number restarts at 0.
+    function void set_fill_error(int f, int beat = 3, bit zero_data = 0, int other_beat = -1);
       store_fill_error[flow_id[f]] = 1;
+      store_fill_beats[flow_id[f]] = 7'(1 << beat) | (other_beat >= 0 ? 7'(1 << other_beat) : 7'd0);
+      store_fill_zero[flow_id[f]] = zero_data;
       flow_failed[f] = 1;
+      flow_exhausted[f] = 1;
+      if (zero_data && store_fill_beats[flow_id[f]][4]) begin
+        if (flow_open[f])
+          fail($sformatf("bench: zero bank 9 for flow %0d with a record open", f));
+        flow_seq[f] = '0;
+      end
+    endfunction
+
+    // The store answers the flow's next write-back with fil_rsp_err, which must fail nothing
+    function void set_answer_error(int f);
+      store_answer_error[flow_id[f]] = 1;
     endfunction
 
     function void send_record(int f, int reclen, int min_fragment, int max_fragment, bit window = 0);
@@ -967,6 +988,7 @@ package txg_tb_ref;
       response_flow.delete();
       response_due.delete();
       response_beat = 0;
+      store_fill_counted = 0;
       fil_presenting = 0;
       fil_error = 0;
     endfunction
@@ -982,18 +1004,29 @@ package txg_tb_ref;
         if (response_kind[0] == 1) begin
           entry = store_entry[response_flow[0]];
           fil_data = entry[128 * response_beat +: 128];
-          fil_error = response_beat == 3 && store_fill_error[response_flow[0]];
+          fil_error = store_fill_error[response_flow[0]] && store_fill_beats[response_flow[0]][response_beat];
+          if (fil_error && store_fill_zero[response_flow[0]])
+            fil_data = '0;
         end else begin
           fil_data = {4{random_step(store_random)}};
+          fil_error = store_answer_error.exists(response_flow[0]);
         end
       end
 
       if (fil_presenting && ready === 1'b1) begin
         fil_fire_now = 1;
-        if (fil_error) begin
-          exp_read_errors++;
-          store_fill_error[response_flow[0]] = 0;
+        // A failed fill counts once in READ_ERRORS, however many of its beats erred. An errored
+        // write-back answer is not a read error.
+        if (fil_error && response_kind[0] == 1) begin
+          if (!store_fill_counted)
+            exp_read_errors++;
+          store_fill_counted = 1;
+          store_fill_beats[response_flow[0]] &= ~7'(1 << response_beat);
+          if (store_fill_beats[response_flow[0]] == 0)
+            store_fill_error[response_flow[0]] = 0;
         end
+        if (fil_error && response_kind[0] == 2)
+          store_answer_error.delete(response_flow[0]);
         if (response_kind[0] == 1) begin
           fill_beat_now = response_beat;
           response_beat++;
@@ -1003,6 +1036,7 @@ package txg_tb_ref;
           void'(response_flow.pop_front());
           void'(response_due.pop_front());
           response_beat = 0;
+          store_fill_counted = 0;
         end
       end
     endfunction

@@ -1,5 +1,4 @@
-# orford-txg, metal-only revision at 1.1 GHz: the specification's limits, and the base layers
-# of the base layout unchanged: the revision only reconnects cells that the base already holds
+# orford-txg, compact derivative: the specification's limits on a smaller outline
 kind = "block"
 kit = "asap7"
 cells = 100000                 # ceiling: twice the planned 50,000 placed cells
@@ -80,25 +79,8 @@ load_ff = 4.0
 figure = "bench_cycles_per_block"
 max = 7.0
 
-# Outline fixed at RTL freeze: die 240.57 x 160.38 um, 3:2, 52% starting utilization
+# Compact outline of the area-recovery derivative: a 3:2 rectangle of at most 32,600 um2,
+# 15.5% below the specification's 38,583 um2 (about 62% starting utilization)
 [[goal]]
 figure = "die_area_um2"
-min = 38500
-max = 38670
-
-# Metal-only revision: no cell of the base layout is added, removed, moved or resized
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+max = 32600

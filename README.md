@@ -21,7 +21,29 @@ The short yellow bars are the spare cell islands.
 
 ## Status
 
-Two releases share the release commit `f0a04ac`:
+The head is on its way to release 1.6, area recovery: release 1.5's
+function in the RTL, laid out on the specification's outline
+(`orford_txg`) and on a compact derivative of at most 32,600 um2
+(`orford_txg_compact`), each signed off at both grades. So far the head
+holds release 1.5's RTL change folded into `rtl/` (bank 9 bit 34 set with
+bit 33 on a failed fill; the ID reads 0x4f540002, as release 1.5 parts do,
+see the interface's register table) and release 1.5's testbench, and the
+release 1.5 configurations and patches are gone from it. Neither outline
+has yet been laid out from this RTL, so **the head has no signed-off
+layout**: `make signoff` builds and signs off the specification's outline
+from the folded RTL, and nothing of it has been run to the end. Open:
+
+- the plan of the compact outline and of the spare fixes of review rows 50
+  to 52, its review, both layouts, their sign-off and release 1.6;
+- the metal-only stage's tests on the new base: the stage's scripts are
+  kept, and its patch is now `tests/metal_trial.patch` (the RTL back to
+  release 1.4), but `make metal-edit`, `make metal` and `make
+  metal-map-test` have not run on a base built from this RTL.
+
+Every figure below is release 1.4's and 1.5's, from the release commit
+`f0a04ac`, which builds both: `git checkout f0a04ac && make signoff`.
+
+Release 1.4 and release 1.5 share the release commit `f0a04ac`:
 
 - **Release 1.4** (`doc/release_1.4.rst`) is release 1.3's function,
   netlist, constraints, outline and floorplan laid out again with spare cell
@@ -35,7 +57,7 @@ Two releases share the release commit `f0a04ac`:
   leaves the flow exhausted as well as failed (review row 30 closed in
   logic), and the ID register reads 0x4f540002. No cell is added, removed,
   moved or resized, and every mask from V4 up is unchanged. The RTL and bench
-  changes are patches in `metal/`, and the edit is derived and routed by make
+  changes were patches in `metal/` at `f0a04ac`, and the edit is derived and routed by make
   (`runs/metal_revision.rst`, `runs/metal_map.rst`, `runs/metal_bench.rst`).
 
 `make signoff` on a clean checkout of `f0a04ac`, with an empty `build/`,
@@ -61,7 +83,8 @@ signoff` rebuilds release 1.3 (`doc/release_1.3.rst`), `7abb2cb` release
 RTL freeze is declared at commit `8883631`, which set two round units
 (R = 2, `UNITS = 2`). Two changes came after it in `rtl/`, each with a review
 row: release 1.2's sequence number limit (row 37) and the walker's queued
-lookup (row 42). Release 1.5's change stays a patch. The outline is fixed
+lookup (row 42). Release 1.5's change was a patch there, and is in `rtl/`
+at the head. The outline is fixed
 from that commit's scan netlist at 52% starting utilization: die 240.57 x
 160.38 um (38,583 um2), core 234.09 x 156.06 um (3:2), in
 `flow/settings.tcl`, and every configuration's limits hold it as a goal on
@@ -106,7 +129,8 @@ checks and pictures, the synthesis and placement counts of rows 27 and 42,
 sign-off's power check for rows 28, 29, 43 and 52, the hand-off bank map,
 the scan shift through every chain, the slack profiles of rows 38 to 40 and
 44, `make grade-design` for row 41, `make liberty-ports` at both grades for
-row 46, and sign-off's frozen check and `make metal-edit` for row 47. Rows
+row 46, and sign-off's frozen check and `make metal-edit` for row 47 (on
+`f0a04ac`). Rows
 31 to 35 covered the functional ECO of release 1.2 and are kept with its
 commit.
 
@@ -227,7 +251,7 @@ whatever is missing of the following.
 | `cc`, `g++` | `apt-get install gcc g++` |
 | `timeout`, `python3` (3.11 or newer) | `apt-get install coreutils python3` |
 | `z3`, the solver that the metal edit's derivation calls | `apt-get install z3` |
-| `patch`, which applies release 1.5's patches | `apt-get install patch` |
+| `patch`, which applies a revision's RTL patch and the DMA sweep's bench patch | `apt-get install patch` |
 
 | Command | What it does |
 |---|---|
@@ -242,22 +266,21 @@ whatever is missing of the following.
 | `make equiv` | the equivalence checker on a netlist (`EQUIV_NETLIST`) against the RTL |
 | `make grade-design` | writes the 1.25 GHz grade's design file and fails unless it equals `design_1250.json` |
 | `make check-spares` | the spare islands of the final layout (`SPARES_DEF`) against the plan, and the two broken copies that must fail |
-| `make metal-src`, `make metal-synth` | release 1.5's patched RTL and bench under `build/metal/src`, and the patched RTL's synthesis |
-| `make metal-edit` | derives release 1.5's metal edit from both syntheses and the base layout, maps it onto spares, and compares it with `metal/metal_edit.tcl`; an edit that touches a net routed above M4 fails |
+| `make metal-src`, `make metal-synth` | a revision's patched RTL (`METAL_PATCH`, by default `tests/metal_trial.patch`, which takes the RTL back to release 1.4) under `build/metal/src`, and its synthesis |
+| `make metal-edit` | derives a revision's metal edit from both syntheses and the base layout and maps it onto spares; an edit that touches a net routed above M4 fails |
 | `make metal` | routes the edit on the base's final layout (`build/metal/pnr`), every other net held, and compares the result with the base |
-| `make revision` | `make metal`, its picture and its hand-off views in `build/metal/handoff`, whose LEF must equal the base's |
-| `make revision-checks` | the project's own checks on release 1.5 |
-| `make metal-drc` | the kit's deck on windows around the revision's touched nets, against the same windows of the base; not in `make signoff`, for its run time (58 min on release 1.5); it fails on release 1.5, see below |
+| `make revision` | `make metal`, its picture and its hand-off views, whose LEF must equal the base's |
+| `make revision-checks` | the project's own checks on a revision |
+| `make metal-drc` | the kit's deck on windows around the revision's touched nets, against the same windows of the base; not in `make signoff`, for its run time (58 min on release 1.5, where it failed, see below) |
 | `make dma-sweep` | the workload at DMA latencies up to 1,600 cycles at both grades, on a patched copy of the bench |
-| `make signoff` | the tool check, the layout and its hand-off, the whole sign-off command at each speed grade (`signoff/orford_txg.toml` at 1.1 GHz, `signoff/orford_txg_1250.toml` at 1.25 GHz), the project's own checks, then release 1.5: its layout, its own checks and sign-off at each grade (`signoff/orford_txg_metal.toml`, `signoff/orford_txg_1250_metal.toml`) |
+| `make signoff` | the tool check, the layout and its hand-off, the whole sign-off command at each speed grade (`signoff/orford_txg.toml` at 1.1 GHz, `signoff/orford_txg_1250.toml` at 1.25 GHz) and the project's own checks |
 | `make check-tools` | fails naming each program, Python module or kit folder that `make signoff` needs and lacks |
 | `make ci` | the test command that CI runs (`.ci/run`) |
 | `make model` | the reference model's checks and the two protocol models with their planted faults |
 | `make unit-trial` | one AES unit synthesized and placed with each S-box form |
 
 `make ci` runs sign-off's lock, design, bench, coverage and mutant checks once
-on the RTL and bench, the lock, design and bench checks of both release 1.5
-configurations on the patched copies, the reference model against published vectors, the four-state reset check,
+on the RTL and bench, the reference model against published vectors, the four-state reset check,
 the lookup trace, synthesis and the release check, the flow through
 placement with a gate on its log, the floorplan, spare and SLVT checks, an
 equivalence check of the placed netlist against the RTL, and sign-off's
@@ -286,8 +309,7 @@ The project's own checks, each seen to fail once on a bad input:
 | `make metal-edit` (guard on nets routed above M4) | release 1.5's first derived edit, `tests/cases/metal_upper_edit.json` |
 | `scripts/metal_apply.py` (in `make metal-map-test`, on a copy of release 1.3's layout with islands added, `METAL_ALLOW_UPPER=1`) | an edit that cuts a spare input and leaves it open |
 | `make metal` (`scripts/metal_def.py compare`, and the stage's refusal of nets above M4) | `tests/cases/metal_edit_high.tcl`, which swaps inputs on a net routed on M5 |
-| `make metal-bench-base` (release 1.5's new bench cases) | the released RTL, on which `+test=refill` and `+test=fill_errors` must fail |
-| `make metal-grade-design` (`metal/design_1250.json` against its generator) | a copy left at 909 ps |
+| `make metal-bench-base` (release 1.5's bench cases of failed fills) | release 1.4's RTL (`tests/metal_trial.patch`), on which `+test=refill` and `+test=fill_errors` must fail |
 | `make dma-sweep` | `SWEEP_LATENCIES=1700`, which gives 7.016 cycles a block and fails |
 | `make metal-drc` | a 10 nm M3 square planted in the revision's first window (run in the target) |
 
@@ -301,7 +323,6 @@ The project's own checks, each seen to fail once on a bad input:
 | `doc/` | specification, interface, microarchitecture, integration notes, bank map, design review, the 1.25 GHz plan, release notes |
 | `flow/` | constraints (common, and one file a speed grade) and the layout stages |
 | `design.json`, `design_1250.json` | the design file of each grade; the second is written by `scripts/grade_design.py` |
-| `metal/` | release 1.5: the RTL and bench patches, its design files, and the metal edit (generated by make) |
 | `signoff/` | sign-off configuration of each grade and release, and the locked limits |
 | `scripts/`, `tests/` | the project's own checks and their test inputs |
 | `runs/` | the run table, run records, sign-off excerpts and the layout picture |
