@@ -115,9 +115,9 @@ xcheck: $(XCHECK_RTL)
 
 # Scan shift through every chain of the routed netlist, then once with a chain cut, which it must catch.
 # The layout drives each macro's clock with a larger clock gate, which behaves as the one in the RTL.
-SCAN_DIR ?= $(BUILD)/scan
-SCAN_NETLIST ?= $(BUILD)/pnr/orford_txg_logic.v
-SCAN_LOG ?= $(BUILD)/pnr/4_cts.log
+SCAN_DIR ?= $(LAYOUT_BUILD)/scan
+SCAN_NETLIST ?= $(PNR_DIR)/orford_txg_logic.v
+SCAN_LOG ?= $(PNR_DIR)/4_cts.log
 $(BUILD)/cells/cells.v: tools/cell_models.tcl
 	mkdir -p $(BUILD)/cells
 	$(SYNTH) tools/cell_models.tcl $@ > $(BUILD)/cells/log 2>&1 || (tail -5 $(BUILD)/cells/log; exit 1)

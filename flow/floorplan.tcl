@@ -76,8 +76,8 @@ for {set slot 0} {$slot < 8} {incr slot} {
   set pair [expr {$slot / 2}]
   set side [expr {$slot % 2}]
   set x [expr {$row_x0 + $pair * ($pair_width + $macro_back_gap) + $side * ($bank_width + $macro_channel)}]
-  put_macro [lindex $north_row $slot] $x [expr {$core_y1 - $bank_height}] [lindex $north_orient $side] down
-  put_macro [lindex $south_row $slot] $x $core_y0 [lindex $south_orient $side] up
+  put_macro [lindex $north_row $slot] $x [expr {$core_y1 - $macro_edge_gap - $bank_height}] [lindex $north_orient $side] down
+  put_macro [lindex $south_row $slot] $x [expr {$core_y0 + $macro_edge_gap}] [lindex $south_orient $side] up
   if {$side == 0} {
     lappend channels [list [expr {$x + $bank_width}] [expr {$x + $bank_width + $macro_channel}]]
   }
@@ -102,8 +102,8 @@ foreach wrapper $tag_cluster slot {2 3 0 1} {
 # Pin channels stay free of cells
 foreach channel $channels {
   lassign $channel x0 x1
-  create_blockage -region [list $x0 $core_y0 $x1 [expr {$core_y0 + $bank_height}]]
-  create_blockage -region [list $x0 [expr {$core_y1 - $bank_height}] $x1 $core_y1]
+  create_blockage -region [list $x0 [expr {$core_y0 + $macro_edge_gap}] $x1 [expr {$core_y0 + $macro_edge_gap + $bank_height}]]
+  create_blockage -region [list $x0 [expr {$core_y1 - $macro_edge_gap - $bank_height}] $x1 [expr {$core_y1 - $macro_edge_gap}]]
 }
 
 # Monitor keep-out, 12 x 12 um at one third of the width and mid-height, grown to whole sites and rows

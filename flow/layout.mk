@@ -1,6 +1,18 @@
 # Layout stages of orford_txg; each stage starts from the database that the one before saved
 
-PNR_DIR := $(BUILD)/pnr
+# Outline: orford_txg, the specification's, in build/pnr, or orford_txg_compact, the derivative, in
+# build/compact/pnr. Both take the same netlist and scripts; flow/settings.tcl and the project's
+# checks read OUTLINE from the environment.
+OUTLINE ?= orford_txg
+export OUTLINE
+ifeq ($(OUTLINE),orford_txg)
+LAYOUT_BUILD := $(BUILD)
+else ifeq ($(OUTLINE),orford_txg_compact)
+LAYOUT_BUILD := $(BUILD)/compact
+else
+$(error OUTLINE $(OUTLINE) is neither orford_txg nor orford_txg_compact)
+endif
+PNR_DIR := $(LAYOUT_BUILD)/pnr
 PNR_NETLIST := $(BUILD)/synth/orford_txg.v
 PNR_ENV := PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
 	RELEASE_DIR=$(BUILD)/release THREADS=$(THREADS) PNR_TOOL_OPTIONS=$(PNR_TOOL_OPTIONS)

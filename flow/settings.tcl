@@ -9,21 +9,47 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
 set hold_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}
 
-# Outline
-# Fixed at RTL freeze from the scan netlist by flow/size.tcl: (cells + macros) / 0.52, core at 3:2,
-# and a pin margin of 3.24 um east and west and 2.16 um north and south, so the die is 3:2 too.
-set target_utilization 0.52
+# Outlines
+# Two outlines share the flow: the specification's (orford_txg), fixed at RTL freeze, and the
+# compact derivative (orford_txg_compact) of release 1.6. OUTLINE in the environment picks one;
+# the specification's is the default. Each outline was sized from the scan netlist by flow/size.tcl:
+# (cells + macros) / utilization, core at 3:2 on an even number of rows, and a pin margin of
+# 3.24 um east and west and 2.16 um north and south, so that the die is 3:2 too.
+set outline orford_txg
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+  set outline $::env(OUTLINE)
+}
+set outlines {
+  orford_txg {
+    target_utilization 0.52
+    die_area {0 0 240.570 160.380}
+    core_area {3.240 2.160 237.330 158.220}
+  }
+  orford_txg_compact {
+    target_utilization 0.625
+    die_area {0 0 221.130 147.420}
+    core_area {3.240 2.160 217.890 145.260}
+  }
+}
+if {![dict exists $outlines $outline]} {
+  error "settings: no outline $outline"
+}
+set target_utilization [dict get $outlines $outline target_utilization]
+set die_area [dict get $outlines $outline die_area]
+set core_area [dict get $outlines $outline core_area]
 set core_aspect 1.5
 set pin_margin_x 3.24
 set pin_margin_y 2.16
-set die_area {0 0 240.570 160.380}
-set core_area {3.240 2.160 237.330 158.220}
 
 # Macro rows
 set macro_channel 7.0
 set macro_back_gap 0.216
 set macro_halo_x 3.6
 set macro_halo_y 2.16
+# The rows stand back from the core's north and south edges by the halo and two rows of cells,
+# where spare islands sit at the far end of each pin channel: the read data pins lie 24 to 42 um
+# deep in the channels, out of the spares' reach from the logic band alone.
+set macro_edge_gap 2.70
 # The two tag pairs stand 8.1 um apart so that each macro has straps of its own above it: stacked
 # at 0.54 um they shared them, and the cluster was the grid's worst drop.
 set tag_stack_gap 8.1
