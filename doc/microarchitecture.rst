@@ -381,10 +381,15 @@ spares. Writing the fix so that it stays small in gates helps:
   gate too, since no scan flop has an asynchronous reset.
 * Every spare input starts on its island's tie-low net. A fix that needs a
   constant 1 takes it from an inverter spare.
-* The islands sit in the logic band and around the cache's fill registers,
-  the cipher's sequencer and the tag inserter. Bank data pins stand in the
-  macro channels, up to 40 um from the nearest island, so a fix that ends on
-  a bank's input is made at the gate that drives it.
+* The islands sit in the logic band, around the cache's fill registers, the
+  cipher's sequencer and the tag inserter, and from release 1.6 at the far
+  end of every pin channel, so that every bank data pin has a spare gate of
+  each kind within 30 um. A fix may end on a bank's input directly. Release
+  1.5's fix was made at the gate that drives the pin, because its base had
+  no spares deep in the channels.
+* A spare flop sits in its chain directly after the nearest register on the
+  ungated root clock, and takes its clock from that register's leaf net, so
+  that using it changes neither the clock tree nor the chain order.
 
 The edit touches only nets that the base routes on M1 to M4, so that M5 and
 above stay as they are. Release 1.5 is the worked example: the bank 9 fill

@@ -503,6 +503,96 @@ cipher and GHASH in the band's east half. The west band holds the walker and
 stitcher, with the fragment queue macro against the north edge, and the east
 band holds the tag inserter and packer.
 
+Compact outline (release 1.6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A DPU carries sixteen slices, so every square micron of the slice counts
+sixteen times. Release 1.4's core held 11,948 um2 of macros and 7,938 um2 of
+placed cells in 36,532 um2, and much of it around the macros was empty.
+Release 1.6 therefore also builds a derivative, ``orford_txg_compact``, on a
+smaller outline. It has the same netlist, ports, pin sides, keep-out rule,
+layers, Vt cap, IR limit, bump pitch, scan and spares as the
+specification's outline, and its own layout and sign-off at both grades.
+The die area must not exceed 32,600 um2.
+
+The outline comes from release 1.6's scan netlist by the formula above,
+with a higher utilization:
+
+============================= ======================= ===========================================
+Quantity                      Value                   Derivation
+============================= ======================= ===========================================
+cells after scan              7,182.6 um2             scan netlist of release 1.6
+macros                        11,948.1 um2            21 macros of the release
+core area at 62.5%            30,609 um2              (cells + macros) / 0.625
+core height                   143.10 um               530 rows, the even count at or above sqrt(area / 1.5)
+core width                    214.65 um               1.5 x height, 3,975 sites
+core, as built                30,716 um2, 62.3%       utilization from the core as built
+die                           221.13 x 147.42 um      core plus 3.24 um east and west, 2.16 um north and south
+die area                      32,599 um2              15.5% below the specification's 38,583 um2
+============================= ======================= ===========================================
+
+A target of 62% gives 532 rows and a die of 32,838 um2, over the limit, so
+62.5% is the lowest round target that fits. Both outlines are in the layout
+settings, and the flow picks one by name.
+
+The macros keep the specification's arrangement, because the data flow
+that set it is the same. The rows are as wide as before (162.41 um: four
+pairs of 2 x 16.72 um with a 7.0 um channel, 0.216 um between pairs), and
+with their 3.6 um halos they need 169.6 um of the 214.65 um core. Centred,
+they leave a west band of 26.1 um for the walker and stitcher (35.8 um on
+the specification's outline) and an east band of 26.1 um for the tag
+inserter and packer. The fragment queue (16.72 x 21.6 um) stays in the
+north-west corner against the north edge, with its pins facing east, which
+leaves a slot of 2.2 um between its halo and the north row's. The tag
+cluster (two pairs of 14.63 x 6.0 um, 20.1 um tall with its 8.1 um gap)
+stays at the centre of the band and of the bank span.
+
+============================= ======================= =======================
+Vertical budget               Specification's         Compact
+============================= ======================= =======================
+core height                   156.06 um               143.10 um
+spare rows and halo, twice    2 x 2.70 um             2 x 2.70 um
+macro rows, twice             2 x 42.0 um             2 x 42.0 um
+logic band                    66.66 um                53.70 um
+band less the macro halos     62.34 um                49.38 um
+============================= ======================= =======================
+
+The keep-out follows the rule on the new core: centred at x = 74.79 um and
+y = 73.71 um, it lies in the west part of the band, 8.0 um from the tag
+cluster's halo.
+
+Density and congestion. The placed cells take about 38% of the free core
+area on the specification's outline and about 55% on the compact one, so
+the placer's target density rises from 0.62 only if the first placement
+shows overflow. The congestion comes from the same places as before: the
+two AES round units with their composite S-boxes in the band's east half,
+and the stitcher's byte shifters, which now have 26 um of west band instead
+of 36 um. Both are judged at global route, from the overflow and the
+congestion map of the first placement. If the west band overflows, the
+stitcher's shifters may spread into the band west of the keep-out, and the
+layer adjustments of M2 and M3 may be lowered. No SLVT is spent on a path
+until routing is seen to fit.
+
+Power. The grid keeps its pitches (M5 at 2.7 um, M6 and M7 at 5.4 um, M8
+and M9 at 10.8 um), so every macro still has M5 straps of both nets across
+it. The bump sites keep their pitch of 43.2 x 40 um a rail, which gives five
+VDD and four VSS columns of four bumps on the compact die (six and five on
+the specification's). The macros draw the same 32.4 mW on 15.5% less die,
+from 36 bumps instead of 44, so the drop will rise from release 1.4's
+0.71%, but the 3% budget (21 mV) leaves a wide margin.
+
+Clock. The tree is built as on the specification's outline (BUFx12 root,
+BUFx4 to BUFx12 in the tree, wires estimated on M5). The clock pins stay on
+the south edge east of the south row, and the farthest register is about
+10% nearer, so the insertion delay will be at or below release 1.4's. Skew
+at the registers stays within 30 ps, and every port register within 30 ps
+of the mean arrival that the port budgets count from, as the
+specification's outline requires.
+
+Spares. The same kinds at the same share (1% to 2% of placed cells) and the
+same reach, with the fixes below for both outlines. On the compact core a
+24 um grid leaves fewer free points, since the macros take 39% of it.
+
 Keep-out
 ~~~~~~~~
 
@@ -542,7 +632,7 @@ flop      SDFHx1            61    a new state bit
 tie       TIELOx1           61    holds the island's inputs low
 ========= ================= ===== ============================================
 
-The 732 spare cells are 1.46% of the placed cells of release 1.4 and take
+The 732 spare cells were 1.46% of the placed cells of release 1.4 and took
 about 95 um2. The islands lie on a regular grid of 24 um over the core. A
 grid point that falls on a macro, a pin channel or the keep-out moves to the
 nearest free site within 12 um, unless an island already stands within
@@ -553,6 +643,15 @@ registers as the first placement puts them. Every logic cell must lie within
 30 um, measured as Manhattan distance between cell centres, of a spare of
 each kind. On a 24 um grid a cell is at most 24 um from the nearest island,
 and the island's own length adds up to 6 um.
+
+From release 1.6 the rule also covers every data pin of a macro (``wd_in``
+and ``rd_out``), which must lie within 30 um of a spare of each gate kind
+(all but the flop). A fix that ends on a bank's data pin should be able to
+go there directly. The read data pins stand 24 to 42 um deep in the pin
+channels, out of reach from the logic band (release 1.4 left 162 of them
+beyond 30 um). The macro rows therefore stand 2.70 um back from the core's
+north and south edges, the 2.16 um halo and two rows of cells, and one more
+island sits in those rows at the far end of every pin channel.
 
 Spares use the base threshold voltage (LVT), so they add no SLVT, and the
 drive of the x1 and x2 cells serves a net of a few loads within the reach.
@@ -569,16 +668,21 @@ dont_touch sink, and is made dont_touch after.
 
 The islands are created and fixed after the first global placement, ahead of
 scan stitching and of the main placement, which places the logic around
-them. Scan then takes the spare flops into the eight core chains like any
-other register. A spare gate drives nothing, and a spare flop's state
+them. Scan orders the chains without the spare flops, then splices each
+spare flop in directly after the nearest register on the ungated root
+clock, so that its scan hop is short (release 1.4 stitched them by location
+with the rest, and made hops of up to 224 um). Likewise the tree is built
+without them, and each spare flop then takes its clock from the leaf net of
+the nearest register that a leaf buffer drives, so that no tree buffer
+serves only spare flops (nine did in release 1.4). A spare gate drives nothing, and a spare flop's state
 reaches only the next scan input, so neither is seen at a port in ``func``.
 Sign-off's equivalence and structure checks take them without an entry.
-Power counts their leakage, the flops' clock pins and the leaf buffers of
-the tree that serve only spare flops (nine in release 1.4, for 22 flops).
+Power counts their leakage and the flops' clock pins.
 The tie nets never switch. A check (``make check-spares``) reads the final layout and holds
 it to this plan: every island whole, fixed and unused, the share between 1%
-and 2%, and the reach of every kind. It is run once on a layout with an
-island taken out and once with a spare input left open, and must fail both.
+and 2%, the reach of every kind from logic cells and of every gate kind
+from macro data pins, and no tree buffer that drives spare flops alone. It
+is run on layouts broken in each of these ways and must fail every one.
 
 Pins
 ~~~~
