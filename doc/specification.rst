@@ -551,10 +551,10 @@ stays at the centre of the band and of the bank span.
 Vertical budget               Specification's         Compact
 ============================= ======================= =======================
 core height                   156.06 um               143.10 um
-spare rows and halo, twice    2 x 2.70 um             2 x 2.70 um
+spare rows and halo, twice    2 x 3.24 um             2 x 3.24 um
 macro rows, twice             2 x 42.0 um             2 x 42.0 um
-logic band                    66.66 um                53.70 um
-band less the macro halos     62.34 um                49.38 um
+logic band                    65.58 um                52.62 um
+band less the macro halos     61.26 um                48.30 um
 ============================= ======================= =======================
 
 The keep-out follows the rule on the new core: centred at x = 74.79 um and
@@ -649,8 +649,9 @@ and ``rd_out``), which must lie within 30 um of a spare of each gate kind
 (all but the flop). A fix that ends on a bank's data pin should be able to
 go there directly. The read data pins stand 24 to 42 um deep in the pin
 channels, out of reach from the logic band (release 1.4 left 162 of them
-beyond 30 um). The macro rows therefore stand 2.70 um back from the core's
-north and south edges, the 2.16 um halo and two rows of cells, and one more
+beyond 30 um). The macro rows therefore stand 3.24 um back from the core's
+north and south edges, which leaves four rows of cells beyond the 2.16 um
+halo (at 2.70 um the row cutting around the halo left none), and one more
 island sits in those rows at the far end of every pin channel.
 
 Spares use the base threshold voltage (LVT), so they add no SLVT, and the

@@ -46,10 +46,11 @@ set macro_channel 7.0
 set macro_back_gap 0.216
 set macro_halo_x 3.6
 set macro_halo_y 2.16
-# The rows stand back from the core's north and south edges by the halo and two rows of cells,
-# where spare islands sit at the far end of each pin channel: the read data pins lie 24 to 42 um
-# deep in the channels, out of the spares' reach from the logic band alone.
-set macro_edge_gap 2.70
+# The rows stand back from the core's north and south edges, leaving four rows of cells beyond the
+# halo, where spare islands sit at the far end of each pin channel: the read data pins lie 24 to
+# 42 um deep in the channels, out of the spares' reach from the logic band alone. At 2.70 um the
+# row cutting around the halo left no row there.
+set macro_edge_gap 3.24
 # The two tag pairs stand 8.1 um apart so that each macro has straps of its own above it: stacked
 # at 0.54 um they shared them, and the cluster was the grid's worst drop.
 set tag_stack_gap 8.1
