@@ -1,6 +1,6 @@
 # Tool commands and their own options, included by the Makefile
 
-THREADS ?= 8
+THREADS ?= 7
 
 SYNTH := gatesyn
 PNR := laypnr
