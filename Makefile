@@ -6,6 +6,8 @@ PYTHON ?= python3
 BUILD := build
 SIGNOFF_CONFIG := signoff/orford_txg.toml
 SIGNOFF_CONFIG_1250 := signoff/orford_txg_1250.toml
+SIGNOFF_CONFIG_COMPACT := signoff/orford_txg_compact.toml
+SIGNOFF_CONFIG_COMPACT_1250 := signoff/orford_txg_compact_1250.toml
 
 # Speed grades: each has one SDC, which sets its core clock and port budgets and reads the common
 # constraints. The layout is synthesized and closed at the faster grade, and signed off at both.
@@ -81,20 +83,41 @@ check-tools:
 	if [ -n "$$missing" ]; then echo "check-tools: missing$$missing (README.md, Building)"; exit 1; fi; \
 	echo "check-tools: $(words $(SIGNOFF_PROGRAMS)) programs, $(SIGNOFF_MODULES) and the kit are there"
 
-# Whole sign-off from a clean checkout: the layout and its hand-off views, the sign-off command at
-# each speed grade on the same layout, then the project's own checks of what the command doesn't
-# measure. .WAIT keeps the tool check first under -j.
-signoff: check-tools .WAIT grade-design layout handoff
-	signoff run $(SIGNOFF_CONFIG) > $(BUILD)/signoff.log 2>&1 || true
-	grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(BUILD)/signoff.log
-	signoff run $(SIGNOFF_CONFIG_1250) > $(BUILD)/signoff_1250.log 2>&1 || true
-	grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(BUILD)/signoff_1250.log
-	$(MAKE) check-release scan-shift xcheck trace check-spares
-	$(PYTHON) scripts/check_vt.py $(BUILD)/pnr/orford_txg_logic.v
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/pnr/6_final.def --floorplan $(BUILD)/pnr/1_floorplan.def --release $(BUILD)/release
+# Whole sign-off from a clean checkout: both outlines' layouts and hand-off views, built side by
+# side, the sign-off command on each outline at each speed grade, then the project's own checks of
+# what the command doesn't measure. .WAIT keeps the tool check first under -j.
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_1250) $(SIGNOFF_CONFIG_COMPACT) $(SIGNOFF_CONFIG_COMPACT_1250)
+OUTLINES := orford_txg orford_txg_compact
+
+.PHONY: layouts layout-checks
+layouts: synth $(BUILD)/release/shapes.txt
+	status=0; pids=""; \
+	for outline in $(OUTLINES); do \
+		$(MAKE) layout handoff OUTLINE=$$outline > $(BUILD)/layout_$$outline.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for outline in $(OUTLINES); do echo "== $$outline"; tail -20 $(BUILD)/layout_$$outline.log; done; \
+	exit $$status
+
+# The project's own checks on one outline's layout (OUTLINE)
+layout-checks:
+	$(MAKE) scan-shift check-spares
+	$(PYTHON) scripts/memory_release.py check $(BUILD)/release $(PNR_DIR)/orford_txg_logic.v
+	$(PYTHON) scripts/check_vt.py $(PNR_DIR)/orford_txg_logic.v
+	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/6_final.def --floorplan $(PNR_DIR)/1_floorplan.def --release $(BUILD)/release
+
+signoff: check-tools .WAIT grade-design layouts
+	for config in $(SIGNOFF_CONFIGS); do \
+		name=$$(basename $$config .toml); \
+		signoff run $$config > $(BUILD)/signoff_$$name.log 2>&1; \
+		grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(BUILD)/signoff_$$name.log; \
+	done
+	$(MAKE) check-release xcheck trace
+	for outline in $(OUTLINES); do $(MAKE) layout-checks OUTLINE=$$outline || exit 1; done
 	$(MAKE) -C model murphi
-	grep -qE "^SIGNOFF (PASS|OPEN)" $(BUILD)/signoff.log
-	grep -qE "^SIGNOFF (PASS|OPEN)" $(BUILD)/signoff_1250.log
+	for config in $(SIGNOFF_CONFIGS); do \
+		grep -qE "^SIGNOFF (PASS|OPEN)" $(BUILD)/signoff_$$(basename $$config .toml).log || exit 1; \
+	done
 
 clean:
 	rm -rf $(BUILD)/*
