@@ -189,6 +189,14 @@ ci:
 	signoff run $(SIGNOFF_CONFIG_1250) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early_1250 \
 		> $(BUILD)/signoff_early_1250.log 2>&1 || true
 	$(call SIGNOFF_GATE,$(BUILD)/signoff_early_1250.log)
+	for config in $(SIGNOFF_CONFIG_COMPACT) $(SIGNOFF_CONFIG_COMPACT_1250); do \
+		name=$$(basename $$config .toml); \
+		signoff run $$config --only lock --out $(BUILD)/signoff_ci_$$name > $(BUILD)/signoff_ci_$$name.log 2>&1; \
+		grep -E "^(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(BUILD)/signoff_ci_$$name.log; \
+		! grep -qE "^(FAIL|ERROR) " $(BUILD)/signoff_ci_$$name.log || exit 1; \
+	done
+	$(MAKE) check-floorplan OUTLINE=orford_txg_compact
+	$(MAKE) check-spares OUTLINE=orford_txg_compact SPARES_DEF=$(BUILD)/compact/pnr/3_place.def
 	@echo "CI PASS"
 
 # Hand-off views for chip integration
