@@ -87,6 +87,14 @@ for {set slot 0} {$slot < 8} {incr slot} {
 lassign [macro_size $frag_queue] queue_width queue_height
 put_macro $frag_queue $core_x0 [expr {$core_y1 - $queue_height}] R180 down
 
+# The slot between the queue's halo and the north row's is blocked where no spare island fits in
+# it, since its cells would lie out of the spares' reach (2.2 um wide on the compact core)
+set slot_x0 [expr {$core_x0 + $queue_width + $macro_halo_x}]
+set slot_x1 [expr {$row_x0 - $macro_halo_x}]
+if {$slot_x1 - $slot_x0 < $narrow_slot} {
+  create_blockage -region [list $slot_x0 [expr {$core_y1 - $queue_height - $macro_halo_y}] $slot_x1 $core_y1]
+}
+
 # Tag cluster: two mirrored pairs stacked at the middle of the band and of the bank span
 lassign [macro_size [lindex $tag_cluster 0]] tag_width tag_height
 set cluster_x0 [snap [expr {($row_x0 + $row_x1) / 2 - $tag_width - $macro_channel / 2}] $site_width]
