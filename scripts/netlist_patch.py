@@ -711,8 +711,8 @@ def main():
     # onto a new signal, an existing net (or its complement through an inverter) or a net of the new
     # netlist built as a cone. The solver proves the rewired gate equal to the pin's new net. Of the
     # proven choices the one that touches fewest nets routed above the top layer wins, then the one
-    # with fewest spares.
-    def rectify(inst, pin, target):
+    # with fewest spares. With lower_only, a choice that touches any such net is dropped.
+    def rectify(inst, pin, target, lower_only=False):
         net_before = old.insts[inst][1][pin]
         driver = old.driver.get(net_before)
         if net_before in old.ports or not driver or driver[0] != "inst":
@@ -776,6 +776,7 @@ def main():
                 references.update(mark[1])
                 inverters.clear()
                 inverters.update(mark[2])
+        options = [option for option in options if not (lower_only and option[0][0])]
         if not options:
             return None
         cost, input_pin, side, net, complement = min(options)
@@ -928,7 +929,7 @@ def main():
     # new works, and for new = old & s any s between new and new | !old, so candidates are tested
     # against that interval and not for equality. The solver proves the three implications that make
     # g(old, s) equal to the new net. The present net keeps its driver and gains the spare's input.
-    def compose(inst, pin, target):
+    def compose(inst, pin, target, lower_only=False):
         net_before = old.insts[inst][1][pin]
         if net_before in old.ports:
             return None
@@ -976,6 +977,7 @@ def main():
                                      len(literals), any(literal[1] == "new" for literal in literals),
                                      len(options)), operation, old_negated, signal))
                     restore(mark)
+        options = [option for option in options if not (lower_only and option[0][0])]
         if not options:
             return None
         cost, operation, old_negated, signal = min(options)
@@ -1004,15 +1006,20 @@ def main():
         if (net_before, target) in composed:
             connections.append((old_leaves[name], pin, composed[(net_before, target)]))
             continue
-        solution = rectify(old_leaves[name], pin, target)
-        if solution:
-            rectified[net_before] = target
-            connections.append(solution)
-            continue
-        solution = compose(old_leaves[name], pin, target)
-        if solution:
-            composed[(net_before, target)] = solution[2]
-            connections.append(solution)
+
+        # A fix that keeps off the upper layers goes first, whatever it costs in spares, because a
+        # rectification at the driver always reroutes the input's present net.
+        for lower_only in (True, False):
+            solution = rectify(old_leaves[name], pin, target, lower_only)
+            if solution:
+                rectified[net_before] = target
+                connections.append(solution)
+                break
+            solution = compose(old_leaves[name], pin, target, lower_only)
+            if solution:
+                composed[(net_before, target)] = solution[2]
+                connections.append(solution)
+                break
         else:
             connections.append((old_leaves[name], pin, reference(target)))
 

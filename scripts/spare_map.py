@@ -570,6 +570,7 @@ def main():
             lines.append("metal_disconnect %s %s" % (spare, pin))
             lines.append("metal_connect %s %s %s" % (spare, pin, tcl(net)))
             touched[net].append("load %s/%s" % (spare, pin))
+            touched[base.insts[spare][1][pin]].append("load removed %s/%s" % (spare, pin))
         touched[output_net[index]].append("driver %s/%s" % (spare, kinds.kinds[gates[index]["kind"]]["output"]))
     lines += ["", "# Pins whose input changed"]
     for connection in data["connections"]:
