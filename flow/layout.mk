@@ -121,7 +121,7 @@ check-floorplan: $(PNR_DIR)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/3_place.def --floorplan $(PNR_DIR)/1_floorplan.def \
 		--release $(BUILD)/release
 	mkdir -p $(PNR_DIR)/cases
-	for change in macro_turned cell_in_keepout pin_moved; do \
+	for change in macro_turned cell_in_keepout pin_moved macro_shifted; do \
 		$(PYTHON) tests/cases/break_floorplan.py $$change $(PNR_DIR)/3_place.def $(PNR_DIR)/cases/$$change.def || exit 1; \
 		if $(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/cases/$$change.def --floorplan $(PNR_DIR)/1_floorplan.def \
 			--release $(BUILD)/release > $(PNR_DIR)/cases/$$change.log; then \

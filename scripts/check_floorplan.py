@@ -327,16 +327,21 @@ def check_macros(check, design, settings):
     if not expected <= set(macros):
         return
     channel = float(settings["macro_channel"])
+    edge_gap = float(settings["macro_edge_gap"])
     for row, orients, edge in ((north, tcl_list(settings["north_orient"]), "north"),
                                (south, tcl_list(settings["south_orient"]), "south")):
         boxes = [design.box(macros[name]) for name in row]
         turned = [name for slot, name in enumerate(row) if design.components[macros[name]]["orient"] != orients[slot % 2]]
         check.expect(not turned, f"{edge} row orientations {'/'.join(orients)}", f"{edge} row macros turned: {turned}")
+        # The floorplan puts each clock pin on an M4 track, away from the core edge, so a row may
+        # stand up to one track pitch (0.048 um) further in than the gap.
         if edge == "north":
-            flush = all(abs(box[3] - core[3]) < 0.1 for box in boxes)
+            inset = [core[3] - box[3] - edge_gap for box in boxes]
         else:
-            flush = all(abs(box[1] - core[1]) < 0.1 for box in boxes)
-        check.expect(flush, f"{edge} row along the {edge} core edge", f"{edge} row is not along the {edge} core edge")
+            inset = [box[1] - core[1] - edge_gap for box in boxes]
+        depths = " to ".join(f"{value + edge_gap:.3f}" for value in sorted({min(inset), max(inset)}))
+        check.expect(all(-0.001 < value < 0.05 for value in inset), f"{edge} row {edge_gap:.2f} um inside the {edge} core edge",
+                     f"{edge} row is {depths} um inside the {edge} core edge, planned {edge_gap:.2f}")
         order = all(boxes[k][2] <= boxes[k + 1][0] for k in range(len(boxes) - 1))
         gaps = [boxes[k + 1][0] - boxes[k][2] for k in range(0, len(boxes) - 1, 2)]
         check.expect(order and all(abs(gap - channel) < 1.0 for gap in gaps),

@@ -7,6 +7,7 @@ CHANGE is one of:
   macro_turned     u_cache.u_bank03 stands R0 instead of MX
   cell_in_keepout  one standard cell moves into the monitor keep-out
   pin_moved        dsc_valid moves from the west edge to the east edge
+  macro_shifted    u_cache.u_bank03 moves 1 um south, off its row's line
 """
 import re
 import sys
@@ -37,7 +38,14 @@ def pin_moved(text):
     return pattern.subn(rf"\g<1>{right}\2W", text, count=1)
 
 
-CHANGES = {"macro_turned": macro_turned, "cell_in_keepout": cell_in_keepout, "pin_moved": pin_moved}
+def macro_shifted(text):
+    pattern = re.compile(r"(- u_cache\.u_bank03\.u_ram fakeram_256x64 .*?\( )(\d+) (\d+)( \))")
+    return pattern.subn(lambda match: f"{match.group(1)}{match.group(2)} {int(match.group(3)) - 1000}{match.group(4)}",
+                        text, count=1)
+
+
+CHANGES = {"macro_turned": macro_turned, "cell_in_keepout": cell_in_keepout, "pin_moved": pin_moved,
+           "macro_shifted": macro_shifted}
 
 
 def main():
