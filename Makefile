@@ -177,28 +177,56 @@ include flow/metal_map.mk
 
 # A metal-only revision: the edit on the base's final layout, routed on M1 to M4, its picture and
 # its hand-off views; the LEF must equal the base's
-METAL_EDIT := $(BUILD)/metal/metal_edit.tcl
+METAL_EDIT := $(METAL_DIR)/metal_edit.tcl
 include flow/metal_eco.mk
 
-.PHONY: revision revision-checks
+.PHONY: revision metal-checks revision-checks
 revision: metal $(METAL_PNR)/orford_txg.png
 	$(MAKE) handoff LAYOUT_DIR=$(METAL_PNR)
-	cmp $(METAL_PNR)/orford_txg.lef $(PNR_DIR)/orford_txg.lef
+	cmp $(METAL_PNR)/orford_txg.lef $(METAL_BASE)/orford_txg.lef
 
 $(METAL_PNR)/orford_txg.png: flow/picture.tcl $(METAL_PNR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(METAL_PNR)/6_final.def PICTURE_FILE=$(abspath $@) \
 		PICTURE_NETS=$(METAL_PNR)/metal_touched.txt \
 		RELEASE_DIR=$(BUILD)/release openroad -gui -no_init flow/picture.tcl > $(METAL_PNR)/picture.log 2>&1
 
-# The project's own checks on the revision: memory shapes, scan shift through every chain (the
-# chains are the base's), four-state reset on the patched RTL, SLVT share, floorplan, and the
-# spares, of which the used ones are listed
-revision-checks: revision $(METAL_SRC)/rtl.applied
+# Floorplan check of $(1), with its result in $(2).log and its failures in $(2).fail
+define floorplan_failures
+	$(PYTHON) scripts/check_floorplan.py $(1) --floorplan $(METAL_BASE)/1_floorplan.def --release $(BUILD)/release \
+		> $(2).log || true
+	grep "^check_floorplan:" $(2).log
+	grep "^FAIL" $(2).log > $(2).fail || true
+endef
+
+# The project's own checks on the revised layout: memory shapes, scan shift through every chain (the
+# chains are the base's), SLVT share, floorplan, and the spares, of which the used ones are listed.
+# The spare check must still fail with an island of the revision taken out.
+#
+# A metal-only revision keeps its base's floorplan, so it must fail the floorplan check on exactly
+# what the base fails. A base laid out before a change of the plan fails on that change, and those
+# failures are printed. With a macro of the revision moved, the two must differ.
+metal-checks: metal
 	$(PYTHON) scripts/memory_release.py check $(BUILD)/release $(METAL_DIR)/synth/orford_txg.v
 	$(PYTHON) scripts/memory_release.py check $(BUILD)/release $(METAL_PNR)/orford_txg_logic.v
-	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_PNR)/orford_txg_logic.v SCAN_DIR=$(METAL_DIR)/scan
-	$(MAKE) xcheck XCHECK_RTL=$(METAL_DIR)/rtl.f XCHECK_DIR=$(METAL_DIR)/xcheck
+	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_PNR)/orford_txg_logic.v SCAN_LOG=$(METAL_BASE)/4_cts.log \
+		SCAN_DIR=$(METAL_DIR)/scan
 	$(PYTHON) scripts/check_vt.py $(METAL_PNR)/orford_txg_logic.v
-	$(PYTHON) scripts/check_floorplan.py $(METAL_PNR)/6_final.def --floorplan $(PNR_DIR)/1_floorplan.def \
-		--release $(BUILD)/release
+	mkdir -p $(METAL_DIR)/floorplan
+	$(call floorplan_failures,$(METAL_BASE)/6_final.def,$(METAL_DIR)/floorplan/base)
+	$(call floorplan_failures,$(METAL_PNR)/6_final.def,$(METAL_DIR)/floorplan/revision)
+	$(PYTHON) tests/cases/break_floorplan.py macro_shifted $(METAL_PNR)/6_final.def $(METAL_DIR)/floorplan/shifted.def
+	$(call floorplan_failures,$(METAL_DIR)/floorplan/shifted.def,$(METAL_DIR)/floorplan/shifted)
+	sed 's/^/base: /' $(METAL_DIR)/floorplan/base.fail
+	cmp $(METAL_DIR)/floorplan/base.fail $(METAL_DIR)/floorplan/revision.fail || \
+		(echo "the revision fails the floorplan check where its base does not"; exit 1)
+	diff $(METAL_DIR)/floorplan/base.fail $(METAL_DIR)/floorplan/shifted.fail | sed -n 's/^> /moved macro: /p' | grep .
 	$(PYTHON) scripts/check_spares.py --used $(METAL_PNR)/6_final.def
+	mkdir -p $(METAL_DIR)/cases
+	$(PYTHON) tests/cases/break_spares.py island_removed $(METAL_PNR)/6_final.def $(METAL_DIR)/cases/spares_island_removed.def
+	! $(PYTHON) scripts/check_spares.py --used $(METAL_DIR)/cases/spares_island_removed.def \
+		> $(METAL_DIR)/cases/spares_island_removed.log
+	grep FAIL $(METAL_DIR)/cases/spares_island_removed.log | head -3
+
+# The revision's checks: those of the layout, and the four-state reset check on the patched RTL
+revision-checks: revision metal-checks $(METAL_SRC)/rtl.applied
+	$(MAKE) xcheck XCHECK_RTL=$(METAL_DIR)/rtl.f XCHECK_DIR=$(METAL_DIR)/xcheck

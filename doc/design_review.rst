@@ -459,10 +459,12 @@ README's status table, and the runs in runs/.
        existing driver, and prefers nets that the base routes on M1 to M4.
        The edit keeps the OAI22 that drives the pin and moves its A2 input to
        an AND2 and an AO22 spare. A touched net routed above M4 stops ``make
-       metal-edit`` unless it is allowed by name.
+       metal-edit`` unless it is allowed by name. A fix at the driver whose
+       input net runs above M4 gives way to a composition on M1 to M4.
      - Sign-off's frozen check on the revision (M5 to M9, V4 to V8, base
-       layers), routing and LVS; ``make metal-edit`` refuses the first edit
-       (``tests/cases/metal_upper_edit.json``)
+       layers), routing and LVS; ``make metal-edit`` refuses an edit on a
+       net that the base routes above M4, taken from the base's own DEF
+       (``tests/upper_net_edit.py``)
    * - 48
      - Release 1.5 drops the store's duty to return bank 9 intact on an
        errored beat, but the ID register read 0x4f540001 in every release.

@@ -1,9 +1,9 @@
 # Metal-only revision of a final layout: a netlist edit that reconnects pins of cells already placed,
 # with only the nets it touches routed again, on M4 and below
 
-METAL_BASE ?= $(BUILD)/pnr
+METAL_BASE ?= $(PNR_DIR)
 METAL_EDIT ?=
-METAL_PNR ?= $(BUILD)/metal/pnr
+METAL_PNR ?= $(METAL_DIR)/pnr
 METAL_TOP_LAYER := M4
 METAL_ENV := PNR_DIR=$(METAL_PNR) SDC_FILE=$(LAYOUT_SDC) RELEASE_DIR=$(BUILD)/release THREADS=$(THREADS) \
 	PNR_TOOL_OPTIONS=$(PNR_TOOL_OPTIONS) METAL_TOP_LAYER=$(METAL_TOP_LAYER)
@@ -45,6 +45,18 @@ $(METAL_PNR)/6_final.spef: flow/extract.tcl $(METAL_PNR)/6_final.odb
 
 $(METAL_SPEFS): $(METAL_PNR)/6_final.spef
 	cp $< $@
+
+# Guards on the cases of flow/metal_map.mk: the route session must refuse the swap on a net above M4
+# before it routes anything, and the comparison must fail on the base's DEF with the same swap
+.PHONY: metal-guards
+metal-guards: $(METAL_CASES)/upper_swap.tcl $(METAL_CASES)/upper_swap.def
+	rm -rf $(METAL_CASES)/pnr
+	! $(MAKE) --no-print-directory $(METAL_CASES)/pnr/metal_routed.def METAL_PNR=$(METAL_CASES)/pnr \
+		METAL_EDIT=$(METAL_CASES)/upper_swap.tcl > $(METAL_CASES)/route.log 2>&1
+	grep "routed above $(METAL_TOP_LAYER) in the base" $(METAL_CASES)/pnr/metal_route.log
+	! $(PYTHON) scripts/metal_def.py compare --base $(METAL_BASE)/6_final.def --final $(METAL_CASES)/upper_swap.def \
+		--top-layer $(METAL_TOP_LAYER) > $(METAL_CASES)/compare.log
+	grep -E "^FAIL net .* (in the base|above $(METAL_TOP_LAYER))" $(METAL_CASES)/compare.log
 
 # The kit's deck in windows around the touched nets, against the same windows of the base's GDS.
 # Sign-off's drc runs the deck on a sample of the die, which need not hold the touched nets.

@@ -3,15 +3,16 @@
 # onto the base's spare cells (flow/metal_map.mk), and only the nets it touches are routed again, on
 # M4 and below (flow/metal_eco.mk).
 #
-# Release 1.5's change is in rtl/ since release 1.6. Until the next revision, the patch is
-# tests/metal_trial.patch, which takes the RTL back to release 1.4 (bank 9 bit 34 on a failed fill,
-# and the ID value), so that the stage is tried on every new base.
+# Between revisions the patch is the trial patch, tests/metal_trial.patch, which takes the RTL back to
+# release 1.4 (bank 9 bit 34 on a failed fill, and the ID value). make metal-trial runs the whole
+# stage with it on each new base.
 
 METAL_DIR := $(BUILD)/metal
 METAL_SRC := $(METAL_DIR)/src
 METAL_PATCH ?= tests/metal_trial.patch
+METAL_BASE ?= $(PNR_DIR)
 
-.PHONY: metal-src metal-synth metal-bench-base dma-sweep
+.PHONY: metal-src metal-synth metal-trial metal-bench-base dma-sweep
 
 metal-src: $(METAL_SRC)/rtl.applied
 
@@ -34,8 +35,23 @@ $(METAL_DIR)/synth/orford_txg.v: $(METAL_DIR)/rtl.f $(SDC_SOURCES) tools/synth.t
 	$(SYNTH_RUN) tools/synth.tcl $(METAL_DIR)/synth $(METAL_DIR)/rtl.f $(THREADS) $(LAYOUT_SDC) \
 		> $(METAL_DIR)/synth/synth.log 2>&1 || (tail -30 $(METAL_DIR)/synth/synth.log; exit 1)
 
-# The bench's cases of release 1.5's fill errors on the trial patch's RTL, which is release 1.4's:
-# both must fail there
+# Trial of the whole stage on the base: the patched RTL's synthesis, the edit on the base's spares,
+# the edited netlist against both RTLs, the guards on a net above M4, the routed revision and its
+# own checks. It works in a folder of its own, so that a revision in progress is left alone.
+METAL_TRIAL := --no-print-directory METAL_PATCH=tests/metal_trial.patch METAL_DIR=$(BUILD)/metal_trial \
+	METAL_EDIT_COMMITTED=
+
+metal-trial:
+	$(MAKE) $(METAL_TRIAL) metal-synth
+	$(MAKE) $(METAL_TRIAL) metal-edit
+	$(MAKE) $(METAL_TRIAL) metal-map-test
+	$(MAKE) $(METAL_TRIAL) metal-guards
+	$(MAKE) $(METAL_TRIAL) metal
+	$(MAKE) $(METAL_TRIAL) metal-checks
+	@echo "metal trial: PASS on $(METAL_BASE)"
+
+# The bench's cases of the fill errors on the trial patch's RTL, which is release 1.4's: both must
+# fail there
 METAL_NEW_TESTS := refill fill_errors
 METAL_BASE_DIR := $(METAL_DIR)/bench_base
 

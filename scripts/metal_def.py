@@ -151,6 +151,11 @@ def compare(args):
     for name in touched:
         entry = final_nets.get(name, "")
         lengths, vias = routing(entry)
+        base_lengths, base_vias = routing(base_nets.get(name, ""))
+        base_high = [layer for layer in base_lengths if layer_index(layer) > top]
+        base_high += [via for via in base_vias if layer_index(via) // 10 >= top]
+        if base_high:
+            failures.append(f"net {name} was routed on {' '.join(sorted(base_high))} in the base")
         used = [layer for layer in lengths] + [via for via in vias]
         high = [layer for layer in lengths if layer_index(layer) > top]
         high += [via for via in vias if layer_index(via) // 10 >= top]

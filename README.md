@@ -266,11 +266,14 @@ whatever is missing of the following.
 | `make equiv` | the equivalence checker on a netlist (`EQUIV_NETLIST`) against the RTL |
 | `make grade-design` | writes the 1.25 GHz grade's design file and fails unless it equals `design_1250.json` |
 | `make check-spares` | the spare islands of the final layout (`SPARES_DEF`) against the plan, and the two broken copies that must fail |
-| `make metal-src`, `make metal-synth` | a revision's patched RTL (`METAL_PATCH`, by default `tests/metal_trial.patch`, which takes the RTL back to release 1.4) under `build/metal/src`, and its synthesis |
-| `make metal-edit` | derives a revision's metal edit from both syntheses and the base layout and maps it onto spares; an edit that touches a net routed above M4 fails |
+| `make metal-src`, `make metal-synth` | a revision's patched RTL (`METAL_PATCH`, by default the trial patch `tests/metal_trial.patch`, which takes the RTL back to release 1.4) under `build/metal/src`, and its synthesis |
+| `make metal-edit` | derives a revision's metal edit from both syntheses and the base layout (`METAL_BASE`, by default `build/pnr`) and maps it onto the base's spares; an edit that touches a net routed above M4 fails |
+| `make metal-map-test` | applies the edit to the base's netlist as text, proves it equal to the patched RTL and different from the head's, and refuses the edit with one spare input cut |
 | `make metal` | routes the edit on the base's final layout (`build/metal/pnr`), every other net held, and compares the result with the base |
+| `make metal-checks` | the project's own checks on the revised layout: memory shapes, scan shift, SLVT share, floorplan against the base's own result, and the spares with used ones listed |
 | `make revision` | `make metal`, its picture and its hand-off views, whose LEF must equal the base's |
-| `make revision-checks` | the project's own checks on a revision |
+| `make revision-checks` | `make metal-checks`, and the four-state reset check on the patched RTL |
+| `make metal-trial` | the whole stage with the trial patch on the base, in `build/metal_trial`: synthesis, `metal-edit`, `metal-map-test`, the guards on a net above M4, `metal` and `metal-checks` (about 4 minutes with `THREADS=4`) |
 | `make metal-drc` | the kit's deck on windows around the revision's touched nets, against the same windows of the base; not in `make signoff`, for its run time (58 min on release 1.5, where it failed, see below) |
 | `make dma-sweep` | the workload at DMA latencies up to 1,600 cycles at both grades, on a patched copy of the bench |
 | `make signoff` | the tool check, the layout and its hand-off, the whole sign-off command at each speed grade (`signoff/orford_txg.toml` at 1.1 GHz, `signoff/orford_txg_1250.toml` at 1.25 GHz) and the project's own checks |
@@ -295,7 +298,7 @@ The project's own checks, each seen to fail once on a bad input:
 | `make xcheck` (no unknown control output after reset, four-state) | the core reset left out |
 | `scripts/lookup_trace.sh` | the same trace against a 4-cycle bound |
 | `scripts/check_vt.py` | `tests/cases/slvt_heavy.v` |
-| `scripts/check_floorplan.py` | a turned macro, a cell in the keep-out, a moved pin |
+| `scripts/check_floorplan.py` | a turned macro, a cell in the keep-out, a moved pin, a macro moved 1 um off its row |
 | `scripts/check_place_log.py` | `tests/cases/place_unmatched.log` |
 | `make model` | a flush that ends before the store answers; no flow rule |
 | `scripts/check_handoff.py` (in `make handoff`) | a LEF, Liberty file and netlist each without `out_tready` |
@@ -306,10 +309,11 @@ The project's own checks, each seen to fail once on a bad input:
 | the macro models' check that an SRAM clocks only with its chip enable (in the bench) | a copy of the RTL with one SRAM's clock gate test enable tied high (`runs/functional_eco.rst`) |
 | clock to output of the Liberty views against the flow's derated timing (in `make views`) | the views without the derate scaled in |
 | `make check-spares` (`scripts/check_spares.py`) | a layout with one island taken out; one with a spare input left open (also with `--used`) |
-| `make metal-edit` (guard on nets routed above M4) | release 1.5's first derived edit, `tests/cases/metal_upper_edit.json` |
-| `scripts/metal_apply.py` (in `make metal-map-test`, on a copy of release 1.3's layout with islands added, `METAL_ALLOW_UPPER=1`) | an edit that cuts a spare input and leaves it open |
-| `make metal` (`scripts/metal_def.py compare`, and the stage's refusal of nets above M4) | `tests/cases/metal_edit_high.tcl`, which swaps inputs on a net routed on M5 |
-| `make metal-bench-base` (release 1.5's bench cases of failed fills) | release 1.4's RTL (`tests/metal_trial.patch`), on which `+test=refill` and `+test=fill_errors` must fail |
+| `make metal-edit` (`scripts/spare_map.py`, guard on nets routed above M4) | an edit that feeds one gate input through a spare buffer from a net that the base routes above M4, found in the base's DEF by `tests/upper_net_edit.py` |
+| `scripts/metal_apply.py` (in `make metal-map-test`, on the base's own spares) | the trial edit with one spare input cut and left open |
+| `make metal-guards` (the route session's refusal of nets above M4, and `scripts/metal_def.py compare`) | the same gate's inputs swapped, as an edit for the route session and as the base's DEF with the swap for the comparison |
+| the revision's floorplan check against its base's (in `make metal-checks`) | the revision with one macro moved 1 um off its row |
+| `make metal-bench-base` (the bench cases of failed fills) | release 1.4's RTL (`tests/metal_trial.patch`), on which `+test=refill` and `+test=fill_errors` must fail |
 | `make dma-sweep` | `SWEEP_LATENCIES=1700`, which gives 7.016 cycles a block and fails |
 | `make metal-drc` | a 10 nm M3 square planted in the revision's first window (run in the target) |
 
