@@ -131,16 +131,20 @@ check-floorplan: $(PNR_DIR)/3_place.odb
 	done
 
 # Spare cell islands against the plan in flow/settings.tcl; each broken case derived from the
-# layout must fail
+# layout must fail, and on the test named after its colon
 SPARES_DEF ?= $(PNR_DIR)/6_final.def
 .PHONY: check-spares
 check-spares: $(SPARES_DEF)
-	$(PYTHON) scripts/check_spares.py $(SPARES_DEF)
+	$(PYTHON) scripts/check_spares.py $(SPARES_DEF) --release $(BUILD)/release
 	mkdir -p $(PNR_DIR)/cases
-	for change in island_removed input_cut; do \
+	for case in island_removed:logic input_cut:open edge_removed:macro; do \
+		change=$${case%%:*}; test=$${case#*:}; \
 		$(PYTHON) tests/cases/break_spares.py $$change $(SPARES_DEF) $(PNR_DIR)/cases/spares_$$change.def || exit 1; \
-		if $(PYTHON) scripts/check_spares.py $(PNR_DIR)/cases/spares_$$change.def > $(PNR_DIR)/cases/spares_$$change.log; then \
+		if $(PYTHON) scripts/check_spares.py $(PNR_DIR)/cases/spares_$$change.def --release $(BUILD)/release \
+			> $(PNR_DIR)/cases/spares_$$change.log; then \
 			echo "check_spares passed the broken case $$change"; exit 1; \
 		fi; \
-		grep FAIL $(PNR_DIR)/cases/spares_$$change.log | head -3; \
+		grep "FAIL.*$$test" $(PNR_DIR)/cases/spares_$$change.log | head -3; \
+		grep -q "FAIL.*$$test" $(PNR_DIR)/cases/spares_$$change.log || \
+			{ echo "check_spares failed the broken case $$change, but not on its $$test test"; exit 1; }; \
 	done

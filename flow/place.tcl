@@ -53,7 +53,7 @@ foreach channel $channels {
 }
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 2
 
-place_spares
+place_spares $channels
 scan_stitch serpentine
 
 # Main placement

@@ -176,7 +176,9 @@ set spare_dense {
              u_cipher.reclen* u_cipher.length*} 3
   tag_inserter {u_tag.st_* u_tag.phase* u_tag.tail_valid* u_tag.item_* u_tag.head_token*} 3
 }
-# Every logic cell must lie within this Manhattan distance of a spare of each kind
+# Every logic cell must lie within this Manhattan distance of a spare of each kind, and every
+# macro data pin (wd_in, rd_out) within it of a spare of each data kind
 set spare_reach 30.0
+set spare_data_kinds {inv buf nand2 nor2 and2 or2 aoi21 oai21 ao22 xor2 xnor2}
 # Spare cells as a share of placed cells, in percent
 set spare_share {1.0 2.0}

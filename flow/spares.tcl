@@ -114,12 +114,16 @@ proc spare_site {target_x target_y width} {
   return $best
 }
 
-proc spare_island {index target_x target_y group spacing} {
-  set width 0
+proc spare_island_width {} {
+  set width [[spare_master $::spare_tie] getWidth]
   foreach {kind cell} $::spare_kinds {
     incr width [[spare_master $cell] getWidth]
   }
-  incr width [[spare_master $::spare_tie] getWidth]
+  return $width
+}
+
+proc spare_island {index target_x target_y group spacing} {
+  set width [spare_island_width]
   set site [spare_site $target_x $target_y $width]
   if {$site eq ""} {
     return 0
@@ -171,16 +175,58 @@ proc spare_island {index target_x target_y group spacing} {
   return 1
 }
 
-# Islands on a regular grid over the core, then extra islands around the units that fixes are
-# most likely to touch. A grid point on a macro or a blockage moves to the nearest free site
-# within the search radius, unless an island stands closer than the spacing, or is dropped.
-proc place_spares {} {
+# Islands at both ends of every pin channel and beside the fragment queue's pins, on a regular
+# grid over the core, then extra islands around the units that fixes are most likely to touch.
+# A grid point on a macro or a blockage moves to the nearest free site within the search radius,
+# unless an island stands closer than the spacing, or is dropped.
+proc place_spares {channels} {
   set core [[block] getCoreArea]
   set ::spare_clock [port_net clk]
   set ::spare_scan_en [port_net scan_en]
   set ::spare_taken [spare_obstacles]
-  set pitch [dbu $::spare_pitch]
   set targets {}
+
+  # Macro data pins line the pin channels, up to 42 um deep, and the read data pins lie at the far
+  # end, out of reach from the logic band. Each channel gets an island centred on it at the core's
+  # edge and another at its mouth, since the middle pins are out of reach from either end alone.
+  # These go first, so that a grid point moved next to one gives way.
+  set half_width [expr {[spare_island_width] / 2}]
+  set halo [dbu $::macro_halo_y]
+  set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+  foreach channel $channels {
+    lassign $channel x0 x1
+    set x [expr {[dbu [expr {($x0 + $x1) / 2}]] - $half_width}]
+    set ends 0
+    foreach blockage [[block] getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box xMin] != [dbu $x0] || [$box xMax] != [dbu $x1]} {
+        continue
+      }
+      if {[$box yMin] - [$core yMin] < [$core yMax] - [$box yMax]} {
+        lappend targets [list $x [$core yMin] channel_end]
+        lappend targets [list $x [expr {[$box yMax] + $halo}] channel_mouth]
+      } else {
+        lappend targets [list $x [$core yMax] channel_end]
+        lappend targets [list $x [expr {[$box yMin] - $halo - $row_height}] channel_mouth]
+      }
+      incr ends
+    }
+    if {$ends != 2} {
+      error "spares: channel $x0 $x1 has $ends blockages, not one in each macro row"
+    }
+  }
+
+  # The fragment queue's pins face east from the north-west corner. In the compact outline the
+  # slot east of it is narrower than an island, so its island stands below the pin edge.
+  set queue [[block] findInst $::frag_queue.u_ram]
+  if {$queue eq "NULL"} {
+    error "spares: no macro in $::frag_queue"
+  }
+  set box [$queue getBBox]
+  set x [expr {[$box xMax] - $half_width}]
+  lappend targets [list $x [expr {[$box yMin] - $halo - $row_height}] fragment_queue]
+
+  set pitch [dbu $::spare_pitch]
   for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
     for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
       lappend targets [list $x $y grid]
@@ -206,6 +252,8 @@ proc place_spares {} {
     if {[spare_island $index $x $y $group $spacing]} {
       dict incr placed $group
       incr index
+    } elseif {$group ne "grid"} {
+      puts [format "spares: no free site for the %s island at (%.1f, %.1f)" $group [um $x] [um $y]]
     } else {
       incr dropped
     }

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Check the spare cell islands of a layout against the plan in flow/settings.tcl: every island
 whole, fixed and unused (inputs on its tie net, outputs open), the spares' share of placed cells,
-and the Manhattan distance from each logic cell to the nearest spare of each kind."""
+and the Manhattan distance from each logic cell to the nearest spare of each kind and from each
+macro data pin to the nearest spare of each data kind."""
 
 import argparse
+import glob
 import os
 import re
 import sys
@@ -11,6 +13,7 @@ from collections import defaultdict
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP|FILL)")
 SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
+DATA_PIN = re.compile(r"^(wd_in|rd_out)\[\d+\]$")
 
 
 def tcl_setting(text, name):
@@ -40,10 +43,46 @@ def read_lef(paths):
     return sizes, inputs
 
 
+def read_macro_pins(folder):
+    paths = sorted(glob.glob(os.path.join(folder, "lef", "*.lef")))
+    if not paths:
+        sys.exit("check_spares: FAIL no macro LEF in %s" % folder)
+    macros = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"] and len(words) == 2:
+                    macro = words[1]
+                    macros[macro] = [None, {}]
+                elif macro and words[:1] == ["SIZE"]:
+                    macros[macro][0] = (float(words[1]), float(words[3]))
+                elif macro and words[:1] == ["PIN"]:
+                    pin = words[1] if DATA_PIN.match(words[1]) else None
+                elif pin and words[:1] == ["RECT"] and pin not in macros[macro][1]:
+                    x0, y0, x1, y1 = (float(value) for value in words[1:5])
+                    macros[macro][1][pin] = ((x0 + x1) / 2, (y0 + y1) / 2)
+    return macros
+
+
+def place_pin(origin, orient, size, pin):
+    """A pin's place in the layout from its place in the LEF and the cell's DEF orientation."""
+    x, y = origin
+    width, height = size
+    px, py = pin
+    dx, dy = {"N": (px, py), "S": (width - px, height - py), "FN": (width - px, py),
+              "FS": (px, height - py), "W": (height - py, px), "E": (py, width - px),
+              "FW": (py, px), "FE": (height - py, width - px)}[orient]
+    return x + dx, y + dy
+
+
 def read_def(path):
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     components = {}
+    orients = {}
     section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S).group(1)
     for statement in section.split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", statement, re.S)
@@ -54,6 +93,8 @@ def read_def(path):
         components[name.replace("\\", "")] = (master, place.group(1) if place else None,
                                              int(place.group(2)) / units if place else None,
                                              int(place.group(3)) / units if place else None)
+        if place:
+            orients[name.replace("\\", "")] = place.group(4)
     pins = {}
     section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S).group(1)
     for statement in section.split(";\n"):
@@ -65,7 +106,7 @@ def read_def(path):
         for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections):
             if inst != "PIN":
                 pins[(inst.replace("\\", ""), pin)] = net.replace("\\", "")
-    return components, pins
+    return components, pins, orients
 
 
 def main():
@@ -73,6 +114,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef", nargs="+")
+    parser.add_argument("--release", default="build/release", help="memory release, for the macro LEFs")
     parser.add_argument("--used", action="store_true",
                         help="spares may be in use (a revision); used ones are listed, not failed")
     args = parser.parse_args()
@@ -83,13 +125,18 @@ def main():
     vt = tcl_setting(settings, "vt_base")[0]
     tie = tcl_setting(settings, "spare_tie")[0]
     reach = float(tcl_setting(settings, "spare_reach")[0])
+    data_kinds = tcl_setting(settings, "spare_data_kinds")
     share_low, share_high = (float(value) for value in tcl_setting(settings, "spare_share"))
     lefs = args.lef or [os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef", name) for name in
                         ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
                          "asap7sc7p5t_28_R_1x_220121a.lef")]
     sizes, inputs = read_lef(lefs)
-    components, pins = read_def(args.def_file)
+    macros = read_macro_pins(args.release)
+    components, pins, orients = read_def(args.def_file)
     failures = []
+    for kind in data_kinds:
+        if kind not in kinds:
+            failures.append("data kind %s is no spare kind" % kind)
 
     def centre(name):
         master, _, x, y = components[name]
@@ -156,22 +203,47 @@ def main():
 
     # Reach of each kind
     logic_cells = [centre(name) for name in logic if not SPARE.match(name)]
+    places = {}
     for kind in kinds:
-        places = [centre(members[kind]) for members in islands.values() if kind in members]
-        if not places:
+        places[kind] = [centre(members[kind]) for members in islands.values() if kind in members]
+    for kind in kinds:
+        if not places[kind]:
             failures.append("no spare %s" % kind)
             continue
         worst = 0.0
         worst_at = None
         for x, y in logic_cells:
-            nearest = min(abs(x - sx) + abs(y - sy) for sx, sy in places)
+            nearest = min(abs(x - sx) + abs(y - sy) for sx, sy in places[kind])
             if nearest > worst:
                 worst, worst_at = nearest, (x, y)
         print("spares: %-6s %3d, farthest logic cell %.1f um away at (%.1f, %.1f)"
-              % (kind, len(places), worst, worst_at[0], worst_at[1]))
+              % (kind, len(places[kind]), worst, worst_at[0], worst_at[1]))
         if worst > reach:
             failures.append("a logic cell at (%.1f, %.1f) is %.1f um from the nearest %s, over %.1f"
                             % (worst_at[0], worst_at[1], worst, kind, reach))
+
+    # Reach of each data kind from the macro data pins
+    data_pins = []
+    for name, (master, status, x, y) in sorted(components.items()):
+        if master in macros and status:
+            size, macro_pins = macros[master]
+            for pin, place in sorted(macro_pins.items()):
+                data_pins.append(("%s/%s" % (name, pin), place_pin((x, y), orients[name], size, place)))
+    print("spares: %d macro data pins (wd_in, rd_out)" % len(data_pins))
+    if not data_pins:
+        failures.append("no macro data pins in the layout")
+    for kind in data_kinds:
+        if not places.get(kind) or not data_pins:
+            continue
+        distances = [(min(abs(x - sx) + abs(y - sy) for sx, sy in places[kind]), pin)
+                     for pin, (x, y) in data_pins]
+        worst, worst_pin = max(distances)
+        over = sum(1 for distance, _ in distances if distance > reach)
+        print("spares: %-6s farthest macro data pin %.1f um away at %s, %d over %.1f"
+              % (kind, worst, worst_pin, over, reach))
+        if over:
+            failures.append("%d macro data pins are over %.1f um from the nearest %s, %s at %.1f um"
+                            % (over, reach, kind, worst_pin, worst))
 
     for line in used:
         print("spares: in use %s" % line)

@@ -6,6 +6,8 @@
 CHANGE is one of:
   island_removed  the island nearest to (15, 62) um, in the west band, is taken out
   input_cut       the first spare NAND2's input A is left open
+  edge_removed    the islands in the two rows along the core's north and south edges, at the
+                  far ends of the pin channels, are taken out
 """
 import re
 import sys
@@ -23,10 +25,22 @@ def input_cut(text):
     return re.subn(r" \( spare_\d+_nand2 A \)", "", text, count=1)
 
 
+def edge_removed(text):
+    rows = sorted(set(int(y) for y in re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", text, re.M)))
+    edges = set(rows[:2] + rows[-2:])
+    ties = re.findall(r"- spare_(\d+)_tie \S+ \+ (?:SOURCE \S+ \+ )?FIXED \( -?\d+ (-?\d+) \)", text)
+    islands = [island for island, y in ties if int(y) in edges]
+    if not islands:
+        return text, 0
+    pattern = re.compile(r"^\s*- spare_(?:%s)_\w+ [^;]*;\n" % "|".join(islands), re.M)
+    return pattern.subn("", text)
+
+
 def main():
     change, good, broken = sys.argv[1:4]
     text = open(good).read()
-    text, count = {"island_removed": island_removed, "input_cut": input_cut}[change](text)
+    changes = {"island_removed": island_removed, "input_cut": input_cut, "edge_removed": edge_removed}
+    text, count = changes[change](text)
     if count == 0:
         sys.exit("break_spares: %s found nothing to change" % change)
     open(broken, "w").write(text)
