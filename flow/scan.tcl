@@ -88,8 +88,8 @@ proc scan_swap {} {
 }
 
 # Clock domain of a flop: the port that its clock pin traces back to, through
-# buffers, inverters and clock gates
-proc clock_root {inst} {
+# buffers, inverters and, unless gates is 0, clock gates
+proc clock_root {inst {gates 1}} {
   set net [iterm_net $inst CLK]
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -105,7 +105,7 @@ proc clock_root {inst} {
       return ""
     }
     set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
+    if {[string match ICG* $master] && $gates} {
       set net [iterm_net $driver CLK]
     } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set net [iterm_net $driver A]
@@ -114,6 +114,53 @@ proc clock_root {inst} {
     }
   }
   return ""
+}
+
+proc spare_flop {inst} {
+  string match spare_*_flop [$inst getName]
+}
+
+# Scan flops on a port's clock with no clock gate on the way, the spare flops left out
+proc ungated_flops {flops port} {
+  set ungated {}
+  foreach flop $flops {
+    if {![spare_flop $flop] && [clock_root $flop 0] eq $port} {
+      lappend ungated $flop
+    }
+  }
+  return $ungated
+}
+
+proc flop_distance {from to} {
+  lassign [$from getLocation] from_x from_y
+  lassign [$to getLocation] to_x to_y
+  expr {abs($to_x - $from_x) + abs($to_y - $from_y)}
+}
+
+# Nearest register to each spare flop, by location: a list of spare, register and distance
+proc spare_hosts {spares registers} {
+  set places {}
+  foreach register $registers {
+    lappend places $register {*}[$register getLocation]
+  }
+  set hosts {}
+  foreach spare $spares {
+    lassign [$spare getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach {register register_x register_y} $places {
+      set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $register
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "scan: no register for [$spare getName]"
+    }
+    lappend hosts [list $spare $best $best_distance]
+  }
+  return $hosts
 }
 
 # Order flops along a serpentine of horizontal bands, so that each link is short
@@ -263,16 +310,26 @@ proc net_name {net} {
 
 # Stitch all chains anew in the order that the given proc sets: eight core chains of equal
 # length over clk, one ring chain over rng_clk. A second proc may reorder each chain's flops.
+# The spare flops are left out of the ordering, and each follows its nearest register on the
+# ungated clk tree, which shares its clock. Ordered with the rest, they made hops of 200 um.
 proc scan_stitch {order {chain_order ""}} {
   set core {}
   set ring {}
+  set spares {}
   set loose {}
   foreach flop [scan_flops] {
     set root [clock_root $flop]
-    switch -- $root {
-      clk { lappend core $flop }
-      rng_clk { lappend ring $flop }
-      default { error "scan: [$flop getName] has no clock from a port" }
+    if {[spare_flop $flop]} {
+      if {$root ne "clk"} {
+        error "scan: spare flop [$flop getName] is not on clk"
+      }
+      lappend spares $flop
+    } else {
+      switch -- $root {
+        clk { lappend core $flop }
+        rng_clk { lappend ring $flop }
+        default { error "scan: [$flop getName] has no clock from a port" }
+      }
     }
     set si [$flop findITerm SI]
     if {[$si getNet] ne "NULL"} {
@@ -281,19 +338,97 @@ proc scan_stitch {order {chain_order ""}} {
     }
   }
 
+  set guests {}
+  set farthest 0
+  foreach host [spare_hosts $spares [ungated_flops $core clk]] {
+    lassign $host spare register distance
+    dict lappend guests [$register getName] $spare
+    set farthest [expr {max($farthest, $distance)}]
+  }
+
+  # Spares that share a register follow it each to the nearest of the rest
+  dict for {name members} $guests {
+    set path {}
+    set current [[block] findInst $name]
+    while {[llength $members] > 0} {
+      set best 0
+      set best_distance [flop_distance $current [lindex $members 0]]
+      for {set i 1} {$i < [llength $members]} {incr i} {
+        set distance [flop_distance $current [lindex $members $i]]
+        if {$distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+        }
+      }
+      set current [lindex $members $best]
+      lappend path $current
+      set members [lreplace $members $best $best]
+    }
+    dict set guests $name $path
+  }
+
+  # Chains are cut by length with each spare counted beside its register
   set core [$order $core]
   set chains $::scan_chains
-  set total [llength $core]
+  set total [expr {[llength $core] + [llength $spares]}]
+  set next 0
+  set stitched 0
   set lengths {}
+  set longest 0
+  set longest_name ""
+  set added 0
   for {set k 0} {$k < $chains} {incr k} {
-    set first [expr {$k * $total / $chains}]
-    set last [expr {($k + 1) * $total / $chains - 1}]
-    set chain [lrange $core $first $last]
+    set goal [expr {($k + 1) * $total / $chains}]
+    set chain {}
+    set weight 0
+    while {$next < [llength $core] && ($stitched + $weight < $goal || $k == $chains - 1)} {
+      set flop [lindex $core $next]
+      lappend chain $flop
+      incr weight
+      if {[dict exists $guests [$flop getName]]} {
+        incr weight [llength [dict get $guests [$flop getName]]]
+      }
+      incr next
+    }
+    incr stitched $weight
     if {$chain_order ne ""} {
       set chain [$chain_order $chain]
     }
-    lappend loose [net_name [stitch_chain $chain "scan_in\[$k\]" "scan_out\[$k\]"]]
-    lappend lengths [expr {$last - $first + 1}]
+    set linked {}
+    foreach flop $chain {
+      lappend linked $flop
+      if {[dict exists $guests [$flop getName]]} {
+        lappend linked {*}[dict get $guests [$flop getName]]
+      }
+    }
+
+    # Longest link at a spare flop, and the most that a run of spares adds to the chain
+    set run 0
+    for {set i 1} {$i < [llength $linked]} {incr i} {
+      set from [lindex $linked [expr {$i - 1}]]
+      set to [lindex $linked $i]
+      if {![spare_flop $from] && ![spare_flop $to]} {
+        continue
+      }
+      set hop [flop_distance $from $to]
+      if {$hop > $longest} {
+        set longest $hop
+        set longest_name "[$from getName] to [$to getName]"
+      }
+      if {![spare_flop $from]} {
+        set run_start $from
+        set run 0
+      }
+      incr run $hop
+      if {![spare_flop $to]} {
+        set added [expr {max($added, $run - [flop_distance $run_start $to])}]
+      } elseif {$i == [llength $linked] - 1} {
+        set added [expr {max($added, $run)}]
+      }
+    }
+
+    lappend loose [net_name [stitch_chain $linked "scan_in\[$k\]" "scan_out\[$k\]"]]
+    lappend lengths [llength $linked]
   }
   set ring [$order $ring]
   if {$chain_order ne ""} {
@@ -301,6 +436,12 @@ proc scan_stitch {order {chain_order ""}} {
   }
   lappend loose [net_name [stitch_chain $ring rng_scan_in rng_scan_out]]
   puts "scan: core chains [join $lengths { }], ring chain [llength $ring]"
+  if {[llength $spares] > 0} {
+    puts [format "scan: %d spare flops, each after its nearest register on clk, at most %.1f um away" \
+      [llength $spares] [um $farthest]]
+    puts [format "scan: longest link at a spare flop %.1f um (%s), spares add at most %.1f um to a chain" \
+      [um $longest] $longest_name [um $added]]
+  }
 
   foreach name [lsort -unique $loose] {
     if {$name ne ""} {
