@@ -26,6 +26,19 @@ foreach inst [[block] getInsts] {
   $iterm disconnect
 }
 
+# Spare flops come off the clock as well, since the tree builder gave some leaf buffers to spare
+# flops alone. Each goes back on the leaf net of its nearest register once the tree is built.
+set spare_flops {}
+foreach inst [[block] getInsts] {
+  if {[spare_flop $inst]} {
+    if {[clock_root $inst] ne "clk"} {
+      error "cts: spare flop [$inst getName] is not on clk"
+    }
+    [$inst findITerm CLK] disconnect
+    lappend spare_flops $inst
+  }
+}
+
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
   {*}[tool_options cts]
 
@@ -49,7 +62,7 @@ proc tree_root {net} {
 # Leaf buffers of the register tree: tree buffers that drive flop clock pins
 set leaves {}
 foreach inst [[block] getInsts] {
-  if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} {
+  if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]] || [spare_flop $inst]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
@@ -126,6 +139,28 @@ foreach {inst gate net} $macro_clocks {
     [$buffer getName] [$feed getName] [$beside getName]]
 }
 detailed_placement
+
+# Spare flops onto the register tree: the leaf net of the nearest register that a leaf buffer
+# of the clk tree drives, not a clock gate
+set registers {}
+foreach flop [ungated_flops [scan_flops] clk] {
+  foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $flop
+    }
+  }
+}
+set farthest 0
+set leaf_nets {}
+foreach host [spare_hosts $spare_flops $registers] {
+  lassign $host spare register distance
+  set net [[$register findITerm CLK] getNet]
+  [$spare findITerm CLK] connect $net
+  dict incr leaf_nets [$net getName]
+  set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "cts: %d spare flops on %d register leaves, the farthest %.1f um from its register" \
+  [llength $spare_flops] [dict size $leaf_nets] [um $farthest]]
 
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
@@ -218,3 +253,4 @@ report_tns
 report_slvt
 
 save_stage 4_cts
+write_logic_netlist $pnr_dir/4_cts_logic.v

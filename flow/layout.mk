@@ -137,7 +137,7 @@ SPARES_DEF ?= $(PNR_DIR)/6_final.def
 check-spares: $(SPARES_DEF)
 	$(PYTHON) scripts/check_spares.py $(SPARES_DEF) --release $(BUILD)/release
 	mkdir -p $(PNR_DIR)/cases
-	for case in island_removed:logic input_cut:open edge_removed:macro; do \
+	for case in island_removed:logic input_cut:open edge_removed:macro clock_alone:only; do \
 		change=$${case%%:*}; test=$${case#*:}; \
 		$(PYTHON) tests/cases/break_spares.py $$change $(SPARES_DEF) $(PNR_DIR)/cases/spares_$$change.def || exit 1; \
 		if $(PYTHON) scripts/check_spares.py $(PNR_DIR)/cases/spares_$$change.def --release $(BUILD)/release \

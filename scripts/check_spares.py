@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Check the spare cell islands of a layout against the plan in flow/settings.tcl: every island
 whole, fixed and unused (inputs on its tie net, outputs open), the spares' share of placed cells,
-and the Manhattan distance from each logic cell to the nearest spare of each kind and from each
-macro data pin to the nearest spare of each data kind."""
+the Manhattan distance from each logic cell to the nearest spare of each kind and from each macro
+data pin to the nearest spare of each data kind, and that no clock buffer serves spare flops alone."""
 
 import argparse
 import glob
@@ -26,6 +26,7 @@ def tcl_setting(text, name):
 def read_lef(paths):
     sizes = {}
     inputs = defaultdict(list)
+    outputs = defaultdict(list)
     for path in paths:
         macro = None
         pin = None
@@ -40,7 +41,9 @@ def read_lef(paths):
                     pin = words[1]
                 elif pin and words[:2] == ["DIRECTION", "INPUT"]:
                     inputs[macro].append(pin)
-    return sizes, inputs
+                elif pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                    outputs[macro].append(pin)
+    return sizes, inputs, outputs
 
 
 def read_macro_pins(folder):
@@ -130,7 +133,7 @@ def main():
     lefs = args.lef or [os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef", name) for name in
                         ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
                          "asap7sc7p5t_28_R_1x_220121a.lef")]
-    sizes, inputs = read_lef(lefs)
+    sizes, inputs, outputs = read_lef(lefs)
     macros = read_macro_pins(args.release)
     components, pins, orients = read_def(args.def_file)
     failures = []
@@ -244,6 +247,20 @@ def main():
         if over:
             failures.append("%d macro data pins are over %.1f um from the nearest %s, %s at %.1f um"
                             % (over, reach, kind, worst_pin, worst))
+
+    # Clock nets of the spare flops: each must also clock a register
+    nets = defaultdict(list)
+    for (inst, pin), net in pins.items():
+        nets[net].append((inst, pin))
+    clock_nets = sorted(set(net for (inst, pin), net in pins.items()
+                            if pin == "CLK" and SPARE.match(inst) and SPARE.match(inst).group(2) == "flop"))
+    for net in clock_nets:
+        drivers = [inst for inst, pin in nets[net]
+                   if inst in components and pin in outputs[components[inst][0]]]
+        loads = sorted(inst for inst, pin in nets[net] if inst not in drivers)
+        if drivers and all(SPARE.match(inst) for inst in loads):
+            failures.append("%s drives only spare flops (%s on %s)" % (drivers[0], " ".join(loads), net))
+    print("spares: spare flops on %d clock nets" % len(clock_nets))
 
     for line in used:
         print("spares: in use %s" % line)

@@ -8,6 +8,7 @@ CHANGE is one of:
   input_cut       the first spare NAND2's input A is left open
   edge_removed    the islands in the two rows along the core's north and south edges, at the
                   far ends of the pin channels, are taken out
+  clock_alone     the first spare flop gets a clock buffer of its own
 """
 import re
 import sys
@@ -36,10 +37,29 @@ def edge_removed(text):
     return pattern.subn("", text)
 
 
+def clock_alone(text):
+    match = re.search(r"- spare_(\d+)_flop \S+ \+ (?:SOURCE \S+ \+ )?FIXED \( (-?\d+) (-?\d+) \) (\S+)", text)
+    if not match:
+        return text, 0
+    flop = "spare_%s_flop" % match.group(1)
+    text, count = re.subn(r"\( %s CLK \)" % flop, "( spare_clock_buffer A )", text, count=1)
+    if count == 0:
+        return text, 0
+    count = int(re.search(r"\nCOMPONENTS (\d+) ;", text).group(1))
+    text = text.replace("\nCOMPONENTS %d ;" % count, "\nCOMPONENTS %d ;\n    - spare_clock_buffer "
+                        "BUFx4_ASAP7_75t_L + PLACED ( %s %s ) %s ;" % (count + 1, match.group(2),
+                                                                      match.group(3), match.group(4)), 1)
+    count = int(re.search(r"\nNETS (\d+) ;", text).group(1))
+    text = text.replace("\nNETS %d ;" % count, "\nNETS %d ;\n    - spare_clock_leaf ( spare_clock_buffer Y ) "
+                        "( %s CLK ) + USE CLOCK ;" % (count + 1, flop), 1)
+    return text, 1
+
+
 def main():
     change, good, broken = sys.argv[1:4]
     text = open(good).read()
-    changes = {"island_removed": island_removed, "input_cut": input_cut, "edge_removed": edge_removed}
+    changes = {"island_removed": island_removed, "input_cut": input_cut, "edge_removed": edge_removed,
+               "clock_alone": clock_alone}
     text, count = changes[change](text)
     if count == 0:
         sys.exit("break_spares: %s found nothing to change" % change)
