@@ -26,16 +26,28 @@ foreach inst [[block] getInsts] {
   $iterm disconnect
 }
 
-# Spare flops come off the clock as well, since the tree builder gave some leaf buffers to spare
-# flops alone. Each goes back on the leaf net of its nearest register once the tree is built.
+# The tree builder gave some leaf buffers to spare flops alone. A spare flop with an ungated
+# register within reach comes off the clock here and goes onto that register's leaf net once the
+# tree is built. A farther one stays a sink of the tree, since a long wire to a leaf made that
+# leaf late (404 ps against the 380 ps target) and moved a port register off the mean.
 set spare_flops {}
 foreach inst [[block] getInsts] {
   if {[spare_flop $inst]} {
     if {[clock_root $inst] ne "clk"} {
       error "cts: spare flop [$inst getName] is not on clk"
     }
-    [$inst findITerm CLK] disconnect
     lappend spare_flops $inst
+  }
+}
+set spare_leaf_hosts {}
+set spare_sinks 0
+foreach host [spare_hosts $spare_flops [ungated_flops [scan_flops] clk]] {
+  lassign $host spare register distance
+  if {$distance <= [dbu $spare_clock_reach]} {
+    [$spare findITerm CLK] disconnect
+    lappend spare_leaf_hosts $host
+  } else {
+    incr spare_sinks
   }
 }
 
@@ -140,27 +152,18 @@ foreach {inst gate net} $macro_clocks {
 }
 detailed_placement
 
-# Spare flops onto the register tree: the leaf net of the nearest register that a leaf buffer
-# of the clk tree drives, not a clock gate
-set registers {}
-foreach flop [ungated_flops [scan_flops] clk] {
-  foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend registers $flop
-    }
-  }
-}
+# Spare flops in reach onto their ungated registers' leaf nets
 set farthest 0
 set leaf_nets {}
-foreach host [spare_hosts $spare_flops $registers] {
+foreach host $spare_leaf_hosts {
   lassign $host spare register distance
   set net [[$register findITerm CLK] getNet]
   [$spare findITerm CLK] connect $net
   dict incr leaf_nets [$net getName]
   set farthest [expr {max($farthest, $distance)}]
 }
-puts [format "cts: %d spare flops on %d register leaves, the farthest %.1f um from its register" \
-  [llength $spare_flops] [dict size $leaf_nets] [um $farthest]]
+puts [format "cts: %d spare flops on %d register leaves, the farthest %.1f um from its register; %d left to the tree" \
+  [llength $spare_leaf_hosts] [dict size $leaf_nets] [um $farthest] $spare_sinks]
 
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

@@ -310,8 +310,9 @@ proc net_name {net} {
 
 # Stitch all chains anew in the order that the given proc sets: eight core chains of equal
 # length over clk, one ring chain over rng_clk. A second proc may reorder each chain's flops.
-# The spare flops are left out of the ordering, and each follows its nearest register on the
-# ungated clk tree, which shares its clock. Ordered with the rest, they made hops of 200 um.
+# The spare flops are left out of the ordering, and each follows its nearest register on clk,
+# gated or not, since every clock gate is open in shift. Ordered with the rest, they made hops of
+# 200 um, and after the nearest ungated register up to 100 um, since few registers are ungated.
 proc scan_stitch {order {chain_order ""}} {
   set core {}
   set ring {}
@@ -340,7 +341,7 @@ proc scan_stitch {order {chain_order ""}} {
 
   set guests {}
   set farthest 0
-  foreach host [spare_hosts $spares [ungated_flops $core clk]] {
+  foreach host [spare_hosts $spares $core] {
     lassign $host spare register distance
     dict lappend guests [$register getName] $spare
     set farthest [expr {max($farthest, $distance)}]

@@ -183,5 +183,8 @@ set spare_dense {
 # macro data pin (wd_in, rd_out) within it of a spare of each data kind
 set spare_reach 30.0
 set spare_data_kinds {inv buf nand2 nor2 and2 or2 aoi21 oai21 ao22 xor2 xnor2}
+# A spare flop takes the leaf net of an ungated register within this distance; a farther one
+# stays a sink of the tree, which may give it a leaf buffer shared only with other spares
+set spare_clock_reach 30.0
 # Spare cells as a share of placed cells, in percent
 set spare_share {1.0 2.0}

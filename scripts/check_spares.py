@@ -248,19 +248,54 @@ def main():
             failures.append("%d macro data pins are over %.1f um from the nearest %s, %s at %.1f um"
                             % (over, reach, kind, worst_pin, worst))
 
-    # Clock nets of the spare flops: each must also clock a register
+    # Clock nets of the spare flops: each must also clock a register, unless no ungated register
+    # lies within the clock reach of any of its spare flops
     nets = defaultdict(list)
     for (inst, pin), net in pins.items():
         nets[net].append((inst, pin))
+    clock_reach = float(tcl_setting(settings, "spare_clock_reach")[0])
+
+    def driver_of(net):
+        for inst, pin in nets.get(net, []):
+            if inst in components and pin in outputs[components[inst][0]]:
+                return inst
+        return None
+
+    def ungated(inst):
+        net = pins.get((inst, "CLK"))
+        for _ in range(64):
+            driver = driver_of(net)
+            if driver is None:
+                return net is not None
+            master = components[driver][0]
+            if master.startswith("ICG"):
+                return False
+            if not re.match(r"^(BUF|INV|CKINV|HB)", master):
+                return False
+            net = pins.get((driver, "A"))
+        return False
+
+    registers = [centre(name) for name, (master, _, _, _) in components.items()
+                 if re.match(r"^(SDFH|DFFHQN)", master) and not SPARE.match(name) and ungated(name)]
     clock_nets = sorted(set(net for (inst, pin), net in pins.items()
                             if pin == "CLK" and SPARE.match(inst) and SPARE.match(inst).group(2) == "flop"))
+    alone = 0
     for net in clock_nets:
         drivers = [inst for inst, pin in nets[net]
                    if inst in components and pin in outputs[components[inst][0]]]
         loads = sorted(inst for inst, pin in nets[net] if inst not in drivers)
         if drivers and all(SPARE.match(inst) for inst in loads):
-            failures.append("%s drives only spare flops (%s on %s)" % (drivers[0], " ".join(loads), net))
-    print("spares: spare flops on %d clock nets" % len(clock_nets))
+            alone += 1
+            near = [(min(abs(x - rx) + abs(y - ry) for rx, ry in registers), inst)
+                    for inst, (x, y) in ((inst, centre(inst)) for inst in loads)]
+            distance, inst = min(near)
+            print("spares: %s clocks only spare flops (%s), the nearest ungated register %.1f um from %s"
+                  % (drivers[0], " ".join(loads), distance, inst))
+            if distance <= clock_reach:
+                failures.append("%s drives only spare flops (%s on %s), though %s has an ungated register "
+                                "%.1f um away" % (drivers[0], " ".join(loads), net, inst, distance))
+    print("spares: spare flops on %d clock nets, %d of them with spare flops alone; %d ungated registers"
+          % (len(clock_nets), alone, len(registers)))
 
     for line in used:
         print("spares: in use %s" % line)

@@ -8,7 +8,7 @@ CHANGE is one of:
   input_cut       the first spare NAND2's input A is left open
   edge_removed    the islands in the two rows along the core's north and south edges, at the
                   far ends of the pin channels, are taken out
-  clock_alone     the first spare flop gets a clock buffer of its own
+  clock_alone     a spare flop that shares a register's leaf gets a clock buffer of its own
 """
 import re
 import sys
@@ -38,17 +38,36 @@ def edge_removed(text):
 
 
 def clock_alone(text):
-    match = re.search(r"- spare_(\d+)_flop \S+ \+ (?:SOURCE \S+ \+ )?FIXED \( (-?\d+) (-?\d+) \) (\S+)", text)
+    # the spare flop nearest to a register on its own clock net, so that an ungated register is in
+    # reach of it
+    places = dict((name.replace("\\", ""), (int(x), int(y))) for name, x, y in re.findall(
+        r"\n    - (\S+) \S+ \+ (?:SOURCE \S+ \+ )?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text))
+    shared = None
+    best = None
+    for statement in re.findall(r"\n    - \S+ ([^;]*\( spare_\d+_flop CLK \)[^;]*);", text):
+        flops = re.findall(r"\( (spare_\d+_flop) CLK \)", statement)
+        others = [inst.replace("\\", "") for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement)
+                  if pin == "CLK" and not inst.startswith("spare_")]
+        for flop in flops:
+            fx, fy = places[flop]
+            for other in others:
+                if other in places:
+                    distance = abs(places[other][0] - fx) + abs(places[other][1] - fy)
+                    if best is None or distance < best:
+                        best, shared = distance, flop
+    if shared is None:
+        return text, 0
+    match = re.search(r"- %s \S+ \+ (?:SOURCE \S+ \+ )?FIXED \( (-?\d+) (-?\d+) \) (\S+)" % shared, text)
     if not match:
         return text, 0
-    flop = "spare_%s_flop" % match.group(1)
+    flop = shared
     text, count = re.subn(r"\( %s CLK \)" % flop, "( spare_clock_buffer A )", text, count=1)
     if count == 0:
         return text, 0
     count = int(re.search(r"\nCOMPONENTS (\d+) ;", text).group(1))
     text = text.replace("\nCOMPONENTS %d ;" % count, "\nCOMPONENTS %d ;\n    - spare_clock_buffer "
-                        "BUFx4_ASAP7_75t_L + PLACED ( %s %s ) %s ;" % (count + 1, match.group(2),
-                                                                      match.group(3), match.group(4)), 1)
+                        "BUFx4_ASAP7_75t_L + PLACED ( %s %s ) %s ;" % (count + 1, match.group(1),
+                                                                      match.group(2), match.group(3)), 1)
     count = int(re.search(r"\nNETS (\d+) ;", text).group(1))
     text = text.replace("\nNETS %d ;" % count, "\nNETS %d ;\n    - spare_clock_leaf ( spare_clock_buffer Y ) "
                         "( %s CLK ) + USE CLOCK ;" % (count + 1, flop), 1)
