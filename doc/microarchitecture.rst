@@ -387,9 +387,10 @@ spares. Writing the fix so that it stays small in gates helps:
   each kind within 30 um. A fix may end on a bank's input directly. Release
   1.5's fix was made at the gate that drives the pin, because its base had
   no spares deep in the channels.
-* A spare flop sits in its chain directly after the nearest register on the
-  ungated root clock, and takes its clock from that register's leaf net, so
-  that using it changes neither the clock tree nor the chain order.
+* A spare flop sits in its chain directly after its nearest register on
+  ``clk``, and its clock is the ungated root clock, on the leaf net of a
+  nearby ungated register or on a leaf of its own. Using it changes neither
+  the clock tree nor the chain order.
 
 The edit touches only nets that the base routes on M1 to M4, so that M5 and
 above stay as they are. Release 1.5 is the worked example: the bank 9 fill

@@ -645,14 +645,18 @@ each kind. On a 24 um grid a cell is at most 24 um from the nearest island,
 and the island's own length adds up to 6 um.
 
 From release 1.6 the rule also covers every data pin of a macro (``wd_in``
-and ``rd_out``), which must lie within 30 um of a spare of each gate kind
-(all but the flop). A fix that ends on a bank's data pin should be able to
-go there directly. The read data pins stand 24 to 42 um deep in the pin
-channels, out of reach from the logic band (release 1.4 left 162 of them
-beyond 30 um). The macro rows therefore stand 3.24 um back from the core's
+and ``rd_out``, 2,400 in all), which must lie within 30 um of a spare of
+each gate kind (all but the flop). A fix that ends on a bank's data pin
+should be able to go there directly. In a 256x64 the read data pins stand
+24 to 42 um deep in the pin channel and the write data pins 5 to 23 um, so
+many are out of reach from the logic band alone: on release 1.4's layout
+1,186 of the 2,400 were more than 30 um from a spare of some gate kind. The macro rows therefore stand 3.24 um back from the core's
 north and south edges, which leaves four rows of cells beyond the 2.16 um
 halo (at 2.70 um the row cutting around the halo left none), and one more
-island sits in those rows at the far end of every pin channel.
+island sits in those rows at the far end of every pin channel. Islands also
+stand at every channel's mouth in the logic band, because a write data pin
+in the middle of a channel is about 30 um from either end, and one below the
+fragment queue's pin edge.
 
 Spares use the base threshold voltage (LVT), so they add no SLVT, and the
 drive of the x1 and x2 cells serves a net of a few loads within the reach.
@@ -670,20 +674,29 @@ dont_touch sink, and is made dont_touch after.
 The islands are created and fixed after the first global placement, ahead of
 scan stitching and of the main placement, which places the logic around
 them. Scan orders the chains without the spare flops, then splices each
-spare flop in directly after the nearest register on the ungated root
-clock, so that its scan hop is short (release 1.4 stitched them by location
-with the rest, and made hops of up to 224 um). Likewise the tree is built
-without them, and each spare flop then takes its clock from the leaf net of
-the nearest register that a leaf buffer drives, so that no tree buffer
-serves only spare flops (nine did in release 1.4). A spare gate drives nothing, and a spare flop's state
+spare flop in directly after its nearest register on ``clk``, gated or not,
+since every clock gate is open in shift. Release 1.4 stitched them by
+location with the rest and made hops of up to 224 um. Only about 230 of the
+9,700 registers are on the ungated root clock, so the nearest of those can
+be 100 um away, too far to serve as the scan neighbour.
+
+The clock is handled the same way where it can be. A spare flop with an
+ungated register within 30 um is left out of the tree and then put on that
+register's leaf net, so that it needs no buffer of its own. A farther spare
+flop stays a sink of the tree, which may give it a leaf buffer shared only
+with other spare flops. Hanging every spare flop on a leaf made the longest
+of those wires about 100 um, which put the latest register 24 ps past the
+380 ps target and a port register 31 ps from the mean arrival, beyond the
+30 ps that the port budgets allow. A spare gate drives nothing, and a spare flop's state
 reaches only the next scan input, so neither is seen at a port in ``func``.
 Sign-off's equivalence and structure checks take them without an entry.
 Power counts their leakage and the flops' clock pins.
 The tie nets never switch. A check (``make check-spares``) reads the final layout and holds
 it to this plan: every island whole, fixed and unused, the share between 1%
 and 2%, the reach of every kind from logic cells and of every gate kind
-from macro data pins, and no tree buffer that drives spare flops alone. It
-is run on layouts broken in each of these ways and must fail every one.
+from macro data pins, and no tree buffer that drives spare flops alone
+unless none of them has an ungated register within 30 um. It is run on
+layouts broken in each of these ways and must fail every one.
 
 Pins
 ~~~~

@@ -87,13 +87,6 @@ for {set slot 0} {$slot < 8} {incr slot} {
 lassign [macro_size $frag_queue] queue_width queue_height
 put_macro $frag_queue $core_x0 [expr {$core_y1 - $queue_height}] R180 down
 
-# The slot between the queue's halo and the north row's is blocked where no spare island fits in
-# it, since its cells would lie out of the spares' reach (2.2 um wide on the compact core)
-set slot_x0 [expr {$core_x0 + $queue_width + $macro_halo_x}]
-set slot_x1 [expr {$row_x0 - $macro_halo_x}]
-if {$slot_x1 - $slot_x0 < $narrow_slot} {
-  create_blockage -region [list $slot_x0 [expr {$core_y1 - $queue_height - $macro_halo_y}] $slot_x1 $core_y1]
-}
 
 # Tag cluster: two mirrored pairs stacked at the middle of the band and of the bank span
 lassign [macro_size [lindex $tag_cluster 0]] tag_width tag_height
@@ -156,6 +149,31 @@ foreach row [[block] getRows] {
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# The rows in the slot between the fragment queue's halo and the north row's go where no spare
+# island fits in it, since their cells would lie out of the spares' reach (2.2 um wide on the
+# compact core). They hold only end caps once the taps are in.
+set slot_x0 [dbu [expr {$core_x0 + $queue_width + $macro_halo_x}]]
+set slot_x1 [dbu [expr {$row_x0 - $macro_halo_x}]]
+set slot_y0 [dbu [expr {$core_y1 - $queue_height - $macro_halo_y}]]
+if {[um [expr {$slot_x1 - $slot_x0}]] < $narrow_slot} {
+  proc in_slot {box} {
+    expr {[$box xMin] >= $::slot_x0 && [$box xMax] <= $::slot_x1 && [$box yMin] >= $::slot_y0}
+  }
+  set removed 0
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" && [in_slot [$inst getBBox]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach row [[block] getRows] {
+    if {[in_slot [$row getBBox]]} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+  puts "floorplan: $removed rows removed from the slot beside the fragment queue"
+}
 
 scan_swap
 

@@ -248,8 +248,8 @@ def main():
             failures.append("%d macro data pins are over %.1f um from the nearest %s, %s at %.1f um"
                             % (over, reach, kind, worst_pin, worst))
 
-    # Clock nets of the spare flops: each must also clock a register, unless no ungated register
-    # lies within the clock reach of any of its spare flops
+    # Clock nets of the spare flops: each must also clock a register, unless no register on the
+    # ungated clk tree lies within the clock reach of any of its spare flops
     nets = defaultdict(list)
     for (inst, pin), net in pins.items():
         nets[net].append((inst, pin))
@@ -266,7 +266,7 @@ def main():
         for _ in range(64):
             driver = driver_of(net)
             if driver is None:
-                return net is not None
+                return net == "clk"
             master = components[driver][0]
             if master.startswith("ICG"):
                 return False
@@ -276,15 +276,15 @@ def main():
         return False
 
     registers = [centre(name) for name, (master, _, _, _) in components.items()
-                 if re.match(r"^(SDFH|DFFHQN)", master) and not SPARE.match(name) and ungated(name)]
+                 if master.startswith("SDFH") and not SPARE.match(name) and ungated(name)]
     clock_nets = sorted(set(net for (inst, pin), net in pins.items()
                             if pin == "CLK" and SPARE.match(inst) and SPARE.match(inst).group(2) == "flop"))
     alone = 0
     for net in clock_nets:
         drivers = [inst for inst, pin in nets[net]
                    if inst in components and pin in outputs[components[inst][0]]]
-        loads = sorted(inst for inst, pin in nets[net] if inst not in drivers)
-        if drivers and all(SPARE.match(inst) for inst in loads):
+        loads = sorted(inst for inst, pin in nets[net] if inst not in drivers and inst in components)
+        if drivers and loads and all(SPARE.match(inst) for inst in loads):
             alone += 1
             near = [(min(abs(x - rx) + abs(y - ry) for rx, ry in registers), inst)
                     for inst, (x, y) in ((inst, centre(inst)) for inst in loads)]
