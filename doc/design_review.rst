@@ -14,7 +14,10 @@ review of the 1.25 GHz grade (the specification's grade section and the plan
 in *Speed grade of 1.25 GHz*, worked on release 1.2's layout at 800 ps), and
 rows 47 to 55 from a review of the spare cell plan and the metal-only
 revision (the specification's spare cells and failed fills, the bench patch
-and the first derived edit, worked on the layouts of releases 1.3 and 1.4). This
+and the first derived edit, worked on the layouts of releases 1.3 and 1.4), and
+rows 56 to 63 from a review of release 1.6's plan (the compact outline and
+the spare fixes of rows 50 to 52, worked on release 1.4's layout and on the
+first layouts of both outlines from release 1.6's netlist). This
 table names the intended cover. Which of these checks pass is kept in the
 README's status table, and the runs in runs/.
 
@@ -534,3 +537,84 @@ README's status table, and the runs in runs/.
      - Corrected in the specification, the microarchitecture and the
        integration notes.
      - None beyond reading
+   * - 56
+     - The rows that the macro rows' setback was to leave along the core's
+       north and south edges did not exist. At 2.70 um the row cutting
+       around the 2.16 um halo removed every row over the macro span below
+       y = 49.14 um and above the north row, so no island could stand at a
+       channel's far end.
+     - serious
+     - The setback is 3.24 um, which leaves four full rows beyond the halo
+       on both outlines. The floorplan check holds the macro rows at the
+       setback.
+     - ``make check-floorplan`` (a macro moved 1 um off its row fails), and
+       the channel-end islands in the placed layouts of runs 40 and 41
+   * - 57
+     - Islands at the channels' far ends alone leave the write data pins in
+       the middle of a channel out of reach: 410 of 2,400 data pins beyond
+       30 um on the compact core and 72 on the specification's, and the
+       fragment queue's pins face a slot where no island fits.
+     - serious
+     - An island at both ends of every channel and one below the fragment
+       queue's pin edge.
+     - ``make check-spares`` with the macro pin rule on both outlines (the
+       ``edge_removed`` case fails)
+   * - 58
+     - The specification gave release 1.4's reach misses as 162 read data
+       pins. Row 50 counted write data pins to an AO22 only. Measured to
+       every gate kind, 1,186 of 2,400 data pins were beyond 30 um.
+     - minor
+     - Corrected in the specification.
+     - None beyond reading
+   * - 59
+     - On the compact core the first layout failed the spare check: 42
+       islands (1.01% of placed cells, at the floor), and 86 logic cells
+       beyond 30 um of an inverter, 168 of them placed in the 2.2 um slot
+       between the fragment queue's halo and bank 0's.
+     - serious
+     - The slot's rows are removed where no island fits. Islands are added
+       where the first placement leaves logic beyond the reach less 4 um.
+     - ``make check-spares`` on the compact layout at placement (CI) and on
+       the final layout (``make signoff``)
+   * - 60
+     - On the compact core the ring node was placed in the south-west band,
+       far from its pins in the south-east, so the flow's path from
+       ``scan_en`` to the ring registers' scan enables missed by 44.8 ps
+       and ``rng_clk``'s tree reached 263 to 285 ps. The clock paragraph's
+       claim of an insertion at or below release 1.4's was not supported.
+     - serious
+     - Sign-off holds ``scan_en`` constant in both modes, so that path is
+       timed in the flow only, and run 39 met both setup and hold at
+       800 ps. The clock paragraph now gives measured latencies. The ring is
+       not fenced. In run 42 the placer put it beside its pins (mean
+       x = 204 um), ``rng_clk`` reached 120 to 123 ps and the flow's
+       ``scan_en`` paths met, so a fence is kept in reserve.
+     - Sign-off's slack and clock checks on the compact layout at both
+       grades
+   * - 61
+     - The spare flops' scan and clock rules disagreed between the
+       documents, the flow re-stitches the chains after the tree, and only
+       about 230 of 9,700 registers are ungated, so the nearest ungated
+       register can lie 100 um from a spare flop.
+     - serious
+     - One rule in both documents. Scan splices each spare flop after its
+       nearest register on ``clk``, gated or not, in both stitches. The
+       clock goes to an ungated register's leaf within 30 um, else the spare
+       flop stays a sink of the tree.
+     - ``make scan-shift`` on both outlines, sign-off's hold in ``shift``,
+       and ``make check-spares`` (the ``clock_alone`` case fails)
+   * - 62
+     - Neither the flow nor the spare check held the new rules, though the
+       specification said so.
+     - minor
+     - The flow places the new islands and the check measures macro pins
+       and the clock rule, with a broken case for each.
+     - ``make check-spares`` and its four broken cases
+   * - 63
+     - The compact die has 36 bumps against 44 and no bump column near its
+       east edge (49.95 um to the nearest VSS column), and the plan gave no
+       figure for its drop.
+     - minor
+     - Measured by sign-off on the compact layout.
+     - Sign-off's ir check on the compact layout (run 39: 0.71% on VDD,
+       0.96% on VSS)

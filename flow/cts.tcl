@@ -26,28 +26,36 @@ foreach inst [[block] getInsts] {
   $iterm disconnect
 }
 
-# The tree builder gave some leaf buffers to spare flops alone. A spare flop with an ungated
-# register within reach comes off the clock here and goes onto that register's leaf net once the
-# tree is built. A farther one stays a sink of the tree, since a long wire to a leaf made that
-# leaf late (404 ps against the 380 ps target) and moved a port register off the mean.
+# The tree builder gave some leaf buffers to spare flops alone, so the spare flops come off the
+# clock here and go onto registers' leaf nets once the tree is built. A spare flop takes the leaf
+# of an ungated register within reach. A farther one takes the leaf of its scan neighbour, the
+# nearest register on clk, behind that register's clock gate: a long wire to an ungated leaf made
+# it late (404 ps against the 380 ps target) and moved a port register off the mean, and a tree
+# sink of its own got a leaf buffer shared only with other spare flops.
 set spare_flops {}
-foreach inst [[block] getInsts] {
+set core_flops {}
+foreach inst [scan_flops] {
+  set root [clock_root $inst]
   if {[spare_flop $inst]} {
-    if {[clock_root $inst] ne "clk"} {
+    if {$root ne "clk"} {
       error "cts: spare flop [$inst getName] is not on clk"
     }
     lappend spare_flops $inst
+  } elseif {$root eq "clk"} {
+    lappend core_flops $inst
   }
 }
 set spare_leaf_hosts {}
-set spare_sinks 0
-foreach host [spare_hosts $spare_flops [ungated_flops [scan_flops] clk]] {
-  lassign $host spare register distance
+set spare_gated 0
+foreach ungated_host [spare_hosts $spare_flops [ungated_flops [scan_flops] clk]] \
+        neighbour_host [spare_hosts $spare_flops $core_flops] {
+  lassign $ungated_host spare register distance
+  [$spare findITerm CLK] disconnect
   if {$distance <= [dbu $spare_clock_reach]} {
-    [$spare findITerm CLK] disconnect
-    lappend spare_leaf_hosts $host
+    lappend spare_leaf_hosts $ungated_host
   } else {
-    incr spare_sinks
+    lappend spare_leaf_hosts $neighbour_host
+    incr spare_gated
   }
 }
 
@@ -152,7 +160,7 @@ foreach {inst gate net} $macro_clocks {
 }
 detailed_placement
 
-# Spare flops in reach onto their ungated registers' leaf nets
+# Spare flops onto their hosts' leaf nets
 set farthest 0
 set leaf_nets {}
 foreach host $spare_leaf_hosts {
@@ -162,8 +170,8 @@ foreach host $spare_leaf_hosts {
   dict incr leaf_nets [$net getName]
   set farthest [expr {max($farthest, $distance)}]
 }
-puts [format "cts: %d spare flops on %d register leaves, the farthest %.1f um from its register; %d left to the tree" \
-  [llength $spare_leaf_hosts] [dict size $leaf_nets] [um $farthest] $spare_sinks]
+puts [format "cts: %d spare flops on %d register leaves, the farthest %.1f um from its register; %d behind their neighbour's clock gate" \
+  [llength $spare_leaf_hosts] [dict size $leaf_nets] [um $farthest] $spare_gated]
 
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

@@ -182,9 +182,12 @@ set spare_dense {
 # Every logic cell must lie within this Manhattan distance of a spare of each kind, and every
 # macro data pin (wd_in, rd_out) within it of a spare of each data kind
 set spare_reach 30.0
+# Islands are added where logic of the first placement lies beyond the reach less this margin
+set spare_fill_margin 4.0
+set spare_fill_limit 12
 set spare_data_kinds {inv buf nand2 nor2 and2 or2 aoi21 oai21 ao22 xor2 xnor2}
 # A spare flop takes the leaf net of an ungated register within this distance; a farther one
-# stays a sink of the tree, which may give it a leaf buffer shared only with other spares
+# takes the leaf net of its scan neighbour, behind that register's clock gate
 set spare_clock_reach 30.0
 # Spare cells as a share of placed cells, in percent
 set spare_share {1.0 2.0}

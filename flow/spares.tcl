@@ -258,6 +258,56 @@ proc place_spares {channels} {
       incr dropped
     }
   }
+
+  # Where the grid lost points to macros and the keep-out, logic of the first placement can lie
+  # beyond the reach. An island goes at the logic cell farthest from every island until none is
+  # beyond the reach less a margin, which the main placement may use up.
+  # Cells that the first placement left on a macro, its halo or a blockage will move, so they count
+  # only once placed
+  set obstacles [spare_obstacles]
+  set cells {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {[spare_span_free $obstacles $x $y [expr {$x + 1}] [expr {$y + 1}]]} {
+      lappend cells $x $y
+    }
+  }
+  set limit [dbu [expr {$::spare_reach - $::spare_fill_margin}]]
+  for {set round 0} {$round < $::spare_fill_limit} {incr round} {
+    set centres {}
+    foreach island $::spare_islands {
+      lassign $island island_x island_y
+      lappend centres [expr {$island_x + $half_width}] $island_y
+    }
+    set worst 0
+    foreach {x y} $cells {
+      set nearest -1
+      foreach {island_x island_y} $centres {
+        set distance [expr {abs($island_x - $x) + abs($island_y - $y)}]
+        if {$nearest < 0 || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_x $x
+        set worst_y $y
+      }
+    }
+    if {$worst <= $limit} {
+      break
+    }
+    if {![spare_island $index [expr {$worst_x - $half_width}] $worst_y fill $spacing]} {
+      error [format "spares: no free site for an island near (%.1f, %.1f)" [um $worst_x] [um $worst_y]]
+    }
+    dict incr placed fill
+    incr index
+  }
+  puts [format "spares: farthest logic cell of the first placement %.1f um from an island" [um $worst]]
   puts "spares: $index islands of [expr {[llength $::spare_kinds] / 2}] cells and a tie cell, $dropped grid points dropped"
   dict for {group count} $placed {
     puts "spares: $group $count"

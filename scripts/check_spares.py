@@ -248,8 +248,8 @@ def main():
             failures.append("%d macro data pins are over %.1f um from the nearest %s, %s at %.1f um"
                             % (over, reach, kind, worst_pin, worst))
 
-    # Clock nets of the spare flops: each must also clock a register, unless no register on the
-    # ungated clk tree lies within the clock reach of any of its spare flops
+    # Clock nets of the spare flops: each must also clock a register. Those that lie within the
+    # clock reach of an ungated register must be on such a register's leaf.
     nets = defaultdict(list)
     for (inst, pin), net in pins.items():
         nets[net].append((inst, pin))
@@ -291,11 +291,25 @@ def main():
             distance, inst = min(near)
             print("spares: %s clocks only spare flops (%s), the nearest ungated register %.1f um from %s"
                   % (drivers[0], " ".join(loads), distance, inst))
-            if distance <= clock_reach:
-                failures.append("%s drives only spare flops (%s on %s), though %s has an ungated register "
-                                "%.1f um away" % (drivers[0], " ".join(loads), net, inst, distance))
-    print("spares: spare flops on %d clock nets, %d of them with spare flops alone; %d ungated registers"
-          % (len(clock_nets), alone, len(registers)))
+            failures.append("%s drives only spare flops (%s on %s), %s with an ungated register %.1f um away"
+                            % (drivers[0], " ".join(loads), net, inst, distance))
+    # Measured between placement origins, as the flow picks the hosts
+    origins = [components[name][2:4] for name, (master, _, _, _) in components.items()
+               if master.startswith("SDFH") and not SPARE.match(name) and ungated(name)]
+    gated = 0
+    for name, (master, _, x, y) in sorted(components.items()):
+        match = SPARE.match(name)
+        if not match or match.group(2) != "flop":
+            continue
+        if ungated(name):
+            continue
+        gated += 1
+        distance = min(abs(x - rx) + abs(y - ry) for rx, ry in origins)
+        if distance <= clock_reach:
+            failures.append("%s is behind a clock gate, though an ungated register is %.1f um away"
+                            % (name, distance))
+    print("spares: spare flops on %d clock nets, %d of them with spare flops alone; %d spare flops behind "
+          "a clock gate; %d ungated registers" % (len(clock_nets), alone, gated, len(registers)))
 
     for line in used:
         print("spares: in use %s" % line)
