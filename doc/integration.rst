@@ -453,8 +453,53 @@ output the views come within 1.0 ps of the flow at SS and 0.6 ps at FF,
 against 17 to 26 ps at SS before. The chip should therefore not derate the
 slice's arcs again.
 
+Outlines of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 comes on two outlines with the same function, ports, pin sides,
+budgets and register map: ``orford_txg`` on the specification's outline and
+``orford_txg_compact`` on the area-recovery outline. Both abstracts name the
+block ``orford_txg``, so a chip takes the views of one of them. ``make
+handoff`` writes the first into ``build/handoff/`` and ``make handoff
+OUTLINE=orford_txg_compact`` the second into ``build/compact/handoff/``,
+each with its own GDS, LEF, Liberty, netlist, SPEF, SDC files and bank map.
+The figures below are from the final layouts of runs 45 and 46, which the
+release's ``make signoff`` rebuilds identically.
+
+============================ ======================================= =======================================
+Item                         ``orford_txg``                          ``orford_txg_compact``
+============================ ======================================= =======================================
+die                          240.57 x 160.38 um (38,583 um2)         221.13 x 147.42 um (32,599 um2)
+core                         3.24 to 237.33 by 2.16 to 158.22 um     3.24 to 217.89 by 2.16 to 145.26 um
+west pins, M4                376, y = 2.03 to 158.32 um              376, y = 2.03 to 145.36 um
+east pins, M4                148, y = 52.62 to 77.39 um              148, y = 33.71 to 66.92 um
+north pins, M5               261, x = 59.24 to 214.48 um             261, x = 49.45 to 215.72 um
+south pins, M5               41, x = 202.09 to 238.48 um             41, x = 192.30 to 218.41 um
+keep-out, no cells and no    x = 75.222 to 87.318 um,                x = 68.742 to 80.838 um,
+M1 to M3                     y = 73.980 to 86.400 um                 y = 67.500 to 79.920 um
+obstructions in the LEF      M1 to M7 over the block, the keep-out   the same
+                             apart on M1 to M3
+VDD bump sites on M9         x = 11.34 to 227.34 um (6 columns),     x = 11.34 to 184.14 um (5 columns),
+                             y = 20.19, 60.19, 100.19, 140.19 um     y = 13.71, 53.71, 93.71, 133.71 um
+VSS bump sites on M9         x = 38.34 to 211.14 um (5 columns),     x = 38.34 to 167.94 um (4 columns),
+                             the same rows                           the same rows
+supply file                  ``signoff/supply.toml``                 ``signoff/supply_compact.toml``
+============================ ======================================= =======================================
+
+The pins keep their sides and layers, but the placer orders them along each
+edge for its own layout, so the order differs between the outlines (the
+LEF and the final DEF of each give the places). The bump columns stand 43.2 um apart and
+the rows 40 um, as before, so the compact die has 36 sites against 44. The
+keep-out follows the specification's rule on each core, so the monitor sits
+at a different place in each. The two outlines' port timing in the Liberty
+views differs by the placement of the port registers and the clock tree, so
+each chip-level timing run uses its own outline's views.
+
 Views of release 1.5
 ~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 builds from ``f0a04ac``. The text below describes its views as
+built there.
 
 Release 1.5 is a metal-only revision of release 1.4's layout. Its views are
 written by the same steps from the revision's routed layout

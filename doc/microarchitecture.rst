@@ -375,10 +375,10 @@ spares. Writing the fix so that it stays small in gates helps:
   drives a changed pin and to move one of its inputs, then to combine the old
   value with one new term (old AND s, old OR s). A constant change, such as
   the ID value, becomes such a term.
-* A new register goes onto a spare flop. Spare flops are on the ungated
-  root clock, so a register of a gated bank needs its load enable as a
-  multiplexer in front of D (an AO22 and an inverter), and its reset as a
-  gate too, since no scan flop has an asynchronous reset.
+* A new register goes onto a spare flop. On an ungated spare flop a
+  register of a gated bank needs its load enable as a multiplexer in front
+  of D (an AO22 and an inverter), and its reset as a gate too, since no
+  scan flop has an asynchronous reset.
 * Every spare input starts on its island's tie-low net. A fix that needs a
   constant 1 takes it from an inverter spare.
 * The islands sit in the logic band, around the cache's fill registers, the
@@ -388,9 +388,11 @@ spares. Writing the fix so that it stays small in gates helps:
   1.5's fix was made at the gate that drives the pin, because its base had
   no spares deep in the channels.
 * A spare flop sits in its chain directly after its nearest register on
-  ``clk``, and its clock is the ungated root clock, on the leaf net of a
-  nearby ungated register or on a leaf of its own. Using it changes neither
-  the clock tree nor the chain order.
+  ``clk``. Its clock is the ungated root clock where an ungated register
+  lies within 30 um, and otherwise its scan neighbour's gated clock. A new
+  register of a gated unit can take a spare flop behind that unit's gate,
+  while one that must run free takes a spare flop on an ungated leaf.
+  Using either changes neither the clock tree nor the chain order.
 
 The edit touches only nets that the base routes on M1 to M4, so that M5 and
 above stay as they are. Release 1.5 is the worked example: the bank 9 fill

@@ -582,12 +582,17 @@ from 36 bumps instead of 44, so the drop will rise from release 1.4's
 0.71%, but the 3% budget (21 mV) leaves a wide margin.
 
 Clock. The tree is built as on the specification's outline (BUFx12 root,
-BUFx4 to BUFx12 in the tree, wires estimated on M5). The clock pins stay on
-the south edge east of the south row, and the farthest register is about
-10% nearer, so the insertion delay will be at or below release 1.4's. Skew
-at the registers stays within 30 ps, and every port register within 30 ps
-of the mean arrival that the port budgets count from, as the
-specification's outline requires.
+BUFx4 to BUFx12 in the tree, wires estimated on M5), with the same targets:
+latest arrival 380 ps at SS, skew within 30 ps at the registers, and every
+port register within 30 ps of the mean arrival that the port budgets count
+from. The clock pins stay on the south edge east of the south row. The
+farthest register is about 10% nearer, but the denser placement and the
+spare flops on the leaves offset that: by the tree builder's estimate the
+``clk`` tree of run 46 reaches 329 to 357 ps, against 323 to 354 ps on the
+specification's outline in run 45 and 312 to 342 ps in release 1.4. The
+first compact layout (run 39) put the ring node in the south-west band, far
+from its pins, and ``rng_clk`` then reached 263 to 285 ps. Later runs placed
+it beside its pins at 120 to 123 ps, so the ring is not fenced.
 
 Spares. The same kinds at the same share (1% to 2% of placed cells) and the
 same reach, with the fixes below for both outlines. On the compact core a
@@ -680,23 +685,27 @@ location with the rest and made hops of up to 224 um. Only about 230 of the
 9,700 registers are on the ungated root clock, so the nearest of those can
 be 100 um away, too far to serve as the scan neighbour.
 
-The clock is handled the same way where it can be. A spare flop with an
-ungated register within 30 um is left out of the tree and then put on that
-register's leaf net, so that it needs no buffer of its own. A farther spare
-flop stays a sink of the tree, which may give it a leaf buffer shared only
-with other spare flops. Hanging every spare flop on a leaf made the longest
-of those wires about 100 um, which put the latest register 24 ps past the
-380 ps target and a port register 31 ps from the mean arrival, beyond the
-30 ps that the port budgets allow. A spare gate drives nothing, and a spare flop's state
+The tree is built without the spare flops, and each then goes onto a
+register's leaf net, so that no tree buffer serves spare flops alone. A
+spare flop with an ungated register within 30 um takes that register's
+leaf, and keeps the free-running root clock. A farther one takes the leaf
+of its scan neighbour, behind that register's clock gate, which is open in
+shift. Hanging every spare flop on an ungated leaf made the longest of those
+wires about 100 um, which put the latest register 24 ps past the 380 ps
+target and a port register 31 ps from the mean arrival, beyond the 30 ps
+that the port budgets allow. Left as sinks of the tree, the far ones got
+13 leaf buffers of their own. A fix that needs a free-running state bit
+uses a spare flop on an ungated leaf, and the spare check lists which those
+are. A spare gate drives nothing, and a spare flop's state
 reaches only the next scan input, so neither is seen at a port in ``func``.
 Sign-off's equivalence and structure checks take them without an entry.
 Power counts their leakage and the flops' clock pins.
 The tie nets never switch. A check (``make check-spares``) reads the final layout and holds
 it to this plan: every island whole, fixed and unused, the share between 1%
 and 2%, the reach of every kind from logic cells and of every gate kind
-from macro data pins, and no tree buffer that drives spare flops alone
-unless none of them has an ungated register within 30 um. It is run on
-layouts broken in each of these ways and must fail every one.
+from macro data pins, no tree buffer that drives spare flops alone, and no
+spare flop behind a clock gate with an ungated register within 30 um. It is
+run on layouts broken in each of these ways and must fail every one.
 
 Pins
 ~~~~

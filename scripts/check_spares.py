@@ -297,17 +297,20 @@ def main():
     origins = [components[name][2:4] for name, (master, _, _, _) in components.items()
                if master.startswith("SDFH") and not SPARE.match(name) and ungated(name)]
     gated = 0
+    free = []
     for name, (master, _, x, y) in sorted(components.items()):
         match = SPARE.match(name)
         if not match or match.group(2) != "flop":
             continue
         if ungated(name):
+            free.append(name)
             continue
         gated += 1
         distance = min(abs(x - rx) + abs(y - ry) for rx, ry in origins)
         if distance <= clock_reach:
             failures.append("%s is behind a clock gate, though an ungated register is %.1f um away"
                             % (name, distance))
+    print("spares: spare flops on the ungated clock: %s" % " ".join(free))
     print("spares: spare flops on %d clock nets, %d of them with spare flops alone; %d spare flops behind "
           "a clock gate; %d ungated registers" % (len(clock_nets), alone, gated, len(registers)))
 

@@ -4,7 +4,7 @@
     break_spares.py CHANGE GOOD.def BROKEN.def
 
 CHANGE is one of:
-  island_removed  the island nearest to (15, 62) um, in the west band, is taken out
+  island_removed  every island within 30 um of (15, 62) um, in the west band, is taken out
   input_cut       the first spare NAND2's input A is left open
   edge_removed    the islands in the two rows along the core's north and south edges, at the
                   far ends of the pin channels, are taken out
@@ -17,8 +17,11 @@ import sys
 def island_removed(text):
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     ties = re.findall(r"- spare_(\d+)_tie \S+ \+ (?:SOURCE \S+ \+ )?FIXED \( (\d+) (\d+) \)", text)
-    island = min(ties, key=lambda tie: abs(int(tie[1]) / units - 15) + abs(int(tie[2]) / units - 62))[0]
-    pattern = re.compile(r"^\s*- spare_%s_\w+ [^;]*;\n" % island, re.M)
+    # every island within the reach of a point in the west band, so that its logic loses them all
+    islands = [tie[0] for tie in ties if abs(int(tie[1]) / units - 15) + abs(int(tie[2]) / units - 62) <= 30]
+    if not islands:
+        return text, 0
+    pattern = re.compile(r"^\s*- spare_(?:%s)_\w+ [^;]*;\n" % "|".join(islands), re.M)
     return pattern.subn("", text)
 
 
