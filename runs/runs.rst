@@ -49,6 +49,15 @@ Run Commit  Stage reached               WNS, ps TNS, ps Hold, ps Overflow Router
 35          routed (flow only)          +30.6   0       +6.1     0        0          —      —              50 spare islands; reach 43.7 um in the north-west corner; not taken
 36          routed, whole sign-off      +26.7   0       +6.0     0        0          50,116 7,938          release 1.4: 61 spare islands; both grades pass; 51.64 mW at 800 ps
 37          metal-only, whole sign-off  +26.7   0       +5.8     0        0          50,116 7,938          release 1.5 on run 36: 6 spares, 17 nets on M2 to M4; frozen passes; both grades
+38          routed (flow only)          +43.8   0       +6.1     31       0          —      —              release 1.6 netlist on the specification's outline, rows at 2.70 um
+39          routed, whole sign-off      +8.0    0       +6.1     55       0          —      7,874          compact outline, first placement; ring far from its pins; 42 islands
+40          routed, whole sign-off      +21.9   0       +4.3     —        0          —      7,982          spec: channel-end and mouth islands, splice; 10 spare-only leaves
+41          placement (stopped)         —       —       —        —        —          —      —              compact: blockage over end caps in the fragment queue's slot
+42          routed (flow only)          +33.7   0       +6.2     —        0          —      —              compact: slot rows removed; logic 30.2 um from spares
+43          routed, whole sign-off      +19.6   0       +4.5     —        0          —      7,958          compact: fill islands, 63 in all; 7 spare-only leaves
+44          routed (flow only)          +13.1   0       +6.1     —        0          —      —              spec: fill islands, 74 in all; 13 spare-only leaves; not taken
+45          routed, whole sign-off      see below                39       0          50,210 —              release 1.6, specification's outline: far spare flops on neighbours' leaves
+46          routed, whole sign-off      see below                71       0          50,396 —              release 1.6, compact outline: the same
 === ======= =========================== ======= ======= ======== ======== ========== ====== ============== =====================================================================
 
 A dash is a figure that was not recorded. Runs 2 and 3 were judged on the
@@ -76,9 +85,16 @@ the layout of release 1.2, and its figures are kept with its release commit
 Runs 32 to 34 belong to the 1.25 GHz grade and are described in the record
 *Closure at 800 ps*. Their WNS is at 800 ps. Run 34 is the layout of release
 1.3, signed off at both grades, and its figures are in ``runs/signoff.csv``
-under ``orford_txg`` (1.1 GHz, +83.3 ps of setup, 49.57 mW) and
-``orford_txg_1250``. Run 33's cell area is sign-off's, from a run that
+of its release commit ``ea38c80`` under ``orford_txg`` (1.1 GHz, +83.3 ps
+of setup, 49.57 mW) and ``orford_txg_1250``. Run 33's cell area is sign-off's, from a run that
 stopped at the power check.
+
+Runs 38 to 46 are release 1.6, described in the record *Area recovery: the
+compact outline and the spare fixes*. Their WNS is at 800 ps. Sign-off's
+figures of runs 45 and 46, the layouts of release 1.6, are in
+``runs/signoff.csv`` under ``orford_txg``, ``orford_txg_1250``,
+``orford_txg_compact`` and ``orford_txg_compact_1250``, and their verdict
+lines in the release's excerpt.
 
 Runs 35 and 36 add the spare cell islands to the layout of release 1.3 and
 are described in the record *Spare cells in the layout*. Their WNS is at
@@ -87,7 +103,7 @@ release 1.5, the metal-only revision of run 36, described in the record
 *Metal-only revision*.
 
 Run 26 is the layout of release 1.1. Its figures are in ``runs/signoff.csv``
-and its verdict lines in ``runs/signoff_release_284a964.txt``. Run 20, the
+of ``284a964`` and its verdict lines in ``runs/signoff_release_284a964.txt``. Run 20, the
 layout of release 1.0, keeps its verdict lines in
 ``runs/signoff_release_412a498.txt`` and ``runs/signoff_0507bc3.txt``, run 13,
 the signed-off layout at R = 3, in ``runs/signoff_16896b6.txt``, and run 5 in
