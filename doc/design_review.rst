@@ -498,25 +498,31 @@ README's status table, and the runs in runs/.
        nearest AO22 (39.5 um at bank 3's ``wd_in[0]``).
      - moderate
      - Not changed in release 1.4, whose layout is fixed for the revision.
-       A fix at the existing driver keeps a macro pin's own net, as in
-       release 1.5. Listed as a weakness.
-     - None
+       From release 1.6 every macro data pin must lie within 30 um of a spare
+       of each gate kind, with islands at both ends of every channel (rows 56
+       and 57).
+     - ``make check-spares`` on both outlines of release 1.6 (the
+       ``edge_removed`` case fails)
    * - 51
      - Spare flops make the longest scan hops of the layout: 224, 221, 201
        and 168 um, against 126 um in release 1.3, mostly on M6 and M7.
      - minor
-     - Kept, since the extracted slew at the worst (``spare_3_flop/SI``,
-       197 ps) is within the 320 ps limit. A later layout should splice each
-       spare flop beside its nearest register on the root clock.
-     - Sign-off's slew and hold checks in ``shift`` on run 36
+     - Kept in release 1.4, since the extracted slew at the worst
+       (``spare_3_flop/SI``, 197 ps) is within the 320 ps limit. From release
+       1.6 each spare flop is spliced after its nearest register on ``clk``
+       (row 61), which adds at most 78 um to a chain.
+     - Sign-off's slew and hold checks in ``shift`` on run 36, and on runs
+       45 and 46 with ``make scan-shift``
    * - 52
      - Nine leaf buffers of the tree serve only spare flops, 22 of the 61,
        and switch every cycle. The power note named only the flops' clock
        pins.
      - minor
      - The specification counts them. Sign-off's clock power of run 36 is
-       0.23 mW above release 1.3's at 1.1 GHz and 0.25 mW at 1.25 GHz.
-     - Sign-off's power check at both grades
+       0.23 mW above release 1.3's at 1.1 GHz and 0.25 mW at 1.25 GHz. From
+       release 1.6 no tree buffer clocks spare flops alone (row 61).
+     - Sign-off's power check at both grades, and ``make check-spares`` on
+       both outlines of release 1.6 (the ``clock_alone`` case fails)
    * - 53
      - ``check_spares --used`` passed a spare input left on no net.
      - minor
