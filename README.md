@@ -256,7 +256,9 @@ whatever is missing of the following.
 | Command | What it does |
 |---|---|
 | `make synth` | memory release views, then synthesis at 800 ps with scan-ready flops and clock gates |
-| `make layout` | floorplan, grid, placement and scan stitching, clock tree, routing, ECO, GDS, views, picture, slack profile |
+| `make layout` | floorplan, grid, placement with the spare islands and scan stitching, clock tree, routing, ECO, GDS, views, picture, slack profile of one outline: the specification's in `build/pnr`, or with `OUTLINE=orford_txg_compact` the compact one in `build/compact/pnr` (every layout target takes `OUTLINE`) |
+| `make layouts` | both outlines' layouts and hand-off views side by side, seven threads each |
+| `make layout-checks` | the own checks of one outline's final layout: scan shift, spares, memory shapes, SLVT share, floorplan |
 | `make handoff` | GDS, LEF, Liberty (`func` and `shift` at SS and FF), netlist, SPEF, an SDC for each speed grade and mode (`orford_txg_1100_func.sdc` to `orford_txg_1250_shift.sdc`) and the context bank map in `build/handoff/`, with a port check of the views |
 | `make handoff-timing` | worst slack at each grade under the flow's constraints and under each hand-off SDC, one corner a session |
 | `make liberty-ports` | worst setup, hold and clock to output of the Liberty views at each side's ports, against its budget at each grade (`liberty_ports_1100.txt`, `liberty_ports_1250.txt`) |
@@ -265,7 +267,7 @@ whatever is missing of the following.
 | `make slack-profile` | setup slack at SS by unit, with each unit's worst path, on one stage (`PROFILE_STAGE`, 6_final by default) |
 | `make equiv` | the equivalence checker on a netlist (`EQUIV_NETLIST`) against the RTL |
 | `make grade-design` | writes the 1.25 GHz grade's design file and fails unless it equals `design_1250.json` |
-| `make check-spares` | the spare islands of the final layout (`SPARES_DEF`) against the plan, and the two broken copies that must fail |
+| `make check-spares` | the spare islands of the final layout (`SPARES_DEF`) against the plan (share, reach from logic cells and macro data pins, spare flops' clocks), and the four broken copies that must fail |
 | `make metal-src`, `make metal-synth` | a revision's patched RTL (`METAL_PATCH`, by default the trial patch `tests/metal_trial.patch`, which takes the RTL back to release 1.4) under `build/metal/src`, and its synthesis |
 | `make metal-edit` | derives a revision's metal edit from both syntheses and the base layout (`METAL_BASE`, by default `build/pnr`) and maps it onto the base's spares; an edit that touches a net routed above M4 fails |
 | `make metal-map-test` | applies the edit to the base's netlist as text, proves it equal to the patched RTL and different from the head's, and refuses the edit with one spare input cut |
@@ -276,7 +278,7 @@ whatever is missing of the following.
 | `make metal-trial` | the whole stage with the trial patch on the base, in `build/metal_trial`: synthesis, `metal-edit`, `metal-map-test`, the guards on a net above M4, `metal` and `metal-checks` (about 4 minutes with `THREADS=4`) |
 | `make metal-drc` | the kit's deck on windows around the revision's touched nets, against the same windows of the base; not in `make signoff`, for its run time (58 min on release 1.5, where it failed, see below) |
 | `make dma-sweep` | the workload at DMA latencies up to 1,600 cycles at both grades, on a patched copy of the bench |
-| `make signoff` | the tool check, the layout and its hand-off, the whole sign-off command at each speed grade (`signoff/orford_txg.toml` at 1.1 GHz, `signoff/orford_txg_1250.toml` at 1.25 GHz) and the project's own checks |
+| `make signoff` | the tool check, both layouts and their hand-off views, the whole sign-off command on each outline at each speed grade (`signoff/orford_txg.toml` and `signoff/orford_txg_compact.toml` at 1.1 GHz, `signoff/orford_txg_1250.toml` and `signoff/orford_txg_compact_1250.toml` at 1.25 GHz), the project's own checks on both outlines, and `make metal-trial` |
 | `make check-tools` | fails naming each program, Python module or kit folder that `make signoff` needs and lacks |
 | `make ci` | the test command that CI runs (`.ci/run`) |
 | `make model` | the reference model's checks and the two protocol models with their planted faults |
@@ -286,8 +288,10 @@ whatever is missing of the following.
 on the RTL and bench, the reference model against published vectors, the four-state reset check,
 the lookup trace, synthesis and the release check, the flow through
 placement with a gate on its log, the floorplan, spare and SLVT checks, an
-equivalence check of the placed netlist against the RTL, and sign-off's
-early run on the placed design at each speed grade.
+equivalence check of the placed netlist against the RTL, sign-off's
+early run on the placed design at each speed grade, and for the compact
+outline sign-off's lock group at both grades and the floorplan and spare
+checks on its placed design.
 
 The project's own checks, each seen to fail once on a bad input:
 
@@ -308,7 +312,7 @@ The project's own checks, each seen to fail once on a bad input:
 | `make grade-design` (`design_1250.json` against its generator) | a copy with `clk` left at 909 ps |
 | the macro models' check that an SRAM clocks only with its chip enable (in the bench) | a copy of the RTL with one SRAM's clock gate test enable tied high (`runs/functional_eco.rst`) |
 | clock to output of the Liberty views against the flow's derated timing (in `make views`) | the views without the derate scaled in |
-| `make check-spares` (`scripts/check_spares.py`) | a layout with one island taken out; one with a spare input left open (also with `--used`) |
+| `make check-spares` (`scripts/check_spares.py`) | a layout with the islands near a west-band point taken out; one with a spare input left open (also with `--used`); one without the islands along the core's north and south edges (macro data pins out of reach); one with a spare flop on a clock buffer of its own |
 | `make metal-edit` (`scripts/spare_map.py`, guard on nets routed above M4) | an edit that feeds one gate input through a spare buffer from a net that the base routes above M4, found in the base's DEF by `tests/upper_net_edit.py` |
 | `scripts/metal_apply.py` (in `make metal-map-test`, on the base's own spares) | the trial edit with one spare input cut and left open |
 | `make metal-guards` (the route session's refusal of nets above M4, and `scripts/metal_def.py compare`) | the same gate's inputs swapped, as an edit for the route session and as the base's DEF with the swap for the comparison |
@@ -325,9 +329,9 @@ The project's own checks, each seen to fail once on a bad input:
 | `tb/` | the top-level testbench and the macro and clock gate models |
 | `model/` | the reference model and the protocol models |
 | `doc/` | specification, interface, microarchitecture, integration notes, bank map, design review, the 1.25 GHz plan, release notes |
-| `flow/` | constraints (common, and one file a speed grade) and the layout stages |
+| `flow/` | constraints (common, and one file a speed grade), the layout stages and their settings for both outlines |
 | `design.json`, `design_1250.json` | the design file of each grade; the second is written by `scripts/grade_design.py` |
-| `signoff/` | sign-off configuration of each grade and release, and the locked limits |
+| `signoff/` | sign-off configuration of each outline and grade, the supply feed of each outline, and the locked limits |
 | `scripts/`, `tests/` | the project's own checks and their test inputs |
-| `runs/` | the run table, run records, sign-off excerpts and the layout picture |
+| `runs/` | the run table, run records, sign-off excerpts and the layout pictures |
 | `tools/` | everything that names a particular tool |
