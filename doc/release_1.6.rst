@@ -1,0 +1,103 @@
+Release 1.6
+===========
+
+Release 1.6 of ``orford_txg`` recovers area. It has release 1.5's function
+in the RTL and is laid out anew on two outlines: ``orford_txg`` on the
+specification's (38,583 um2) and ``orford_txg_compact`` on a derivative of
+32,599 um2, 15.5% smaller. The DPU carries sixteen slices, so the compact
+outline saves about 96,000 um2 of die a DPU. Both layouts carry spare cells
+with the fixes of review rows 50 to 52, and each is signed off at 1.1 GHz
+and at 1.25 GHz. Their layouts are runs 45 and 46 in ``runs/runs.rst``, and
+the README names the release commit. Releases 1.4 and 1.5 build from
+``f0a04ac``.
+
+What changed
+------------
+
+- Release 1.5's RTL change is in ``rtl/``: a fill that returns an errored
+  beat leaves its flow exhausted as well as failed, and the ID register
+  reads 0x4f540002, as release 1.5 parts do. Parts of both outlines read the
+  same ID (*Interface of orford_txg*, Control and status registers). The
+  testbench is release 1.5's, and the design files run its two fill-error
+  cases.
+- The compact outline is sized from release 1.6's scan netlist at 62.5%
+  starting utilization, and its plan is in *Specification of orford_txg*
+  (Compact outline (release 1.6)). Both outlines use the same scripts, with
+  their settings side by side in ``flow/settings.tcl``, chosen by
+  ``OUTLINE``. The compact layout is built in ``build/compact/``.
+- Spare cells, on both outlines: the macro rows stand 3.24 um back from the
+  core's north and south edges, and islands stand at both ends of every pin
+  channel and below the fragment queue's pin edge, so that every macro data
+  pin has a spare gate of each kind within 30 um. Islands are added where
+  the first placement leaves logic beyond 26 um. Each spare flop is spliced
+  into scan after its nearest register on ``clk``, and clocked from an
+  ungated register's leaf within 30 um or else from its scan neighbour's
+  leaf, so that no clock buffer serves spare flops alone. ``make
+  check-spares`` holds all of this, with four broken cases.
+- The metal-only stage is kept for the next revision. ``make metal-trial``
+  takes the RTL back to release 1.4 with ``tests/metal_trial.patch``,
+  derives and maps the edit onto the new base's spares, proves it, routes it
+  on M4 and below, and runs the revision's checks, and ``make signoff`` runs
+  it on the specification's outline.
+- Review rows 56 to 63 of *Design review of orford_txg* come from a review of
+  the plan against release 1.4's layout and the first layouts of both
+  outlines.
+- ``make signoff`` builds both layouts side by side at seven threads each and
+  signs off all four configurations. CI adds the compact configurations'
+  lock group and the floorplan and spare checks of the compact layout at
+  placement.
+
+Sign-off
+--------
+
+The figures below come from sign-off's record runs (``signoff run
+--record``) on runs 45 and 46 in the working tree, which
+``runs/signoff.csv`` keeps. Each configuration gave ``SIGNOFF PASS`` with
+29 checks passed, and passed its goals: 6.989 cycles a block against at most
+7.0, the die area (38,583 um2 within 38,500 to 38,670 um2, and 32,599 um2
+against at most 32,600 um2), and the power against at most 99.7 mW. The
+clean-checkout ``make signoff`` and ``signoff run --release`` of the release
+commit are recorded here once they have run.
+
+Figures
+-------
+
+============================ ====================== ====================== ====================== ======================
+Figure                       orford_txg, 1.1 GHz    orford_txg, 1.25 GHz   compact, 1.1 GHz       compact, 1.25 GHz
+============================ ====================== ====================== ====================== ======================
+setup slack at SS            +92.0 ps               +43.0 ps               +83.7 ps               +34.7 ps
+hold slack at FF             +6.1 ps                +6.1 ps                +5.9 ps                +5.9 ps
+power, workload activity     49.55 mW               51.19 mW               49.78 mW               51.45 mW
+leakage                      2.87 mW                2.87 mW                2.87 mW                2.87 mW
+clock power                  1.51 mW                1.70 mW                1.58 mW                1.78 mW
+IR drop VDD, VSS             0.67%, 0.68%           0.73%, 0.69%           0.67%, 0.96%           0.73%, 1.04%
+port registers from the mean 16.5 ps                16.5 ps                19.4 ps                19.4 ps
+placed cells                 50,210                 50,210                 50,396                 50,396
+cell area                    7,924 um2              7,924 um2              7,934 um2              7,934 um2
+wire length                  537,145 um             537,145 um             552,326 um             552,326 um
+die area                     38,583 um2             38,583 um2             32,599 um2             32,599 um2
+SLVT share                   14.34%                 same layout            14.56%                 same layout
+workload, cycles a block     6.989                  6.989                  6.989                  6.989
+============================ ====================== ====================== ====================== ======================
+
+Release 1.4's layout had +86.7 ps and +26.7 ps of setup, +6.0 ps of hold,
+49.95 and 51.64 mW, 2.87 mW of leakage, 13.81% SLVT and 22.9 ps of port
+skew. The compact outline costs 8.3 ps of setup at 1.1 GHz and at
+1.25 GHz against the specification's, 0.2 to 0.3 mW of power, 15,000 um of
+wire and 0.3 points of IR drop on VSS, and saves 5,984 um2 of die. With no
+clock buffer serving spare flops alone, clock power is 0.14 mW below release
+1.4's at 1.1 GHz (1.51 against 1.65 mW) and 0.15 mW at 1.25 GHz. On both
+outlines the worst setup path runs from the north input ``fil_rsp_valid``
+into the enable of the cache's response clock gate, as in release 1.3, and
+the worst hold path at FF ends in a register of the cipher's transport
+context (specification's) or of the cache's fill data (compact).
+
+Weaknesses
+----------
+
+The README lists them. Those of this release: the farthest macro data pin
+is 29.9 um from a spare inverter against 30 um on both outlines; 28 and 8
+spare flops run on their scan neighbour's gated clock; the compact die is
+within 1 um2 of its limit; the ring node is not fenced, and the first
+compact placement put it far from its pins; and review row 49 stays open,
+since its test would change the locked bench.

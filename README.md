@@ -6,228 +6,207 @@ bytes in GCM blocks, encrypts them with AES-128 or AES-256 GCM under a
 per-flow context held in a 256-entry cache, and streams the records out with
 header and tag. It is one flat block, `orford_txg`, in ASAP7, with 21 SRAM
 macros of the new memory release (16 of 256x64, one 128x64, four 64x28), two
-AES round units, 61 islands of spare cells and 50,116 placed cells. One
-layout is signed off at two speed grades: the specification's 1.1 GHz
-(909 ps) and 1.25 GHz (800 ps).
+AES round units, islands of spare cells and about 50,000 placed cells. It is
+laid out on two outlines, the specification's (`orford_txg`, 38,583 um2)
+and a compact derivative (`orford_txg_compact`, 32,599 um2), and each is
+signed off at two speed grades: the specification's 1.1 GHz (909 ps) and
+1.25 GHz (800 ps).
 
-![Layout of orford_txg, release 1.4](runs/orford_txg.png)
+![Layout of orford_txg, release 1.6, on the specification's outline](runs/orford_txg.png)
+
+![Layout of orford_txg_compact, release 1.6, on the compact outline](runs/orford_txg_compact.png)
 
 Macro rows north (static context banks) and south (staging buffer and
 mutable banks), the tag cluster and the monitor keep-out in the logic band,
 walker and stitcher to the west, cipher, GHASH and tag inserter to the east.
-The short yellow bars are the spare cell islands.
-
-![Release 1.5, the metal-only revision: the nets that it routed](runs/orford_txg_metal.png)
+The short yellow bars are the spare cell islands, with one at each end of
+every pin channel.
 
 ## Status
 
-The head is on its way to release 1.6, area recovery: release 1.5's
-function in the RTL, laid out on the specification's outline
-(`orford_txg`) and on a compact derivative of at most 32,600 um2
-(`orford_txg_compact`), each signed off at both grades. So far the head
-holds release 1.5's RTL change folded into `rtl/` (bank 9 bit 34 set with
-bit 33 on a failed fill; the ID reads 0x4f540002, as release 1.5 parts do,
-see the interface's register table) and release 1.5's testbench, and the
-release 1.5 configurations and patches are gone from it. Neither outline
-has yet been laid out from this RTL, so **the head has no signed-off
-layout**: `make signoff` builds and signs off the specification's outline
-from the folded RTL, and nothing of it has been run to the end. Open:
+**Release 1.6** (`doc/release_1.6.rst`), area recovery, has release 1.5's
+function in the RTL (a failed fill leaves its flow exhausted, and the ID
+reads 0x4f540002) and is laid out on both outlines with the spare fixes of
+review rows 50 to 52: spares within 30 um of every macro data pin, spare
+flops spliced into scan beside their nearest register, and no clock buffer
+that serves spare flops alone. The plan is in `doc/specification.rst`
+(*Compact outline (release 1.6)*, *Spare cells*), reviewed in rows 56 to 63
+of `doc/design_review.rst`, and the runs are recorded in
+`runs/area_recovery.rst` (runs 38 to 46).
 
-- the plan of the compact outline and of the spare fixes of review rows 50
-  to 52, its review, both layouts, their sign-off and release 1.6;
-- the metal-only stage's tests on the new base: the stage's scripts are
-  kept, and its patch is now `tests/metal_trial.patch` (the RTL back to
-  release 1.4), but `make metal-edit`, `make metal` and `make
-  metal-map-test` have not run on a base built from this RTL.
+The figures below come from sign-off's record runs (`signoff run
+--record`) on the final layouts of runs 45 and 46, which `runs/signoff.csv`
+keeps; every configuration gave `SIGNOFF PASS` with 29 checks passed. They
+are to be confirmed by `make signoff` and `signoff run --release` on a clean
+checkout of the release commit, which this README will name.
 
-Every figure below is release 1.4's and 1.5's, from the release commit
-`f0a04ac`, which builds both: `git checkout f0a04ac && make signoff`.
-
-Release 1.4 and release 1.5 share the release commit `f0a04ac`:
-
-- **Release 1.4** (`doc/release_1.4.rst`) is release 1.3's function,
-  netlist, constraints, outline and floorplan laid out again with spare cell
-  islands, the layout that a chip would tape out. It is run 36 in
-  `runs/runs.rst`, recorded in `runs/spare_cells.rst`. The plan is in
-  `doc/specification.rst` (*Spare cells*) and `doc/microarchitecture.rst`
-  (*Spare cells and metal-only fixes*), and `make check-spares` holds the
-  layout to it.
-- **Release 1.5** (`doc/release_1.5.rst`) is a metal-only revision of
-  release 1.4's layout on six spares. A fill that returns an errored beat now
-  leaves the flow exhausted as well as failed (review row 30 closed in
-  logic), and the ID register reads 0x4f540002. No cell is added, removed,
-  moved or resized, and every mask from V4 up is unchanged. The RTL and bench
-  changes were patches in `metal/` at `f0a04ac`, and the edit is derived and routed by make
-  (`runs/metal_revision.rst`, `runs/metal_map.rst`, `runs/metal_bench.rst`).
-
-`make signoff` on a clean checkout of `f0a04ac`, with an empty `build/`,
-built release 1.4's layout (final DEF identical by content to run 36's) and
-its hand-off, derived and routed release 1.5 (final DEF identical to run
-37's, LEF equal to release 1.4's), ran the own checks of both (all but
-`make metal-drc`, which is a target of its own and fails, see below), and gave
-`SIGNOFF PASS orford_txg: 30 passed`, `SIGNOFF PASS orford_txg_1250: 30
-passed`, `SIGNOFF PASS orford_txg_metal: 31 passed` and `SIGNOFF PASS
-orford_txg_1250_metal: 31 passed`, with exit 0 in 47 min 21 s. `signoff run
---release` on the same checkout gave `SIGNOFF PASS` on all four: `orford_txg` 30 passed (9 min 44 s),
-`orford_txg_1250` 30 passed (8 min 51 s), `orford_txg_metal` 31 passed
-(10 min 59 s) and `orford_txg_1250_metal` 31 passed (10 min 42 s). The first
-try of the two base runs stopped at once on a full disk and was made again. Every figure in the
-table comes from sign-off in that run (`runs/signoff_release_f0a04ac.txt`)
-unless it names another source. CI passed on a clean clone of the same
-commit in 9 min 0 s.
-
-Earlier releases build from their own commits: `git checkout ea38c80 && make
-signoff` rebuilds release 1.3 (`doc/release_1.3.rst`), `7abb2cb` release
-1.2, `284a964` release 1.1 and `412a498` release 1.0.
+Earlier releases build from their own commits: `git checkout f0a04ac && make
+signoff` rebuilds releases 1.4 and 1.5 (`doc/release_1.4.rst`,
+`doc/release_1.5.rst`), `ea38c80` release 1.3 (`doc/release_1.3.rst`),
+`7abb2cb` release 1.2, `284a964` release 1.1 and `412a498` release 1.0.
 
 RTL freeze is declared at commit `8883631`, which set two round units
-(R = 2, `UNITS = 2`). Two changes came after it in `rtl/`, each with a review
-row: release 1.2's sequence number limit (row 37) and the walker's queued
-lookup (row 42). Release 1.5's change was a patch there, and is in `rtl/`
-at the head. The outline is fixed
-from that commit's scan netlist at 52% starting utilization: die 240.57 x
-160.38 um (38,583 um2), core 234.09 x 156.06 um (3:2), in
-`flow/settings.tcl`, and every configuration's limits hold it as a goal on
-the die area.
+(R = 2, `UNITS = 2`). Three changes came after it in `rtl/`, each with a
+review row: release 1.2's sequence number limit (row 37), the walker's queued
+lookup (row 42) and release 1.5's failed fill (row 30), which was a metal
+patch there and is in `rtl/` from release 1.6. The specification's outline
+is fixed from that commit's scan netlist at 52% starting utilization: die
+240.57 x 160.38 um (38,583 um2), core 234.09 x 156.06 um. The compact
+outline is sized from release 1.6's scan netlist at 62.5%: die 221.13 x
+147.42 um (32,599 um2, 15.5% less), core 214.65 x 143.10 um. Both are in
+`flow/settings.tcl`, and each configuration's limits hold its die area as a
+goal.
 
-| Target | Limit | 1.4 at 1.1 GHz | 1.4 at 1.25 GHz | 1.5 at 1.1 GHz | 1.5 at 1.25 GHz | From |
+| Target | Limit | orford_txg 1.1 GHz | orford_txg 1.25 GHz | compact 1.1 GHz | compact 1.25 GHz | From |
 |---|---|---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 27 ps uncertainty | slack >= 0 | 909 ps: +86.7 ps | 800 ps: +26.7 ps | +86.7 ps | +26.7 ps | sign-off slack, func |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +6.0 ps | +6.0 ps | +5.8 ps | +5.8 ps | sign-off, func and shift |
-| Ring clock and shift mode | 10 ns | +5.68 ns setup (shift, SS) | +5.68 ns | +5.68 ns | +5.68 ns | sign-off |
-| Port budgets west, east, north (south 4 ns, scan 40%) | as stated | 410, 360, 500 ps: met | 361, 317, 440 ps: met | met | met | sign-off slack and sdc; Liberty port table in `doc/integration.rst` |
-| Port registers from the mean clock arrival | 30 ps | 22.9 ps | same layout | 22.9 ps | same layout | sign-off port skew |
-| Static IR drop, bumps every 43.2 x 40 um a rail | 3% a rail | 0.71% | 0.73% | 0.71% | 0.73% | sign-off ir |
-| Power, typical corner, workload activity at the grade's period | at most 99.7 mW | 49.95 mW | 51.64 mW | 49.95 mW | 51.64 mW | sign-off power and goals |
+| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 27 ps uncertainty | slack >= 0 | +92.0 ps | +43.0 ps | +83.7 ps | +34.7 ps | sign-off slack, func |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +6.1 ps | +6.1 ps | +5.9 ps | +5.9 ps | sign-off, func and shift |
+| Ring clock and shift mode | 10 ns | +5.70 ns setup (shift, SS) | +5.70 ns | +5.67 ns | +5.67 ns | sign-off |
+| Port budgets west, east, north (south 4 ns, scan 40%) | as stated | met | met | met | met | sign-off slack and sdc |
+| Clock slew at every pin of the trees, TT | 60 ps | 34.3 ps | same layout | 39.4 ps | same layout | sign-off clocks |
+| Port registers from the mean clock arrival | 30 ps (sign-off 40) | 16.5 ps | same layout | 19.4 ps | same layout | sign-off port skew |
+| Static IR drop VDD, VSS, bumps every 43.2 x 40 um a rail | 3% a rail | 0.67%, 0.68% | 0.73%, 0.69% | 0.67%, 0.96% | 0.73%, 1.04% | sign-off ir |
+| Power, typical corner, workload activity at the grade's period | at most 99.7 mW | 49.55 mW | 51.19 mW | 49.78 mW | 51.45 mW | sign-off power and goals |
 | of which leakage | | 2.87 mW | 2.87 mW | 2.87 mW | 2.87 mW | sign-off power |
-| SLVT share of instances | <= 28% | 13.81% | same layout | 13.81% | same layout | `scripts/check_vt.py` |
-| Spare cells: share, reach of each kind | plan: 1 to 2%, 30 um | 1.46%, 28.7 um | same layout | 6 in use | same layout | `make check-spares` |
-| Metal-only revision: cells added, removed, moved, resized; masks from V4 up | 0; unchanged | | | 0, 0, 0, 0; unchanged (17 nets rerouted) | same | sign-off goals and frozen |
+| SLVT share of instances | <= 28% | 14.34% | same layout | 14.56% | same layout | `scripts/check_vt.py` |
+| Spare cells: share; reach of each kind to logic cells and macro data pins | plan: 1 to 2%, 30 um | 1.77%; 28.9 um, 29.9 um | same layout | 1.50%; 28.8 um, 29.9 um | same layout | `make check-spares` |
+| Clock buffers that serve spare flops alone | none | 0 | same layout | 0 | same layout | `make check-spares` |
 | Sustained workload, 256-bit keys, 1 us DMA latency | <= 7.0 cycles a block | 6.989 | 6.989 | 6.989 | 6.989 | sign-off goals (bench workload run at each period) |
 | Throughput of one slice at 7 cycles a block | 20 Gb/s | 20.1 Gb/s | 22.9 Gb/s | 20.1 Gb/s | 22.9 Gb/s | specification |
-| Context lookup | <= 5 cycles | 5 cycles on all 81 lookups | same RTL | 5 cycles on all 81 | same RTL | `scripts/lookup_trace.sh` |
-| GHASH digit step | one cycle | one cycle | one cycle | one cycle | one cycle | RTL and sign-off slack |
-| Signal layers | M1 to M7 | M2 to M7 used, power on M8 and M9 | same layout | edit on M2 to M4 | same layout | sign-off routing, `check_floorplan.py` |
+| Context lookup | <= 5 cycles | 5 cycles on all 81 lookups | same RTL | same RTL | same RTL | `scripts/lookup_trace.sh` |
+| Signal layers | M1 to M7 | M2 to M7 used, power on M8 and M9 | same layout | same | same layout | sign-off routing, `check_floorplan.py` |
 | Keep-out 12 x 12 um, no cells, no M1 to M3 | empty | empty | same layout | empty | same layout | `scripts/check_floorplan.py` |
-| Die area, fixed at RTL freeze | 38,500 to 38,670 um2 | 38,583 um2 | same layout | 38,583 um2 | same layout | sign-off goals |
+| Die area | 38,500 to 38,670 um2; compact at most 32,600 um2 | 38,583 um2 | same layout | 32,599 um2 | same layout | sign-off goals |
 | Netlist uses release shapes only | release | 21 macros, all in the release | same layout | same | same layout | `scripts/memory_release.py` |
-| Size | about 50,000 placed cells (ceiling 100,000) | 50,116 placed | same layout | 50,116 | same layout | sign-off placement and size |
+| Size | about 50,000 placed cells (ceiling 100,000) | 50,210 placed | same layout | 50,396 placed | same layout | sign-off placement and size |
 | DRC, LVS, router | no violation | 0, clean, 0 | same layout | 0, clean, 0 | same layout | sign-off drc, lvs, routing |
-| Equivalence | netlist = synthesis = RTL | proved | same layout | proved against the patched RTL | same | sign-off equiv and rtl |
-| Coverage | 90% lines and branches | 99.5% lines, 98.7% branches | 99.5%, 98.7% | 99.5%, 99.0% | 99.5%, 99.0% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off mutants |
+| Equivalence | netlist = synthesis = RTL | proved | same layout | proved | same layout | sign-off equiv and rtl |
+| Coverage | 90% lines and branches | 99.5% lines, 99.0% branches | same | same | same | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | same | same | same | sign-off mutants |
+
+The outlines side by side (sign-off figures at 1.1 GHz and 1.25 GHz where
+two are given, the rest from `scripts/layout_figures.py` on the final
+layouts and the flow's logs):
+
+| Figure | orford_txg (run 45) | orford_txg_compact (run 46) |
+|---|---|---|
+| Die; core | 240.57 x 160.38 um, 38,583 um2; 234.09 x 156.06 um | 221.13 x 147.42 um, 32,599 um2; 214.65 x 143.10 um |
+| Cell area (sign-off); placed cells | 7,924 um2; 50,210 | 7,934 um2; 50,396 |
+| Cell density on the rows: west band, east band, logic band, edge rows | 28.1%, 29.2%, 55.4%, 46.2% | 58.5%, 58.1%, 60.8%, 56.8% |
+| Wire length (sign-off) | 537,145 um | 552,326 um |
+| Global-route overflow after the tree; tightest cell | 39; 99% | 71; 109% (0.4% of the die over 100%) |
+| Setup at SS, 1.1 GHz and 1.25 GHz | +92.0 ps, +43.0 ps | +83.7 ps, +34.7 ps |
+| Hold at FF | +6.1 ps | +5.9 ps |
+| Power, 1.1 GHz and 1.25 GHz; leakage | 49.55 mW, 51.19 mW; 2.87 mW | 49.78 mW, 51.45 mW; 2.87 mW |
+| SLVT share | 14.34% | 14.56% |
+| IR drop VDD, VSS at 1.1 GHz; at 1.25 GHz | 0.67%, 0.68%; 0.73%, 0.69% | 0.67%, 0.96%; 0.73%, 1.04% |
+| Port registers from the mean; clock skew (sign-off, SS) | 16.5 ps; 29.2 ps | 19.4 ps; 37.9 ps |
+| Clock tree: buffers of `clk`, insertion at SS (tree builder) | 736, 323 to 354 ps | 688, 329 to 357 ps |
+| Clock arrival, mean at SS (sign-off) | 298.8 ps | 304.2 ps |
+| Spare reach: logic cells, macro data pins (30 um) | 28.9 um, 29.9 um | 28.8 um, 29.9 um |
+
+Release 1.4's layout (run 36) had +86.7 ps and +26.7 ps of setup, +6.0 ps of
+hold, 49.95 and 51.64 mW, 2.87 mW of leakage, 13.81% SLVT, an IR drop of
+0.71% and 0.73%, 22.9 ps of port skew and 50,116 placed cells on 7,938 um2.
 
 Sign-off figures marked with SRAM paths or power rest on the fakeram models'
 typical-only Liberty (derated 10%) and on the requirements' macro power
 estimates, so they are estimates.
 
-Every test and run that the review table (`doc/design_review.rst`) names as
-a cover passes, except where its row says that no test was committed (rows
-49, 50 and 55): the bench runs at both grades (eleven on release 1.5's
-bench), the lookup trace, the two protocol models, the floorplan and spare
-checks and pictures, the synthesis and placement counts of rows 27 and 42,
-sign-off's power check for rows 28, 29, 43 and 52, the hand-off bank map,
-the scan shift through every chain, the slack profiles of rows 38 to 40 and
-44, `make grade-design` for row 41, `make liberty-ports` at both grades for
-row 46, and sign-off's frozen check and `make metal-edit` for row 47 (on
-`f0a04ac`). Rows
-31 to 35 covered the functional ECO of release 1.2 and are kept with its
-commit.
+Of the covers that the review table (`doc/design_review.rst`) names, these
+were run on release 1.6 and pass: the bench at both grades (eleven cases,
+with coverage and mutants), the lookup trace, the four-state reset check,
+the two protocol models, the floorplan and spare checks with their broken
+cases on both outlines, the scan shift through every chain of both
+outlines, the memory shape check, the layout pictures, sign-off's power and
+clock checks (rows 28, 29, 43, 52), the hand-off views and bank map of both
+outlines, `make grade-design` (row 41), `make liberty-ports` at both grades
+on both outlines (row 46), the slack profile of each final layout, and
+`make metal-trial` (row 47). The trial counts of rows 27 and 42, the
+macro-derate timing of row 44 and `make hold-compare` were not repeated on
+release 1.6. Rows 49 and 55 have no committed test. Rows 31 to 35 covered
+the functional ECO of release 1.2 and are kept with its commit.
 
 ### Open items and weaknesses
 
 No sign-off item is open, and there is no `signoff/pending`. What remains
 are weaknesses of the design and its checks:
 
+- The farthest macro data pin is 29.9 um from a spare inverter on both
+  outlines, against the plan's 30 um (`u_stitcher.u_stage_hi.u_ram/wd_in[5]`,
+  in the middle of the staging macros' channel), so the macro pin rule has
+  almost no margin.
+- Spare flops without an ungated register within 30 um take their scan
+  neighbour's gated clock: 28 of 74 on the specification's outline and 8 of
+  63 on the compact one. A fix that needs a free-running new register must
+  use one of the others, which `make check-spares` lists. The scan links
+  from a spare flop's host to the host's own successor, which jump between
+  clock leaves as before, reach 144 um and 197 um. The splice itself adds at
+  most 78 um to a chain.
+- On the compact outline the placer once put the ring node in the south-west
+  band, far from its pins (run 39), and the flow's `scan_en` path to the
+  ring then missed by 44.8 ps. Sign-off holds `scan_en` constant and did not
+  see it, and the final run placed the ring beside its pins. The ring is not
+  fenced.
+- The compact die is 32,599 um2 against the limit of 32,600 um2, so the core
+  cannot grow by a single row pair without a new outline plan.
 - The lookup's stage 2 rests on the fakeram models' typical view with a 10%
-  derate. Timed once more with the macros' late derate at 1.45, the kit's
-  own SS to TT ratio for its cells, the in-flight list's entry gates miss by
-  1.1 ps and the bank addresses keep 0.6 ps at 800 ps, while 909 ps keeps
-  83 ps (`runs/closure_800.rst`, on release 1.3's layout; not repeated on
-  release 1.4's). A memory as slow at SS as the cells would need the
-  lookup's hit moved a cycle later for the 1.25 GHz grade.
-- Hold at FF has +6.0 ps on release 1.4's layout and +5.8 ps on release
-  1.5's. The flow repairs to 5 ps on the
-  global routes and 6 ps on the detailed routes, and sign-off reads it at
-  both grades alike, since hold does not depend on the period.
+  derate. Timed with the macros' late derate at 1.45 on release 1.3's
+  layout, the in-flight list's entry gates missed by 1.1 ps at 800 ps
+  (`runs/closure_800.rst`); this was not repeated on release 1.6's layouts.
+  A memory as slow at SS as the cells would need the lookup's hit moved a
+  cycle later for the 1.25 GHz grade.
+- Hold at FF is +6.1 ps on the specification's outline and
+  +5.9 ps on the compact one. The flow repairs to 5 ps on the
+  global routes and 6 ps on the detailed routes.
 - The workload runs at 6.989 cycles a block against the goal of 7.0 at both
   grades. Two units give exactly one block in 7 cycles, so the margin is only
-  what the measured window leaves (28 cycles in 17,850). With the walker's
-  queued lookup the figure holds up to 1,600 cycles of DMA latency (2 us at
-  800 ps), where the 4 KB staging buffer becomes the limit (`make
-  dma-sweep`, `runs/metal_bench.rst`; 1,700 cycles give 7.016).
-- Up to release 1.4 the exhausted state rests on bank 9 as the store returns
-  it, so the interface requires the store to return bank 9 as committed on
-  an errored beat (review row 30). Release 1.5 drops that duty for parts
-  whose ID reads 0x4f540002. A core reset without a flush loses the state,
-  as it loses any dirty context.
-- In release 1.5 the framing of a record that is open across a failed fill
-  is not guaranteed when the errored beat does not carry bank 9: its bytes
-  are zero with `out_tuser`, but its tag may be missing or early (review row
-  49). The zero case was simulated once on a scratch copy of the bench; no
-  committed test runs it.
-- The spare reach covers logic cells only. 162 of the 1,200 data pins of
-  the 256x64 macros lie more than 30 um from the nearest AO22, up to
-  39.5 um (review row 50). A fix that ends on such a pin is made at its
-  driver, as release 1.5's is.
-- The spare flops make the longest scan hops of the layout, up to 224 um on
-  M6 and M7, and nine leaf buffers of the tree serve only spare flops. The
-  slew (197 ps against 320) and hold pass at sign-off (review rows 51, 52).
-- `make metal-drc` fails on release 1.5, a listed miss. In the two windows
-  around the 17 touched nets the base shows 16,057 markers of the kit's deck
-  and the revision 16,059. The two new ones are one place of M4.S.5 (parallel
-  run under 44 nm on adjacent M4 tracks): edges of 1 nm at (126.50, 51.62)
-  and (126.50, 51.65) um, where a rerouted M4 wire ends beside a neighbour.
-  Sign-off's drc counts M4.S.5 among the rules that stock blocks break too
-  (728 of its markers lie in the base's same windows) and does not judge it,
-  and the router's rules allow the spot. It was not mended, since that
-  means routing the edit again after the release's sign-off. The target's
-  planted case did not run in that invocation, because the first comparison
-  failed; it failed as planted on release 1.3's layout
-  (`runs/metal_revision.rst`).
-- Release 1.5's AO22 loads the state-write select of bank 9, which costs the
-  bank's other data pins about 60 ps of setup slack at SS (0.22 to 0.16 ns at
-  909 ps; they keep over 0.15 ns). The hold buffer that fed the old OAI22
-  input now drives nothing. The equivalence checker proved the whole edit
-  equal to the patched RTL, but could not show the ID part alone different
-  from the released RTL (an inconclusive answer); the bench reads the ID in
-  every run.
+  what the measured window leaves (28 cycles in 17,850). The figure holds up
+  to 1,600 cycles of DMA latency, where the 4 KB staging buffer becomes the
+  limit (`make dma-sweep`, `runs/metal_bench.rst`; 1,700 cycles give 7.016).
+- The framing of a record that is open across a failed fill is not
+  guaranteed when the errored beat does not carry bank 9: its bytes are zero
+  with `out_tuser`, but its tag may be missing or early (review row 49). The
+  zero case was simulated once on a scratch copy of the bench; no committed
+  test runs it, since the test would change the locked bench.
+- A core reset without a flush loses a flow's exhausted state, as it loses
+  any dirty context (*Interface of orford_txg*).
+- `make metal-trial` routes the trial revision on the specification's
+  outline only, and the kit's deck on its touched nets' windows (`make
+  metal-drc`, about an hour) was not run on release 1.6. It failed on
+  release 1.5 on one M4.S.5 spot (`doc/release_1.5.rst`).
 - The IR check at 1.25 GHz keeps the requirements' macro power estimates,
   which give no frequency. Were they stated at 1.1 GHz, they would be 13.6%
-  higher at 800 ps, against a drop of under 1% of the 3% allowed.
+  higher at 800 ps, against drops of under 1% of the 3% allowed.
 - The power saving of release 1.1 rests on the memory views, which charge
   each clock edge in full whether a macro is enabled or not. A compiled SRAM
   that gates its own clock would save much less.
 - The IR drop is computed with the bump sites as we assumed them (one bump a
-  rail every 43.2 x 40 um, written from the grid by `scripts/bump_sites.py`).
+  rail every 43.2 x 40 um, written from each layout's grid by
+  `scripts/bump_sites.py`). The compact die has 36 sites against 44.
 - Placed alone, one AES unit has 43 to 106 ps more slack with the table
   S-box than with the composite one that the slice uses. The composite form
   meets 800 ps after synthesis at that period, so we kept it.
-- Three mutants survive (28 of 30 and 19 of 20 caught, in both configurations).
-  Each was traced in the RTL and changes no port under any input that the
-  interface allows: the stitcher's tail-item error flag (the beat it carries
-  from flags the same error one item earlier), the reset value of the
-  stitcher's `s3_read` (it loads a slot register that only the slot count
-  reads), and the cache's `FLUSH_READ` term in `macros_busy` (it keeps a state
-  write out of a flush, and software starts a flush only with no descriptor
-  in flight). The testbench is locked, and no port-level test can tell these
-  mutants apart, so none was added.
+- Three mutants survive (28 of 30 and 19 of 20 caught, in every
+  configuration). Each was traced in the RTL and changes no port under any
+  input that the interface allows: the stitcher's tail-item error flag, the
+  reset value of the stitcher's `s3_read`, and the cache's `FLUSH_READ` term
+  in `macros_busy`. The testbench is locked, and no port-level test can tell
+  these mutants apart, so none was added.
 - The SRAM clock check sits in the macro models, which cannot see
   `scan_en`, and it starts once a chip enable has been low for 20 ns, so it
-  relies on reset holding every chip enable low. Until release 1.3 the
-  specification's configuration gave the 256x64 macro the kit's model, so
-  the check ran only on the small macros there; both configurations now name
-  the bench's model.
+  relies on reset holding every chip enable low.
 - The LEF and Liberty views were checked for ports and their port timing,
-  and sign-off's timing groups pass on run 34 under each grade's hand-off SDC
-  (`runs/handoff_views.rst`), but the views were not tried at a chip top.
+  and sign-off's timing groups passed under each grade's hand-off SDC on
+  run 34 (`runs/handoff_views.rst`), but the views of neither outline were
+  tried at a chip top. Both outlines' abstracts name the block `orford_txg`.
 - ASAP7 has no sign-off DRC deck beyond the flow's. Sign-off's drc check runs
   that deck and counts the markers that stock blocks also show separately.
   Its LVS traces metal to pins and extracts no device.
 - The Murphi models are at the smallest colliding size (two flows on one
   entry; three flows on a two-way set, five fragments). They leave out the
   data path, errors and resets of the pipeline, the walker's queued
-  lookup and release 1.5's failed fill.
+  lookup and the failed fill's exhausted state.
 
 ## Building
 
@@ -276,7 +255,7 @@ whatever is missing of the following.
 | `make revision` | `make metal`, its picture and its hand-off views, whose LEF must equal the base's |
 | `make revision-checks` | `make metal-checks`, and the four-state reset check on the patched RTL |
 | `make metal-trial` | the whole stage with the trial patch on the base, in `build/metal_trial`: synthesis, `metal-edit`, `metal-map-test`, the guards on a net above M4, `metal` and `metal-checks` (about 4 minutes with `THREADS=4`) |
-| `make metal-drc` | the kit's deck on windows around the revision's touched nets, against the same windows of the base; not in `make signoff`, for its run time (58 min on release 1.5, where it failed, see below) |
+| `make metal-drc` | the kit's deck on windows around the revision's touched nets, against the same windows of the base; not in `make signoff`, for its run time (58 min on release 1.5, where it failed; not run on release 1.6) |
 | `make dma-sweep` | the workload at DMA latencies up to 1,600 cycles at both grades, on a patched copy of the bench |
 | `make signoff` | the tool check, both layouts and their hand-off views, the whole sign-off command on each outline at each speed grade (`signoff/orford_txg.toml` and `signoff/orford_txg_compact.toml` at 1.1 GHz, `signoff/orford_txg_1250.toml` and `signoff/orford_txg_compact_1250.toml` at 1.25 GHz), the project's own checks on both outlines, and `make metal-trial` |
 | `make check-tools` | fails naming each program, Python module or kit folder that `make signoff` needs and lacks |
