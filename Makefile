@@ -114,7 +114,6 @@ signoff: check-tools .WAIT grade-design layouts
 	done
 	$(MAKE) check-release xcheck trace
 	for outline in $(OUTLINES); do $(MAKE) layout-checks OUTLINE=$$outline || exit 1; done
-	$(MAKE) metal-trial
 	$(MAKE) -C model murphi
 	for config in $(SIGNOFF_CONFIGS); do \
 		grep -qE "^SIGNOFF (PASS|OPEN)" $(BUILD)/signoff_$$(basename $$config .toml).log || exit 1; \

@@ -36,9 +36,11 @@ What changed
   check-spares`` holds all of this, with four broken cases.
 - The metal-only stage is kept for the next revision. ``make metal-trial``
   takes the RTL back to release 1.4 with ``tests/metal_trial.patch``,
-  derives and maps the edit onto the new base's spares, proves it, routes it
-  on M4 and below, and runs the revision's checks, and ``make signoff`` runs
-  it on the specification's outline.
+  derives and maps the edit onto the base's spares, proves it, routes it on
+  M4 and below, and runs the revision's checks. It passed on run 38 but
+  fails on the release's base (run 45), where the derived edit touches nets
+  on M5 to M7 and the M4 mapping refuses it. Its guards pass there. This is
+  a listed miss, and ``make signoff`` does not run the trial.
 - Review rows 56 to 63 of *Design review of orford_txg* come from a review of
   the plan against release 1.4's layout and the first layouts of both
   outlines.
@@ -99,5 +101,6 @@ The README lists them. Those of this release: the farthest macro data pin
 is 29.9 um from a spare inverter against 30 um on both outlines; 28 and 8
 spare flops run on their scan neighbour's gated clock; the compact die is
 within 1 um2 of its limit; the ring node is not fenced, and the first
-compact placement put it far from its pins; and review row 49 stays open,
-since its test would change the locked bench.
+compact placement put it far from its pins; the metal-only trial fails on
+the release's base (the README gives the details); and review row 49 stays
+open, since its test would change the locked bench.
