@@ -619,26 +619,28 @@ data bit or a new select in a datapath (XOR, XNOR and AO22 with an inverter
 as a multiplexer), polarity and drive (inverter and buffer), and a new
 state bit (a scan flop).
 
-========= ================= ===== ============================================
-Kind      Cell (LVT)        Count Use
-========= ================= ===== ============================================
-inv       INVx2             61    polarity, a multiplexer's select
-buf       BUFx2             61    drive, a delay for hold
-nand2     NAND2x1           61    control terms
-nor2      NOR2x1            61    control terms
-and2      AND2x2            61    enables, gating a bit
-or2       OR2x2             61    setting a bit, merging conditions
-aoi21     AOI21x1           61    set and clear terms
-oai21     OAI21x1           61    set and clear terms
-ao22      AO22x1            61    two-input multiplexer (with inv)
-xor2      XOR2x1            61    a data bit, parity
-xnor2     XNOR2x1           61    a compare bit
-flop      SDFHx1            61    a new state bit
-tie       TIELOx1           61    holds the island's inputs low
-========= ================= ===== ============================================
+========= ================= ============ ============================================
+Kind      Cell (LVT)        Count        Use
+========= ================= ============ ============================================
+inv       INVx2             74 and 63    polarity, a multiplexer's select
+buf       BUFx2             74 and 63    drive, a delay for hold
+nand2     NAND2x1           74 and 63    control terms
+nor2      NOR2x1            74 and 63    control terms
+and2      AND2x2            74 and 63    enables, gating a bit
+or2       OR2x2             74 and 63    setting a bit, merging conditions
+aoi21     AOI21x1           74 and 63    set and clear terms
+oai21     OAI21x1           74 and 63    set and clear terms
+ao22      AO22x1            74 and 63    two-input multiplexer (with inv)
+xor2      XOR2x1            74 and 63    a data bit, parity
+xnor2     XNOR2x1           74 and 63    a compare bit
+flop      SDFHx1            74 and 63    a new state bit
+tie       TIELOx1           74 and 63    holds the island's inputs low
+========= ================= ============ ============================================
 
-The 732 spare cells were 1.46% of the placed cells of release 1.4 and took
-about 95 um2. The islands lie on a regular grid of 24 um over the core. A
+The counts are release 1.6's, on the specification's outline and on the
+compact one: 888 spare cells (1.77% of placed cells) and 756 (1.50%).
+Release 1.4 had 61 islands and 732 spare cells (1.46%, about 95 um2). The
+islands lie on a regular grid of 24 um over the core. A
 grid point that falls on a macro, a pin channel or the keep-out moves to the
 nearest free site within 12 um, unless an island already stands within
 12 um, and is otherwise dropped. Ten more islands stand around the cache's
@@ -647,7 +649,12 @@ tag inserter's state (three), 6 um from the centre of each unit's
 registers as the first placement puts them. Every logic cell must lie within
 30 um, measured as Manhattan distance between cell centres, of a spare of
 each kind. On a 24 um grid a cell is at most 24 um from the nearest island,
-and the island's own length adds up to 6 um.
+and the island's own length adds up to 6 um. Where the macros and the
+keep-out take grid points, as on the compact core, an island is added at
+the logic cell of the first placement that lies farthest from every island,
+until none lies beyond 26 um, which leaves 4 um for the main placement to
+move cells (one such island on the specification's outline and four on the
+compact one in release 1.6).
 
 From release 1.6 the rule also covers every data pin of a macro (``wd_in``
 and ``rd_out``, 2,400 in all), which must lie within 30 um of a spare of
