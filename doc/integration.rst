@@ -486,6 +486,12 @@ VSS bump sites on M9         x = 38.34 to 211.14 um (5 columns),     x = 38.34 t
 supply file                  ``signoff/supply.toml``                 ``signoff/supply_compact.toml``
 ============================ ======================================= =======================================
 
+With ideal supplies at these sites, sign-off's static analysis of release
+1.6 gives a drop of 0.73% on VDD and 0.69% on VSS on the specification's
+outline at 1.25 GHz, and 0.73% and 1.04% on the compact one (0.67% and
+0.68%, and 0.67% and 0.96%, at 1.1 GHz), so the chip's bumps and grid may
+drop up to about 2% more before the 3% budget a rail is spent.
+
 The pins keep their sides and layers, but the placer orders them along each
 edge for its own layout, so the order differs between the outlines (the
 LEF and the final DEF of each give the places). The bump columns stand 43.2 um apart and

@@ -8,7 +8,7 @@ specification's (38,583 um2) and ``orford_txg_compact`` on a derivative of
 outline saves about 96,000 um2 of die a DPU. Both layouts carry spare cells
 with the fixes of review rows 50 to 52, and each is signed off at 1.1 GHz
 and at 1.25 GHz. Their layouts are runs 45 and 46 in ``runs/runs.rst``, and
-the README names the release commit. Releases 1.4 and 1.5 build from
+the release commit is ``18c34e1``. Releases 1.4 and 1.5 build from
 ``f0a04ac``.
 
 What changed
@@ -52,14 +52,30 @@ What changed
 Sign-off
 --------
 
-The figures below come from sign-off's record runs (``signoff run
---record``) on runs 45 and 46 in the working tree, which
-``runs/signoff.csv`` keeps. Each configuration gave ``SIGNOFF PASS`` with
-29 checks passed, and passed its goals: 6.989 cycles a block against at most
-7.0, the die area (38,583 um2 within 38,500 to 38,670 um2, and 32,599 um2
-against at most 32,600 um2), and the power against at most 99.7 mW. The
-clean-checkout ``make signoff`` and ``signoff run --release`` of the release
-commit are recorded here once they have run.
+All runs were made on a clean checkout of ``18c34e1`` with an empty
+``build/``, beside the locked limits. The verdict lines, goals and own
+checks are kept in ``runs/signoff_release_18c34e1.txt``.
+
+==================================================== ========================================================== ===========
+Run                                                  Verdict                                                    Time
+==================================================== ========================================================== ===========
+``make signoff`` (both layouts and hand-offs,        ``SIGNOFF PASS`` with 30 checks passed for ``orford_txg``, 45 min 49 s
+sign-off of all four configurations, own checks on   ``orford_txg_1250``, ``orford_txg_compact`` and
+the RTL and both layouts)                            ``orford_txg_compact_1250``, and every own check passes
+``signoff run --release``, ``orford_txg``            ``SIGNOFF PASS orford_txg: 30 passed``                     9 min 58 s
+``signoff run --release``, ``orford_txg_1250``       ``SIGNOFF PASS orford_txg_1250: 30 passed``                9 min 27 s
+``signoff run --release``, ``orford_txg_compact``    ``SIGNOFF PASS orford_txg_compact: 30 passed``             9 min 35 s
+``signoff run --release``,                           ``SIGNOFF PASS orford_txg_compact_1250: 30 passed``        9 min 29 s
+``orford_txg_compact_1250``
+==================================================== ========================================================== ===========
+
+The final DEFs were identical by content to runs 45 and 46, and every
+sign-off figure equal to those that ``runs/signoff.csv`` records. Every
+configuration passed its goals: 6.989 cycles a block against at most 7.0,
+the die area (38,583 um2 within 38,500 to 38,670 um2, and 32,599 um2 against
+at most 32,600 um2), and the power against at most 99.7 mW. CI
+(``.ci/run``) passed on a clean clone of the same commit with an empty HOME
+in 11 min 20 s, while the release run shared the machine.
 
 Figures
 -------

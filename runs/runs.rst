@@ -56,8 +56,8 @@ Run Commit  Stage reached               WNS, ps TNS, ps Hold, ps Overflow Router
 42          routed (flow only)          +33.7   0       +6.2     —        0          —      —              compact: slot rows removed; logic 30.2 um from spares
 43          routed, whole sign-off      +19.6   0       +4.5     —        0          —      7,958          compact: fill islands, 63 in all; 7 spare-only leaves
 44          routed (flow only)          +13.1   0       +6.1     —        0          —      —              spec: fill islands, 74 in all; 13 spare-only leaves; not taken
-45          routed, whole sign-off      see below                39       0          50,210 —              release 1.6, specification's outline: far spare flops on neighbours' leaves
-46          routed, whole sign-off      see below                71       0          50,396 —              release 1.6, compact outline: the same
+45  18c34e1 routed, whole sign-off      +43.0   0       +6.1     39       0          50,210 7,924          release 1.6, specification's outline: far spare flops on neighbours' leaves
+46  18c34e1 routed, whole sign-off      +34.7   0       +5.9     71       0          50,396 7,934          release 1.6, compact outline: the same; 32,599 um2
 === ======= =========================== ======= ======= ======== ======== ========== ====== ============== =====================================================================
 
 A dash is a figure that was not recorded. Runs 2 and 3 were judged on the

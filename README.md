@@ -34,11 +34,17 @@ that serves spare flops alone. The plan is in `doc/specification.rst`
 of `doc/design_review.rst`, and the runs are recorded in
 `runs/area_recovery.rst` (runs 38 to 46).
 
-The figures below come from sign-off's record runs (`signoff run
---record`) on the final layouts of runs 45 and 46, which `runs/signoff.csv`
-keeps; every configuration gave `SIGNOFF PASS` with 29 checks passed. They
-are to be confirmed by `make signoff` and `signoff run --release` on a clean
-checkout of the release commit, which this README will name.
+`make signoff` on a clean checkout of `18c34e1`, with an empty `build/`,
+built both layouts side by side and their hand-off views, ran sign-off on
+the four configurations and the own checks on the RTL and on both layouts
+(all but `make metal-trial` and `make metal-drc`, see below), and gave
+`SIGNOFF PASS orford_txg: 30 passed`, `SIGNOFF PASS orford_txg_1250: 30 passed`,
+`SIGNOFF PASS orford_txg_compact: 30 passed` and `SIGNOFF PASS orford_txg_compact_1250: 30 passed`,
+with exit 0 in 45 min 49 s. The final DEFs were identical by content to
+runs 45 and 46. `signoff run --release` on the same checkout gave
+`SIGNOFF PASS` on all four, each with 30 checks passed: `orford_txg` (9 min 58 s), `orford_txg_1250` (9 min 27 s), `orford_txg_compact` (9 min 35 s) and `orford_txg_compact_1250` (9 min 29 s). Every figure below comes from sign-off in that run
+(`runs/signoff_release_18c34e1.txt`) unless it names another source. CI
+passed on a clean clone of the same commit in 11 min 20 s, while the release run shared the machine.
 
 Earlier releases build from their own commits: `git checkout f0a04ac && make
 signoff` rebuilds releases 1.4 and 1.5 (`doc/release_1.4.rst`,
