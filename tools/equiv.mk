@@ -1,8 +1,10 @@
 # Equivalence of a netlist against the RTL: make equiv EQUIV_NETLIST=... EQUIV_DIR=...
+# EQUIV_NETLIST_TOP names the netlist's top module where a hand-off view carries another cell name.
 # The checker refuses inputs in its working folder and paths through a link, so it runs in the real
 # build folder with its inputs one folder below.
 
 EQUIV_NETLIST ?= $(BUILD)/synth/orford_txg.v
+EQUIV_NETLIST_TOP ?= orford_txg
 EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_RTL ?= $(BUILD)/rtl.f
 EQUIV_WALL ?= 1500
@@ -25,7 +27,7 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_RTL) $(BUILD)/release/shapes.txt
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: orford_txg"; \
-	  echo "verilog_design2_top: orford_txg"; \
+	  echo "verilog_design2_top: $(EQUIV_NETLIST_TOP)"; \
 	  echo "liberty_files: [$${libs%,}]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
@@ -34,6 +36,7 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_RTL) $(BUILD)/release/shapes.txt
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "budget_wall_s: $(EQUIV_WALL)"; \
+	  echo "threads: $(THREADS)"; \
 	  echo "report_json: report.json"; \
 	} > $$real/job.yaml && cd $$real && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	tail -5 $$real/equiv.log; echo "equivalence exit $$status"; exit $$status
