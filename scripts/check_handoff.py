@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Check the hand-off views: every file is there and not empty, and the LEF, each Liberty file and
-the netlist have exactly the ports of the final DEF, with the same directions."""
+"""Check the hand-off views: every file is there and not empty, carries the cell name in its file
+name and in every statement that names the block, and the LEF, each Liberty file and the netlist
+have exactly the ports of the final DEF, with the same directions."""
 import argparse
 import os
 import re
@@ -101,6 +102,44 @@ def netlist_ports(path, module):
     return ports
 
 
+# File names of the hand-off folder after the cell name
+VIEW_SUFFIX = r"(\.lef|\.v|\.gds|\.(ss|ff)\.spef|_(func|shift)_(ss|ff)\.lib|_\d+_(func|shift)\.sdc)"
+UNNAMED_VIEWS = {"bank_map.csv"}
+
+# Statements that name the block, by the view's suffix
+NAME_STATEMENTS = {
+    ".lef": (r"^\s*MACRO\s+(\S+)", "MACRO"),
+    ".lib": (r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', "cell"),
+    ".v": (r"^\s*module\s+([^\s(;]+)", "module"),
+    ".spef": (r'^\*DESIGN\s+"?([^"\s]+)"?', "*DESIGN"),
+    ".sdc": (r"^#\s*(\S+)\s+constraints\b", "title line"),
+}
+
+
+def name_faults(path, cell):
+    """Why a view's file name or contents do not name the cell, or an empty list"""
+    base = os.path.basename(path)
+    if base in UNNAMED_VIEWS:
+        return []
+    faults = []
+    if not re.fullmatch(re.escape(cell) + VIEW_SUFFIX, base):
+        faults.append(f"file name is not {cell} followed by a view's suffix")
+    suffix = next((suffix for suffix in NAME_STATEMENTS if base.endswith(suffix)), None)
+    if suffix is None:
+        return faults
+    pattern, statement = NAME_STATEMENTS[suffix]
+    # the SPEF names the design in its header, which is all that is read of it
+    text = open(path, encoding="latin-1").read(4096 if suffix == ".spef" else None)
+    names = re.findall(pattern, text, flags=re.M)
+    if names != [cell]:
+        faults.append(f"{statement} names {', '.join(names) or 'nothing'}, expected {cell}")
+    if suffix == ".lib":
+        library = re.search(r'^\s*library\s*\(\s*"?([^")\s]+)"?\s*\)', text, flags=re.M)
+        if not library or library.group(1) != base[:-len(suffix)]:
+            faults.append(f"library is {library.group(1) if library else 'unnamed'}, expected {base[:-len(suffix)]}")
+    return faults
+
+
 def compare(label, ports, reference, supplies):
     expected = {name: direction for name, direction in reference.items() if supplies or name not in SUPPLIES}
     missing = sorted(set(expected) - set(ports))
@@ -123,7 +162,7 @@ def compare(label, ports, reference, supplies):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--top", default="orford_txg")
+    parser.add_argument("--cell", required=True, help="cell name that every view must carry")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--netlist", required=True)
@@ -138,18 +177,29 @@ def main():
         sys.exit(1)
 
     passed = True
+    misnamed = set()
+    for view in views[1:]:
+        faults = name_faults(view, args.cell)
+        if faults:
+            print(f"FAIL {view}: " + "; ".join(faults))
+            misnamed.add(view)
+            passed = False
     try:
         reference = def_ports(args.def_file)
-        passed &= compare(args.lef, lef_ports(args.lef, args.top), reference, True)
+        if args.lef not in misnamed:
+            passed &= compare(args.lef, lef_ports(args.lef, args.cell), reference, True)
         for liberty in args.liberty:
-            passed &= compare(liberty, liberty_ports(liberty, args.top), reference, True)
-        passed &= compare(args.netlist, netlist_ports(args.netlist, args.top), reference, False)
+            if liberty not in misnamed:
+                passed &= compare(liberty, liberty_ports(liberty, args.cell), reference, True)
+        if args.netlist not in misnamed:
+            passed &= compare(args.netlist, netlist_ports(args.netlist, args.cell), reference, False)
     except (ValueError, OSError) as error:
         print(f"FAIL {error}")
         sys.exit(1)
     if not passed:
         sys.exit(1)
-    print(f"hand-off views: {len(views)} files, and the LEF, Liberty and netlist match the {len(reference)} ports of the DEF")
+    print(f"hand-off views: {len(views)} files named {args.cell}, and the LEF, Liberty and netlist match the "
+          f"{len(reference)} ports of the DEF")
 
 
 if __name__ == "__main__":

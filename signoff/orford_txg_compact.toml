@@ -5,7 +5,7 @@ design = "design.json"
 patience = 3
 
 # Each mode's constraints; sign-off is also run with this grade's hand-off SDC in their place
-# (-D func_sdc=build/compact/handoff/orford_txg_1100_func.sdc -D shift_sdc=build/compact/handoff/orford_txg_1100_shift.sdc)
+# (-D func_sdc=build/compact/handoff/orford_txg_compact_1100_func.sdc -D shift_sdc=build/compact/handoff/orford_txg_compact_1100_shift.sdc)
 [vars]
 func_sdc = "flow/grade_1100.sdc"
 shift_sdc = "flow/grade_1100.sdc"

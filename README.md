@@ -256,7 +256,7 @@ whatever is missing of the following.
 | `make layout` | floorplan, grid, placement with the spare islands and scan stitching, clock tree, routing, ECO, GDS, views, picture, slack profile of one outline: the specification's in `build/pnr`, or with `OUTLINE=orford_txg_compact` the compact one in `build/compact/pnr` (every layout target takes `OUTLINE`) |
 | `make layouts` | both outlines' layouts and hand-off views side by side, seven threads each |
 | `make layout-checks` | the own checks of one outline's final layout: scan shift, spares, memory shapes, SLVT share, floorplan |
-| `make handoff` | GDS, LEF, Liberty (`func` and `shift` at SS and FF), netlist, SPEF, an SDC for each speed grade and mode (`orford_txg_1100_func.sdc` to `orford_txg_1250_shift.sdc`) and the context bank map in `build/handoff/`, with a port check of the views |
+| `make handoff` | GDS, LEF, Liberty (`func` and `shift` at SS and FF), netlist, SPEF, an SDC for each speed grade and mode and the context bank map, under the outline's cell name: `orford_txg` in `build/handoff/` (`orford_txg.gds`, `orford_txg_1100_func.sdc` to `orford_txg_1250_shift.sdc`), or with `OUTLINE=orford_txg_compact` `orford_txg_compact` in `build/compact/handoff/` (`orford_txg_compact.gds`, ...). Each view is checked equal to the layout folder's view but for the name (the GDS also by XOR), and the views' ports and names are checked; about 2 minutes with `THREADS=4` |
 | `make handoff-timing` | worst slack at each grade under the flow's constraints and under each hand-off SDC, one corner a session |
 | `make liberty-ports` | worst setup, hold and clock to output of the Liberty views at each side's ports, against its budget at each grade (`liberty_ports_1100.txt`, `liberty_ports_1250.txt`) |
 | `make hold-report` | hold buffers of the final layout by the class of endpoint that they serve |
@@ -302,7 +302,8 @@ The project's own checks, each seen to fail once on a bad input:
 | `scripts/check_floorplan.py` | a turned macro, a cell in the keep-out, a moved pin, a macro moved 1 um off its row |
 | `scripts/check_place_log.py` | `tests/cases/place_unmatched.log` |
 | `make model` | a flush that ends before the store answers; no flow rule |
-| `scripts/check_handoff.py` (in `make handoff`) | a LEF, Liberty file and netlist each without `out_tready` |
+| `scripts/check_handoff.py` (in `make handoff`) | a LEF, Liberty file and netlist each without `out_tready`; a LEF that names the other outline's cell |
+| `scripts/check_renamed_views.py` (in `make handoff`) | a hand-off GDS with one M3 wire moved 0.1 um; a hand-off netlist with the `out_tvalid` output buffer turned into an inverter |
 | `make hold-compare` | sign-off's timing of release 1.0 set against the layout of run 26 |
 | `scripts/liberty_ports.py` (`make liberty-ports`) | a Liberty view whose `out_tready` has no arc; one grade's hand-off SDC against the other grade's limits |
 | `make check-tools` | a path without `rumur` |
