@@ -93,7 +93,8 @@ OUTLINES := orford_txg orford_txg_compact
 layouts: synth $(BUILD)/release/shapes.txt
 	status=0; pids=""; \
 	for outline in $(OUTLINES); do \
-		$(MAKE) layout handoff OUTLINE=$$outline > $(BUILD)/layout_$$outline.log 2>&1 & pids="$$pids $$!"; \
+		{ $(MAKE) layout handoff OUTLINE=$$outline && $(MAKE) handoff-equiv OUTLINE=$$outline; } \
+			> $(BUILD)/layout_$$outline.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for outline in $(OUTLINES); do echo "== $$outline"; tail -20 $(BUILD)/layout_$$outline.log; done; \

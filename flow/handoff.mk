@@ -121,6 +121,18 @@ handoff:
 	grep FAIL $(HANDOFF_CASES)/other_cell.log
 	ls -l $(HANDOFF)
 
+# The hand-off netlist proved equal to the RTL under its own top module name, and the copy with one
+# gate changed by make handoff proved to differ
+.PHONY: handoff-equiv
+HANDOFF_EQUIV_RTL ?= $(EQUIV_RTL)
+HANDOFF_CHANGED := $(HANDOFF_CASES)/instance_changed/$(notdir $(HANDOFF_NETLIST))
+handoff-equiv:
+	test -s $(HANDOFF_NETLIST) && test -s $(HANDOFF_CHANGED) || (echo "hand-off netlists missing: run make handoff"; exit 1)
+	$(MAKE) equiv EQUIV_NETLIST=$(HANDOFF_NETLIST) EQUIV_NETLIST_TOP=$(HANDOFF_CELL) EQUIV_RTL=$(HANDOFF_EQUIV_RTL) \
+		EQUIV_DIR=$(dir $(LAYOUT_DIR))equiv_handoff
+	$(MAKE) equiv-differs EQUIV_NETLIST=$(HANDOFF_CHANGED) EQUIV_NETLIST_TOP=$(HANDOFF_CELL) EQUIV_RTL=$(HANDOFF_EQUIV_RTL) \
+		EQUIV_DIR=$(dir $(LAYOUT_DIR))equiv_handoff_changed
+
 # Worst slack at each grade under the flow's constraints and under each hand-off SDC, one corner a
 # session, and the constraints as the timer holds them, for the run record
 .PHONY: handoff-timing

@@ -254,9 +254,10 @@ whatever is missing of the following.
 |---|---|
 | `make synth` | memory release views, then synthesis at 800 ps with scan-ready flops and clock gates |
 | `make layout` | floorplan, grid, placement with the spare islands and scan stitching, clock tree, routing, ECO, GDS, views, picture, slack profile of one outline: the specification's in `build/pnr`, or with `OUTLINE=orford_txg_compact` the compact one in `build/compact/pnr` (every layout target takes `OUTLINE`) |
-| `make layouts` | both outlines' layouts and hand-off views side by side, seven threads each |
+| `make layouts` | both outlines' layouts, hand-off views and the hand-off netlists' equivalence, side by side, seven threads each |
 | `make layout-checks` | the own checks of one outline's final layout: scan shift, spares, memory shapes, SLVT share, floorplan |
 | `make handoff` | GDS, LEF, Liberty (`func` and `shift` at SS and FF), netlist, SPEF, an SDC for each speed grade and mode and the context bank map, under the outline's cell name: `orford_txg` in `build/handoff/` (`orford_txg.gds`, `orford_txg_1100_func.sdc` to `orford_txg_1250_shift.sdc`), or with `OUTLINE=orford_txg_compact` `orford_txg_compact` in `build/compact/handoff/` (`orford_txg_compact.gds`, ...). Each view is checked equal to the layout folder's view but for the name (the GDS also by XOR), and the views' ports and names are checked; about 2 minutes with `THREADS=4` |
+| `make handoff-equiv` | the hand-off netlist proved equal to the RTL under its cell name, and its copy with the `out_tvalid` output buffer turned into an inverter proved to differ (35 to 40 s with `THREADS=4`) |
 | `make handoff-timing` | worst slack at each grade under the flow's constraints and under each hand-off SDC, one corner a session |
 | `make liberty-ports` | worst setup, hold and clock to output of the Liberty views at each side's ports, against its budget at each grade (`liberty_ports_1100.txt`, `liberty_ports_1250.txt`) |
 | `make hold-report` | hold buffers of the final layout by the class of endpoint that they serve |
@@ -304,6 +305,7 @@ The project's own checks, each seen to fail once on a bad input:
 | `make model` | a flush that ends before the store answers; no flow rule |
 | `scripts/check_handoff.py` (in `make handoff`) | a LEF, Liberty file and netlist each without `out_tready`; a LEF that names the other outline's cell |
 | `scripts/check_renamed_views.py` (in `make handoff`) | a hand-off GDS with one M3 wire moved 0.1 um; a hand-off netlist with the `out_tvalid` output buffer turned into an inverter |
+| `make handoff-equiv` | the same netlist, which the equivalence checker must find different |
 | `make hold-compare` | sign-off's timing of release 1.0 set against the layout of run 26 |
 | `scripts/liberty_ports.py` (`make liberty-ports`) | a Liberty view whose `out_tready` has no arc; one grade's hand-off SDC against the other grade's limits |
 | `make check-tools` | a path without `rumur` |
