@@ -135,8 +135,9 @@ Clocks
 
 Both clocks come from the chip. ``clk`` is the core clock of the DMA engine,
 the context store and the record receiver, and ``rng_clk`` is the register
-ring's clock. Their pins sit on the south edge on M5, ``clk`` at x = 205.1 um
-and ``rng_clk`` at x = 202.1 um (run 20).
+ring's clock. Their pins sit on the south edge on M5, ``clk`` at x = 204.97 um
+and ``rng_clk`` at x = 203.82 um on the specification's outline (run 45).
+The compact outline has them elsewhere (see Outlines of release 1.6).
 
 One layout serves two speed grades: 1.1 GHz, the specification's, and
 1.25 GHz. They differ only in the period of ``clk`` in ``func`` and in the
@@ -290,32 +291,46 @@ before it is placed.
 Hand-off views
 --------------
 
-``make handoff`` builds the views into ``build/handoff/`` from the routed
-block. Another layout folder with the same final files gets its views beside
-it by the same steps and checks. Release 1.2's views, for example, were
-written from the functional ECO's database by ``make handoff
-LAYOUT_DIR=build/eco/pnr`` into ``build/eco/handoff/``.
+``make handoff`` builds the views of one outline from its routed block into
+its hand-off folder, under the outline's cell name (``HANDOFF_CELL`` in
+``flow/handoff.mk``). The specification's outline gives ``orford_txg`` in
+``build/handoff/``, and ``make handoff OUTLINE=orford_txg_compact`` gives
+``orford_txg_compact`` in ``build/compact/handoff/``. In the table below
+CELL stands for that name. Another layout folder with the same final files
+gets its views beside it by the same steps and checks. Release 1.2's views,
+for example, were written from the functional ECO's database by ``make
+handoff LAYOUT_DIR=build/eco/pnr`` into ``build/eco/handoff/``.
 
 ================================= ===============================================================
 View                              Contents
 ================================= ===============================================================
-``orford_txg.gds``                the routed block, merged with the kit's cell layouts
-``orford_txg.lef``                the abstract: signal pins on their sides (M4 on the west and
+``CELL.gds``                      the routed block, merged with the kit's cell layouts
+``CELL.lef``                      the abstract: signal pins on their sides (M4 on the west and
                                   east, M5 on the north and south), ``clk`` and ``rng_clk`` as
                                   clock pins, VDD and VSS on the M8 and M9 straps, obstructions
                                   on M1 to M7 with the keep-out apart on M1 to M3
-``orford_txg_MODE_CORNER.lib``    one cell for ``func`` and ``shift`` at SS and FF: setup and
+``CELL_MODE_CORNER.lib``          one cell for ``func`` and ``shift`` at SS and FF: setup and
                                   hold on every input, clock to output on every output, and the
                                   clock trees
-``orford_txg.v``                  the final routed netlist
-``orford_txg.ss.spef``,           parasitics at each corner (the kit has one set of extraction
-``orford_txg.ff.spef``            rules, so both are the same)
-``orford_txg_GRADE_MODE.sdc``     the constraints of one grade (1100 or 1250) and one mode
+``CELL.v``                        the final routed netlist
+``CELL.ss.spef``,                 parasitics at each corner (the kit has one set of extraction
+``CELL.ff.spef``                  rules, so both are the same)
+``CELL_GRADE_MODE.sdc``           the constraints of one grade (1100 or 1250) and one mode
                                   (``func`` or ``shift``) with every value written out, the
                                   reference registers resolved, and each exception's reason
 ``bank_map.csv``                  for each of the 21 macros the fields and bits that it holds,
                                   its instance and its placed position
 ================================= ===============================================================
+
+The layout itself, its DEF, the views that the layout writes into its own
+folder and the sign-off configurations keep the block's name ``orford_txg``
+on both outlines. ``make handoff`` copies each view into the hand-off folder
+and renames only the statements that name the block: the GDS top cell, the
+LEF macro, the Liberty library and cell, the netlist's top module, the
+SPEF's ``*DESIGN`` and the SDC's title line (the SDC has no
+``current_design``). Instance names inside the views stay as they are, and
+the bank map is the same file under either name. On the specification's
+outline the copy is byte for byte the layout's own view.
 
 Only the constraints differ between the grades. Each grade has its own pair
 of SDC files, and the other views serve both:
@@ -323,9 +338,9 @@ of SDC files, and the other views serve both:
 ============ ==================================== ====================================
 View         1.1 GHz                              1.25 GHz
 ============ ==================================== ====================================
-SDC          ``orford_txg_1100_func.sdc``,        ``orford_txg_1250_func.sdc``,
-             ``orford_txg_1100_shift.sdc``        ``orford_txg_1250_shift.sdc``
-Liberty      the four ``orford_txg_MODE_CORNER``  the same files
+SDC          ``CELL_1100_func.sdc``,              ``CELL_1250_func.sdc``,
+             ``CELL_1100_shift.sdc``              ``CELL_1250_shift.sdc``
+Liberty      the four ``CELL_MODE_CORNER.lib``    the same files
              files
 LEF, GDS,    the common files                     the same files
 netlist,
@@ -337,17 +352,38 @@ The SDC files are written from the routed database, so they need no file of
 the project or of the sign-off tools. Each grade's pair is resolved from
 that grade's constraints, ``flow/grade_1100.sdc`` or ``flow/grade_1250.sdc``.
 The Liberty files and the LEF are written once, from the 1.25 GHz SDC of the
-same mode (the LEF from ``orford_txg_1250_func.sdc``), because the layout is
+same mode (the LEF from the 1.25 GHz ``func`` SDC), because the layout is
 closed at that grade and none of their arcs or pins depends on the period or
 the port budgets. On release 1.1's layout, the ``func`` views written from
 the 1.1 GHz SDC came out identical to those from the 1.25 GHz SDC at both
 corners. Each Liberty file is timed from the SDC of its mode without the
 driving cell, which would otherwise be counted into every arc, in a session
-with one corner only. The make target fails when a view is missing or empty,
-including any of the four SDC files, or when the LEF, a Liberty file or the
-netlist has a port that the final DEF lacks, lacks one, or gives it another
-direction. It also makes a copy of each of these three views without one
-port and fails unless the check refuses each copy.
+with one corner only.
+
+The views are checked in three ways, and each check must also refuse broken
+copies of the views. ``make handoff`` runs the first two checks and makes
+the broken copies, and ``make handoff-equiv`` runs the third:
+
+* Each hand-off view must equal the layout's view of the same kind but for
+  the name (``scripts/check_renamed_views.py``). A text view must give back
+  the layout's file byte for byte when its cell name is mapped back, and
+  must carry the new name wherever the old one stood. The GDS must have
+  CELL as its only top cell, compare equal cell by cell with the layout's
+  own stream once the top is named back, and leave an empty XOR on each of
+  its 43 layers. The broken copies are a GDS with one M3 wire moved 0.1 um
+  and a netlist whose ``out_tvalid`` output buffer is an inverter.
+* Every view must carry CELL in its file name and in each statement that
+  names the block, and the LEF, each Liberty file and the netlist must have
+  exactly the ports of the final DEF, with the same directions
+  (``scripts/check_handoff.py``). The broken copies are a LEF, a Liberty
+  file and a netlist each without ``out_tready``, and a LEF renamed to the
+  other outline's cell.
+* ``make handoff-equiv`` proves the hand-off netlist equal to the RTL with
+  the equivalence checker, under its own top module name, and proves the
+  copy with the inverter different.
+
+With ``THREADS=4``, ``make handoff`` takes about 2 minutes an outline, most
+of it in the two GDS comparisons, and ``make handoff-equiv`` about 40 s.
 
 The SRAM views come from the new memory release, which the build makes from
 the installed kit. The SRAM Liberty is typical-only, so macro timing in
@@ -458,16 +494,24 @@ Outlines of release 1.6
 
 Release 1.6 comes on two outlines with the same function, ports, pin sides,
 budgets and register map: ``orford_txg`` on the specification's outline and
-``orford_txg_compact`` on the area-recovery outline. Both abstracts name the
-block ``orford_txg``, so a chip takes the views of one of them. ``make
-handoff`` writes the first into ``build/handoff/`` and ``make handoff
-OUTLINE=orford_txg_compact`` the second into ``build/compact/handoff/``,
-each with its own GDS, LEF, Liberty, netlist, SPEF, SDC files and bank map.
-The figures below are from the final layouts of runs 45 and 46, which the
-release's ``make signoff`` rebuilds identically.
+``orford_txg_compact`` on the area-recovery outline. Each outline's views
+carry its own cell name, so one chip library can hold both, and a chip
+instantiates the cell of the outline that it places. ``make handoff`` writes
+``orford_txg`` into ``build/handoff/`` and ``make handoff
+OUTLINE=orford_txg_compact`` writes ``orford_txg_compact`` into
+``build/compact/handoff/``, each with its own GDS, LEF, Liberty, netlist,
+SPEF, SDC files and bank map. Only the cell name differs from the views that
+each layout writes for itself, so the instance names inside are the layout's
+own. Both bank maps list the same banks, fields, bits, macro instances and
+orientations.
+
+The figures below were read from the two hand-off folders, which hold the
+final layouts of run 45 (the specification's outline) and run 46 (the
+compact outline) of release 1.6. The release's ``make signoff`` rebuilds
+both layouts identically.
 
 ============================ ======================================= =======================================
-Item                         ``orford_txg``                          ``orford_txg_compact``
+Item                         ``orford_txg`` (run 45)                 ``orford_txg_compact`` (run 46)
 ============================ ======================================= =======================================
 die                          240.57 x 160.38 um (38,583 um2)         221.13 x 147.42 um (32,599 um2)
 core                         3.24 to 237.33 by 2.16 to 158.22 um     3.24 to 217.89 by 2.16 to 145.26 um
@@ -475,21 +519,30 @@ west pins, M4                376, y = 2.03 to 158.32 um              376, y = 2.
 east pins, M4                148, y = 52.62 to 77.39 um              148, y = 33.71 to 66.92 um
 north pins, M5               261, x = 59.24 to 214.48 um             261, x = 49.45 to 215.72 um
 south pins, M5               41, x = 202.09 to 238.48 um             41, x = 192.30 to 218.41 um
+``clk``, ``rng_clk`` pins    x = 204.97 and 203.82 um                x = 195.18 and 194.12 um
 keep-out, no cells and no    x = 75.222 to 87.318 um,                x = 68.742 to 80.838 um,
 M1 to M3                     y = 73.980 to 86.400 um                 y = 67.500 to 79.920 um
 obstructions in the LEF      M1 to M7 over the block, the keep-out   the same
                              apart on M1 to M3
+supply straps in the LEF     VDD 14 on M8 and 21 on M9,              VDD 13 on M8 and 20 on M9,
+                             VSS 15 on M8 and 22 on M9               VSS 14 on M8 and 20 on M9
 VDD bump sites on M9         x = 11.34 to 227.34 um (6 columns),     x = 11.34 to 184.14 um (5 columns),
                              y = 20.19, 60.19, 100.19, 140.19 um     y = 13.71, 53.71, 93.71, 133.71 um
 VSS bump sites on M9         x = 38.34 to 211.14 um (5 columns),     x = 38.34 to 167.94 um (4 columns),
                              the same rows                           the same rows
 supply file                  ``signoff/supply.toml``                 ``signoff/supply_compact.toml``
+static IR drop at 1.25 GHz   0.73% VDD, 0.69% VSS                    0.73% VDD, 1.04% VSS
+data and stitcher macros     banks 0 to 7 at y = 112.968 um, banks   banks 0 to 7 at y = 100.008 um, banks
+(``bank_map.csv``)           8 to 13 and both stage buffers at       8 to 13 and both stage buffers at
+                             y = 5.424 um, from x = 39.096 um        y = 5.424 um, from x = 29.376 um
+tag macros                   x = 102.168 and 123.798 um,             x = 92.448 and 114.078 um,
+                             y = 70.224 and 84.336 um                y = 63.744 and 77.856 um
+fragment queue               x = 3.240 um, y = 136.584 um            x = 3.240 um, y = 123.624 um
 ============================ ======================================= =======================================
 
-With ideal supplies at these sites, sign-off's static analysis of release
-1.6 gives a drop of 0.73% on VDD and 0.69% on VSS on the specification's
-outline at 1.25 GHz, and 0.73% and 1.04% on the compact one (0.67% and
-0.68%, and 0.67% and 0.96%, at 1.1 GHz), so the chip's bumps and grid may
+With ideal supplies at these sites, sign-off's static analysis gives the IR
+drops above (0.67% and 0.68% on the specification's outline, and 0.67% and
+0.96% on the compact one, at 1.1 GHz), so the chip's bumps and grid may
 drop up to about 2% more before the 3% budget a rail is spent.
 
 The pins keep their sides and layers, but the placer orders them along each
@@ -497,9 +550,69 @@ edge for its own layout, so the order differs between the outlines (the
 LEF and the final DEF of each give the places). The bump columns stand 43.2 um apart and
 the rows 40 um, as before, so the compact die has 36 sites against 44. The
 keep-out follows the specification's rule on each core, so the monitor sits
-at a different place in each. The two outlines' port timing in the Liberty
-views differs by the placement of the port registers and the clock tree, so
-each chip-level timing run uses its own outline's views.
+at a different place in each. The macros keep their order and orientation,
+and on the compact outline each data, stage and tag macro sits 9.72 um
+further west.
+
+The clock trees differ as well. The Liberty views give the shortest and
+longest path of each tree from its pin, here for a rising clock edge with
+zero transition at the pin, and the SDC files give the mean arrival at
+the registers, which also counts the driving cell at the pin:
+
+============================= ====== ============================ ============================
+Figure                        Corner ``orford_txg`` (run 45)      ``orford_txg_compact`` (run 46)
+============================= ====== ============================ ============================
+``clk`` tree, Liberty         SS     220.8 to 309.2 ps            227.4 to 320.4 ps
+``clk`` tree, Liberty         FF     132.5 to 194.2 ps            136.4 to 191.3 ps
+``rng_clk`` tree, Liberty     SS     97.3 to 119.8 ps             95.6 to 116.6 ps
+``rng_clk`` tree, Liberty     FF     57.6 to 71.6 ps              56.4 to 69.1 ps
+``clk`` mean arrival, SDC     SS, FF 298.6 ps, 175.0 ps           304.0 ps, 178.8 ps
+``rng_clk`` mean arrival, SDC SS, FF 119.0 ps, 69.4 ps            114.3 ps, 66.5 ps
+============================= ====== ============================ ============================
+
+The port arcs of the Liberty views differ too, because the port registers
+and the trees are placed anew on each outline. ``make liberty-ports`` on
+each outline's views gives the ``func`` figures below at 1.1 GHz, as the
+requirement or delay with its slack in brackets, in the form of the table
+under Port timing of the Liberty views. Every slack is positive on both
+outlines at both grades. At 1.25 GHz the setup and latest output slacks
+shrink with the period and budgets, and the smallest are on the north side:
+input setup +69.7 ps on the specification's outline and +59.0 ps on the
+compact one, and latest output +70.0 and +94.3 ps.
+
+===== ====== ================================== ==================================
+Side  Corner ``orford_txg`` (run 45):           ``orford_txg_compact`` (run 46):
+             setup, hold, latest, earliest      setup, hold, latest, earliest
+===== ====== ================================== ==================================
+west  SS     56.2 (+131.3), 228.6 (+48.2),      54.5 (+127.1), 232.0 (+50.5),
+             467.5 (+287.3), 347.5 (+56.8)      551.9 (+208.3), 358.3 (+62.1)
+west  FF     14.2 (+289.5), 142.4 (+19.0),      17.3 (+282.4), 142.2 (+21.6),
+             261.9 (+377.4), 203.1 (+27.8)      315.6 (+327.5), 209.1 (+30.0)
+east  SS     -54.6 (+292.6), 206.2 (+69.9),     -38.9 (+271.4), 193.2 (+88.4),
+             494.4 (+310.4), 351.4 (+60.6)      481.6 (+328.6), 358.8 (+62.6)
+east  FF     -43.3 (+397.4), 130.0 (+30.0),     -35.5 (+385.7), 125.5 (+38.3),
+             274.6 (+414.7), 204.4 (+29.1)      267.9 (+425.2), 208.2 (+29.1)
+north SS     -23.7 (+118.7), 239.0 (+36.9),     -15.7 (+108.0), 252.7 (+28.8),
+             545.7 (+119.0), 400.5 (+109.7)     527.0 (+143.3), 405.9 (+109.6)
+north FF     -15.6 (+228.0), 141.7 (+18.2),     -15.3 (+225.5), 146.8 (+17.0),
+             307.5 (+241.7), 233.6 (+58.3)      302.2 (+250.9), 235.3 (+56.2)
+south SS     -10.1 (+5868.8), 68.1 (+38.4),     -3.3 (+5864.8), 67.8 (+36.0),
+             245.6 (+5840.2), 178.6 (+57.7)     237.9 (+5845.3), 176.9 (+58.7)
+south FF     -12.3 (+5918.2), 44.9 (+14.2),     -7.8 (+5915.7), 42.6 (+14.6),
+             135.8 (+5903.4), 102.3 (+28.1)     131.6 (+5905.7), 100.7 (+28.4)
+scan  SS     -59.1 (+290.8), 240.6 (+35.5),     -70.6 (+283.4), 240.9 (+41.0),
+             583.5 (+217.7), 392.0 (+101.3)     609.7 (+196.9), 433.4 (+137.2)
+scan  FF     -40.7 (+389.8), 142.4 (+17.6),     -60.4 (+399.5), 138.7 (+25.5),
+             333.3 (+352.4), 225.4 (+50.1)      338.5 (+351.0), 242.1 (+63.0)
+===== ====== ================================== ==================================
+
+The largest difference is the west latest output (``dsc_ready`` on both),
+84.4 ps later at SS on the compact outline. The smallest hold slack of a
+core port is +17.0 ps at FF on the north side of the compact outline, and
++17.6 ps at the scan inputs of the specification's. Each
+chip-level timing run must therefore use its own outline's views. These
+timing figures rest on the typical-only SRAM models with their 10% derate,
+so they are estimates where a path meets a macro.
 
 Views of release 1.5
 ~~~~~~~~~~~~~~~~~~~~

@@ -217,7 +217,10 @@ are weaknesses of the design and its checks:
 - The LEF and Liberty views were checked for ports and their port timing,
   and sign-off's timing groups passed under each grade's hand-off SDC on
   run 34 (`runs/handoff_views.rst`), but the views of neither outline were
-  tried at a chip top. Both outlines' abstracts name the block `orford_txg`.
+  tried at a chip top. The compact outline's hand-off views are renamed to
+  `orford_txg_compact` after they are written, and are checked equal to the
+  layout's own views but for the name; sign-off itself judged the layout
+  under `orford_txg`, and was not run on the renamed views.
 - ASAP7 has no sign-off DRC deck beyond the flow's. Sign-off's drc check runs
   that deck and counts the markers that stock blocks also show separately.
   Its LVS traces metal to pins and extracts no device.
