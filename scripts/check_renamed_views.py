@@ -44,7 +44,7 @@ def check_text(view, original, cell, layout_cell):
                      or mapped_lines[index] != original_lines[index]]
         first = differing[0]
         shown = [lines[first][:80] if first < len(lines) else "(end of file)" for lines in (original_lines, mapped_lines)]
-        faults.append(f"{len(differing)} lines differ with the name mapped back, first at line {first + 1}: "
+        faults.append(f"{len(differing)} {'lines differ' if len(differing) != 1 else 'line differs'} with the name mapped back, first at line {first + 1}: "
                       f"'{shown[0]}' in the layout's view, '{shown[1]}' in the hand-off")
     if not expected:
         faults.append(f"{os.path.basename(original)} never names {layout_cell}")
@@ -109,7 +109,7 @@ def check_gds(view, original, cell, layout_cell, processes):
     differing = {layer: count for layer, count in counts.items() if count}
     if differing:
         listed = ", ".join(f"{layer}/{datatype}: {count}" for (layer, datatype), count in sorted(differing.items()))
-        faults.append(f"XOR against {original} leaves polygons on {len(differing)} layers ({listed})")
+        faults.append(f"XOR against {original} leaves polygons on {len(differing)} layer{'s' if len(differing) != 1 else ''} ({listed})")
     return faults, f"equal to {original} cell by cell with the top named {layout_cell}, XOR empty on {len(layers)} layers"
 
 
