@@ -202,6 +202,9 @@ ci:
 # Hand-off views for chip integration
 include flow/handoff.mk
 
+# Both slices of one outline at a chip top
+include flow/chip_top.mk
+
 # Metal-only revisions of the layout
 include flow/revision.mk
 include flow/metal_map.mk
