@@ -19,6 +19,7 @@ read_sdc $chip_dir/chip_${grade}_$corner.sdc
 # Setup at SS, hold at FF
 set check [expr {$corner eq "ss" ? "max" : "min"}]
 set slacks [open $chip_dir/slack_${grade}_$corner.txt w]
+set worst {}
 set endpoints [open $chip_dir/endpoints.txt]
 while {[gets $endpoints line] >= 0} {
   lassign $line kind name side route
@@ -29,14 +30,20 @@ while {[gets $endpoints line] >= 0} {
   }
   set slack [get_property $object slack_$check]
   puts $slacks "$name $side $route $slack"
+  if {$route eq "direct" && [string is double -strict $slack]
+      && (![dict exists $worst $side] || $slack < [lindex [dict get $worst $side] 0])} {
+    dict set worst $side [list $slack $object]
+  }
 }
 close $endpoints
 close $slacks
 
+# Worst path of each side's directly routed ports, the ring hop's among them
 set report $chip_dir/paths_${grade}_$corner.rpt
-report_checks -path_delay $check -group_path_count 1 -fields {slew cap input_pins} -digits 1 > $report
-report_checks -path_delay $check -to [get_pins {slice1/rng_in_valid slice1/rng_in_data[*] slice1/rng_scan_in}] \
-  -fields {slew cap input_pins} -digits 1 >> $report
+file delete $report
+dict for {side entry} $worst {
+  report_checks -path_delay $check -to [lindex $entry 1] -fields {slew cap input_pins} -digits 1 >> $report
+}
 
 # Slew and load limits of the slices' pins and the repeaters
 report_check_types -max_slew -max_capacitance -violators > $chip_dir/limits_${grade}_$corner.rpt
