@@ -42,8 +42,8 @@ chip_top_timing = ( for grade in $(CHIP_TOP_GRADES); do for corner in ss ff; do 
 # $(1) case, $(2) commands that must fail
 define chip_top_case
 	mkdir -p $(CHIP_TOP_DIR)/cases/$(1)
-	if ( $(2) ) > $(CHIP_TOP_DIR)/cases/$(1).log 2>&1; then echo "chip top: the $(1) case passed"; exit 1; fi
-	echo "$(1):"; grep -E "FAIL|ERROR" $(CHIP_TOP_DIR)/cases/$(1).log | head -3
+	@if ( $(2) ) > $(CHIP_TOP_DIR)/cases/$(1).log 2>&1; then echo "chip top: the $(1) case passed"; exit 1; fi
+	@echo "$(1):"; grep -E "FAIL|ERROR" $(CHIP_TOP_DIR)/cases/$(1).log | head -3
 endef
 
 # The broken views: a LEF pin without its shape, a LEF without the obstruction on M6, and an SS
