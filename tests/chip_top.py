@@ -433,7 +433,7 @@ def wires(args):
     def box(rect, origin):
         return db.Box(*(round(value / unit) for value in rect)).moved(*origin)
 
-    failures = []
+    failures, over_obstruction = [], []
     reached = 0
     for slice_name, (x, y) in placements.items():
         origin = (round(x / scale / unit), round(y / scale / unit))
@@ -473,14 +473,16 @@ def wires(args):
             over = (metal & blocked) - pin_cover.get(layer, db.Region())
             if not over.is_empty():
                 where = over.bbox()
-                failures.append(f"{slice_name} {layer}: {over.area() * unit * unit:.4f} um2 of routed metal over the "
+                over_obstruction.append(f"{slice_name} {layer}: {over.area() * unit * unit:.4f} um2 of routed metal over the "
                                 f"obstruction, within x = {where.left * unit:.2f} to {where.right * unit:.2f} um, "
                                 f"y = {where.bottom * unit:.2f} to {where.top * unit:.2f} um")
-    for failure in failures[:20]:
+    for failure in over_obstruction:
         print(f"FAIL {failure}")
-    if len(failures) > 20:
-        print(f"FAIL and {len(failures) - 20} more")
-    if failures or not reached:
+    for failure in failures[:10]:
+        print(f"FAIL {failure}")
+    if len(failures) > 10:
+        print(f"FAIL and {len(failures) - 10} more slice pins not reached")
+    if over_obstruction or failures or not reached:
         sys.exit(1)
     print(f"wires: {reached} slice pins reached by their nets, no routed metal over an obstruction")
 
