@@ -576,6 +576,10 @@ def main():
     inverters = {}
     prover = Prover(old, new)
 
+    # Nets whose driver an earlier rectification rewired: their signatures are stale, so no later
+    # fix may read them
+    altered = set()
+
     def new_cell(cell, pins):
         index = len(cells) + 1
         entry = {"name": "eco_cell_%d" % index, "cell": cell, "pins": pins}
@@ -584,7 +588,8 @@ def main():
 
     def proven(net, value, complement=False, lower=False):
         """First signal of the routed netlist with this signature that the solver proves equal."""
-        candidates = [candidate for candidate in existing.get(value, []) if not (lower and upper(candidate[-1]))]
+        candidates = [candidate for candidate in existing.get(value, [])
+                      if not (lower and upper(candidate[-1])) and candidate[-1] not in altered]
         for candidate in candidates[:CANDIDATES]:
             if prover.equal(net, candidate[-1], complement):
                 return candidate[:-1]
@@ -712,10 +717,18 @@ def main():
     # netlist built as a cone. The solver proves the rewired gate equal to the pin's new net. Of the
     # proven choices the one that touches fewest nets routed above the top layer wins, then the one
     # with fewest spares. With lower_only, a choice that touches any such net is dropped.
+    def edit_reads():
+        refs = [ref for entry in cells for ref in entry["pins"].values()] + [item[2] for item in connections]
+        return {existing_net(ref) for ref in refs} - {None}
+
     def rectify(inst, pin, target, lower_only=False):
         net_before = old.insts[inst][1][pin]
         driver = old.driver.get(net_before)
         if net_before in old.ports or not driver or driver[0] != "inst":
+            return None
+
+        # A net that the edit already reads keeps its function, so its driver stays as it is
+        if net_before in edit_reads():
             return None
         gate = driver[1]
         cell, pins = old.insts[gate]
@@ -733,7 +746,8 @@ def main():
         wanted_value = new_signal.of(target)
         blocked = fanout(net_before)
         signals = [net for net, source in old.driver.items()
-                   if not (source[0] == "inst" and SPARE.match(source[1])) and net not in blocked]
+                   if not (source[0] == "inst" and SPARE.match(source[1])) and net not in blocked
+                   and net not in altered]
         options = []
         for input_pin in sorted(values):
             low = function(dict(values, **{input_pin: 0}))
@@ -837,12 +851,14 @@ def main():
             for negated in (False, True):
                 singles = []
                 for net in depth:
+                    if side == "old" and net in altered:
+                        continue
                     tree = ("lit", side, net, negated)
                     if within(evaluate(tree), low, high):
                         singles.append(((side == "old" and upper(net), depth[net], net), tree))
                 singles.sort(key=lambda item: item[0])
                 found += [((1, side != "old") + rank, tree) for rank, tree in singles[:CANDIDATES]]
-        nets = [net for net in old_depth if not upper(net)][:COMPOSE_NETS]
+        nets = [net for net in old_depth if not upper(net) and net not in altered][:COMPOSE_NETS]
         literals = [(("lit", "old", net, negated), evaluate(("lit", "old", net, negated)), old_depth[net])
                     for net in nets for negated in (False, True)]
         pairs = []
@@ -1013,6 +1029,7 @@ def main():
             solution = rectify(old_leaves[name], pin, target, lower_only)
             if solution:
                 rectified[net_before] = target
+                altered.add(net_before)
                 connections.append(solution)
                 break
             solution = compose(old_leaves[name], pin, target, lower_only)
