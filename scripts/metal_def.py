@@ -96,6 +96,52 @@ def routing(entry):
     return lengths, vias
 
 
+def mask_of(token):
+    """Mask of a routing layer (M3) or of a via (VIA34 is on V3)."""
+    match = re.match(r"^(?:VIA|via)(\d)", token)
+    return "V" + match.group(1) if match else token
+
+
+def shapes(entry):
+    """Every wire, patch and via of a NETS entry, as (mask, geometry) with absolute coordinates."""
+    found = defaultdict(int)
+    body = entry.split("+ ROUTED", 1)
+    if len(body) < 2:
+        return found
+    for statement in re.split(r"\bNEW\b", body[1].split(";")[0]):
+        tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
+        if not tokens:
+            continue
+        layer = tokens[0]
+        points = []
+        index = 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                close = tokens.index(")", index)
+                values = tokens[index + 1:close]
+                previous = points[-1] if points else (0, 0)
+                x = previous[0] if values[0] == "*" else int(values[0])
+                y = previous[1] if values[1] == "*" else int(values[1])
+                points.append((x, y))
+                index = close + 1
+            elif token == "RECT":
+                close = tokens.index(")", index)
+                found[(layer, "rect %s at %s" % (" ".join(tokens[index + 2:close]), points[-1]))] += 1
+                index = close + 1
+            elif re.match(r"^(VIA|via)\d", token):
+                # A via is a cut with its landing shapes on the metals below and above
+                cut = mask_of(token)
+                for mask in (cut, "M" + cut[1:], "M%d" % (int(cut[1:]) + 1)):
+                    found[(mask, "%s at %s" % (token, points[-1]))] += 1
+                index += 1
+            else:
+                index += 1
+        for first, second in zip(points, points[1:]):
+            found[(layer, "wire %s %s" % (first, second))] += 1
+    return found
+
+
 def layer_index(name):
     match = re.search(r"(\d+)", name)
     return int(match.group(1)) if match else 0
@@ -170,6 +216,17 @@ def compare(args):
     for name in rerouted[:20]:
         failures.append(f"untouched net {name} changed")
 
+    # Masks that the revision changes: every layer on which a touched net's shapes differ
+    changed = set()
+    for name in touched:
+        before, after = shapes(base_nets.get(name, "")), shapes(final_nets.get(name, ""))
+        changed |= {key[0] for key in set(before) | set(after) if before.get(key, 0) != after.get(key, 0)}
+    masks = sorted(changed, key=lambda mask: (mask[0] == "V", layer_index(mask)))
+    print(f"metal masks changed: {' '.join(masks) if masks else 'none'}")
+    if args.masks:
+        with open(args.masks, "w") as handle:
+            handle.write(" ".join(masks) + "\n")
+
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
@@ -192,6 +249,7 @@ def main():
     compare_parser.add_argument("--final", required=True)
     compare_parser.add_argument("--touched", help="file of touched net names, checked against the DEFs")
     compare_parser.add_argument("--top-layer", default="M4")
+    compare_parser.add_argument("--masks", help="file for the masks that the revision changes")
     args = parser.parse_args()
     if args.command == "splice":
         splice(args)

@@ -62,28 +62,52 @@ def main():
             elif SWAPPABLE.match(master) and pin in ("A", "B") and not inst.startswith("spare_"):
                 gate_inputs.setdefault(inst, {})[pin] = name
 
-    # First gate, by name, with one input on a net above the top layer and the other input elsewhere
+    # First gate, by name, with one input on a net above the top layer and the other input elsewhere.
+    # Where no signal net runs above the top layer, the first gate with an input on the top layer
+    # is taken, and that net gets a copy of one of its top-layer wires on the layer above.
     found = None
-    for gate in sorted(gate_inputs):
-        pins = gate_inputs[gate]
-        if len(pins) != 2 or pins["A"] == pins["B"] or not PLAIN.match(gate):
-            continue
-        for pin, other in (("A", "B"), ("B", "A")):
-            high, low = pins[pin], pins[other]
-            if layers.get(high, 0) > args.top_layer and high in driver and low in driver \
-                    and PLAIN.match(high) and PLAIN.match(low):
-                found = (gate, pin, high, other, low)
+    for lowest in (args.top_layer + 1, args.top_layer):
+        for gate in sorted(gate_inputs):
+            pins = gate_inputs[gate]
+            if len(pins) != 2 or pins["A"] == pins["B"] or not PLAIN.match(gate):
+                continue
+            for pin, other in (("A", "B"), ("B", "A")):
+                high, low = pins[pin], pins[other]
+                if layers.get(high, 0) >= lowest and high in driver and low in driver \
+                        and PLAIN.match(high) and PLAIN.match(low):
+                    found = (gate, pin, high, other, low)
+                    break
+            if found:
                 break
         if found:
             break
     if not found:
-        sys.exit("upper_net_edit: no two-input gate of the base has an input routed above M%d" % args.top_layer)
+        sys.exit("upper_net_edit: no two-input gate of the base has an input routed on M%d or above" % args.top_layer)
     gate, pin, high, other, low = found
     os.makedirs(args.out, exist_ok=True)
 
+    # Base of the cases
+    base_def = os.path.join(args.out, "upper_base.def")
+    if os.path.lexists(base_def):
+        os.remove(base_def)
+    if layers[high] > args.top_layer:
+        os.symlink(os.path.abspath(args.def_file), base_def)
+    else:
+        wire = re.search(r"(?:ROUTED|NEW) M%d (\( -?\d+ -?\d+ \) \( [-\d*]+ [-\d*]+ \))" % args.top_layer, nets[high])
+        if not wire:
+            sys.exit("upper_net_edit: %s has no wire on M%d" % (high, args.top_layer))
+        nets[high] = nets[high].replace(wire.group(0), "%s\n      NEW M%d %s" % (wire.group(0), args.top_layer + 1,
+                                                                               wire.group(1)), 1)
+        layers[high] = args.top_layer + 1
+        with open(base_def, "w") as handle:
+            handle.writelines(head)
+            for name in order:
+                handle.write(nets[name])
+            handle.writelines(tail)
+
     # Route case: the gate's inputs swapped
     with open(os.path.join(args.out, "upper_swap.tcl"), "w") as handle:
-        handle.write("# Inputs of %s swapped; %s is routed on M%d in the base\n" % (gate, high, layers[high]))
+        handle.write("# Inputs of %s swapped; %s is routed on M%d in %s\n" % (gate, high, layers[high], base_def))
         handle.write("metal_connect %s %s %s\n" % (gate, pin, low))
         handle.write("metal_connect %s %s %s\n" % (gate, other, high))
 
