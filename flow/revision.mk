@@ -1,11 +1,11 @@
 # Metal-only revisions of the released layout. A revision's RTL change is a patch, applied here to
 # a copy of rtl/; the copy is synthesized as the base was, the edit is derived from both syntheses
 # onto the base's spare cells (flow/metal_map.mk), and only the nets it touches are routed again, on
-# M4 and below (flow/metal_eco.mk).
+# M4 and below where they can be (flow/metal_eco.mk).
 #
 # Between revisions the patch is the trial patch, tests/metal_trial.patch, which takes the RTL back to
 # release 1.4 (bank 9 bit 34 on a failed fill, and the ID value). make metal-trial runs the whole
-# stage with it on each new base.
+# stage with it on each new base, and make metal-trials on both outlines.
 
 METAL_DIR := $(BUILD)/metal
 METAL_SRC := $(METAL_DIR)/src
@@ -35,12 +35,15 @@ $(METAL_DIR)/synth/orford_txg.v: $(METAL_DIR)/rtl.f $(SDC_SOURCES) tools/synth.t
 	$(SYNTH_RUN) tools/synth.tcl $(METAL_DIR)/synth $(METAL_DIR)/rtl.f $(THREADS) $(LAYOUT_SDC) \
 		> $(METAL_DIR)/synth/synth.log 2>&1 || (tail -30 $(METAL_DIR)/synth/synth.log; exit 1)
 
-# Trial of the whole stage on the base: the patched RTL's synthesis, the edit on the base's spares,
-# the edited netlist against both RTLs, the guards on a net above M4, the routed revision and its
-# own checks. It works in a folder of its own, so that a revision in progress is left alone.
-METAL_TRIAL := --no-print-directory METAL_PATCH=tests/metal_trial.patch METAL_DIR=$(BUILD)/metal_trial \
+# Trial of the whole stage on the outline's base: the patched RTL's synthesis, the edit on the base's
+# spares, the edited netlist against both RTLs, the guards at the edit's top layer, the routed
+# revision with its comparison and its own checks. It works in a folder of its own beside the base
+# (build/metal_trial, build/compact/metal_trial), so that a revision in progress is left alone.
+METAL_TRIAL_DIR := $(LAYOUT_BUILD)/metal_trial
+METAL_TRIAL := --no-print-directory METAL_PATCH=tests/metal_trial.patch METAL_DIR=$(METAL_TRIAL_DIR) \
 	METAL_EDIT_COMMITTED=
 
+.PHONY: metal-trials
 metal-trial:
 	$(MAKE) $(METAL_TRIAL) metal-synth
 	$(MAKE) $(METAL_TRIAL) metal-edit
@@ -48,7 +51,34 @@ metal-trial:
 	$(MAKE) $(METAL_TRIAL) metal-guards
 	$(MAKE) $(METAL_TRIAL) metal
 	$(MAKE) $(METAL_TRIAL) metal-checks
-	@echo "metal trial: PASS on $(METAL_BASE)"
+	@echo "metal trial: PASS on $(METAL_BASE), routed on M2 to $$(cat $(METAL_TRIAL_DIR)/metal_layer.txt)," \
+		"masks changed: $$(cat $(METAL_TRIAL_DIR)/pnr/metal_masks.txt)"
+
+metal-trials:
+	$(MAKE) --no-print-directory metal-trial OUTLINE=orford_txg
+	$(MAKE) --no-print-directory metal-trial OUTLINE=orford_txg_compact
+
+# Design files of the patched RTL at both grades, for sign-off
+$(METAL_DIR)/design.json $(METAL_DIR)/design_1250.json: $(METAL_DIR)/%.json: %.json $(METAL_SRC)/rtl.applied
+	sed 's#"rtl/#"$(METAL_SRC)/rtl/#' $< > $@
+
+# Sign-off of both trials at both grades, in the groups that a metal-only revision can change. The
+# bench group is left out, since the locked bench tests the failed fill that the trial takes away.
+# Each configuration writes to a folder of its own, so two can run side by side (make -j2).
+METAL_TRIAL_CONFIGS := orford_txg_trial orford_txg_trial_1250 orford_txg_compact_trial orford_txg_compact_trial_1250
+METAL_TRIAL_GROUPS := frozen,routing,drc,lvs,equiv,timing
+
+.PHONY: metal-trial-signoff $(addprefix signoff-,$(METAL_TRIAL_CONFIGS))
+metal-trial-signoff: $(addprefix signoff-,$(METAL_TRIAL_CONFIGS))
+	@for name in $(METAL_TRIAL_CONFIGS); do \
+		echo "$$name: $$(tail -1 $(BUILD)/so_$$name.log)"; \
+	done
+
+$(addprefix signoff-,$(METAL_TRIAL_CONFIGS)): signoff-%:
+	$(MAKE) --no-print-directory $(if $(findstring compact,$*),$(BUILD)/compact,$(BUILD))/metal_trial/$(if $(findstring 1250,$*),design_1250,design).json \
+		METAL_DIR=$(if $(findstring compact,$*),$(BUILD)/compact,$(BUILD))/metal_trial
+	signoff run signoff/$*.toml --only $(METAL_TRIAL_GROUPS) --out $(BUILD)/so_$* > $(BUILD)/so_$*.log 2>&1; \
+		status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(BUILD)/so_$*.log; exit $$status
 
 # The bench's cases of the fill errors on the trial patch's RTL, which is release 1.4's: both must
 # fail there

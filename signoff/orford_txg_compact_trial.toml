@@ -1,0 +1,107 @@
+# The metal-only trial on the compact outline's release 1.6 layout, judged at 1.1 GHz: the trial patch's RTL,
+# its synthesis and the revision that make metal-trial routes in build/compact/metal_trial
+include = ["signoff/orford_txg_compact.limits.toml", "signoff/supply_compact.toml"]
+name = "orford_txg_compact_trial"
+design = "build/compact/metal_trial/design.json"
+patience = 3
+
+# Each mode's constraints; sign-off is also run with this grade's hand-off SDC in their place
+# (-D func_sdc=build/compact/handoff/orford_txg_1100_func.sdc -D shift_sdc=build/compact/handoff/orford_txg_1100_shift.sdc)
+[vars]
+func_sdc = "flow/grade_1100.sdc"
+shift_sdc = "flow/grade_1100.sdc"
+
+# The trial's own synthesis and revision
+[files]
+synth = "build/compact/metal_trial/synth/orford_txg.v"
+def = "build/compact/metal_trial/pnr/6_final.def"
+gds = "build/compact/metal_trial/pnr/orford_txg.gds"
+
+# Modes
+[[mode]]
+name = "orford_txg_compact_trial"
+sdc = ["$func_sdc"]
+
+[[mode]]
+name = "orford_txg_compact_trial"
+sdc = ["$shift_sdc"]
+
+# Memories of the release, each with the bench's model, which also checks that its clock runs only
+# in cycles that access it
+[[macro]]
+name = "orford_txg_compact_trial"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "orford_txg_compact_trial"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "orford_txg_compact_trial"
+model = ["tb/models/fakeram7_64x28.v"]
+
+# Scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "rng_scan_in", "rng_scan_out"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by location after the first placement"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rng_rst_n"]
+reason = "asynchronous reset pins, each synchronized into both clock domains"
+
+# Register handshake between the ring and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req", "u_ring.u_regs.ack"]
+reason = "toggle request and acknowledge of the register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.exec_address", "u_ring.exec_command[0]", "u_ring.exec_data"]
+to = ["u_ring.u_regs.enable", "u_ring.u_regs.flush_invalidate", "u_ring.u_regs.flush_start", "u_ring.u_regs.rdata"]
+reason = "held stable by the ring side while its request toggle is open; the core side acts only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_regs.rdata"]
+to = ["u_ring.exec_data"]
+reason = "held by the core side until its acknowledge toggle has passed the ring side's synchronizer"
+
+# Ports that the formats leave unused
+[[allow]]
+what = "constant_output"
+names = ["dma_data[73]", "dma_data[74]", "dma_data[75]", "dma_data[76]", "dma_data[77]", "dma_data[78]", "dma_data[79]", "dma_data[80]", "dma_data[81]", "dma_data[82]", "dma_data[83]", "dma_data[84]", "dma_data[85]", "dma_data[86]", "dma_data[87]", "dma_data[88]", "dma_data[89]", "dma_data[90]", "dma_data[91]", "dma_data[92]", "dma_data[93]", "dma_data[94]", "dma_data[95]"]
+reason = "the DMA request format's upper 23 bits are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["dsc_data[125]", "dsc_data[126]", "dsc_data[127]"]
+reason = "the descriptor format's upper 3 bits must be zero and are not read"
+
+[[allow]]
+what = "unread_input"
+names = ["pay_tkeep", "pay_tlast"]
+reason = "each fragment's length fixes which lanes and beats carry its payload, so keep and last add nothing"
+
+# The supply feed is written from the layout's straps by scripts/bump_sites.py
+[[rebuilt]]
+committed = "signoff/supply_compact.toml"
+built = "build/compact/pnr/supply.toml"
+
+# Power of release 1.1: 10% below release 1.0's 110.75 mW at the same workload
+[[goal]]
+figure = "power_mw"
+max = 99.7
+
+# The revision starts from the base's final layout. Its route may change M1 to M6 and the vias V1 to
+# V5, since the trial edit touches a net that the base routes up to M6; the masks it changes are in
+# build/compact/metal_trial/pnr/metal_masks.txt.
+[frozen]
+start = "build/compact/pnr/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+reason = "a metal-only revision reconnects spare cells of the released layout, so every placed cell, the clock tree, M7 with the vias above M6, and the power layers M8 and M9 stay as they were"
