@@ -19,25 +19,25 @@ gds = "build/compact/metal_trial/pnr/orford_txg.gds"
 
 # Modes
 [[mode]]
-name = "orford_txg_compact_trial"
+name = "func"
 sdc = ["$func_sdc"]
 
 [[mode]]
-name = "orford_txg_compact_trial"
+name = "shift"
 sdc = ["$shift_sdc"]
 
 # Memories of the release, each with the bench's model, which also checks that its clock runs only
 # in cycles that access it
 [[macro]]
-name = "orford_txg_compact_trial"
+name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
-name = "orford_txg_compact_trial"
+name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
 
 [[macro]]
-name = "orford_txg_compact_trial"
+name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.v"]
 
 # Scan is stitched in the layout

@@ -1,6 +1,7 @@
 # The metal-only trial on the specification's outline's release 1.6 layout, judged at 1.1 GHz: the trial patch's RTL,
 # its synthesis and the revision that make metal-trial routes in build/metal_trial
 include = ["signoff/orford_txg.limits.toml", "signoff/supply.toml"]
+name = "orford_txg_trial"
 design = "build/metal_trial/design.json"
 patience = 3
 
@@ -18,25 +19,25 @@ gds = "build/metal_trial/pnr/orford_txg.gds"
 
 # Modes
 [[mode]]
-name = "orford_txg_trial"
+name = "func"
 sdc = ["$func_sdc"]
 
 [[mode]]
-name = "orford_txg_trial"
+name = "shift"
 sdc = ["$shift_sdc"]
 
 # Memories of the release, each with the bench's model, which also checks that its clock runs only
 # in cycles that access it
 [[macro]]
-name = "orford_txg_trial"
+name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
-name = "orford_txg_trial"
+name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
 
 [[macro]]
-name = "orford_txg_trial"
+name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.v"]
 
 # Scan is stitched in the layout
