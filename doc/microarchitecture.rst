@@ -394,6 +394,12 @@ spares. Writing the fix so that it stays small in gates helps:
   while one that must run free takes a spare flop on an ungated leaf.
   Using either changes neither the clock tree nor the chain order.
 
-The edit touches only nets that the base routes on M1 to M4, so that M5 and
-above stay as they are. Release 1.5 is the worked example: the bank 9 fill
-value and the ID value on six spares of two islands.
+The edit is routed on M1 to M4 where it can be. A touched net loses its old
+wire wherever it ran, so where the edit touches a net that the base routes
+on M5 to M7, the route goes up to the lowest layer that covers every
+touched net, and the revision lists each mask it changes. The specification
+gives the masks a revision may change. Release 1.5 is the worked example on
+M1 to M4: the bank 9 fill value and the ID value on six spares of two
+islands. On release 1.6 the same change touches the bank's write data net,
+which the base routes on M7 on the specification's outline and on M6 on the
+compact one, so its trial goes up to those layers.

@@ -683,6 +683,34 @@ bit wires only D and the output, with scan already in place. The flop is
 left free until the tree is built, because the tree builder stops on a
 dont_touch sink, and is made dont_touch after.
 
+A metal-only revision changes wiring and nothing else, and the masks it may
+touch are fixed here:
+
+==================== ========================== ==========================================
+Masks                Holds                      In a metal-only revision
+==================== ========================== ==========================================
+below M1             cells, their local wiring  frozen
+M1 to M4, V1 to V3   local signal wiring        may change
+M5 to M7, V4 to V6   long signal wiring         may change where a touched net runs there
+M8, M9, V7, V8       power grid                 frozen
+==================== ========================== ==========================================
+
+Everything below M1 is frozen because the spares are already placed, and a
+changed cell would make a new base rather than a revision. M8 and M9 carry
+only the power grid, and the bump sites and the IR figures rest on them. A
+fix is composed on M1 to M4 where it can be, since the spares' pins and the
+short wires of a local fix lie there. The router takes every net whose
+connections change (a touched net) off the layout and routes it again, so a
+touched net that the base routes on M6, say, changes M6 and V5 even if its
+new route stays lower. Where the edit on a released layout touches such
+nets, the revision may change up to M7, the top signal layer, with the vias
+below it. The mapping then raises the route's top layer to the lowest one
+that covers every touched net and says so. Each changed mask is paid for,
+so every revision lists the masks it changes: each metal and via layer on
+which a touched net's shapes differ between the base's final DEF and the
+revision's. Sign-off's frozen check holds the cells, the clock tree and
+every layer above the revision's top layer to the base.
+
 The islands are created and fixed after the first global placement, ahead of
 scan stitching and of the main placement, which places the logic around
 them. Scan orders the chains without the spare flops, then splices each
