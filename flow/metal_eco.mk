@@ -6,10 +6,13 @@ METAL_EDIT ?=
 METAL_PNR ?= $(METAL_DIR)/pnr
 METAL_BASE_DEF ?= $(METAL_BASE)/6_final.def
 
-# Top layer of the route, as the mapping chose it; M4 for an edit written by hand
+# Top layer of the revision's masks, as the mapping chose it (M4 for an edit written by hand), and
+# the top layer of its new wires
 METAL_TOP_LAYER ?= $(or $(shell cat $(METAL_DIR)/metal_layer.txt 2>/dev/null),M4)
+METAL_ROUTE_LAYER ?= M4
 METAL_ENV = PNR_DIR=$(METAL_PNR) SDC_FILE=$(LAYOUT_SDC) RELEASE_DIR=$(BUILD)/release THREADS=$(THREADS) \
-	PNR_TOOL_OPTIONS=$(PNR_TOOL_OPTIONS) METAL_TOP_LAYER=$(METAL_TOP_LAYER)
+	PNR_TOOL_OPTIONS=$(PNR_TOOL_OPTIONS) METAL_TOP_LAYER=$(METAL_TOP_LAYER) \
+	METAL_ROUTE_LAYER=$(METAL_ROUTE_LAYER)
 METAL_SPEFS := $(METAL_PNR)/orford_txg.ss.spef $(METAL_PNR)/orford_txg.ff.spef
 
 .PHONY: metal

@@ -45,7 +45,7 @@ $(METAL_DIR)/metal_edit.tcl: $(METAL_SCRIPTS) $(METAL_DIR)/synth/orford_txg.v $(
 	$(call metal_map,$(METAL_BASE),$(METAL_DIR),$@.new)
 	$(if $(METAL_EDIT_COMMITTED),cmp $@.new $(METAL_EDIT_COMMITTED) || (echo "the metal edit differs from $(METAL_EDIT_COMMITTED)"; exit 1))
 	mv $@.new $@
-	echo "metal edit: route on M2 to $$(cat $(METAL_DIR)/metal_layer.txt)"
+	echo "metal edit: masks up to $$(cat $(METAL_DIR)/metal_layer.txt)"
 
 # Test of the mapping on a layout with spares, by default the base: the edit goes onto its netlist as
 # text, which must then equal the patched RTL and differ from the head's. The edit with one spare

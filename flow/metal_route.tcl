@@ -5,6 +5,7 @@ source flow/setup.tcl
 set base_def [env_or METAL_BASE_DEF build/pnr/6_final.def]
 set edit_file $::env(METAL_EDIT)
 set eco_top_layer [env_or METAL_TOP_LAYER M4]
+set route_top_layer [env_or METAL_ROUTE_LAYER M4]
 set eco_bottom_layer [lindex [split $signal_layers -] 0]
 
 # The base is read from its DEF, because turning nets special is known to crash the router on a
@@ -16,6 +17,10 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $base_def
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer $eco_top_layer] getRoutingLevel]
+if {[[$tech findLayer $route_top_layer] getRoutingLevel] > $top_level} {
+  puts "metal: the route's top layer $route_top_layer lies above the revision's $eco_top_layer"
+  exit 1
+}
 set instance_count [llength [[block] getInsts]]
 
 # Edit commands
@@ -191,9 +196,11 @@ if {[llength $unrouted]} {
 
 # Route the touched nets
 # The flow's layer adjustments are left out: the global routes only guide the few touched nets, and
-# the detailed router sees the held metal as it is.
-set_routing_layers -signal $eco_bottom_layer-$eco_top_layer
+# the detailed router sees the held metal as it is. New wires stay on M4 and below even where the
+# revision may change higher masks, because the kit's deck has rules that the technology LEF lacks
+# (V5.M6.AUX.2 at a via onto an M6 pad): routed up to M7, the trial got 14 new markers of it.
+set_routing_layers -signal $eco_bottom_layer-$route_top_layer
 global_route -allow_congestion -verbose
 detailed_route -output_drc $pnr_dir/reports/metal_drc.rpt -bottom_routing_layer $eco_bottom_layer \
-  -top_routing_layer $eco_top_layer -verbose 1
+  -top_routing_layer $route_top_layer -verbose 1
 write_def $pnr_dir/metal_routed.def

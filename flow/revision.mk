@@ -51,8 +51,8 @@ metal-trial:
 	$(MAKE) $(METAL_TRIAL) metal-guards
 	$(MAKE) $(METAL_TRIAL) metal
 	$(MAKE) $(METAL_TRIAL) metal-checks
-	@echo "metal trial: PASS on $(METAL_BASE), routed on M2 to $$(cat $(METAL_TRIAL_DIR)/metal_layer.txt)," \
-		"masks changed: $$(cat $(METAL_TRIAL_DIR)/pnr/metal_masks.txt)"
+	@echo "metal trial: PASS on $(METAL_BASE), masks up to $$(cat $(METAL_TRIAL_DIR)/metal_layer.txt)," \
+		"new wires on M2 to $(METAL_ROUTE_LAYER), masks changed: $$(cat $(METAL_TRIAL_DIR)/pnr/metal_masks.txt)"
 
 metal-trials:
 	$(MAKE) --no-print-directory metal-trial OUTLINE=orford_txg
