@@ -1,5 +1,5 @@
 # Metal-only revision of a final layout: a netlist edit that reconnects pins of cells already placed,
-# with only the nets it touches routed again, on M4 and below
+# with only the nets it touches routed again, on M2 to M4
 
 METAL_BASE ?= $(PNR_DIR)
 METAL_EDIT ?=

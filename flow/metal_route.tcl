@@ -196,9 +196,13 @@ if {[llength $unrouted]} {
 
 # Route the touched nets
 # The flow's layer adjustments are left out: the global routes only guide the few touched nets, and
-# the detailed router sees the held metal as it is. New wires stay on M4 and below even where the
-# revision may change higher masks, because the kit's deck has rules that the technology LEF lacks
-# (V5.M6.AUX.2 at a via onto an M6 pad): routed up to M7, the trial got 14 new markers of it.
+# the detailed router sees the held metal as it is.
+#
+# New wires stay on M4 and below, even where the revision may change higher masks, because the kit's
+# deck has rules there that the technology LEF lacks: a via onto a bare M6 pad breaks V5.M6.AUX.2.
+# M4 itself can't be left out, since the macros' data pins are on it. Its corner spacing, which the
+# router meets by patching a wire end 1 nm past a neighbour's end on the next track, can still break
+# the deck's parallel run length (M4.S.5).
 set_routing_layers -signal $eco_bottom_layer-$route_top_layer
 global_route -allow_congestion -verbose
 detailed_route -output_drc $pnr_dir/reports/metal_drc.rpt -bottom_routing_layer $eco_bottom_layer \

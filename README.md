@@ -128,8 +128,9 @@ outlines, the memory shape check, the layout pictures, sign-off's power and
 clock checks (rows 28, 29, 43, 52), the hand-off views and bank map of both
 outlines, `make grade-design` (row 41), `make liberty-ports` at both grades
 on both outlines (row 46), and the slack profile of each final layout.
-`make metal-trial` (row 47) fails on release 1.6's base, a listed miss
-below; its guards and `make metal-bench-base` pass there. The trial counts of rows 27 and 42, the
+`make metal-trials` (row 47) passes on both outlines of release 1.6, with
+sign-off's frozen, routing, drc, lvs, equiv and timing groups on each trial
+at both grades (`runs/metal_trial.rst`). The trial counts of rows 27 and 42, the
 macro-derate timing of row 44 and `make hold-compare` were not repeated on
 release 1.6. Rows 49 and 55 have no committed test. Rows 31 to 35 covered
 the functional ECO of release 1.2 and are kept with its commit.
@@ -178,21 +179,11 @@ are weaknesses of the design and its checks:
   test runs it, since the test would change the locked bench.
 - A core reset without a flush loses a flow's exhausted state, as it loses
   any dirty context (*Interface of orford_txg*).
-- `make metal-trial` fails on release 1.6's base (run 45), a listed miss,
-  so the metal-only stage is not shown to work end to end on it. The trial
-  patch (`tests/metal_trial.patch`, the RTL back to release 1.4) derives an
-  edit whose bank 9 `wd_in[34]` net runs on M7 and two of whose inputs run on
-  M5 and M6, and the M4 mapping refuses it (`UPPER LAYERS TOUCHED: _07197_
-  (M5), _07645_ (M6), _12858_ (M7)`). Tried once with the mapping and route
-  allowed up to M7, the edited netlist's equivalence against the patched RTL
-  came out inconclusive, so that was not kept. The trial passed in full on
-  run 38, an earlier release 1.6 layout, in 4 min 16 s. On run 45 the
-  stage's guards (`make metal-guards`: the mapping, the route session and
-  the comparison each refuse an edit on a net routed on M5) and `make
-  metal-bench-base` pass. A real revision on this base would have to find
-  its inputs on nets below M5 or accept upper masks. The kit's deck on the
-  touched nets' windows (`make metal-drc`) was not run on release 1.6; it
-  failed on release 1.5 on one M4.S.5 spot (`doc/release_1.5.rst`).
+- The metal-only trial passes on both outlines of release 1.6
+  (`runs/metal_trial.rst`), but the trial patch's change touches the bank 9
+  write data net, which both bases route above M4 (M7 and M6), so a
+  revision of that change pays for the masks up to M7 or M6. New wires stay
+  on M2 and M3; the upper masks only lose old wires.
 - The IR check at 1.25 GHz keeps the requirements' macro power estimates,
   which give no frequency. Were they stated at 1.1 GHz, they would be 13.6%
   higher at 800 ps, against drops of under 1% of the 3% allowed.
@@ -266,14 +257,16 @@ whatever is missing of the following.
 | `make grade-design` | writes the 1.25 GHz grade's design file and fails unless it equals `design_1250.json` |
 | `make check-spares` | the spare islands of the final layout (`SPARES_DEF`) against the plan (share, reach from logic cells and macro data pins, spare flops' clocks), and the four broken copies that must fail |
 | `make metal-src`, `make metal-synth` | a revision's patched RTL (`METAL_PATCH`, by default the trial patch `tests/metal_trial.patch`, which takes the RTL back to release 1.4) under `build/metal/src`, and its synthesis |
-| `make metal-edit` | derives a revision's metal edit from both syntheses and the base layout (`METAL_BASE`, by default `build/pnr`) and maps it onto the base's spares; an edit that touches a net routed above M4 fails |
+| `make metal-edit` | derives a revision's metal edit from both syntheses and the base layout (`METAL_BASE`, by default `build/pnr`) and maps it onto the base's spares; where it touches nets that the base routes above M4, the revision's top layer goes up to the lowest that covers them (at most M7, `metal_layer.txt`), and above M7 it fails |
 | `make metal-map-test` | applies the edit to the base's netlist as text, proves it equal to the patched RTL and different from the head's, and refuses the edit with one spare input cut |
-| `make metal` | routes the edit on the base's final layout (`build/metal/pnr`), every other net held, and compares the result with the base |
+| `make metal` | routes the edit on the base's final layout (`build/metal/pnr`), new wires on M2 and M3 and every other net held, and compares the result with the base; `metal_masks.txt` lists the masks that the revision changes |
 | `make metal-checks` | the project's own checks on the revised layout: memory shapes, scan shift, SLVT share, floorplan against the base's own result, and the spares with used ones listed |
 | `make revision` | `make metal`, its picture and its hand-off views, whose LEF must equal the base's |
 | `make revision-checks` | `make metal-checks`, and the four-state reset check on the patched RTL |
-| `make metal-trial` | the whole stage with the trial patch on the base, in `build/metal_trial`: synthesis, `metal-edit`, `metal-map-test`, the guards on a net above M4, `metal` and `metal-checks` (about 4 minutes with `THREADS=4`); not in `make signoff`, since it fails on release 1.6's base, see below |
-| `make metal-drc` | the kit's deck on windows around the revision's touched nets, against the same windows of the base; not in `make signoff`, for its run time (58 min on release 1.5, where it failed; not run on release 1.6) |
+| `make metal-trial` | the whole stage with the trial patch on the outline's base, in `build/metal_trial` or `build/compact/metal_trial`: synthesis, `metal-edit`, `metal-map-test`, the guards at the edit's top layer, `metal` and `metal-checks` (4 minutes with `THREADS=7`) |
+| `make metal-trials` | `make metal-trial` on both outlines |
+| `make metal-trial-signoff` | sign-off's frozen, routing, drc, lvs, equiv and timing groups on both trials at both grades (`signoff/*_trial*.toml`), each into `build/so_NAME`; `make -j2` runs two side by side |
+| `make metal-drc` | the kit's deck on windows around the revision's touched nets, against the same windows of the base (`runs/metal_trial.rst`) |
 | `make dma-sweep` | the workload at DMA latencies up to 1,600 cycles at both grades, on a patched copy of the bench |
 | `make signoff` | the tool check, both layouts and their hand-off views, the whole sign-off command on each outline at each speed grade (`signoff/orford_txg.toml` and `signoff/orford_txg_compact.toml` at 1.1 GHz, `signoff/orford_txg_1250.toml` and `signoff/orford_txg_compact_1250.toml` at 1.25 GHz), and the project's own checks on both outlines |
 | `make check-tools` | fails naming each program, Python module or kit folder that `make signoff` needs and lacks |
@@ -310,9 +303,9 @@ The project's own checks, each seen to fail once on a bad input:
 | the macro models' check that an SRAM clocks only with its chip enable (in the bench) | a copy of the RTL with one SRAM's clock gate test enable tied high (`runs/functional_eco.rst`) |
 | clock to output of the Liberty views against the flow's derated timing (in `make views`) | the views without the derate scaled in |
 | `make check-spares` (`scripts/check_spares.py`) | a layout with the islands near a west-band point taken out; one with a spare input left open (also with `--used`); one without the islands along the core's north and south edges (macro data pins out of reach); one with a spare flop on a clock buffer of its own |
-| `make metal-edit` (`scripts/spare_map.py`, guard on nets routed above M4) | an edit that feeds one gate input through a spare buffer from a net that the base routes above M4, found in the base's DEF by `tests/upper_net_edit.py` |
+| `make metal-guards` (`scripts/spare_map.py`, on nets routed above the edit's top layer) | an edit that feeds one gate input through a spare buffer from a net that the base routes above the edit's top layer, found in the base's DEF by `tests/upper_net_edit.py` (where no signal net runs there, one wire of a top-layer net is copied one layer up) |
 | `scripts/metal_apply.py` (in `make metal-map-test`, on the base's own spares) | the trial edit with one spare input cut and left open |
-| `make metal-guards` (the route session's refusal of nets above M4, and `scripts/metal_def.py compare`) | the same gate's inputs swapped, as an edit for the route session and as the base's DEF with the swap for the comparison |
+| `make metal-guards` (the route session's refusal of nets above the edit's top layer, and `scripts/metal_def.py compare`) | the same gate's inputs swapped, as an edit for the route session and as the base's DEF with the swap for the comparison |
 | the revision's floorplan check against its base's (in `make metal-checks`) | the revision with one macro moved 1 um off its row |
 | `make metal-bench-base` (the bench cases of failed fills) | release 1.4's RTL (`tests/metal_trial.patch`), on which `+test=refill` and `+test=fill_errors` must fail |
 | `make dma-sweep` | `SWEEP_LATENCIES=1700`, which gives 7.016 cycles a block and fails |
