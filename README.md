@@ -183,7 +183,7 @@ are weaknesses of the design and its checks:
   (`runs/metal_trial.rst`), but the trial patch's change touches the bank 9
   write data net, which both bases route above M4 (M7 and M6), so a
   revision of that change pays for the masks up to M7 or M6. New wires stay
-  on M2 and M3; the upper masks only lose old wires.
+  on M2 to M4; the upper masks only lose old wires.
 - The IR check at 1.25 GHz keeps the requirements' macro power estimates,
   which give no frequency. Were they stated at 1.1 GHz, they would be 13.6%
   higher at 800 ps, against drops of under 1% of the 3% allowed.
@@ -259,7 +259,7 @@ whatever is missing of the following.
 | `make metal-src`, `make metal-synth` | a revision's patched RTL (`METAL_PATCH`, by default the trial patch `tests/metal_trial.patch`, which takes the RTL back to release 1.4) under `build/metal/src`, and its synthesis |
 | `make metal-edit` | derives a revision's metal edit from both syntheses and the base layout (`METAL_BASE`, by default `build/pnr`) and maps it onto the base's spares; where it touches nets that the base routes above M4, the revision's top layer goes up to the lowest that covers them (at most M7, `metal_layer.txt`), and above M7 it fails |
 | `make metal-map-test` | applies the edit to the base's netlist as text, proves it equal to the patched RTL and different from the head's, and refuses the edit with one spare input cut |
-| `make metal` | routes the edit on the base's final layout (`build/metal/pnr`), new wires on M2 and M3 and every other net held, and compares the result with the base; `metal_masks.txt` lists the masks that the revision changes |
+| `make metal` | routes the edit on the base's final layout (`build/metal/pnr`), new wires on M2 to M4 and every other net held, and compares the result with the base; `metal_masks.txt` lists the masks that the revision changes |
 | `make metal-checks` | the project's own checks on the revised layout: memory shapes, scan shift, SLVT share, floorplan against the base's own result, and the spares with used ones listed |
 | `make revision` | `make metal`, its picture and its hand-off views, whose LEF must equal the base's |
 | `make revision-checks` | `make metal-checks`, and the four-state reset check on the patched RTL |
