@@ -58,6 +58,8 @@ Run Commit  Stage reached               WNS, ps TNS, ps Hold, ps Overflow Router
 44          routed (flow only)          +13.1   0       +6.1     —        0          —      —              spec: fill islands, 74 in all; 13 spare-only leaves; not taken
 45  18c34e1 routed, whole sign-off      +43.0   0       +6.1     39       0          50,210 7,924          release 1.6, specification's outline: far spare flops on neighbours' leaves
 46  18c34e1 routed, whole sign-off      +34.7   0       +5.9     71       0          50,396 7,934          release 1.6, compact outline: the same; 32,599 um2
+47          metal-only trial, groups    +44.4   0       +6.1     —        0          50,210 7,924          trial on run 45: 7 spares, 19 nets, masks M1 to M7; deck: M4.S.5 +2
+48          metal-only trial, groups    +33.1   0       +5.9     —        0          50,396 7,934          trial on run 46: 7 spares, 18 nets, masks M1 to M6; deck: M4.S.5 +2
 === ======= =========================== ======= ======= ======== ======== ========== ====== ============== =====================================================================
 
 A dash is a figure that was not recorded. Runs 2 and 3 were judged on the
