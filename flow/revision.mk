@@ -74,9 +74,12 @@ metal-trial-signoff: $(addprefix signoff-,$(METAL_TRIAL_CONFIGS))
 		echo "$$name: $$(tail -1 $(BUILD)/so_$$name.log)"; \
 	done
 
+# The [frozen] layers of each configuration are written for the trial's top layer on its base
 $(addprefix signoff-,$(METAL_TRIAL_CONFIGS)): signoff-%:
 	$(MAKE) --no-print-directory $(if $(findstring compact,$*),$(BUILD)/compact,$(BUILD))/metal_trial/$(if $(findstring 1250,$*),design_1250,design).json \
 		METAL_DIR=$(if $(findstring compact,$*),$(BUILD)/compact,$(BUILD))/metal_trial
+	$(PYTHON) scripts/frozen_layers.py signoff/$*.toml \
+		$(if $(findstring compact,$*),$(BUILD)/compact,$(BUILD))/metal_trial/metal_layer.txt
 	signoff run signoff/$*.toml --only $(METAL_TRIAL_GROUPS) --out $(BUILD)/so_$* > $(BUILD)/so_$*.log 2>&1; \
 		status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(BUILD)/so_$*.log; exit $$status
 

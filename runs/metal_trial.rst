@@ -261,5 +261,8 @@ not run on the trials (the bench group for the reason above), so neither
 trial is signed off. ``make metal-bench-base`` was not run again, nor was a
 picture or hand-off view of either revision made.
 The trial's top layers are written into the [frozen] tables of the trial
-configurations by hand, so a base on which the trial needs another top
-layer needs those tables changed too.
+configurations by hand. ``scripts/frozen_layers.py`` holds each table to
+the top layer of its trial before sign-off runs, and fails where the trial
+needs another (given the compact configuration against run 45's M7, it
+printed ``FAIL ... freezes M7 M8 M9 V6 V7 V8, but a revision up to M7 must
+freeze M8 M9 V7 V8``).
