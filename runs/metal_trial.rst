@@ -53,17 +53,16 @@ On run 46 only ``_12858_`` runs above M4.
 Inconclusive equivalence
 ------------------------
 
-The proof of the edited netlist against the patched RTL ended::
-
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-
-The diagnosis's suspects (``dma_data``, ``u_walker.dma_address``) turned out
-to be noise: the base netlist against the patched RTL, which must differ,
-gives the same suspects and a clean NOT-EQUIVALENT at ``wd_in[34]`` in 9 s.
-With the resets named (``rst_n`` and ``rng_rst_n`` low for 8 cycles) the
-same job gave NOT-EQUIVALENT at ``rng_out_data[0]``, so the edit itself was
-wrong on the ring's read data, and without a reset the checker could find
-neither a proof nor a trace.
+The proof of the edited netlist against the patched RTL ended without an
+answer (exit 2), because the equivalence checker found no relation between
+the registers of the two designs. The suspects that its diagnosis named
+(``dma_data``, ``u_walker.dma_address``) turned out to be noise: the base
+netlist against the patched RTL, which must differ, gives the same
+suspects and a clean difference at ``wd_in[34]`` in 9 s. With the resets
+named (``rst_n`` and ``rng_rst_n`` low for 8 cycles) the same job found a
+difference at ``rng_out_data[0]``, so the edit itself was wrong on the
+ring's read data. Without a reset the checker could find neither a proof
+nor a reachable trace.
 
 The derivation had fixed ``rdata[0]`` first, by composing its new function
 from ``_16898_`` among others, and then fixed ``rdata[1]`` at its driver by
@@ -71,7 +70,7 @@ moving input A2 of ``_51849_``, the gate that drives ``_16898_``. That
 changed the signal that the ``rdata[0]`` fix had just taken, and under the
 new A2 the composed term is always 0, so ``rdata[0]`` kept its old value.
 The rectification checked only the driven net's loads in the base, not the
-spare inputs that the edit had added to it. scripts/netlist_patch.py now
+spare inputs that the edit had added to it. The derivation now
 refuses to rectify a net that the edit already reads, and no later fix may
 read a net whose driver an earlier one rewired. ``rdata[1]`` is then
 composed as well, with two more spares, and both proofs are conclusive in
