@@ -129,8 +129,11 @@ diffusion, implants), which a metal-only revision can't change and whose
 rules took most of the time. On run 45's trial the deck on the base's
 windows had reached only line 261 of its 557 after 6 min with every layer,
 and took under 7 min in full without the lower layers. The whole target
-takes about 14 min on run 45's trial and 4 min 21 s on run 46's, whose
-windows are smaller (603 against 875 um2).
+takes 10 min 27 s on run 45's trial (14 min beside a sign-off run) and
+4 min 21 s on run 46's, whose windows are smaller (603 against 875 um2).
+With the 10 nm M3 square planted in the revision's windows it fails on
+M3.A.1 and M3.W.1 as it must (run by hand on run 46's trial, since the
+target plants only after a pass).
 
 We made three routes of run 45's trial, each with the same edit:
 
@@ -236,7 +239,7 @@ Running it again
 4 min 31 s side by side with ``THREADS=7``), and ``make -j2
 metal-trial-signoff`` runs the four sign-off configurations two at a time
 (about 33 min). Both can be called from ``make signoff`` after the layouts
-are built. ``make metal-drc`` (about 14 min a trial) is left out of them,
+are built. ``make metal-drc`` (4 to 11 min a trial) is left out of them,
 since it fails on the listed M4.S.5 spots.
 
 What failed on the way

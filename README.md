@@ -183,7 +183,11 @@ are weaknesses of the design and its checks:
   (`runs/metal_trial.rst`), but the trial patch's change touches the bank 9
   write data net, which both bases route above M4 (M7 and M6), so a
   revision of that change pays for the masks up to M7 or M6. New wires stay
-  on M2 to M4; the upper masks only lose old wires.
+  on M2 to M4; the upper masks only lose old wires. `make metal-drc` fails
+  on both trials on the deck's M4.S.5 (two new 1 nm spots on run 45, one on
+  run 46), where the router's patch for M4 corner spacing takes a new wire
+  end 1 nm past a neighbour's on the next track; the technology LEF has no
+  parallel-run rule, so the router can't see it.
 - The IR check at 1.25 GHz keeps the requirements' macro power estimates,
   which give no frequency. Were they stated at 1.1 GHz, they would be 13.6%
   higher at 800 ps, against drops of under 1% of the 3% allowed.
@@ -266,7 +270,7 @@ whatever is missing of the following.
 | `make metal-trial` | the whole stage with the trial patch on the outline's base, in `build/metal_trial` or `build/compact/metal_trial`: synthesis, `metal-edit`, `metal-map-test`, the guards at the edit's top layer, `metal` and `metal-checks` (4 minutes with `THREADS=7`) |
 | `make metal-trials` | `make metal-trial` on both outlines |
 | `make metal-trial-signoff` | sign-off's frozen, routing, drc, lvs, equiv and timing groups on both trials at both grades (`signoff/*_trial*.toml`), each into `build/so_NAME`; `make -j2` runs two side by side |
-| `make metal-drc` | the kit's deck on windows around the revision's touched nets, against the same windows of the base (`runs/metal_trial.rst`) |
+| `make metal-drc` | the kit's deck on windows around the revision's touched nets, against the same windows of the base (4 to 11 min on the trials); it fails on both trials on M4.S.5, a listed miss (`runs/metal_trial.rst`) |
 | `make dma-sweep` | the workload at DMA latencies up to 1,600 cycles at both grades, on a patched copy of the bench |
 | `make signoff` | the tool check, both layouts and their hand-off views, the whole sign-off command on each outline at each speed grade (`signoff/orford_txg.toml` and `signoff/orford_txg_compact.toml` at 1.1 GHz, `signoff/orford_txg_1250.toml` and `signoff/orford_txg_compact_1250.toml` at 1.25 GHz), and the project's own checks on both outlines |
 | `make check-tools` | fails naming each program, Python module or kit folder that `make signoff` needs and lacks |
