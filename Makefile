@@ -206,8 +206,8 @@ include flow/handoff.mk
 include flow/revision.mk
 include flow/metal_map.mk
 
-# A metal-only revision: the edit on the base's final layout, routed on M4 and below where it can be, its picture and
-# its hand-off views; the LEF must equal the base's
+# A metal-only revision: the edit on the base's final layout, its new wires on M2 to M4, its picture
+# and its hand-off views; the LEF must equal the base's
 METAL_EDIT := $(METAL_DIR)/metal_edit.tcl
 include flow/metal_eco.mk
 

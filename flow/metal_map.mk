@@ -8,9 +8,9 @@ METAL_LIBERTY := "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nld
 METAL_LEF := "$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef" "$(BUILD)/release/lef/*.lef"
 METAL_SCRIPTS := scripts/netlist_patch.py scripts/spare_map.py
 
-# The route of an edit stays on M4 and below where it can. A touched net that the base routes higher
-# loses its wires there, so the mapping raises the top layer to the lowest that covers every touched
-# net, at most METAL_MAX_LAYER, and writes it to metal_layer.txt.
+# A revision changes the masks up to M4 where it can. A touched net that the base routes higher loses
+# its wires there, so the mapping raises the revision's top layer to the lowest that covers every
+# touched net, at most METAL_MAX_LAYER, and writes it to metal_layer.txt.
 METAL_MAX_LAYER ?= 7
 
 # Derivation and mapping: $(1) base layout folder, $(2) output folder, $(3) edit file
