@@ -235,10 +235,11 @@ wire length                    537,145 um   537,317 um   552,326 um   552,444 um
 Running it again
 ----------------
 
-``make metal-trials`` runs the trial on both outlines (4 min 23 s and
-4 min 31 s side by side with ``THREADS=7``), and ``make -j2
-metal-trial-signoff`` runs the four sign-off configurations two at a time
-(about 33 min). Both can be called from ``make signoff`` after the layouts
+``make metal-trials`` runs the trial on both outlines, one after the
+other (4 min 23 s and 4 min 31 s with ``THREADS=7``, about 9 min), and
+``make -j2 metal-trial-signoff`` runs the four sign-off configurations two
+at a time (16 to 17 min for the pair at 1.1 GHz and 10 to 11 min for the
+pair at 1.25 GHz, about 27 min). Both can be called from ``make signoff`` after the layouts
 are built. ``make metal-drc`` (4 to 11 min a trial) is left out of them,
 since it fails on the listed M4.S.5 spots.
 
