@@ -84,8 +84,9 @@ check-tools:
 	echo "check-tools: $(words $(SIGNOFF_PROGRAMS)) programs, $(SIGNOFF_MODULES) and the kit are there"
 
 # Whole sign-off from a clean checkout: both outlines' layouts and hand-off views, built side by
-# side, the sign-off command on each outline at each speed grade, then the project's own checks of
-# what the command doesn't measure. .WAIT keeps the tool check first under -j.
+# side, the sign-off command on each outline at each speed grade, with both outlines' chip-top checks
+# and metal-only trials beside it, then the project's own checks of what the command doesn't measure
+# and sign-off's layout groups on both trials. .WAIT keeps the tool check first under -j.
 SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_1250) $(SIGNOFF_CONFIG_COMPACT) $(SIGNOFF_CONFIG_COMPACT_1250)
 OUTLINES := orford_txg orford_txg_compact
 
@@ -108,17 +109,26 @@ layout-checks:
 	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/6_final.def --floorplan $(PNR_DIR)/1_floorplan.def --release $(BUILD)/release
 
 signoff: check-tools .WAIT grade-design layouts
+	$(MAKE) --no-print-directory chip-tops metal-trials > $(BUILD)/trials.log 2>&1 & trials=$$!; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		name=$$(basename $$config .toml); \
 		signoff run $$config > $(BUILD)/signoff_$$name.log 2>&1; \
 		grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(BUILD)/signoff_$$name.log; \
-	done
+	done; \
+	wait $$trials; status=$$?; grep -E "^(chip top|timing|metal trial)" $(BUILD)/trials.log; \
+	test $$status -eq 0 || { tail -30 $(BUILD)/trials.log; exit 1; }
 	$(MAKE) check-release xcheck trace
 	for outline in $(OUTLINES); do $(MAKE) layout-checks OUTLINE=$$outline || exit 1; done
 	$(MAKE) -C model murphi
+	$(MAKE) -j2 metal-trial-signoff
 	for config in $(SIGNOFF_CONFIGS); do \
 		grep -qE "^SIGNOFF (PASS|OPEN)" $(BUILD)/signoff_$$(basename $$config .toml).log || exit 1; \
 	done
+
+# Both outlines' views at a chip top
+.PHONY: chip-tops
+chip-tops:
+	for outline in $(OUTLINES); do $(MAKE) --no-print-directory chip-top OUTLINE=$$outline || exit 1; done
 
 clean:
 	rm -rf $(BUILD)/*
