@@ -71,3 +71,10 @@ chip-top:
 		&& $(call chip_top_prepare,$(CHIP_TOP_DIR)/cases/arc,--lib-ss $(CHIP_TOP_DIR)/cases/arc/$(CHIP_TOP_CELL)_func_ss.lib) \
 		&& ln -s $(abspath $(CHIP_TOP_DIR))/chip_top.def $(abspath $(CHIP_TOP_DIR))/chip_top.spef $(CHIP_TOP_DIR)/cases/arc/ \
 		&& $(call chip_top_timing,$(CHIP_TOP_DIR)/cases/arc,$(CHIP_TOP_DIR)/cases/arc/$(CHIP_TOP_CELL)_func_ss.lib,$(call CHIP_TOP_VIEW,_func_ff.lib)))
+
+# Picture of the routed chip top
+.PHONY: chip-top-picture
+chip-top-picture: $(CHIP_TOP_DIR)/chip_top.png
+$(CHIP_TOP_DIR)/chip_top.png: tests/chip_top_picture.tcl $(CHIP_TOP_DIR)/chip_top.def
+	QT_QPA_PLATFORM=offscreen CHIP_DIR=$(CHIP_TOP_DIR) CHIP_LEF=$(abspath $(call CHIP_TOP_VIEW,.lef)) \
+		PICTURE_FILE=$(abspath $@) openroad -gui -no_init tests/chip_top_picture.tcl > $(CHIP_TOP_DIR)/picture.log 2>&1

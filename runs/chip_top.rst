@@ -9,10 +9,12 @@ cell, and the slice's timing comes from its Liberty alone), the ``func``
 Liberty views give the timing at SS and FF, and each grade's ``func`` SDC
 gives the clocks, the budgets and the mean clock arrivals. We ran it on
 release 1.6, run 45 on the specification's outline and run 46 on the compact
-one. The compact hand-off folder still names its views ``orford_txg``, so
-that run read a copy renamed to ``orford_txg_compact`` in
-``build/compact/chip_top_views`` (``CHIP_TOP_VIEWS``). Without it, ``make
-chip-top OUTLINE=orford_txg_compact`` stops at once on the missing views.
+one, each under its own cell name: ``orford_txg`` from ``build/handoff/`` and
+``orford_txg_compact`` from ``build/compact/handoff/``. The figures below
+come from ``make chip-top`` on both outlines in the clean release run of
+commit ``0575f53``. The check reads the views by the outline's cell name and
+instantiates that cell, so the chip's netlist, the LEF macro, the Liberty
+cell and the GDS top cell must all carry it.
 
 The chip
 --------
@@ -55,6 +57,13 @@ on the specification's outline and 71 on the compact one, in rows kept
 0.54 um clear of each slice. Without that clearance the repeaters' M1 rails
 touched the slice's M1 obstruction, which the router reported as four
 shorts that it did not count as violations.
+
+.. image:: chip_top_orford_txg.png
+
+The routed chip of the specification's outline (``make chip-top-picture``),
+with the slices' M8 and M9 supply pins left out. The wires of the ports
+whose chip pins lie beyond the other slice fill the channel between the
+slices and run along the die's north and south edges.
 
 Routing
 -------
@@ -215,7 +224,9 @@ check, since the kit has no antenna rules.
 ::
 
    make chip-top OUTLINE=orford_txg THREADS=4
-   make chip-top OUTLINE=orford_txg_compact THREADS=4 CHIP_TOP_VIEWS=build/compact/chip_top_views
+   make chip-top OUTLINE=orford_txg_compact THREADS=4
 
-The first took 1 min 40 s and the second 1 min 55 s, the three broken cases
+The first took 1 min 41 s and the second 1 min 44 s, the three broken cases
 included. About 35 s of each is the GDS comparison, which runs twice.
+``make chip-tops`` runs both, and ``make signoff`` runs it beside the
+whole sign-off runs.
