@@ -624,3 +624,17 @@ README's status table, and the runs in runs/.
      - Measured by sign-off on the compact layout.
      - Sign-off's ir check on the compact layout (run 39: 0.71% on VDD,
        0.96% on VSS)
+   * - 64
+     - The metal edit's derivation could rectify a pin at the driver of a
+       net that an earlier fix of the same edit had just taken as an input.
+       On release 1.6's base the trial's ``rdata[1]`` fix moved an input of
+       the gate behind ``_16898_``, which the ``rdata[0]`` fix reads, so
+       ``rdata[0]`` kept its old function. The equivalence checker found
+       no answer without the resets and a difference at
+       ``rng_out_data[0]`` with them.
+     - serious
+     - The derivation refuses to rectify a net that the edit already reads,
+       and no later fix reads a net whose driver an earlier one rewired.
+       ``rdata[1]`` is composed on two more spares.
+     - ``make metal-trials``: each trial's edited netlist proved equal to
+       the patched RTL and different from the head's

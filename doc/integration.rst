@@ -614,6 +614,34 @@ chip-level timing run must therefore use its own outline's views. These
 timing figures rest on the typical-only SRAM models with their 10% derate,
 so they are estimates where a path meets a macro.
 
+Two slices at a chip top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 tried both outlines' views at a chip top of two slices side by
+side, each under its own cell name, with the ring chained from one slice's
+``rng_out_*`` and ``rng_scan_out`` to the next slice's inputs and every
+other port on a chip pin on its side (``make chip-top``, record *Both slices
+at a chip top*). The router reached every slice pin without crossing a
+slice's obstruction, and the LEF's obstruction and pins cover every metal
+shape of the slice's GDS. Three points from that check concern the chip:
+
+* A port whose chip-side partner lies beyond the other slice cannot be
+  wired there within its budget. Routed some 500 um round the slice, such
+  ports missed setup by up to 440 ps at 1.25 GHz. The neighbour must sit on
+  the port's side or register the signal beside the slice.
+* The ring hop between two slices is about 260 um long and needs repeaters
+  (81 on the specification's outline) to meet the slice pins' slew limit.
+  It then leaves +9.3 ns of setup and +199 to +213 ps of hold, which is the
+  room for the skew of the chip's ``rng_clk`` tree between the slices.
+* One unbuffered chip clock pin shared by both slices broke the slew limit
+  of the slices' clock pins. Each slice's ``clk`` and ``rng_clk`` must come
+  from a leaf of the chip's tree near the pin.
+
+With the ports wired straight to their side, the chip costs 7 to 16 ps of
+setup against the Liberty views' own margins and adds 1 to 6 ps of hold,
+leaving +51.7 ps of setup (north, compact outline, 1.25 GHz) and +16.2 ps of
+hold (south, FF) at the worst.
+
 Views of release 1.5
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -40,6 +40,10 @@ windowed deck (``make metal-drc``)  FAIL, M4.S.5 504 to 506           FAIL, M4.S
 ``make metal-trial``, THREADS=7     4 min 23 s                        4 min 31 s
 =================================== ================================= ================================
 
+The clean release run of commit ``0575f53`` (``make signoff``) repeated both
+trials and their sign-off runs with the same spares, nets, masks and
+figures.
+
 The derived edit has the same form on both outlines: three pins rewired,
 each by composition with its present net, on seven spares::
 

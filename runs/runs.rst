@@ -58,8 +58,8 @@ Run Commit  Stage reached               WNS, ps TNS, ps Hold, ps Overflow Router
 44          routed (flow only)          +13.1   0       +6.1     —        0          —      —              spec: fill islands, 74 in all; 13 spare-only leaves; not taken
 45  18c34e1 routed, whole sign-off      +43.0   0       +6.1     39       0          50,210 7,924          release 1.6, specification's outline: far spare flops on neighbours' leaves
 46  18c34e1 routed, whole sign-off      +34.7   0       +5.9     71       0          50,396 7,934          release 1.6, compact outline: the same; 32,599 um2
-47          metal-only trial, groups    +44.4   0       +6.1     —        0          50,210 7,924          trial on run 45: 7 spares, 19 nets, masks M1 to M7; deck: M4.S.5 +2
-48          metal-only trial, groups    +33.1   0       +5.9     —        0          50,396 7,934          trial on run 46: 7 spares, 18 nets, masks M1 to M6; deck: M4.S.5 +2
+47  0575f53 metal-only trial, groups    +44.4   0       +6.1     —        0          50,210 7,924          trial on run 45: 7 spares, 19 nets, masks M1 to M7; deck: M4.S.5 +2
+48  0575f53 metal-only trial, groups    +33.1   0       +5.9     —        0          50,396 7,934          trial on run 46: 7 spares, 18 nets, masks M1 to M6; deck: M4.S.5 +2
 === ======= =========================== ======= ======= ======== ======== ========== ====== ============== =====================================================================
 
 A dash is a figure that was not recorded. Runs 2 and 3 were judged on the
@@ -97,6 +97,12 @@ figures of runs 45 and 46, the layouts of release 1.6, are in
 ``runs/signoff.csv`` under ``orford_txg``, ``orford_txg_1250``,
 ``orford_txg_compact`` and ``orford_txg_compact_1250``, and their verdict
 lines in the release's excerpt.
+
+Runs 47 and 48 are the metal-only trials of release 1.7 on runs 45 and 46,
+described in the record *Metal-only trial on release 1.6*. Their WNS is
+sign-off's at 800 ps, from the trial configurations' timing group, and their
+cells are the bases', since a metal-only revision adds none. Neither is a
+release layout.
 
 Runs 35 and 36 add the spare cell islands to the layout of release 1.3 and
 are described in the record *Spare cells in the layout*. Their WNS is at

@@ -1,0 +1,60 @@
+#!/bin/bash
+# Excerpt of a release run: scripts/release_excerpt.sh COMMIT LOGS BUILD OUT, where LOGS holds make
+# signoff's log (signoff.log), its result line and the --release and metal-drc results (result.txt,
+# metal_drc.txt, metal_drc_OUTLINE.log), and BUILD is the run's build folder
+set -u
+REL=$1; L=$2; B=$3; OUT=$4
+figures() {
+python3 - "$1" <<'PY'
+import json,sys
+d=json.load(open(sys.argv[1]))['figures']
+keys=['bench_cycles_per_block','synth_cells','placed_cells','die_area_um2','cell_area_um2','wire_length_um','power_mw','leakage_power_mw','ir_drop_pct','period_ns','setup_slack_ns','hold_slack_ns','port_skew_ns']
+print('figures: '+' '.join(f'{k}={d[k]:.6g}' if isinstance(d[k],float) else f'{k}={d[k]}' for k in keys if k in d))
+PY
+}
+{
+echo "# make signoff on a clean checkout of commit $REL with an empty build/: synthesis at 800 ps, both"
+echo "# outlines' layouts side by side (final DEFs identical by content to runs 45 and 46) and their hand-off"
+echo "# views under their own cell names, sign-off on the four configurations with both chip-top checks and"
+echo "# metal-only trials beside it, the own checks, and sign-off's layout groups on the four trial"
+echo "# configurations; $(cat $L/result.txt | head -1). Then signoff run --release on each configuration"
+echo "# and make metal-drc on both trials. Excerpt: verdict lines, main figures and own checks' result lines,"
+echo "# written by scripts/release_excerpt.sh from the run's logs."
+for c in orford_txg orford_txg_1250 orford_txg_compact orford_txg_compact_1250; do
+  echo "## signoff run signoff/$c.toml"
+  grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) " $B/signoff_$c.log
+  figures $B/signoff/$c/report.json
+  grep -E "^SIGNOFF" $B/signoff_$c.log
+done
+echo "## chip-top check on both outlines (make chip-tops), worst slack in ps: grade, side, setup at SS, its endpoint, hold at FF, its endpoint"
+grep -E "^chip top|^timing" $B/trials.log
+for d in chip_top compact/chip_top; do echo "# $d"; grep -E "^(1100|1250|grade)" $B/$d/chip_top.txt; done
+echo "# broken views, each of which must fail"
+grep -A3 -E "^(pin_shape|obstruction|arc):" $B/trials.log | grep -v '^--' | grep -v '^mkdir'
+echo "## metal-only trials (make metal-trials)"
+for d in metal_trial compact/metal_trial; do
+  echo "# $d"
+  grep -E "^spare_map: UPPER" $B/trials.log | sed -n "$( [ $d = metal_trial ] && echo 1p || echo 2p )"
+  for check in equiv_patched equiv_head; do
+    verdict=$(grep -ohE "Verdict: (NOT-EQUIVALENT|EQUIVALENT|INCONCLUSIVE)" $B/$d/test/$check/equiv.log | head -1 | cut -d' ' -f2)
+    echo "edited netlist against the $( [ $check = equiv_patched ] && echo "patched RTL" || echo "head's RTL"): $verdict"
+  done
+  grep -E "^metal trial" $B/trials.log | grep -F "build/$( [ $d = metal_trial ] && echo pnr, || echo compact/pnr,)"
+done
+echo "## trial sign-off (make -j2 metal-trial-signoff)"
+for c in orford_txg_trial orford_txg_trial_1250 orford_txg_compact_trial orford_txg_compact_trial_1250; do
+  echo "# signoff run signoff/$c.toml --only frozen,routing,drc,lvs,equiv,timing"
+  grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $B/so_$c.log
+done
+echo "## own checks (make check-release xcheck trace, make layout-checks on each outline, make -C model murphi)"
+awk '/make layout-checks OUTLINE=/ && !/for outline/ { } /^make\[1\]: Entering directory .*model/ { print "# protocol models" } { print }' $L/signoff.log \
+  | grep -E "^(release:|PASS: 21|reset check|lookups traced|  5 cycles|lookup trace|chain [0-9]|SCAN SHIFT|scan shift|spares: [0-9]+ islands|check_spares|slvt_share|check_floorplan|# protocol|	[0-9]+ states)" \
+  | awk '/^chain 0:/ { print "# layout-checks, " (outlines++ ? "orford_txg_compact" : "orford_txg") }
+         { print }
+         /^check_spares: PASS$/ { print "# the four broken copies of the layout, each of which must fail on its own test:" }'
+echo "## signoff run --release"
+tail -n +2 $L/result.txt | grep -v '^done'
+echo "## make metal-drc on both trials"
+cat $L/metal_drc.txt 2>/dev/null
+grep -hE "^metal drc|^FAIL|planted" $L/metal_drc_*.log
+} > $OUT

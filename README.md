@@ -12,9 +12,9 @@ and a compact derivative (`orford_txg_compact`, 32,599 um2), and each is
 signed off at two speed grades: the specification's 1.1 GHz (909 ps) and
 1.25 GHz (800 ps).
 
-![Layout of orford_txg, release 1.6, on the specification's outline](runs/orford_txg.png)
+![Layout of orford_txg, releases 1.6 and 1.7, on the specification's outline](runs/orford_txg.png)
 
-![Layout of orford_txg_compact, release 1.6, on the compact outline](runs/orford_txg_compact.png)
+![Layout of orford_txg_compact, releases 1.6 and 1.7, on the compact outline](runs/orford_txg_compact.png)
 
 Macro rows north (static context banks) and south (staging buffer and
 mutable banks), the tag cluster and the monitor keep-out in the logic band,
@@ -24,32 +24,46 @@ every pin channel.
 
 ## Status
 
-**Release 1.6** (`doc/release_1.6.rst`), area recovery, has release 1.5's
-function in the RTL (a failed fill leaves its flow exhausted, and the ID
-reads 0x4f540002) and is laid out on both outlines with the spare fixes of
-review rows 50 to 52: spares within 30 um of every macro data pin, spare
-flops spliced into scan beside their nearest register, and no clock buffer
-that serves spare flops alone. The plan is in `doc/specification.rst`
-(*Compact outline (release 1.6)*, *Spare cells*), reviewed in rows 56 to 63
-of `doc/design_review.rst`, and the runs are recorded in
-`runs/area_recovery.rst` (runs 38 to 46).
+**Release 1.7** (*Release 1.7* in `doc/`) hands release 1.6's two layouts
+to chip integration. The RTL and the layouts are release 1.6's (runs 45 and
+46), rebuilt with final DEFs identical by content. The compact derivative's
+hand-off views name the cell `orford_txg_compact`, checked equal to the
+layout that sign-off judged but for the name; both outlines' views were
+tried at a chip top of two slices (`make chip-top`, record *Both slices at a
+chip top*); and the metal-only stage passes on both released layouts, with
+its edit proved and its revised layouts judged by sign-off's layout groups
+(`make metal-trials`, record *Metal-only trial on release 1.6*). Release
+1.6 (*Release 1.6*) brought the compact outline and the spare fixes of
+review rows 50 to 52, planned in *Specification of orford_txg* (*Compact
+outline (release 1.6)*, *Spare cells*) and recorded in *Area recovery: the
+compact outline and the spare fixes* (runs 38 to 46).
 
-`make signoff` on a clean checkout of `18c34e1`, with an empty `build/`,
-built both layouts side by side and their hand-off views, ran sign-off on
-the four configurations and the own checks on the RTL and on both layouts
-(all but `make metal-trial` and `make metal-drc`, see below), and gave
-`SIGNOFF PASS orford_txg: 30 passed`, `SIGNOFF PASS orford_txg_1250: 30 passed`,
-`SIGNOFF PASS orford_txg_compact: 30 passed` and `SIGNOFF PASS orford_txg_compact_1250: 30 passed`,
-with exit 0 in 45 min 49 s. The final DEFs were identical by content to
-runs 45 and 46. `signoff run --release` on the same checkout gave
-`SIGNOFF PASS` on all four, each with 30 checks passed: `orford_txg` (9 min 58 s), `orford_txg_1250` (9 min 27 s), `orford_txg_compact` (9 min 35 s) and `orford_txg_compact_1250` (9 min 29 s). Every figure below comes from sign-off in that run
-(`runs/signoff_release_18c34e1.txt`) unless it names another source. CI
-passed on a clean clone of the same commit in 11 min 20 s, while the release run shared the machine.
+`make signoff` on a clean checkout of `0575f53`, with an empty `build/`,
+built both layouts side by side with their hand-off views under their own
+cell names, ran sign-off on the four configurations, the chip-top check
+and the metal-only trial on both outlines, the own checks on the RTL and on
+both layouts, and sign-off's frozen, routing, drc, lvs, equiv and timing
+groups on the four trial configurations. It gave
+`SIGNOFF PASS orford_txg: 30 passed`, `SIGNOFF PASS orford_txg_1250: 30
+passed`, `SIGNOFF PASS orford_txg_compact: 30 passed` and `SIGNOFF PASS
+orford_txg_compact_1250: 30 passed`, passed both chip-top checks and both
+trials, and gave `13 passed` with no check failed in each trial
+configuration's run (`SIGNOFF PARTIAL`, since only those groups ran),
+with exit 0 in 75 min 24 s. The final DEFs were identical by content to runs 45
+and 46. `signoff run --release` on the same checkout gave `SIGNOFF PASS` on all four, each with 30 checks
+passed: `orford_txg` (10 min 6 s), `orford_txg_1250` (7 min 53 s),
+`orford_txg_compact` (7 min 49 s) and `orford_txg_compact_1250` (8 min
+38 s). Every
+figure below comes from sign-off in that run
+(`runs/signoff_release_0575f53.txt`) unless it names another source, and
+equals release 1.6's. CI passed on a clean clone of the same commit in
+8 min 12 s, while the release run shared the machine. `make metal-drc`,
+which fails on both trials (below), is not part of `make signoff`. It was
+run on both trials of the release run.
 
-Earlier releases build from their own commits: `git checkout f0a04ac && make
-signoff` rebuilds releases 1.4 and 1.5 (`doc/release_1.4.rst`,
-`doc/release_1.5.rst`), `ea38c80` release 1.3 (`doc/release_1.3.rst`),
-`7abb2cb` release 1.2, `284a964` release 1.1 and `412a498` release 1.0.
+Earlier releases build from their own commits: `git checkout 18c34e1 && make
+signoff` rebuilds release 1.6, `f0a04ac` releases 1.4 and 1.5, `ea38c80` release 1.3, `7abb2cb` release
+1.2, `284a964` release 1.1 and `412a498` release 1.0.
 
 RTL freeze is declared at commit `8883631`, which set two round units
 (R = 2, `UNITS = 2`). Three changes came after it in `rtl/`, each with a
@@ -119,21 +133,23 @@ Sign-off figures marked with SRAM paths or power rest on the fakeram models'
 typical-only Liberty (derated 10%) and on the requirements' macro power
 estimates, so they are estimates.
 
-Of the covers that the review table (`doc/design_review.rst`) names, these
-were run on release 1.6 and pass: the bench at both grades (eleven cases,
-with coverage and mutants), the lookup trace, the four-state reset check,
-the two protocol models, the floorplan and spare checks with their broken
-cases on both outlines, the scan shift through every chain of both
+Of the covers that the review table (*Design review of orford_txg*) names,
+these were run on release 1.7 and pass: the bench at both grades (eleven
+cases, with coverage and mutants), the lookup trace, the four-state reset
+check, the two protocol models, the floorplan and spare checks with their
+broken cases on both outlines, the scan shift through every chain of both
 outlines, the memory shape check, the layout pictures, sign-off's power and
 clock checks (rows 28, 29, 43, 52), the hand-off views and bank map of both
-outlines, `make grade-design` (row 41), `make liberty-ports` at both grades
-on both outlines (row 46), and the slack profile of each final layout.
-`make metal-trials` (row 47) passes on both outlines of release 1.6, with
-sign-off's frozen, routing, drc, lvs, equiv and timing groups on each trial
-at both grades (`runs/metal_trial.rst`). The trial counts of rows 27 and 42, the
-macro-derate timing of row 44 and `make hold-compare` were not repeated on
-release 1.6. Rows 49 and 55 have no committed test. Rows 31 to 35 covered
-the functional ECO of release 1.2 and are kept with its commit.
+outlines with the renamed views' checks, and `make metal-trials` (row 47)
+on both outlines with sign-off's layout groups on each trial at both grades.
+`make grade-design` (row 41) and the slack profile of each final layout ran
+in the release run, and `make liberty-ports` (row 46) on both outlines'
+renamed views, at both grades, from the same layouts. The trial counts of rows 27
+and 42, the macro-derate timing of row 44 and `make hold-compare` were not
+repeated on release 1.6 or 1.7. Rows 49 and 55 have no committed test.
+Rows 31 to 35 covered the functional ECO of release 1.2 and are kept with
+its commit. Row 64 is the metal edit's derivation fault that release 1.7
+found and mended.
 
 ### Open items and weaknesses
 
@@ -179,15 +195,29 @@ are weaknesses of the design and its checks:
   test runs it, since the test would change the locked bench.
 - A core reset without a flush loses a flow's exhausted state, as it loses
   any dirty context (*Interface of orford_txg*).
-- The metal-only trial passes on both outlines of release 1.6
-  (`runs/metal_trial.rst`), but the trial patch's change touches the bank 9
-  write data net, which both bases route above M4 (M7 and M6), so a
-  revision of that change pays for the masks up to M7 or M6. New wires stay
-  on M2 to M4; the upper masks only lose old wires. `make metal-drc` fails
-  on both trials on the deck's M4.S.5 (two new 1 nm spots on run 45, one on
-  run 46), where the router's patch for M4 corner spacing takes a new wire
-  end 1 nm past a neighbour's on the next track; the technology LEF has no
-  parallel-run rule, so the router can't see it.
+- `make metal-drc` fails on both metal-only trials on the deck's M4.S.5
+  (two new 1 nm spots on run 45's trial, one on run 46's), a listed miss.
+  Where a new wire's M4 via pad lines up with the end of a held wire on the
+  next track, the router mends the technology LEF's M4 corner spacing with a
+  13 nm patch that takes the new end 1 nm past the other, and the deck asks
+  for a parallel run of at least 44 nm. The LEF has no such rule, so the
+  router cannot see it, and the bases' own routes break it 504 and 126
+  times in the same windows. Three routes were tried, with new wires up to
+  M7 (14 new V5.M6.AUX.2 markers), on M2 to M4 (kept) and on M2 and M3 (not
+  routable, since the macros' data pins lie on M4). None changed the
+  corner-spacing patch itself (record *Metal-only trial on release 1.6*).
+- The trial patch's fix touches the bank 9 write data net, which both bases
+  route above M4 (M7 and M6), so a revision of that change pays for the
+  masks up to M7 or M6. New wires stay on M2 to M4, and the upper masks
+  change only where the touched nets' old wires are removed.
+- The trials are judged by sign-off's frozen, routing, drc, lvs, equiv and
+  timing groups only. The bench group is left out, since the locked bench
+  tests the failed fill that the trial takes away, and so are the other
+  function, logic, layout and project groups. Their frozen layers are
+  written into the trial configurations by hand, and
+  `scripts/frozen_layers.py` stops the trial's sign-off when a base needs
+  another top layer. `make metal-bench-base`, pictures and hand-off views of
+  the trials were not run on release 1.7.
 - The IR check at 1.25 GHz keeps the requirements' macro power estimates,
   which give no frequency. Were they stated at 1.1 GHz, they would be 13.6%
   higher at 800 ps, against drops of under 1% of the 3% allowed.
@@ -209,13 +239,19 @@ are weaknesses of the design and its checks:
 - The SRAM clock check sits in the macro models, which cannot see
   `scan_en`, and it starts once a chip enable has been low for 20 ns, so it
   relies on reset holding every chip enable low.
-- The LEF and Liberty views were checked for ports and their port timing,
-  and sign-off's timing groups passed under each grade's hand-off SDC on
-  run 34 (`runs/handoff_views.rst`), but the views of neither outline were
-  tried at a chip top. The compact outline's hand-off views are renamed to
-  `orford_txg_compact` after they are written, and are checked equal to the
-  layout's own views but for the name; sign-off itself judged the layout
-  under `orford_txg`, and was not run on the renamed views.
+- At the chip top, the ports whose chip pins lie beyond the other slice
+  (524 ports, `slice0`'s east and `slice1`'s west) are routed some 500 um
+  round it and miss setup by up to 440.4 ps at 1.25 GHz without registers
+  or repeaters. The check lists them and does not judge them, because a chip
+  must register such ports beside the slice. The check times `func` only,
+  leaves out the chip's clock tree (the ring hop's hold margin of +213 and
+  +199 ps is what such a tree may spend) and has no power grid. Its wires
+  check was shown to catch metal over an obstruction only on a hand-altered
+  DEF, which is not kept as a case.
+- The compact outline's hand-off views are renamed after they are written
+  and checked equal to the layout folder's views but for the name. Sign-off
+  judged the layout under `orford_txg` and was not run on the renamed
+  views.
 - ASAP7 has no sign-off DRC deck beyond the flow's. Sign-off's drc check runs
   that deck and counts the markers that stock blocks also show separately.
   Its LVS traces metal to pins and extracts no device.
@@ -264,6 +300,8 @@ whatever is missing of the following.
 | `make equiv` | the equivalence checker on a netlist (`EQUIV_NETLIST`) against the RTL |
 | `make grade-design` | writes the 1.25 GHz grade's design file and fails unless it equals `design_1250.json` |
 | `make check-spares` | the spare islands of the final layout (`SPARES_DEF`) against the plan (share, reach from logic cells and macro data pins, spare flops' clocks), and the four broken copies that must fail |
+| `make chip-top` | two slices of one outline's hand-off views (`OUTLINE`) at a chip top, under the outline's cell name: chip pins on the slices' sides, the ring chained from one slice to the next, routed pin to pin, the routes and the LEF's obstruction held to the slice's GDS, and the ports and the ring hop timed with the Liberty views at both grades, in `build/chip_top` or `build/compact/chip_top`, with three broken views that must fail (under 2 minutes with `THREADS=4`) |
+| `make chip-tops` | `make chip-top` on both outlines |
 | `make metal-src`, `make metal-synth` | a revision's patched RTL (`METAL_PATCH`, by default the trial patch `tests/metal_trial.patch`, which takes the RTL back to release 1.4) under `build/metal/src`, and its synthesis |
 | `make metal-edit` | derives a revision's metal edit from both syntheses and the base layout (`METAL_BASE`, by default `build/pnr`) and maps it onto the base's spares; where it touches nets that the base routes above M4, the revision's top layer goes up to the lowest that covers them (at most M7, `metal_layer.txt`), and above M7 it fails |
 | `make metal-map-test` | applies the edit to the base's netlist as text, proves it equal to the patched RTL and different from the head's, and refuses the edit with one spare input cut |
@@ -274,9 +312,9 @@ whatever is missing of the following.
 | `make metal-trial` | the whole stage with the trial patch on the outline's base, in `build/metal_trial` or `build/compact/metal_trial`: synthesis, `metal-edit`, `metal-map-test`, the guards at the edit's top layer, `metal` and `metal-checks` (4 minutes with `THREADS=7`) |
 | `make metal-trials` | `make metal-trial` on both outlines |
 | `make metal-trial-signoff` | sign-off's frozen, routing, drc, lvs, equiv and timing groups on both trials at both grades (`signoff/*_trial*.toml`), each into `build/so_NAME`; `make -j2` runs two side by side |
-| `make metal-drc` | the kit's deck on windows around the revision's touched nets, against the same windows of the base (4 to 11 min on the trials); it fails on both trials on M4.S.5, a listed miss (`runs/metal_trial.rst`) |
+| `make metal-drc` | the kit's deck on windows around the revision's touched nets, against the same windows of the base (12 min 52 s and 3 min 28 s on the two trials in the release run); it fails on both trials on M4.S.5, a listed miss (record *Metal-only trial on release 1.6*) |
 | `make dma-sweep` | the workload at DMA latencies up to 1,600 cycles at both grades, on a patched copy of the bench |
-| `make signoff` | the tool check, both layouts and their hand-off views, the whole sign-off command on each outline at each speed grade (`signoff/orford_txg.toml` and `signoff/orford_txg_compact.toml` at 1.1 GHz, `signoff/orford_txg_1250.toml` and `signoff/orford_txg_compact_1250.toml` at 1.25 GHz), and the project's own checks on both outlines |
+| `make signoff` | the tool check, both layouts and their hand-off views, the whole sign-off command on each outline at each speed grade (`signoff/orford_txg.toml` and `signoff/orford_txg_compact.toml` at 1.1 GHz, `signoff/orford_txg_1250.toml` and `signoff/orford_txg_compact_1250.toml` at 1.25 GHz) with `make chip-tops` and `make metal-trials` beside it, the project's own checks on both outlines, and `make -j2 metal-trial-signoff` |
 | `make check-tools` | fails naming each program, Python module or kit folder that `make signoff` needs and lacks |
 | `make ci` | the test command that CI runs (`.ci/run`) |
 | `make model` | the reference model's checks and the two protocol models with their planted faults |
@@ -320,6 +358,8 @@ The project's own checks, each seen to fail once on a bad input:
 | `make metal-bench-base` (the bench cases of failed fills) | release 1.4's RTL (`tests/metal_trial.patch`), on which `+test=refill` and `+test=fill_errors` must fail |
 | `make dma-sweep` | `SWEEP_LATENCIES=1700`, which gives 7.016 cycles a block and fails |
 | `make metal-drc` | a 10 nm M3 square planted in the revision's first window (run in the target) |
+| `make chip-top` (`tests/chip_top.py` and the router) | a hand-off LEF without the shape of `dsc_valid`; one without its M6 obstruction; an SS Liberty view without the setup arc of `rng_in_valid` |
+| `scripts/frozen_layers.py` (in `make metal-trial-signoff`) | a trial configuration whose frozen layers do not match its trial's top layer |
 
 ## Layout of the repository
 
@@ -331,7 +371,7 @@ The project's own checks, each seen to fail once on a bad input:
 | `doc/` | specification, interface, microarchitecture, integration notes, bank map, design review, the 1.25 GHz plan, release notes |
 | `flow/` | constraints (common, and one file a speed grade), the layout stages and their settings for both outlines |
 | `design.json`, `design_1250.json` | the design file of each grade; the second is written by `scripts/grade_design.py` |
-| `signoff/` | sign-off configuration of each outline and grade, the supply feed of each outline, and the locked limits |
-| `scripts/`, `tests/` | the project's own checks and their test inputs |
-| `runs/` | the run table, run records, sign-off excerpts and the layout pictures |
+| `signoff/` | sign-off configuration of each outline and grade, of each metal-only trial, the supply feed of each outline, and the locked limits |
+| `scripts/`, `tests/` | the project's own checks and their test inputs, the chip-top check, and the release excerpt's writer (`scripts/release_excerpt.sh`) |
+| `runs/` | the run table, run records, sign-off excerpts, the layout pictures and the chip top's picture |
 | `tools/` | everything that names a particular tool |
