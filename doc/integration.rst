@@ -623,7 +623,10 @@ side, each under its own cell name, with the ring chained from one slice's
 other port on a chip pin on its side (``make chip-top``, record *Both slices
 at a chip top*). The router reached every slice pin without crossing a
 slice's obstruction, and the LEF's obstruction and pins cover every metal
-shape of the slice's GDS. Three points from that check concern the chip:
+shape of the slice's GDS. The check does see a crossing where there is one.
+With ``slice1`` placed 1 um north under the same routes, it reports routed
+metal over the obstruction on M2 to M7. Three points from that check
+concern the chip:
 
 * A port whose chip-side partner lies beyond the other slice cannot be
   wired there within its budget. Routed some 500 um round the slice, such

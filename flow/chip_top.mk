@@ -1,6 +1,7 @@
 # Two slices from one outline's hand-off views at a chip top: routed pin to pin, the routes held to
 # the LEF's obstruction and the LEF's obstruction to the block's GDS, and the port paths and the
-# ring hop timed with the Liberty views at both speed grades. Three broken views must fail.
+# ring hop timed with the Liberty views at both speed grades. Three broken views, and the good
+# routes under a slice placed 1 um off, must each fail.
 
 CHIP_TOP_CELL ?= $(or $(HANDOFF_CELL),$(OUTLINE))
 CHIP_TOP_VIEWS ?= $(LAYOUT_BUILD)/handoff
@@ -20,14 +21,17 @@ chip_top_prepare = $(PYTHON) tests/chip_top.py prepare --handoff $(CHIP_TOP_VIEW
 chip_top_obstruction = $(PYTHON) tests/chip_top.py obstruction --lef $(1) --gds $(call CHIP_TOP_VIEW,.gds) \
 	--cell $(CHIP_TOP_CELL) --platform $(CHIP_TOP_KIT) --threads $(THREADS)
 
+# $(1) DEF, $(2) LEF, $(3) folder of its route
+chip_top_wires = $(PYTHON) tests/chip_top.py wires --def $(1) --lef $(2) --cell $(CHIP_TOP_CELL) \
+	--kit-lefs $(3)/kit_lefs.txt --drc $(3)/route_drc.rpt
+
 # $(1) folder, $(2) LEF: pins and the clocks' repeaters, routing, and the routes against the LEF
 chip_top_route = ( $(call CHIP_TOP_ENV,$(1)) CORNERS=ss CHIP_GRADE=$(lastword $(CHIP_TOP_GRADES)) \
 		CHIP_LIBERTY=$(call CHIP_TOP_VIEW,_func_ss.lib) $(PNR_RUN) tests/chip_top_place.tcl > $(1)/place.log 2>&1 \
 		|| { grep -E "ERROR" $(1)/place.log || tail -5 $(1)/place.log; exit 1; }; \
 	$(call CHIP_TOP_ENV,$(1)) $(PNR_RUN) tests/chip_top_route.tcl > $(1)/route.log 2>&1 \
 		|| { grep -E "ERROR" $(1)/route.log || tail -5 $(1)/route.log; exit 1; }; \
-	$(PYTHON) tests/chip_top.py wires --def $(1)/chip_top.def --lef $(2) --cell $(CHIP_TOP_CELL) \
-		--kit-lefs $(1)/kit_lefs.txt --drc $(1)/route_drc.rpt )
+	$(call chip_top_wires,$(1)/chip_top.def,$(2),$(1)) )
 
 # $(1) folder, $(2) SS and $(3) FF Liberty: setup at SS and hold at FF, one corner a session
 chip_top_timing = ( for grade in $(CHIP_TOP_GRADES); do for corner in ss ff; do \
@@ -46,8 +50,9 @@ define chip_top_case
 	@echo "$(1):"; grep -E "FAIL|ERROR" $(CHIP_TOP_DIR)/cases/$(1).log | head -3
 endef
 
-# The broken views: a LEF pin without its shape, a LEF without the obstruction on M6, and an SS
-# Liberty view without the ring input's setup arc, timed on the good routes
+# The broken cases: a LEF pin without its shape, a LEF without the obstruction on M6, an SS Liberty
+# view without the ring input's setup arc, timed on the good routes, and the good routes with slice1
+# placed 1 um north, so that the wires to its north pins end inside its obstruction
 .PHONY: chip-top
 chip-top:
 	rm -rf $(CHIP_TOP_DIR)
@@ -71,6 +76,9 @@ chip-top:
 		&& $(call chip_top_prepare,$(CHIP_TOP_DIR)/cases/arc,--lib-ss $(CHIP_TOP_DIR)/cases/arc/$(CHIP_TOP_CELL)_func_ss.lib) \
 		&& ln -s $(abspath $(CHIP_TOP_DIR))/chip_top.def $(abspath $(CHIP_TOP_DIR))/chip_top.spef $(CHIP_TOP_DIR)/cases/arc/ \
 		&& $(call chip_top_timing,$(CHIP_TOP_DIR)/cases/arc,$(CHIP_TOP_DIR)/cases/arc/$(CHIP_TOP_CELL)_func_ss.lib,$(call CHIP_TOP_VIEW,_func_ff.lib)))
+	$(call chip_top_case,slice_moved,\
+		$(PYTHON) tests/cases/break_view.py slice_moved $(CHIP_TOP_DIR)/chip_top.def $(CHIP_TOP_DIR)/cases/slice_moved/chip_top.def slice1 \
+		&& $(call chip_top_wires,$(CHIP_TOP_DIR)/cases/slice_moved/chip_top.def,$(call CHIP_TOP_VIEW,.lef),$(CHIP_TOP_DIR)))
 
 # Picture of the routed chip top
 .PHONY: chip-top-picture

@@ -188,7 +188,7 @@ With ``repair_design`` on every net, 2,349 repeaters stood along straight
 lines over the other slice, while the router took the wires round it, and
 slews of up to 987 ps remained.
 
-Broken views
+Broken cases
 ------------
 
 Each case must fail, and the target fails if one passes:
@@ -203,12 +203,63 @@ obstruction  LEF without the M6 obstruction ``FAIL M6: 7504.62 um2 of the layout
                                             (7290.49 um2 on the compact outline)
 arc          SS Liberty without             ``FAIL 1100 ss: slice0/rng_in_valid has no setup
              ``rng_in_valid``'s setup arc   check``, and the same for ``slice1``, at both grades
+slice_moved  Routed DEF with ``slice1``     ``FAIL slice1 M2: 50.7807 um2 of routed metal over
+             placed 1 um north              the obstruction``, and the same on M3 to M7
+                                            (56.0435 um2 on M2 on the compact outline)
 ============ ============================== ====================================================
 
 The arc case is timed on the good routes. In the obstruction case the GDS
 comparison stops it before routing. The router would have been free to
 cross the slices on M6, and the wires check would then have had nothing to
 hold it to.
+
+Before ``slice_moved``, the wires check's test for metal over an obstruction
+had been seen to work only on a hand-altered DEF that was not kept, since
+the good routes give it nothing to find. The case copies the good routed
+DEF with ``slice1``'s placement moved 1 um north and every wire left where
+it was, and runs the wires check on it with the good LEF and the good
+route's violation report. We ran the case's commands, as ``make -n
+chip-top`` lists them, on the routed DEFs of the release run above rather
+than rerun the whole target. These are the lines that make prints:
+
+::
+
+   slice_moved:
+   FAIL slice1 M2: 50.7807 um2 of routed metal over the obstruction, within x = 285.12 to 525.69 um, y = 186.34 to 187.27 um
+   FAIL slice1 M3: 0.2315 um2 of routed metal over the obstruction, within x = 285.12 to 515.86 um, y = 186.33 to 187.30 um
+   FAIL slice1 M4: 53.3353 um2 of routed metal over the obstruction, within x = 285.12 to 525.69 um, y = 27.94 to 187.30 um
+
+and on the compact outline:
+
+::
+
+   slice_moved:
+   FAIL slice1 M2: 56.0435 um2 of routed metal over the obstruction, within x = 267.84 to 488.97 um, y = 173.38 to 174.34 um
+   FAIL slice1 M3: 0.5049 um2 of routed metal over the obstruction, within x = 270.00 to 488.90 um, y = 173.37 to 174.34 um
+   FAIL slice1 M4: 57.6778 um2 of routed metal over the obstruction, within x = 267.84 to 488.97 um, y = 27.94 to 174.34 um
+
+The log in ``cases/slice_moved.log`` carries every layer:
+
+======= ================== ===============
+Layer   orford_txg, um2    compact, um2
+======= ================== ===============
+M2      50.78              56.04
+M3      0.23               0.50
+M4      53.34              57.68
+M5      6.70               6.99
+M6      93.18              92.56
+M7      0.15               0.39
+======= ================== ===============
+
+Nearly all of it lies in the 1 um strip that the move adds along
+``slice1``'s north edge, where wires ran just clear of the slice or landed
+on its north pins. The landings on the west, east and south pins add under
+0.4 um2 on each of M4 and M5. The log then lists 565 of ``slice1``'s pins
+as not reached, on both outlines. The check prints the overlaps ahead of
+the unreached pins, and make shows the first three lines. Note that the
+unreached pins alone would fail the case too. It is the lines, not the
+verdict, that show the obstruction test at work. The case takes 2.2 to
+2.6 s on either outline.
 
 Not checked
 -----------
@@ -226,7 +277,8 @@ check, since the kit has no antenna rules.
    make chip-top OUTLINE=orford_txg THREADS=4
    make chip-top OUTLINE=orford_txg_compact THREADS=4
 
-The first took 1 min 41 s and the second 1 min 44 s, the three broken cases
-included. About 35 s of each is the GDS comparison, which runs twice.
+The first took 1 min 41 s and the second 1 min 44 s, with the first three
+broken cases. The whole target has not run since ``slice_moved`` was added.
+About 35 s of each is the GDS comparison, which runs twice.
 ``make chip-tops`` runs both, and ``make signoff`` runs it beside the
 whole sign-off runs.

@@ -4,7 +4,7 @@
 lef, liberty, netlist: the port NAME taken out; pin_shape: the shapes of LEF pin NAME; obstruction: the
 LEF's obstruction on layer NAME; arc: a Liberty timing group, NAME given as PIN:TIMING_TYPE;
 shape_moved: one M3 wire of a GDS moved; instance_changed: the buffer on out_tvalid turned into an
-inverter"""
+inverter; slice_moved: instance NAME of a routed DEF placed 1 um further north, its routes left in place"""
 import re
 import sys
 
@@ -39,6 +39,20 @@ if kind == "instance_changed":
         sys.exit(f"no buffer drives out_tvalid in {source}")
     print(f"break_view: instance {match.group(4)} changed from BUF{match.group(2)} to INV{match.group(2)}")
     text = text[:match.start()] + re.sub(pattern, r"\1INV\2\3\4\5", match.group(0), flags=re.M) + text[match.end():]
+    open(target, "w").write(text)
+    sys.exit(0)
+
+# Instance NAME of a routed DEF placed 1 um north, every wire left where it was
+if kind == "slice_moved":
+    instance = sys.argv[4]
+    scale = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, flags=re.M).group(1))
+    pattern = rf"^(\s*-\s+{re.escape(instance)}\s+\S+\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*-?\d+\s+)(-?\d+)\s*\)"
+    match = re.search(pattern, text, flags=re.M)
+    if not match:
+        sys.exit(f"no placed instance {instance} in {source}")
+    y = int(match.group(2))
+    print(f"break_view: instance {instance} moved from y = {y / scale:.3f} to {(y + scale) / scale:.3f} um")
+    text = text[:match.start(2)] + str(y + scale) + text[match.end(2):]
     open(target, "w").write(text)
     sys.exit(0)
 
