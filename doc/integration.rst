@@ -4,7 +4,8 @@ Integration notes for orford_txg
 The slice sits between the DMA engine on its west side, the record receiver
 on its east side and the context store on its north side, and is controlled
 over the chip's register ring on its south side. Its ports and formats are
-specified in *Interface of orford_txg*.
+specified in *Interface of orford_txg*, and the weaknesses that a chip
+should know of, each with its figure, in *Known limitations of orford_txg*.
 
 Neighbours
 ----------
@@ -267,8 +268,8 @@ covers the slice and the chip together, because their drops add. The
 chip's bumps and grid may therefore drop at most 0.61% (4.2 mV) on VDD and
 0.97% (6.8 mV) on VSS up to these points. These figures rest on the fakeram
 models' typical-only Liberty and on the specification's macro power
-estimates, so they are estimates. Bumps at other places need a new analysis
-of the slice.
+estimates, so they are estimates (*Known limitations of orford_txg*, Power
+and IR drop). Bumps at other places need a new analysis of the slice.
 
 Keep-out
 --------
@@ -640,7 +641,9 @@ shape of the slice's GDS. Three points from that check concern the chip:
 With the ports wired straight to their side, the chip costs 7 to 16 ps of
 setup against the Liberty views' own margins and adds 1 to 6 ps of hold,
 leaving +51.7 ps of setup (north, compact outline, 1.25 GHz) and +16.2 ps of
-hold (south, FF) at the worst.
+hold (south, FF) at the worst. What the check leaves out, and the renamed
+views that sign-off did not judge, are listed in *Known limitations of
+orford_txg* (Hand-off views and the chip top).
 
 Views of release 1.5
 ~~~~~~~~~~~~~~~~~~~~
