@@ -18,8 +18,9 @@ and the first derived edit, worked on the layouts of releases 1.3 and 1.4), and
 rows 56 to 63 from a review of release 1.6's plan (the compact outline and
 the spare fixes of rows 50 to 52, worked on release 1.4's layout and on the
 first layouts of both outlines from release 1.6's netlist). This
-table names the intended cover. Which of these checks pass is kept in the
-README's status table, and the runs in runs/.
+table names the intended cover. Which of these checks pass on a release is
+kept in its release notes, the covers not repeated in *Known limitations of
+orford_txg*, and the runs in runs/.
 
 .. list-table::
    :header-rows: 1

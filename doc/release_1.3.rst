@@ -98,10 +98,11 @@ the part that switches with the clock grows. The walker's queued lookup adds
 Weaknesses
 ----------
 
-The README lists them. The main ones of this release: the lookup's stage 2
-would lose its margin at 800 ps if the memory were as much slower at SS as
-the kit's cells (a what-if with the macros' late derate at 1.45 leaves
--1.1 ps on the in-flight list's entry gates); the workload keeps 0.011
-cycles a block to the goal at both grades; the IR check at 1.25 GHz keeps the
-requirements' macro power estimates unscaled; and three mutants survive,
-each traced as unobservable at the ports.
+The README at the release commit lists them, and those that remain are in
+*Known limitations of orford_txg*. The main ones of this release: the
+lookup's stage 2 would lose its margin at 800 ps if the memory were as much
+slower at SS as the kit's cells (a what-if with the macros' late derate at
+1.45 leaves -1.1 ps on the in-flight list's entry gates); the workload keeps
+0.011 cycles a block to the goal at both grades; the IR check at 1.25 GHz
+keeps the requirements' macro power estimates unscaled; and three mutants
+survive, each traced as unobservable at the ports.

@@ -102,9 +102,10 @@ buffers that serve only them. Hold, leakage and IR drop barely move.
 Weaknesses
 ----------
 
-The README lists them. Those of this release: the reach rule covers logic
-cells, and 162 of the 1,200 data pins of the 256x64 macros lie more than
-30 um from the nearest AO22 (review row 50); the spare flops make the
-longest scan hops of the layout, up to 224 um, within the slew limit (row
-51); and release 1.3's weaknesses stand, the 800 ps lookup margin under a
-slower memory first among them.
+The README at the release commit lists them, and those that remain are in
+*Known limitations of orford_txg*. Those of this release: the reach rule
+covers logic cells, and 162 of the 1,200 data pins of the 256x64 macros lie
+more than 30 um from the nearest AO22 (review row 50); the spare flops make
+the longest scan hops of the layout, up to 224 um, within the slew limit
+(row 51); and release 1.3's weaknesses stand, the 800 ps lookup margin under
+a slower memory first among them.

@@ -115,13 +115,14 @@ the Liberty views differ from it by at most 0.16 ps (*Hand-off views*).
 Weaknesses
 ----------
 
-The README lists them. Those of this release: the framing of a record open
-across a failed fill is not guaranteed when the errored beat does not carry
-bank 9, and that case is simulated only on a scratch copy of the bench
-(review row 49); loading the state-write select with the new AO22 costs the
-other data pins of bank 9 about 60 ps of their setup slack, which they have
-to spare; the old OAI22 input's hold buffer now drives nothing; and ``make
-metal-drc``, the project's deck check around the touched nets, fails on one
-new place of M4.S.5 (a 1 nm parallel run on adjacent M4 tracks), a rule
-that sign-off counts among those that stock blocks break and does not
-judge (*Metal-only revision*).
+The README at the release commit lists them, and those that remain are in
+*Known limitations of orford_txg*. Those of this release: the framing of a
+record open across a failed fill is not guaranteed when the errored beat
+does not carry bank 9, and that case is simulated only on a scratch copy of
+the bench (review row 49); loading the state-write select with the new AO22
+costs the other data pins of bank 9 about 60 ps of their setup slack, which
+they have to spare; the old OAI22 input's hold buffer now drives nothing;
+and ``make metal-drc``, the project's deck check around the touched nets,
+fails on one new place of M4.S.5 (a 1 nm parallel run on adjacent M4
+tracks), a rule that sign-off counts among those that stock blocks break and
+does not judge (*Metal-only revision*).

@@ -110,13 +110,31 @@ into the enable of the cache's response clock gate, as in release 1.3, and
 the worst hold path at FF ends in a register of the cipher's transport
 context (specification's) or of the cache's fill data (compact).
 
+Also in this release
+--------------------
+
+The runs that led to both layouts, 38 to 46, are described in the record
+*Area recovery: the compact outline and the spare fixes*, and the spare
+plan in *Specification of orford_txg* (Spare cells). Release 1.5's failed
+fill (review row 30), a metal patch in that release, is the third change in
+``rtl/`` after RTL freeze at commit ``8883631``, which set two round units
+(``UNITS = 2``). The other two are release 1.2's sequence number limit
+(row 37) and the walker's queued lookup (row 42), both in ``rtl/`` from
+release 1.3. The specification's outline was fixed from the freeze's scan
+netlist at 52% starting utilization, with a die of 240.57 x 160.38 um and a
+core of 234.09 x 156.06 um. The compact outline has a die of 221.13 x
+147.42 um and a core of 214.65 x 143.10 um. Both outlines are in
+``flow/settings.tcl``, and each configuration's limits hold its die area as
+a goal.
+
 Weaknesses
 ----------
 
-The README lists them. Those of this release: the farthest macro data pin
-is 29.9 um from a spare inverter against 30 um on both outlines; 28 and 8
-spare flops run on their scan neighbour's gated clock; the compact die is
-within 1 um2 of its limit; the ring node is not fenced, and the first
+The README at the release commit lists them, and those that remain are in
+*Known limitations of orford_txg*. Those of this release: the farthest macro
+data pin is 29.9 um from a spare inverter against 30 um on both outlines; 28
+and 8 spare flops run on their scan neighbour's gated clock; the compact die
+is within 1 um2 of its limit; the ring node is not fenced, and the first
 compact placement put it far from its pins; the metal-only trial fails on
-the release's base (the README gives the details); and review row 49 stays
-open, since its test would change the locked bench.
+the release's base (the README at the release commit gives the details); and
+review row 49 stays open, since its test would change the locked bench.

@@ -153,10 +153,34 @@ touched nets' old wires are removed there. Mending the M4.S.5 spots was
 tried three ways, by the layers of the new wires, and the record gives
 their cause.
 
+Also in this release
+--------------------
+
+Release 1.6 builds from its own commit (``git checkout 18c34e1 && make
+signoff``), and each earlier release from the commit that its notes give.
+``make metal-drc`` is not part of ``make signoff``, and it was run
+separately on both trials of the release run. The fault of the edit
+derivation above is review row 64 of *Design review of orford_txg*.
+
+Of the covers that the review names, these were run on release 1.7 and
+pass: the testbench at both grades (eleven cases, with coverage and
+mutants), the lookup trace, the four-state reset check, the two protocol
+models, the floorplan and spare checks with their broken cases on both
+outlines, the scan shift through every chain of both outlines, the memory
+shape check, the layout pictures, sign-off's power and clock checks (rows
+28, 29, 43 and 52), the hand-off views and bank map of both outlines with
+the renamed views' checks, and ``make metal-trials`` (row 47) on both
+outlines with sign-off's layout groups on each trial at both grades. ``make
+grade-design`` (row 41) and the slack profile of each final layout ran in
+the release run, and ``make liberty-ports`` (row 46) ran on both outlines'
+renamed views at both grades, from the same layouts. Rows 31 to 35 covered
+the functional ECO of release 1.2 and are kept with its commit. The covers
+that were not repeated are listed in *Known limitations of orford_txg*.
+
 Weaknesses
 ----------
 
-The README lists them. Those of this release: the windowed deck fails on
+*Known limitations of orford_txg* lists them. Those of this release: the windowed deck fails on
 three new M4.S.5 spots of the trials; the trial patch's fix pays for the
 masks up to M7 on the specification's outline; the chip-top check does not
 judge the 524 ports whose chip pins lie beyond the other slice, which miss

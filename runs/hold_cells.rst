@@ -144,7 +144,7 @@ added 153 hold cells. Run 20 passed the whole sign-off (``SIGNOFF PASS
 orford_txg: 29 passed``, ``runs/signoff_0507bc3.txt``) with +68.5 ps of setup
 at SS and +1.5 ps of hold at FF, again at ``u_bank10``'s write data
 (``u_tag.st_data[156]`` to ``wd_in[28]``), which the flow read at +6 ps. The
-margin is thin, and it is listed in the README.
+margin is thin, and it is listed among the weaknesses of *Release 1.0*.
 
 After
 -----
