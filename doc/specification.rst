@@ -824,6 +824,144 @@ that holds the placed design to this floorplan (utilization, keep-out, pin
 sides, macro orientation, chains and routing layers). ``make signoff``
 rebuilds every stage and runs the full sign-off at both grades.
 
+Make targets
+~~~~~~~~~~~~
+
+The Makefile has a target for each stage and check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - What it does
+   * - ``make synth``
+     - memory release views, then synthesis at 800 ps with scan-ready
+       flops and clock gates
+   * - ``make layout``
+     - floorplan, grid, placement with the spare islands and scan
+       stitching, clock tree, routing, ECO, GDS, views, picture and slack
+       profile of one outline: the specification's in ``build/pnr``, or
+       with ``OUTLINE=orford_txg_compact`` the compact one in
+       ``build/compact/pnr`` (every layout target takes ``OUTLINE``)
+   * - ``make layouts``
+     - both outlines' layouts, hand-off views and the hand-off netlists'
+       equivalence, side by side, seven threads each
+   * - ``make layout-checks``
+     - the own checks of one outline's final layout: scan shift, spares,
+       memory shapes, SLVT share, floorplan
+   * - ``make handoff``
+     - GDS, LEF, Liberty (``func`` and ``shift`` at SS and FF), netlist,
+       SPEF, an SDC for each speed grade and mode and the context bank
+       map, under the outline's cell name, in ``build/handoff/`` or
+       ``build/compact/handoff/``, each view checked equal to the layout
+       folder's view but for the name (the GDS also by XOR), with the
+       views' ports and names checked (about 2 minutes with
+       ``THREADS=4``)
+   * - ``make handoff-equiv``
+     - the hand-off netlist proved equal to the RTL under its cell name,
+       and its copy with the ``out_tvalid`` output buffer turned into an
+       inverter proved to differ (35 to 40 s with ``THREADS=4``)
+   * - ``make handoff-timing``
+     - worst slack at each grade under the flow's constraints and under
+       each hand-off SDC, one corner a session
+   * - ``make liberty-ports``
+     - worst setup, hold and clock to output of the Liberty views at each
+       side's ports, against its budget at each grade
+       (``liberty_ports_1100.txt``, ``liberty_ports_1250.txt``)
+   * - ``make hold-report``
+     - hold buffers of the final layout by the class of endpoint that
+       they serve
+   * - ``make hold-compare``
+     - every FF hold endpoint's slack in the flow against sign-off's
+       timing of the same layout (``SIGNOFF_TIMING``), failing where the
+       twenty worst differ by more than 1 ps
+   * - ``make slack-profile``
+     - setup slack at SS by unit, with each unit's worst path, on one
+       stage (``PROFILE_STAGE``, ``6_final`` by default)
+   * - ``make equiv``
+     - the equivalence checker on a netlist (``EQUIV_NETLIST``) against
+       the RTL
+   * - ``make grade-design``
+     - writes the 1.25 GHz grade's design file and fails unless it equals
+       ``design_1250.json``
+   * - ``make check-spares``
+     - the spare islands of the final layout (``SPARES_DEF``) against the
+       plan (share, reach from logic cells and macro data pins, spare
+       flops' clocks), and the four broken copies that must fail
+   * - ``make chip-top``
+     - two slices of one outline's hand-off views at a chip top, under
+       the outline's cell name, with chip pins on the slices' sides and
+       the ring chained from one slice to the next, routed pin to pin,
+       the routes and the LEF's obstruction held to the slice's GDS, and
+       the ports and the ring hop timed with the Liberty views at both
+       grades, in ``build/chip_top`` or ``build/compact/chip_top``, with
+       broken views that must fail (under 2 minutes with ``THREADS=4``)
+   * - ``make chip-tops``
+     - ``make chip-top`` on both outlines
+   * - ``make metal-src``, ``make metal-synth``
+     - a revision's patched RTL (``METAL_PATCH``, by default the trial
+       patch ``tests/metal_trial.patch``, which takes the RTL back to
+       release 1.4) under ``build/metal/src``, and its synthesis
+   * - ``make metal-edit``
+     - derives a revision's metal edit from both syntheses and the base
+       layout (``METAL_BASE``, by default ``build/pnr``) and maps it onto
+       the base's spares
+   * - ``make metal-map-test``
+     - applies the edit to the base's netlist as text, proves it equal to
+       the patched RTL and different from the head's, and refuses the
+       edit with one spare input cut
+   * - ``make metal``
+     - routes the edit on the base's final layout (``build/metal/pnr``)
+       with every other net held, and compares the result with the base,
+       listing the masks that the revision changes in ``metal_masks.txt``
+   * - ``make metal-checks``
+     - the project's own checks on the revised layout: memory shapes,
+       scan shift, SLVT share, floorplan against the base's own result,
+       and the spares with used ones listed
+   * - ``make revision``
+     - ``make metal``, its picture and its hand-off views, whose LEF must
+       equal the base's
+   * - ``make revision-checks``
+     - ``make metal-checks``, and the four-state reset check on the
+       patched RTL
+   * - ``make metal-trial``
+     - the whole stage with the trial patch on the outline's base, in
+       ``build/metal_trial`` or ``build/compact/metal_trial``: synthesis,
+       ``metal-edit``, ``metal-map-test``, the guards, ``metal`` and
+       ``metal-checks`` (about 4 minutes with ``THREADS=7``)
+   * - ``make metal-trials``
+     - ``make metal-trial`` on both outlines
+   * - ``make metal-trial-signoff``
+     - sign-off's frozen, routing, drc, lvs, equiv and timing groups on
+       both trials at both grades (``signoff/*_trial*.toml``), each into
+       ``build/so_NAME``, two side by side with ``make -j2``
+   * - ``make metal-drc``
+     - the kit's deck on windows around the revision's touched nets,
+       against the same windows of the base
+   * - ``make dma-sweep``
+     - the workload at DMA latencies up to 1,600 cycles at both grades,
+       on a patched copy of the testbench
+   * - ``make signoff``
+     - the tool check, both layouts and their hand-off views, the whole
+       sign-off command on each outline at each speed grade
+       (``signoff/orford_txg.toml`` and
+       ``signoff/orford_txg_compact.toml`` at 1.1 GHz,
+       ``signoff/orford_txg_1250.toml`` and
+       ``signoff/orford_txg_compact_1250.toml`` at 1.25 GHz) with ``make
+       chip-tops`` and ``make metal-trials`` beside it, the project's own
+       checks on both outlines, and ``make -j2 metal-trial-signoff``
+   * - ``make check-tools``
+     - fails naming each program, Python module or kit folder that ``make
+       signoff`` needs and lacks
+   * - ``make ci``
+     - the test command that CI runs (``.ci/run``)
+   * - ``make model``
+     - the reference model's checks and the two protocol models with
+       their planted faults
+   * - ``make unit-trial``
+     - one AES unit synthesized and placed with each S-box form
+
 Verification
 ------------
 
@@ -877,5 +1015,97 @@ Besides the testbench, the lookup trace script and the Murphi models run
 outside CI. A four-state simulation checks that no control output is unknown
 after reset, and a scan shift simulation runs through every chain. The
 findings of the design review and the cover for each are listed in *Design
-review of orford_txg*. Results are kept in runs/, and the README's status
-table says which checks pass.
+review of orford_txg*. Results are kept in runs/. Which checks pass is
+stated by the README's table of targets and by the release notes of each
+release, and what they leave out by *Known limitations of orford_txg*.
+
+Each of the project's own checks was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Check
+     - Bad input that it must reject
+   * - ``scripts/memory_release.py check``
+     - ``tests/cases/withdrawn_shape.v``
+   * - ``make scan-shift`` (all nine chains on the routed netlist)
+     - a copy with one scan input tied low
+   * - ``make xcheck`` (no unknown control output after reset,
+       four-state)
+     - the core reset left out
+   * - ``scripts/lookup_trace.sh``
+     - the same trace against a 4-cycle bound
+   * - ``scripts/check_vt.py``
+     - ``tests/cases/slvt_heavy.v``
+   * - ``scripts/check_floorplan.py``
+     - a turned macro, a cell in the keep-out, a moved pin, a macro moved
+       1 um off its row
+   * - ``scripts/check_place_log.py``
+     - ``tests/cases/place_unmatched.log``
+   * - ``make model``
+     - a flush that ends before the store answers, and no flow rule
+   * - ``scripts/check_handoff.py`` (in ``make handoff``)
+     - a LEF, Liberty file and netlist each without ``out_tready``, and a
+       LEF that names the other outline's cell
+   * - ``scripts/check_renamed_views.py`` (in ``make handoff``)
+     - a hand-off GDS with one M3 wire moved 0.1 um, and a hand-off
+       netlist with the ``out_tvalid`` output buffer turned into an
+       inverter
+   * - ``make handoff-equiv``
+     - the same netlist, which the equivalence checker must find
+       different
+   * - ``make hold-compare``
+     - sign-off's timing of release 1.0 set against the layout of run 26
+   * - ``scripts/liberty_ports.py`` (``make liberty-ports``)
+     - a Liberty view whose ``out_tready`` has no arc, and one grade's
+       hand-off SDC against the other grade's limits
+   * - ``make check-tools``
+     - a path without ``rumur``
+   * - ``make grade-design`` (``design_1250.json`` against its generator)
+     - a copy with ``clk`` left at 909 ps
+   * - the macro models' check that an SRAM clocks only with its chip
+       enable (in the testbench)
+     - a copy of the RTL with one SRAM's clock gate test enable tied high
+       (record *Functional ECO of release 1.2*)
+   * - clock to output of the Liberty views against the flow's derated
+       timing (in ``make views``)
+     - the views without the derate scaled in
+   * - ``make check-spares`` (``scripts/check_spares.py``)
+     - a layout with the islands near a west-band point taken out, one
+       with a spare input left open (also with ``--used``), one without
+       the islands along the core's north and south edges (macro data
+       pins out of reach), and one with a spare flop on a clock buffer of
+       its own
+   * - ``make metal-guards`` (``scripts/spare_map.py``, on nets routed
+       above the edit's top layer)
+     - an edit that feeds one gate input through a spare buffer from a
+       net that the base routes above the edit's top layer, found in the
+       base's DEF by ``tests/upper_net_edit.py`` (where no signal net
+       runs there, one wire of a top-layer net is copied one layer up)
+   * - ``scripts/metal_apply.py`` (in ``make metal-map-test``, on the
+       base's own spares)
+     - the trial edit with one spare input cut and left open
+   * - ``make metal-guards`` (the route session's refusal of nets above
+       the edit's top layer, and ``scripts/metal_def.py compare``)
+     - the same gate's inputs swapped, as an edit for the route session
+       and as the base's DEF with the swap for the comparison
+   * - the revision's floorplan check against its base's (in ``make
+       metal-checks``)
+     - the revision with one macro moved 1 um off its row
+   * - ``make metal-bench-base`` (the testbench cases of failed fills)
+     - release 1.4's RTL (``tests/metal_trial.patch``), on which
+       ``+test=refill`` and ``+test=fill_errors`` must fail
+   * - ``make dma-sweep``
+     - ``SWEEP_LATENCIES=1700``, which gives 7.016 cycles a block and
+       fails
+   * - ``make metal-drc``
+     - a 10 nm M3 square planted in the revision's first window (run in
+       the target)
+   * - ``make chip-top`` (``tests/chip_top.py`` and the router)
+     - a hand-off LEF without the shape of ``dsc_valid``, one without its
+       M6 obstruction, and an SS Liberty view without the setup arc of
+       ``rng_in_valid``
+   * - ``scripts/frozen_layers.py`` (in ``make metal-trial-signoff``)
+     - a trial configuration whose frozen layers do not match its trial's
+       top layer

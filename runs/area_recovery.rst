@@ -68,8 +68,40 @@ Run Outline                   Change and result
 46  compact                   the same
 === ========================= ===========================================================================
 
-Runs 45 and 46 are release 1.6's layouts. Their sign-off figures are in the
-README and in ``doc/release_1.6.rst``, from the release run.
+Runs 45 and 46 are release 1.6's layouts, which later releases keep. Their
+sign-off figures are in the README's table of targets and in *Release 1.6*,
+from the release run.
+
+.. figure:: orford_txg_compact.png
+
+   Layout of ``orford_txg_compact`` on the compact outline (run 46), the
+   compact layout since release 1.6. The macros keep the order and
+   orientation of the specification's outline, and the short yellow bars
+   are the spare cell islands.
+
+The final layouts side by side
+------------------------------
+
+Sign-off's figures are from release 1.7's release run at 1.1 GHz, and the
+others from ``scripts/layout_figures.py`` on the final layouts and from the
+flow's logs:
+
+==================================================== ============================== ==============================
+Figure                                               Run 45 (spec)                  Run 46 (compact)
+==================================================== ============================== ==============================
+die; core                                            240.57 x 160.38 um;            221.13 x 147.42 um;
+                                                     234.09 x 156.06 um             214.65 x 143.10 um
+cell area (sign-off); placed cells                   7,924 um2; 50,210              7,934 um2; 50,396
+cell density on the rows: west band, east band,      28.1%, 29.2%, 55.4%, 46.2%     58.5%, 58.1%, 60.8%, 56.8%
+logic band, edge rows
+wire length (sign-off)                               537,145 um                     552,326 um
+global-route overflow after the tree; tightest cell  39; 99%                        71; 109% (0.4% of the die
+                                                                                    over 100%)
+port registers from the mean; clock skew (sign-off,  16.5 ps; 29.2 ps               19.4 ps; 37.9 ps
+SS)
+buffers of ``clk``, insertion at SS (tree builder)   736, 323 to 354 ps             688, 329 to 357 ps
+mean clock arrival at SS (sign-off)                  298.8 ps                       304.2 ps
+==================================================== ============================== ==============================
 
 Spare figures of the final layouts
 ----------------------------------
