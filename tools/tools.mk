@@ -16,3 +16,6 @@ SYNTH_RUN = $(SYNTH)
 
 # Layout: options of the router's own commands
 PNR_TOOL_OPTIONS := tools/pnr_options.tcl
+
+# The router's rule check of a routed DEF, with CHECK_DEF and CHECK_REPORT set
+ROUTE_CHECK = $(PNR_RUN) tools/route_check.tcl
