@@ -691,25 +691,59 @@ Masks                Holds                      In a metal-only revision
 ==================== ========================== ==========================================
 below M1             cells, their local wiring  frozen
 M1 to M4, V1 to V3   local signal wiring        may change
-M5 to M7, V4 to V6   long signal wiring         may change where a touched net runs there
+M5 to M7, V4 to V6   long signal wiring         frozen, unless a named connection needs them
 M8, M9, V7, V8       power grid                 frozen
 ==================== ========================== ==========================================
 
 Everything below M1 is frozen because the spares are already placed, and a
 changed cell would make a new base rather than a revision. M8 and M9 carry
 only the power grid, and the bump sites and the IR figures rest on them. A
-fix is composed on M1 to M4 where it can be, since the spares' pins and the
-short wires of a local fix lie there. The router takes every net whose
-connections change (a touched net) off the layout and routes it again, so a
-touched net that the base routes on M6, say, changes M6 and V5 even if its
-new route stays lower. Where the edit on a released layout touches such
-nets, the revision may change up to M7, the top signal layer, with the vias
-below it. The mapping then raises the route's top layer to the lowest one
-that covers every touched net and says so. Each changed mask is paid for,
-so every revision lists the masks it changes: each metal and via layer on
-which a touched net's shapes differ between the base's final DEF and the
-revision's. Sign-off's frozen check holds the cells, the clock tree and
-every layer above the revision's top layer to the base.
+revision is priced by its masks, so it is composed on M1 to M4, where the
+spares' pins, the cells' pin access and the short wires of a local fix lie.
+A higher mask may change only where a named connection can't be made or
+opened on M4 or below; the revision then lists that connection with its
+reason, and the trial configurations, which freeze M5 to M9 and V4 to V8,
+would fail sign-off's frozen check until it is accepted.
+
+Each net whose connections change (a touched net) keeps every wire and via
+of the base that still joins its pins. The revision changes it in three
+ways, all on M4 and below:
+
+* A cut opens a connection that the edit takes away. Going out from the
+  pin that leaves the net, every wire and via on M1 to M4 whose removal
+  still leaves the net's other pins joined is removed, up to the first via
+  on V4 or above. So a load that hung on a short branch takes its whole
+  branch with it, while a load on the net's trunk takes only its own via.
+* A tap joins a pin that the net gains. A net of its own (the tap net) is
+  routed from the new pins to a kept wire of the net on M2 to M4, the one
+  nearest those pins, which stands in as the tap net's port while the
+  router runs. The wire may lie on the branch of a load that the net
+  loses, which then stays up to the tap.
+* A clearing takes a kept wire off the track over a pin that the revision
+  connects anew, on M2, where the pin's only access can lie (the spare
+  islands' tie nets run there). The net falls into pieces, which one tap
+  joins again, with a port on each piece.
+
+Where a net keeps only its driver and every load it loses moves onto one
+new net (a spare's output taking over the input of a macro, say), the new
+net takes the old wiring with those loads, and the cut falls on the
+driver's side. Wires above M4 then go on serving the same pin, and the
+driver gets a short new route to the spare. Otherwise a dead branch above
+M4 would be left as a stub, and a stub ends on a via pad whose M4 enclosure
+is below the layer's minimum area, and, beside a macro pin, closer to the
+pin than the end-of-line rule allows, so the pin could not be reached at
+all. Where a cut does leave such a via, the pad gets a short M4 wire on the
+side away from the cut. Dead stubs above M4 are allowed, connected to their
+net, and the revision's extracted timing includes them; the run record
+lists each one with its length.
+
+The new wires run on M2 to M4. The router's rule check is run on the whole
+revised layout, and the comparison with the base lists the masks that
+changed: each metal and via layer on which the touched nets' shapes, taken
+together, differ between the base's final DEF and the revision's. It fails
+if a wire or via above M4 differs on any net, touched or not, and if any
+cell, pin or untouched net differs. Sign-off's frozen check holds the
+cells, the clock tree and every layer from V4 up to the base.
 
 The islands are created and fixed after the first global placement, ahead of
 scan stitching and of the main placement, which places the logic around
@@ -912,9 +946,11 @@ The Makefile has a target for each stage and check:
        the patched RTL and different from the head's, and refuses the
        edit with one spare input cut
    * - ``make metal``
-     - routes the edit on the base's final layout (``build/metal/pnr``)
-       with every other net held, and compares the result with the base,
-       listing the masks that the revision changes in ``metal_masks.txt``
+     - applies the edit to the base's final layout (``build/metal/pnr``),
+       cuts, clears and taps the touched nets on M4 and below, routes the
+       new wires with every other net held, runs the router's rule check
+       on the result, and compares it with the base, listing the masks
+       that the revision changes in ``metal_masks.txt``
    * - ``make metal-checks``
      - the project's own checks on the revised layout: memory shapes,
        scan shift, SLVT share, floorplan against the base's own result,
@@ -1077,19 +1113,15 @@ Each of the project's own checks was seen to fail on a bad input:
        the islands along the core's north and south edges (macro data
        pins out of reach), and one with a spare flop on a clock buffer of
        its own
-   * - ``make metal-guards`` (``scripts/spare_map.py``, on nets routed
-       above the edit's top layer)
-     - an edit that feeds one gate input through a spare buffer from a
-       net that the base routes above the edit's top layer, found in the
-       base's DEF by ``tests/upper_net_edit.py`` (where no signal net
-       runs there, one wire of a top-layer net is copied one layer up)
    * - ``scripts/metal_apply.py`` (in ``make metal-map-test``, on the
        base's own spares)
      - the trial edit with one spare input cut and left open
-   * - ``make metal-guards`` (the route session's refusal of nets above
-       the edit's top layer, and ``scripts/metal_def.py compare``)
-     - the same gate's inputs swapped, as an edit for the route session
-       and as the base's DEF with the swap for the comparison
+   * - ``make metal-guards`` (``scripts/metal_def.py compare``)
+     - the revision's final DEF with the first M5 wire of a touched net
+       moved over by one track (``tests/metal_cases.py``)
+   * - ``make metal-guards`` (``scripts/metal_def.py plan``)
+     - the trial's edit planned for a revision held to M1, where no
+       connection can be opened
    * - the revision's floorplan check against its base's (in ``make
        metal-checks``)
      - the revision with one macro moved 1 um off its row

@@ -1,44 +1,67 @@
-# Metal-only revision of a final layout: a netlist edit that reconnects pins of cells already placed,
-# with only the nets it touches routed again, on M2 to M4
+# Metal-only revision of a final layout: a netlist edit that reconnects pins of cells already placed.
+# The touched nets keep their wiring; they are cut and tapped on M4 and below, and the new wires run
+# on M2 to M4.
 
 METAL_BASE ?= $(PNR_DIR)
 METAL_EDIT ?=
 METAL_PNR ?= $(METAL_DIR)/pnr
 METAL_BASE_DEF ?= $(METAL_BASE)/6_final.def
 
-# Top layer of the revision's masks, as the mapping chose it (M4 for an edit written by hand), and
-# the top layer of its new wires
-METAL_TOP_LAYER ?= $(or $(shell cat $(METAL_DIR)/metal_layer.txt 2>/dev/null),M4)
+# Top layer of the revision's masks, and of its new wires
+METAL_TOP_LAYER ?= M4
 METAL_ROUTE_LAYER ?= M4
 METAL_ENV = PNR_DIR=$(METAL_PNR) SDC_FILE=$(LAYOUT_SDC) RELEASE_DIR=$(BUILD)/release THREADS=$(THREADS) \
-	PNR_TOOL_OPTIONS=$(PNR_TOOL_OPTIONS) METAL_TOP_LAYER=$(METAL_TOP_LAYER) \
-	METAL_ROUTE_LAYER=$(METAL_ROUTE_LAYER)
+	PNR_TOOL_OPTIONS=$(PNR_TOOL_OPTIONS) METAL_ROUTE_LAYER=$(METAL_ROUTE_LAYER)
 METAL_SPEFS := $(METAL_PNR)/orford_txg.ss.spef $(METAL_PNR)/orford_txg.ff.spef
+METAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(BUILD)/release/lef/*.lef)
 
 .PHONY: metal
 metal: $(METAL_PNR)/metal.log $(METAL_PNR)/orford_txg.gds $(METAL_SPEFS)
 
-$(METAL_PNR)/metal_routed.def: flow/metal_route.tcl $(METAL_EDIT) $(METAL_BASE_DEF) flow/setup.tcl \
+# The edit's connections on the base, every wire kept
+$(METAL_PNR)/metal_patched.def: flow/metal_connect.tcl $(METAL_EDIT) $(METAL_BASE_DEF) flow/setup.tcl \
 		flow/settings.tcl $(BUILD)/release/shapes.txt
 	@test -n "$(METAL_EDIT)" || (echo "metal: set METAL_EDIT to the edit file"; exit 1)
 	mkdir -p $(METAL_PNR)
-	$(METAL_ENV) METAL_BASE_DEF=$(METAL_BASE_DEF) METAL_EDIT=$(METAL_EDIT) $(PNR_RUN) flow/metal_route.tcl \
-		> $(METAL_PNR)/metal_route.log 2>&1 || (tail -30 $(METAL_PNR)/metal_route.log; exit 1)
-	grep -E "^metal:|DRT-0199" $(METAL_PNR)/metal_route.log | tail -4
-	test ! -s $(METAL_PNR)/reports/metal_drc.rpt || (echo "metal: the router left violations"; exit 1)
+	$(METAL_ENV) METAL_BASE_DEF=$(METAL_BASE_DEF) METAL_EDIT=$(METAL_EDIT) $(PNR_RUN) flow/metal_connect.tcl \
+		> $(METAL_PNR)/metal_connect.log 2>&1 || (tail -30 $(METAL_PNR)/metal_connect.log; exit 1)
+	grep "^metal:" $(METAL_PNR)/metal_connect.log
+
+# Cuts, clearings and taps on the touched nets, at the revision's top layer
+$(METAL_PNR)/metal_plan.json: scripts/metal_def.py scripts/metal_wires.py $(METAL_PNR)/metal_patched.def
+	$(PYTHON) scripts/metal_def.py plan --base $(METAL_BASE_DEF) --patched $(METAL_PNR)/metal_patched.def \
+		--touched $(METAL_PNR)/metal_touched.txt --lef $(METAL_LEFS) --top-layer $(METAL_TOP_LAYER) \
+		--out $(METAL_PNR)/metal_route_in.def --route $(METAL_PNR)/metal_route.txt --plan $@.partial
+	mv $@.partial $@
+
+$(METAL_PNR)/metal_routed.def: flow/metal_route.tcl $(METAL_PNR)/metal_plan.json
+	$(METAL_ENV) $(PNR_RUN) flow/metal_route.tcl > $(METAL_PNR)/metal_route.log 2>&1 || \
+		(tail -30 $(METAL_PNR)/metal_route.log; exit 1)
+	grep -E "^metal:" $(METAL_PNR)/metal_route.log
 
 $(METAL_PNR)/metal_spliced.def: scripts/metal_def.py $(METAL_PNR)/metal_routed.def
 	$(PYTHON) scripts/metal_def.py splice --patched $(METAL_PNR)/metal_patched.def --routed $(METAL_PNR)/metal_routed.def \
-		--touched $(METAL_PNR)/metal_touched.txt --out $@
+		--plan $(METAL_PNR)/metal_plan.json --lef $(METAL_LEFS) --out $@
+
+# The router's own check of the whole revised layout. The route session's report is not used, since
+# there each tap's port stands in for a wire of its own net.
+$(METAL_PNR)/reports/metal_check.rpt: $(METAL_PNR)/metal_spliced.def
+	$(METAL_ENV) CHECK_DEF=$< CHECK_REPORT=$@.partial $(ROUTE_CHECK) > $(METAL_PNR)/metal_check.log 2>&1 || \
+		(tail -30 $(METAL_PNR)/metal_check.log; exit 1)
+	mv $@.partial $@
+	test ! -s $@ || (grep -c "violation type" $@; head -20 $@; echo "metal: the revision breaks the router's rules"; exit 1)
 
 # The final DEF must keep every cell, pin, supply wire and untouched net of the base as it was
-$(METAL_PNR)/6_final.odb: flow/metal_finish.tcl $(METAL_PNR)/metal_spliced.def
+$(METAL_PNR)/6_final.odb: flow/metal_finish.tcl $(METAL_PNR)/metal_spliced.def $(METAL_PNR)/reports/metal_check.rpt
 	$(METAL_ENV) $(PNR_RUN) $< > $(METAL_PNR)/6_final.log 2>&1 || (tail -30 $(METAL_PNR)/6_final.log; exit 1)
 
-$(METAL_PNR)/metal.log: scripts/metal_def.py $(METAL_PNR)/6_final.odb
+$(METAL_PNR)/metal.log: scripts/metal_def.py scripts/metal_report.py $(METAL_PNR)/6_final.odb
 	$(PYTHON) scripts/metal_def.py compare --base $(METAL_BASE)/6_final.def --final $(METAL_PNR)/6_final.def \
 		--touched $(METAL_PNR)/metal_touched.txt --top-layer $(METAL_TOP_LAYER) --masks $(METAL_PNR)/metal_masks.txt \
 		> $@.partial || (cat $@.partial; exit 1)
+	$(PYTHON) scripts/metal_report.py --plan $(METAL_PNR)/metal_plan.json --base $(METAL_BASE)/6_final.def --final $(METAL_PNR)/6_final.def \
+		--lef $(METAL_LEFS) --top-layer $(METAL_TOP_LAYER) >> $@.partial || (cat $@.partial; exit 1)
 	mv $@.partial $@
 	cat $@
 
@@ -53,26 +76,22 @@ $(METAL_PNR)/6_final.spef: flow/extract.tcl $(METAL_PNR)/6_final.odb
 $(METAL_SPEFS): $(METAL_PNR)/6_final.spef
 	cp $< $@
 
-# Guards on the cases of flow/metal_map.mk, at the edit's top layer: the mapping must refuse the spare
-# buffer, the route session must refuse the swap before it routes anything, and the comparison must
-# fail on the base's DEF with the same swap
+# Guards: the comparison must fail on the final DEF with one M5 wire of a touched net moved by a
+# track, and the plan must refuse a revision held to M1, where no connection can be opened
+METAL_CASES = $(METAL_DIR)/cases
 .PHONY: metal-guards
-metal-guards: $(METAL_CASES)/upper_edit.json $(METAL_CASES)/upper_swap.tcl $(METAL_CASES)/upper_swap.def \
-		$(METAL_CASES)/upper_base.def
-	rm -f $(METAL_CASES)/upper_edit.txt
-	! $(PYTHON) scripts/spare_map.py --data $(METAL_CASES)/upper_edit.json --def $(METAL_CASES)/upper_base.def \
-		--netlist $(METAL_BASE)/orford_txg_logic.v --liberty $(METAL_LIBERTY) --lef "$(BUILD)/release/lef/*.lef" \
-		--top-layer $(subst M,,$(METAL_TOP_LAYER)) --out $(METAL_CASES)/upper_edit.tcl \
-		--summary $(METAL_CASES)/upper_edit.txt > $(METAL_CASES)/upper_edit.log 2>&1
-	grep "^UPPER LAYERS TOUCHED" $(METAL_CASES)/upper_edit.txt
-	rm -rf $(METAL_CASES)/pnr
-	! $(MAKE) --no-print-directory $(METAL_CASES)/pnr/metal_routed.def METAL_PNR=$(METAL_CASES)/pnr \
-		METAL_BASE_DEF=$(METAL_CASES)/upper_base.def METAL_EDIT=$(METAL_CASES)/upper_swap.tcl \
-		> $(METAL_CASES)/route.log 2>&1
-	grep "routed above $(METAL_TOP_LAYER) in the base" $(METAL_CASES)/pnr/metal_route.log
-	! $(PYTHON) scripts/metal_def.py compare --base $(METAL_BASE)/6_final.def --final $(METAL_CASES)/upper_swap.def \
-		--top-layer $(METAL_TOP_LAYER) > $(METAL_CASES)/compare.log
-	grep -E "^FAIL net .* (in the base|above $(METAL_TOP_LAYER))" $(METAL_CASES)/compare.log
+metal-guards: $(METAL_PNR)/metal.log tests/metal_cases.py
+	mkdir -p $(METAL_CASES)
+	$(PYTHON) tests/metal_cases.py upper_moved --def $(METAL_PNR)/6_final.def --touched $(METAL_PNR)/metal_touched.txt \
+		--layer M5 --out $(METAL_CASES)/upper_moved.def
+	! $(PYTHON) scripts/metal_def.py compare --base $(METAL_BASE)/6_final.def --final $(METAL_CASES)/upper_moved.def \
+		--top-layer $(METAL_TOP_LAYER) > $(METAL_CASES)/upper_moved.log
+	grep -E "^FAIL M5 differs from the base above $(METAL_TOP_LAYER)" $(METAL_CASES)/upper_moved.log
+	! $(PYTHON) scripts/metal_def.py plan --base $(METAL_BASE_DEF) --patched $(METAL_PNR)/metal_patched.def \
+		--touched $(METAL_PNR)/metal_touched.txt --lef $(METAL_LEFS) --top-layer M1 \
+		--out $(METAL_CASES)/plan_m1.def --route $(METAL_CASES)/plan_m1.txt --plan $(METAL_CASES)/plan_m1.json \
+		> $(METAL_CASES)/plan_m1.log
+	grep -m1 "cannot be opened on M1 or below" $(METAL_CASES)/plan_m1.log
 
 # The kit's deck in windows around the touched nets, against the same windows of the base's GDS.
 # Sign-off's drc runs the deck on a sample of the die, which need not hold the touched nets.

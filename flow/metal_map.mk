@@ -8,11 +8,6 @@ METAL_LIBERTY := "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nld
 METAL_LEF := "$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef" "$(BUILD)/release/lef/*.lef"
 METAL_SCRIPTS := scripts/netlist_patch.py scripts/spare_map.py
 
-# A revision changes the masks up to M4 where it can. A touched net that the base routes higher loses
-# its wires there, so the mapping raises the revision's top layer to the lowest that covers every
-# touched net, at most METAL_MAX_LAYER, and writes it to metal_layer.txt.
-METAL_MAX_LAYER ?= 7
-
 # Derivation and mapping: $(1) base layout folder, $(2) output folder, $(3) edit file
 define metal_map
 	mkdir -p $(2)
@@ -21,31 +16,18 @@ define metal_map
 		--out $(2)/derived_edit.tcl --data $(2)/derived_edit.json --summary $(2)/derived_edit.txt
 	$(PYTHON) scripts/spare_map.py --data $(2)/derived_edit.json --def $(1)/6_final.def \
 		--netlist $(1)/orford_txg_logic.v --liberty $(METAL_LIBERTY) --lef "$(BUILD)/release/lef/*.lef" \
-		--out $(3) --summary $(2)/metal_edit.txt --max-layer $(METAL_MAX_LAYER) --layer-out $(2)/metal_layer.txt
+		--out $(3) --summary $(2)/metal_edit.txt
 endef
-
-# Bad edits on a net that the base routes above the edit's top layer: one gate input fed through a
-# spare buffer, which the mapping must refuse, and the gate's inputs swapped, which the route session
-# and the DEF comparison must refuse (metal-guards). Where no signal net of the base runs above that
-# layer, the cases' base (upper_base.def) is the base DEF with one wire of the gate's net copied onto
-# the layer above.
-METAL_CASES = $(METAL_DIR)/cases
-$(METAL_CASES)/upper_edit.json $(METAL_CASES)/upper_swap.tcl $(METAL_CASES)/upper_swap.def $(METAL_CASES)/upper_base.def &: \
-		tests/upper_net_edit.py scripts/metal_def.py $(METAL_BASE)/6_final.def $(METAL_DIR)/metal_layer.txt
-	$(PYTHON) tests/upper_net_edit.py --def $(METAL_BASE)/6_final.def --lef $(METAL_LEF) --out $(METAL_CASES) \
-		--top-layer $(subst M,,$(METAL_TOP_LAYER))
 
 # The metal edit on the base. A released revision commits its edit, to be read, and names it in
 # METAL_EDIT_COMMITTED; the derived edit must then equal it.
 .PHONY: metal-edit
 metal-edit: $(METAL_DIR)/metal_edit.tcl
-$(METAL_DIR)/metal_layer.txt: $(METAL_DIR)/metal_edit.tcl
 $(METAL_DIR)/metal_edit.tcl: $(METAL_SCRIPTS) $(METAL_DIR)/synth/orford_txg.v $(METAL_BASE)/6_final.def \
 		$(METAL_BASE)/orford_txg_logic.v $(BUILD)/release/shapes.txt
 	$(call metal_map,$(METAL_BASE),$(METAL_DIR),$@.new)
 	$(if $(METAL_EDIT_COMMITTED),cmp $@.new $(METAL_EDIT_COMMITTED) || (echo "the metal edit differs from $(METAL_EDIT_COMMITTED)"; exit 1))
 	mv $@.new $@
-	echo "metal edit: masks up to $$(cat $(METAL_DIR)/metal_layer.txt)"
 
 # Test of the mapping on a layout with spares, by default the base: the edit goes onto its netlist as
 # text, which must then equal the patched RTL and differ from the head's. The edit with one spare

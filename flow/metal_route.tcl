@@ -1,151 +1,29 @@
-# Metal-only revision: apply the netlist edit to the base and route the nets it touched, with every
-# other net held as fixed metal
+# Metal-only revision: route the new nets and the taps, with every other net held as fixed metal
 source flow/setup.tcl
 
-set base_def [env_or METAL_BASE_DEF build/pnr/6_final.def]
-set edit_file $::env(METAL_EDIT)
-set eco_top_layer [env_or METAL_TOP_LAYER M4]
 set route_top_layer [env_or METAL_ROUTE_LAYER M4]
 set eco_bottom_layer [lindex [split $signal_layers -] 0]
 
-# The base is read from its DEF, because turning nets special is known to crash the router on a
-# database read from the .odb.
+# The DEF is read rather than the .odb, because turning nets special is known to crash the router on
+# a database read from the .odb.
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $base_def
-set tech [ord::get_db_tech]
-set top_level [[$tech findLayer $eco_top_layer] getRoutingLevel]
-if {[[$tech findLayer $route_top_layer] getRoutingLevel] > $top_level} {
-  puts "metal: the route's top layer $route_top_layer lies above the revision's $eco_top_layer"
-  exit 1
-}
-set instance_count [llength [[block] getInsts]]
-
-# Edit commands
-# Each net that an edit command reaches keeps its connections as they were in the base; the touched
-# nets are those whose connections differ once the whole edit has run.
-set reached {}
-
-proc edit_error {message} {
-  puts "metal: $message"
-  exit 1
-}
-
-proc connections {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-proc reach {net} {
-  if {![dict exists $::reached [$net getName]]} {
-    dict set ::reached [$net getName] [connections $net]
-  }
-}
-
-proc find_iterm {inst_name pin_name} {
-  set inst [[block] findInst $inst_name]
-  if {$inst eq "NULL"} {
-    edit_error "no instance $inst_name"
-  }
-  set iterm [$inst findITerm $pin_name]
-  if {$iterm eq "NULL"} {
-    edit_error "$inst_name has no pin $pin_name"
-  }
-  return $iterm
-}
-
-proc metal_net {name} {
-  if {[[block] findNet $name] ne "NULL"} {
-    edit_error "net $name exists"
-  }
-  reach [odb::dbNet_create [block] $name]
-}
-
-proc metal_disconnect {inst_name pin_name} {
-  set iterm [find_iterm $inst_name $pin_name]
-  set net [$iterm getNet]
-  if {$net ne "NULL"} {
-    reach $net
-    $iterm disconnect
-  }
-}
-
-proc metal_connect {inst_name pin_name net_name} {
-  set net [[block] findNet $net_name]
-  if {$net eq "NULL"} {
-    edit_error "no net $net_name"
-  }
-  metal_disconnect $inst_name $pin_name
-  reach $net
-  [find_iterm $inst_name $pin_name] connect $net
-}
-
-source $edit_file
-if {[llength [[block] getInsts]] != $instance_count} {
-  edit_error "the edit changed the instance count"
-}
-set touched {}
-dict for {name pins} $reached {
-  if {[connections [[block] findNet $name]] ne $pins} {
-    lappend touched $name
-  }
-}
-
-# Touched nets
-# A touched net loses its wires, so one that the base routes above the top layer would change
-# those masks. Such an edit is refused.
-set touched_nets {}
-set refused 0
-foreach name [lsort $touched] {
+read_def $pnr_dir/metal_route_in.def
+set route_nets {}
+foreach name [split [string trim [read [open $pnr_dir/metal_route.txt]]] "\n"] {
   set net [[block] findNet $name]
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-    puts "metal: $name is not a signal net"
-    incr refused
-    continue
+  if {$net eq "NULL"} {
+    puts "metal: no net $name to route"
+    exit 1
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set level [[$via getTopLayer] getRoutingLevel]
-      } else {
-        set level [[$shape getTechLayer] getRoutingLevel]
-      }
-      if {$level > $top_level} {
-        puts "metal: $name is routed above $eco_top_layer in the base"
-        incr refused
-        break
-      }
-    }
-    odb::dbWire_destroy $wire
+  if {[$net getWire] ne "NULL"} {
+    puts "metal: $name is to be routed but has wires"
+    exit 1
   }
-  lappend touched_nets $net
+  lappend route_nets $net
 }
-if {$refused} {
-  edit_error "$refused touched nets refused"
-}
-puts "metal: [llength $touched_nets] touched nets: [lmap net $touched_nets {$net getName}]"
-set touched_file [open $pnr_dir/metal_touched.txt w]
-foreach net $touched_nets {
-  puts $touched_file [$net getName]
-}
-close $touched_file
-write_def $pnr_dir/metal_patched.def
 
 # Hold every other net
 # Each held net becomes special, with its wire copied shape for shape into special wiring, so that
@@ -154,7 +32,7 @@ write_def $pnr_dir/metal_patched.def
 set held 0
 set unrouted {}
 foreach net [[block] getNets] {
-  if {[$net isSpecial] || $net in $touched_nets} {
+  if {[$net isSpecial] || $net in $route_nets} {
     continue
   }
   set wire [$net getWire]
@@ -191,12 +69,14 @@ foreach net [[block] getNets] {
 }
 puts "metal: $held nets held"
 if {[llength $unrouted]} {
-  edit_error "nets without wires in the base: [lrange $unrouted 0 19]"
+  puts "metal: nets without wires: [lrange $unrouted 0 19]"
+  exit 1
 }
 
-# Route the touched nets
-# The flow's layer adjustments are left out: the global routes only guide the few touched nets, and
-# the detailed router sees the held metal as it is.
+# Route
+# The flow's layer adjustments are left out: the global routes only guide the few nets, and the
+# detailed router sees the held metal as it is. A tap's port is a kept wire of its net, so the
+# tap's route lands on that wire.
 #
 # New wires stay on M4 and below, even where the revision may change higher masks, because the kit's
 # deck has rules there that the technology LEF lacks: a via onto a bare M6 pad breaks V5.M6.AUX.2.

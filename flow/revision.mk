@@ -1,7 +1,7 @@
 # Metal-only revisions of the released layout. A revision's RTL change is a patch, applied here to
 # a copy of rtl/; the copy is synthesized as the base was, the edit is derived from both syntheses
-# onto the base's spare cells (flow/metal_map.mk), and only the nets it touches are routed again, on
-# M4 and below where they can be (flow/metal_eco.mk).
+# onto the base's spare cells (flow/metal_map.mk), and the nets it touches are cut and tapped on M4 and
+# below, keeping their wiring (flow/metal_eco.mk).
 #
 # Between revisions the patch is the trial patch, tests/metal_trial.patch, which takes the RTL back to
 # release 1.4 (bank 9 bit 34 on a failed fill, and the ID value). make metal-trial runs the whole
@@ -51,7 +51,7 @@ metal-trial:
 	$(MAKE) $(METAL_TRIAL) metal-guards
 	$(MAKE) $(METAL_TRIAL) metal
 	$(MAKE) $(METAL_TRIAL) metal-checks
-	@echo "metal trial: PASS on $(METAL_BASE), masks up to $$(cat $(METAL_TRIAL_DIR)/metal_layer.txt)," \
+	@echo "metal trial: PASS on $(METAL_BASE), masks up to $(METAL_TOP_LAYER)," \
 		"new wires on M2 to $(METAL_ROUTE_LAYER), masks changed: $$(cat $(METAL_TRIAL_DIR)/pnr/metal_masks.txt)"
 
 metal-trials:
@@ -74,12 +74,11 @@ metal-trial-signoff: $(addprefix signoff-,$(METAL_TRIAL_CONFIGS))
 		echo "$$name: $$(tail -1 $(BUILD)/so_$$name.log)"; \
 	done
 
-# The [frozen] layers of each configuration are written for the trial's top layer on its base
+# The [frozen] layers of each configuration must be every layer above the revision's top layer
 $(addprefix signoff-,$(METAL_TRIAL_CONFIGS)): signoff-%:
 	$(MAKE) --no-print-directory $(if $(findstring compact,$*),$(BUILD)/compact,$(BUILD))/metal_trial/$(if $(findstring 1250,$*),design_1250,design).json \
 		METAL_DIR=$(if $(findstring compact,$*),$(BUILD)/compact,$(BUILD))/metal_trial
-	$(PYTHON) scripts/frozen_layers.py signoff/$*.toml \
-		$(if $(findstring compact,$*),$(BUILD)/compact,$(BUILD))/metal_trial/metal_layer.txt
+	$(PYTHON) scripts/frozen_layers.py signoff/$*.toml $(METAL_TOP_LAYER)
 	signoff run signoff/$*.toml --only $(METAL_TRIAL_GROUPS) --out $(BUILD)/so_$* > $(BUILD)/so_$*.log 2>&1; \
 		status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(BUILD)/so_$*.log; exit $$status
 

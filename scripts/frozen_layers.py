@@ -12,14 +12,14 @@ TOP_METAL = 9
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("config", help="sign-off configuration")
-    parser.add_argument("layer_file", help="the revision's top layer, as the mapping wrote it (M7)")
+    parser.add_argument("top_layer", help="the revision's top layer (M4)")
     args = parser.parse_args()
 
     with open(args.config, "rb") as handle:
         frozen = set(tomllib.load(handle).get("frozen", {}).get("layers", []))
-    match = re.fullmatch(r"M(\d)", open(args.layer_file).read().strip())
+    match = re.fullmatch(r"M(\d)", args.top_layer)
     if not match:
-        sys.exit(f"frozen_layers: no top layer in {args.layer_file}")
+        sys.exit(f"frozen_layers: {args.top_layer} is not a metal layer")
     top = int(match.group(1))
     wanted = {f"M{layer}" for layer in range(top + 1, TOP_METAL + 1)} | {f"V{layer}" for layer in range(top, TOP_METAL)}
     if frozen != wanted:

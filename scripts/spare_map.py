@@ -321,11 +321,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--top-layer", type=int, default=4,
-                        help="highest metal layer that the metal-only route may change")
-    parser.add_argument("--max-layer", type=int,
-                        help="highest metal layer that the route may take up to, where a touched net runs above "
-                        "the top layer (the top layer itself by default)")
-    parser.add_argument("--layer-out", help="file for the top layer that the route of the edit takes")
+                        help="highest metal layer that the metal-only revision may change")
     args = parser.parse_args()
 
     paths = []
@@ -612,7 +608,7 @@ def main():
     report += ["", "cone cell, function, spares"]
     for name, cell, pin, sequence in methods:
         report.append("%s %s/%s -> %s" % (name, cell, pin, " + ".join(sequence)))
-    # Touched nets with their top layer in the base; the router routes each of them again
+    # Touched nets with their top layer in the base; a net keeps its wiring above the top layer
     layers = read_net_layers(args.def_file)
     upper = []
     report += ["", "nets touched: base top layer, pins gained and lost"]
@@ -624,13 +620,8 @@ def main():
         report.append("%-28s %-5s %-15s %s" % (net, layer, change, ", ".join(touched[net])))
         if layers.get(net, 0) > args.top_layer:
             upper.append("%s (M%d)" % (net, layers[net]))
-    # The route takes the lowest top layer that covers every touched net's base wiring
-    max_layer = args.max_layer or args.top_layer
-    needed = max([args.top_layer] + [layers.get(net, 0) for net in touched])
     if upper:
-        report += ["", "UPPER LAYERS TOUCHED: %d nets routed above M%d in the base, so the route of the edit "
-                   "changes masks above M%d: %s" % (len(upper), args.top_layer, args.top_layer, ", ".join(upper))]
-    report += ["", "top layer M%d%s" % (needed, " (raised from M%d)" % args.top_layer if needed > args.top_layer else "")]
+        report += ["", "routed above M%d in the base, kept there: %s" % (args.top_layer, ", ".join(upper))]
     report += ["", "spare, connected pin, distance in um (Manhattan, from the spare's origin)"]
     for index in sorted(placed, key=lambda index: placed[index]):
         spare = placed[index]
@@ -644,15 +635,6 @@ def main():
     print("spare_map: %d cone cells on %d spares (%s), %d nets touched" % (
         len(data["cone"]), len(placed), ", ".join("%s %d" % (kind, len(used[kind])) for kind in sorted(used)),
         len(touched)))
-    if upper:
-        print("spare_map: UPPER LAYERS TOUCHED: %s" % ", ".join(upper), file=sys.stderr)
-    if needed > max_layer:
-        raise SystemExit("spare_map: the edit touches nets routed above M%d; see %s" % (max_layer, args.summary))
-    if needed > args.top_layer:
-        print("spare_map: the route of the edit goes up to M%d, since touched nets run there in the base" % needed)
-    if args.layer_out:
-        with open(args.layer_out, "w") as handle:
-            handle.write("M%d\n" % needed)
 
 
 if __name__ == "__main__":

@@ -103,11 +103,10 @@ built = "build/design_1250.json"
 figure = "power_mw"
 max = 99.7
 
-# The revision starts from the base's final layout. Its route may change M1 to M6 and the vias V1 to
-# V5, since the trial edit touches a net that the base routes up to M6; the masks it changes are in
-# build/compact/metal_trial/pnr/metal_masks.txt.
+# The revision starts from the base's final layout and may change only M1 to M4 and the vias V1 to
+# V3, so every layer above is frozen with the rest of the base.
 [frozen]
 start = "build/compact/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
-reason = "a metal-only revision reconnects spare cells of the released layout, so every placed cell, the clock tree, M7 with the vias above M6, and the power layers M8 and M9 stay as they were"
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+reason = "a metal-only revision reconnects spare cells of the released layout on M1 to M4, so every placed cell, the clock tree, the power layers and every wire and via from V4 up stay as they were"
