@@ -23,8 +23,9 @@ the spare fixes*.
 
 ## Targets and results
 
-Sign-off figures come from the release run of `@@RELEASE_COMMIT@@`
-(`runs/signoff_release_@@RELEASE_COMMIT@@.txt`), named by the sign-off
+Sign-off figures come from the release run of `0575f53`
+(`runs/signoff_release_0575f53.txt`), whose final DEFs this release
+rebuilds unchanged, named by the sign-off
 check that gave them, and the others from the script named. The 1.25 GHz
 columns judge the same layout as the 1.1 GHz ones. Figures of SRAM paths and
 of power rest on typical-only SRAM views and the requirements' macro power
@@ -59,23 +60,16 @@ at 1.25 GHz.
 
 ## Release 1.8
 
-Release 1.8, commit `@@RELEASE_COMMIT@@`, hands release 1.7's two layouts
-to chip integration again (runs 45 and 46, rebuilt identical by content).
-The metal-only revision was reworked so that it keeps the base's wiring and
-changes only masks M1 to M4 and V1 to V3, and the trial configurations
-freeze M5 to M9 and V4 to V8. The trials change @@TRIAL_MASKS_SPEC@@ on
-the specification's outline and @@TRIAL_MASKS_COMPACT@@ on the compact one.
-The chip-top check has a fourth broken case, @@CHIPTOP_FOURTH_CASE@@. The
-README was cut down, and its list of weaknesses became *Known limitations
-of orford_txg*.
-
-`make signoff` on a clean checkout of `@@RELEASE_COMMIT@@` with an empty
-`build/` took @@SIGNOFF_TIME@@ and gave @@SIGNOFF_VERDICTS@@, and every own
-check passed. `signoff run --release` gave @@RELEASE_VERDICTS@@. The trial
-configurations run only sign-off's layout groups and end `SIGNOFF PARTIAL`
-(@@TRIAL_SIGNOFF@@), so the trials are not signed off. `make metal-drc`,
-which is not part of `make signoff`, gave @@METAL_DRC_RESULT@@. CI passed
-on a clean clone of the same commit in @@CI_TIME@@.
+Release 1.8 hands release 1.7's two layouts to chip integration again
+(runs 45 and 46, rebuilt identical by content). The metal-only revision was
+reworked so that it keeps the base's wiring and changes only masks M1 to M4
+and V1 to V3, and the trial configurations freeze M5 to M9 and V4 to V8.
+`make metal-trials` changes M1 to M4 and V1 to V3 on both outlines (release
+1.7's trials changed M1 to M7 and M1 to M6 with their vias). The chip-top
+check has a fourth broken case, slice1 placed 1 um off over the good
+routes. The README was cut down, and its list of weaknesses became *Known
+limitations of orford_txg*. The release run of this commit, with its
+verdicts and times, is recorded in *Release 1.8*.
 
 No sign-off item is open, and there is no `signoff/pending`. What remains
 are weaknesses of the design and its checks, each with its figure and
