@@ -639,3 +639,17 @@ orford_txg*, and the runs in runs/.
        ``rdata[1]`` is composed on two more spares.
      - ``make metal-trials``: each trial's edited netlist proved equal to
        the patched RTL and different from the head's
+   * - 65
+     - The metal-only stage routed every touched net anew, so a fix that
+       touched a net routed above M4 paid for every mask up to that net's
+       top layer. Release 1.7's trials changed 13 and 11 masks for new wires
+       on M2 to M4 alone.
+     - serious
+     - A revision keeps each touched net's wiring and cuts, clears and taps
+       it on M4 and below, and a net that keeps only its driver hands its
+       wiring to the new net that takes its loads. The comparison fails on
+       any change above M4, and the trial configurations freeze M5 to M9
+       and V4 to V8.
+     - ``make metal-trials`` (M1 to M4 and V1 to V3 on both outlines),
+       ``make metal-guards`` (an M5 wire moved by a track), sign-off's
+       frozen group on the four trial configurations

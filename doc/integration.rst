@@ -648,6 +648,15 @@ hold (south, FF) at the worst. What the check leaves out, and the renamed
 views that sign-off did not judge, are listed in *Known limitations of
 orford_txg* (Hand-off views and the chip top).
 
+Metal-only revisions
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.8 a metal-only revision of either layout changes masks M1 to
+M4 and V1 to V3 only. Every wire and via from V4 up, the power grid and
+the pins stay those of the base, so a chip that takes a revision
+keeps its own routing over the slice. The trials of both outlines changed
+exactly those seven masks (record *Metal-only revision on M1 to M4*).
+
 Views of release 1.5
 ~~~~~~~~~~~~~~~~~~~~
 

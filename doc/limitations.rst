@@ -2,11 +2,11 @@ Known limitations of orford_txg
 ===============================
 
 orford_txg passed sign-off on both outlines at both speed grades in release
-1.7, and no sign-off item is open. The weaknesses below remain in the
+1.8, and no sign-off item is open. The weaknesses below remain in the
 design, in its layouts and in the checks that judge them. Each gives its
 figure and the run, record or script that measured it. Sign-off figures are
-those of release 1.7's release run of commit ``0575f53`` (*Release 1.7*),
-whose layouts later releases keep.
+those of release 1.8's release run of commit ``519dec3`` (*Release 1.8*),
+which equal those of release 1.7's run of ``0575f53`` on the same layouts.
 
 Spare cells
 -----------
@@ -137,7 +137,7 @@ pipeline, the walker's queued lookup and the failed fill's exhausted state
 (record *Protocol models*).
 
 Some covers of *Design review of orford_txg* were not repeated on releases
-1.6 and 1.7: the trial counts of rows 27 and 42, the macro-derate timing of
+1.6, 1.7 and 1.8: the trial counts of rows 27 and 42, the macro-derate timing of
 row 38 and ``make hold-compare``. Rows 49 and 55 have no committed test.
 
 DRC and LVS
@@ -170,43 +170,61 @@ other slice).
 The chip-top check times ``func`` only and has no power grid. It leaves out
 the chip's clock tree, and the ring hop's hold margin of +213 ps on the
 specification's outline and +199 ps on the compact one is what such a tree
-may spend. Its wires check was shown to catch
-metal over an obstruction only on a hand-altered DEF, which is not kept as a
-case (record *Both slices at a chip top*, Not checked).
+may spend (record *Both slices at a chip top*, Not checked).
 
-Metal-only trials on release 1.7's layouts
-------------------------------------------
+The wires check's broken case, slice1 placed 1 um north over the good
+routes, fails on metal over the obstruction on M2 to M7 on both outlines,
+but it would fail on its 565 unreached pins alone, and no case checks why
+it fails. The same holds for the other three broken cases. The check
+accepts metal on any pin shape of the slice on an obstructed layer, where
+its own description says only on the pin that the wire joins; in the moved
+DEF no wire of another net lies on a pin shape of slice1 on M4 or M5, and
+the router's empty violation report covers such shorts in the normal flow
+(``make chip-tops``, record *Both slices at a chip top*, Broken cases).
 
-``make metal-drc`` fails on both trials on the deck's M4.S.5, with two new
-1 nm spots on run 45's trial and one on run 46's. It is a listed miss and
-not part of ``make signoff``. Where a new wire's M4 via pad lines up with
-the end of a held wire on the next track, the router mends the technology
-LEF's M4 corner spacing by a 13 nm patch, which carries the new end 1 nm
-beyond the other, and the deck asks for a parallel run of at least 44 nm.
-The LEF has no such rule, so the router cannot see it, and the bases' own
-routes break it 504 and 126 times in the same windows. Three routes were
-tried, with new wires up to M7 (14 new V5.M6.AUX.2 markers), on M2 to M4
-(kept) and on M2 and M3 (not routable, since the macros' data pins lie on
-M4). None changed the corner-spacing patch itself (record *Metal-only trial
-on release 1.6*, Windowed deck).
+Metal-only revision
+-------------------
 
-The trial patch's fix touches the bank 9 write data net, which both bases
-route above M4 (M7 and M6), so a revision of that change pays for the masks
-up to M7 or M6. New wires stay on M2 to M4, and the upper masks change only
-where the touched nets' old wires are removed (record *Metal-only trial on
-release 1.6*, Masks and the top layer).
+``make metal-drc`` fails on both trials on the deck's M4.S.5, with three
+new spots on run 45's trial (352 to 358 markers) and two on run 46's (134
+to 138), against two and one in release 1.7. It is a listed miss and not
+part of ``make signoff``. On run 45's trial each is a 1 nm parallel run
+where the router's patch for the technology LEF's M4 corner spacing carries
+a new wire's end 1 nm past a held wire's end on the next track; on run 46's
+trial a tap's new M4 wire ends 34 and 40 nm beside such an end. The deck
+asks for 44 nm, a rule the LEF lacks, so the router can't see it, and the
+bases' own routes break it 352 and 134 times in the same windows. Release
+1.7 tried new wires up to M7 (14 new V5.M6.AUX.2 markers) and on M2 and M3
+(not routable, since the macros' data pins lie on M4), and neither changed
+the patch itself (records *Metal-only revision on M1 to M4*, Windowed deck,
+and *Metal-only trial on release 1.6*, Windowed deck).
+
+The hand-over that kept the bank 9 write data net's M7 and M6 wiring in
+service applies only where a net keeps its driver alone and every load it
+loses moves onto one new net. A load that leaves a net with other loads
+kept, on a branch that runs above M4, leaves that branch as a dead stub
+above M4. Where the branch ends at a macro data pin, the stub's ``VIA45``
+pad sits on the pin's only track, and on run 45 the pin could not then be
+reached on M4 within the minimum-area and end-of-line rules, so such an
+edit would need V4 and M5 (record *Metal-only revision on M1 to M4*, The
+bank 9 write data pin).
+
+A tap joins the nearest kept wire on M2 to M4, which may be far when the
+mapping places a spare away from a net's wiring. ``_11149_``'s tap on run
+45's trial is 46.8 um long. The mapping does not weigh where a net's
+wiring lies (record *Metal-only revision on M1 to M4*, Taps).
+
+The route session's own violation report counts each tap's port against
+its own net and is not a gate. The router's check of the spliced layout is,
+and it was seen to fail (36 violations, then 4) on the first splices during
+the rework, but no broken case of it is kept.
 
 The trials are judged by sign-off's frozen, routing, drc, lvs, equiv and
 timing groups only, and end ``SIGNOFF PARTIAL`` with 13 checks passed. The
 bench group is left out, since the locked testbench tests the failed fill
 that the trial takes away, and so are the other function, logic, layout and
-project groups. Their frozen layers are written into the trial
-configurations by hand, and ``scripts/frozen_layers.py`` stops the trial's
-sign-off when a base needs another top layer. ``make metal-bench-base``,
-pictures and hand-off views of the trials were not run on release 1.7
-(record *Metal-only trial on release 1.6*, Not checked).
-
-Metal-only revision (release 1.8)
----------------------------------
-
-.. release 1.8 items to be added
+project groups. Their frozen layers, M5 to M9 and V4 to V8, are written
+into the trial configurations by hand and held by
+``scripts/frozen_layers.py``. ``make metal-bench-base``, pictures and
+hand-off views of the trials were not run on release 1.8 (record
+*Metal-only revision on M1 to M4*, Not checked).

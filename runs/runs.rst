@@ -60,6 +60,8 @@ Run Commit  Stage reached               WNS, ps TNS, ps Hold, ps Overflow Router
 46  18c34e1 routed, whole sign-off      +34.7   0       +5.9     71       0          50,396 7,934          release 1.6, compact outline: the same; 32,599 um2
 47  0575f53 metal-only trial, groups    +44.4   0       +6.1     —        0          50,210 7,924          trial on run 45: 7 spares, 19 nets, masks M1 to M7; deck: M4.S.5 +2
 48  0575f53 metal-only trial, groups    +33.1   0       +5.9     —        0          50,396 7,934          trial on run 46: 7 spares, 18 nets, masks M1 to M6; deck: M4.S.5 +2
+49  519dec3 metal-only trial, groups    +43.0   0       +6.1     —        0          50,210 7,924          trial on run 45, wiring kept: 21 cuts, 12 taps, masks M1 to M4; deck: M4.S.5 +6
+50  519dec3 metal-only trial, groups    +34.1   0       +5.9     —        0          50,396 7,934          trial on run 46, wiring kept: 21 cuts, 11 taps, masks M1 to M4; deck: M4.S.5 +4
 === ======= =========================== ======= ======= ======== ======== ========== ====== ============== =====================================================================
 
 A dash is a figure that was not recorded. Runs 2 and 3 were judged on the
@@ -103,6 +105,11 @@ described in the record *Metal-only trial on release 1.6*. Their WNS is
 sign-off's at 800 ps, from the trial configurations' timing group, and their
 cells are the bases', since a metal-only revision adds none. Neither is a
 release layout.
+
+Runs 49 and 50 are the same trials of release 1.8, whose revisions keep the
+touched nets' wiring and change M1 to M4 and V1 to V3 only, described in
+the record *Metal-only revision on M1 to M4*. Their figures are taken the
+same way.
 
 Runs 35 and 36 add the spare cell islands to the layout of release 1.3 and
 are described in the record *Spare cells in the layout*. Their WNS is at

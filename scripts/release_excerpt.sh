@@ -30,11 +30,13 @@ echo "## chip-top check on both outlines (make chip-tops), worst slack in ps: gr
 grep -E "^chip top|^timing" $B/trials.log
 for d in chip_top compact/chip_top; do echo "# $d"; grep -E "^(1100|1250|grade)" $B/$d/chip_top.txt; done
 echo "# broken views, each of which must fail"
-grep -A3 -E "^(pin_shape|obstruction|arc):" $B/trials.log | grep -v '^--' | grep -v '^mkdir'
+grep -A3 -E "^(pin_shape|obstruction|arc|slice_moved):" $B/trials.log | grep -v '^--' | grep -v '^mkdir'
 echo "## metal-only trials (make metal-trials)"
 for d in metal_trial compact/metal_trial; do
   echo "# $d"
-  grep -E "^spare_map: UPPER" $B/trials.log | sed -n "$( [ $d = metal_trial ] && echo 1p || echo 2p )"
+  grep -E "^metal masks changed|^metal compare|^metal stubs" $B/$d/pnr/metal.log
+  grep -m1 -E "^FAIL M5 differs" $B/$d/cases/upper_moved.log
+  grep -m1 -E "^plan: FAIL .*cannot be opened on M1 or below" $B/$d/cases/plan_m1.log
   for check in equiv_patched equiv_head; do
     verdict=$(grep -ohE "Verdict: (NOT-EQUIVALENT|EQUIVALENT|INCONCLUSIVE)" $B/$d/test/$check/equiv.log | head -1 | cut -d' ' -f2)
     echo "edited netlist against the $( [ $check = equiv_patched ] && echo "patched RTL" || echo "head's RTL"): $verdict"

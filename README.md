@@ -23,9 +23,8 @@ the spare fixes*.
 
 ## Targets and results
 
-Sign-off figures come from the release run of `0575f53`
-(`runs/signoff_release_0575f53.txt`), whose final DEFs this release
-rebuilds unchanged, named by the sign-off
+Sign-off figures come from the release run of `519dec3`
+(`runs/signoff_release_519dec3.txt`), named by the sign-off
 check that gave them, and the others from the script named. The 1.25 GHz
 columns judge the same layout as the 1.1 GHz ones. Figures of SRAM paths and
 of power rest on typical-only SRAM views and the requirements' macro power
@@ -60,16 +59,30 @@ at 1.25 GHz.
 
 ## Release 1.8
 
-Release 1.8 hands release 1.7's two layouts to chip integration again
-(runs 45 and 46, rebuilt identical by content). The metal-only revision was
-reworked so that it keeps the base's wiring and changes only masks M1 to M4
-and V1 to V3, and the trial configurations freeze M5 to M9 and V4 to V8.
-`make metal-trials` changes M1 to M4 and V1 to V3 on both outlines (release
-1.7's trials changed M1 to M7 and M1 to M6 with their vias). The chip-top
-check has a fourth broken case, slice1 placed 1 um off over the good
-routes. The README was cut down, and its list of weaknesses became *Known
-limitations of orford_txg*. The release run of this commit, with its
-verdicts and times, is recorded in *Release 1.8*.
+Release 1.8, commit `519dec3`, hands release 1.7's two layouts to chip
+integration again (runs 45 and 46, rebuilt identical by content, with every
+sign-off figure equal). The metal-only revision now keeps the base's wiring
+and changes only masks M1 to M4 and V1 to V3, and the trial configurations
+freeze M5 to M9 and V4 to V8. Both trials change exactly those seven masks,
+where release 1.7's changed 13 and 11 (record *Metal-only revision on M1
+to M4*). The chip-top check has a fourth broken case, slice1 placed 1 um
+off over the good routes. The README was cut down, and its list of weaknesses became *Known
+limitations of orford_txg*.
+
+`make signoff` on a clean checkout of `519dec3` with an empty `build/`
+took 97 min 9 s and exited 0. It gave
+`SIGNOFF PASS orford_txg: 30 passed`, `SIGNOFF PASS orford_txg_1250: 30
+passed`, `SIGNOFF PASS orford_txg_compact: 30 passed` and `SIGNOFF PASS
+orford_txg_compact_1250: 30 passed`, passed both chip-top checks, both
+trials and every own check. `signoff run --release` on the same checkout
+gave `SIGNOFF PASS` with 30 checks passed on all four (14 min 50 s, 12 min
+8 s, 11 min 55 s and 11 min 38 s). The trial configurations run only
+sign-off's frozen, routing, drc, lvs, equiv and timing groups, and each
+ended `SIGNOFF PARTIAL` with 13 checks passed and none failed, so the
+trials are not signed off. `make metal-drc`, which is not part of `make
+signoff`, fails on M4.S.5 on both trials (352 to 358 and 134 to 138
+markers), a listed miss. CI passed on a clean clone of the same commit in
+14 min 28 s, beside the release runs.
 
 No sign-off item is open, and there is no `signoff/pending`. What remains
 are weaknesses of the design and its checks, each with its figure and
