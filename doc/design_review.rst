@@ -468,7 +468,9 @@ orford_txg*, and the runs in runs/.
      - Sign-off's frozen check on the revision (M5 to M9, V4 to V8, base
        layers), routing and LVS; ``make metal-edit`` refuses an edit on a
        net that the base routes above M4, taken from the base's own DEF
-       (``tests/upper_net_edit.py``)
+       (``tests/upper_net_edit.py``, release 1.5). Release 1.8 allows such
+       an edit and keeps the net's wiring above M4, and that case is gone;
+       row 65's tests stand in.
    * - 48
      - Release 1.5 drops the store's duty to return bank 9 intact on an
        errored beat, but the ID register read 0x4f540001 in every release.
