@@ -82,8 +82,10 @@ Cuts
 
 A cut goes out from the pin that leaves a net and removes every wire and
 via on M1 to M4 whose removal still leaves the net's other pins joined. On
-a tie net's rail that is just the spare input's via (``M1 ( 208683 38151 )
-VIA12`` for ``spare_27_and2/A``). On the ring registers' nets it is the
+a tie net's rail that is mostly just the spare input's via (``M1 ( 208683
+38151 ) VIA12`` for ``spare_27_and2/A``); where the input sits at the
+rail's end, the rail's M2 beyond the last kept pin goes too
+(``spare_27_ao22/A1``, 0.47 um, and ``spare_5_oai21/B``, 0.34 um). On the ring registers' nets it is the
 branch to the register, on M2 and M3:
 
 ================================================== =================== ==============
@@ -92,7 +94,7 @@ Lost pin                                           Run 45's trial      Run 46's 
 ``u_ring.u_regs.rdata[0]$_DFF_P_/D`` (``_16893_``) M2 0.05, M3 3.60 um M3 0.49 um
 ``u_ring.u_regs.rdata[1]$_DFF_P_/D`` (``_16898_``) M2 0.05, M3 4.07 um M2 0.85 um
 ``_47825_/Y``, driver's side of ``_12858_``        M2 0.09, M3 0.04 um M2 0.36 um
-17 spare inputs on the islands' tie nets           V1 only             V1 only
+17 spare inputs on the islands' tie nets           V1, one M2 0.47 um  V1, one M2 0.34 um
 ================================================== =================== ==============
 
 Every cut stops on M4 or below. No cut needed V4 or a higher mask.
