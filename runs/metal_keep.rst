@@ -47,7 +47,7 @@ Results
 -------
 
 Both trials change M1 to M4 and V1 to V3 only, with no router violation.
-``make metal-trials`` ran on the bases of runs 45 and 46 in ``/work``'s
+``make metal-trials`` ran on the bases of runs 45 and 46 in a working
 build, and the clean release run of ``519dec3`` repeated both with the same
 figures.
 
