@@ -65,14 +65,14 @@ module txg_ring_node (
   );
 
   // Input register and receive count
-  // These two run through a ring reset, so that a frame sent in the first
-  // cycle after rng_rst_n rises is still taken. A frame that ends while the
-  // node is in reset is dropped by the execute stage, and the count clears on
-  // the first idle cycle, which also drops a frame whose valid falls early.
+  // These run through a ring reset, so that a frame whose first byte comes in
+  // the cycle after rng_rst_n rises is still taken. The count clears on the
+  // first idle cycle, which also drops a frame whose valid falls early.
   reg        in_valid;
   reg [7:0]  in_data;
   reg [2:0]  receive_count;
   reg [47:0] receive_bytes;
+  reg        receive_lost;
 
   wire frame_end = in_valid & (receive_count == 3'd6);
 
@@ -86,6 +86,19 @@ module txg_ring_node (
       receive_count <= 3'd0;
     else
       receive_count <= receive_count + 3'd1;
+  end
+
+  // Frame lost to a ring reset
+  // With byte k in the input register, rng_rst shows the pin as sampled with
+  // byte k-1. A frame is lost when the pin was low at the sampling of any of
+  // its bytes 0 to 5, and byte 6's sampling is left to the execute stage's
+  // reset. The pin before byte 0 is not looked at, because it may still be
+  // settling from a release one cycle earlier.
+  wire frame_lost = receive_lost | rng_rst;
+
+  always @(posedge rng_clk) begin
+    if (in_valid)
+      receive_lost <= (receive_count != 3'd0) & frame_lost;
   end
 
   // Received bytes
@@ -119,7 +132,7 @@ module txg_ring_node (
   // A frame that ends while the stage is still busy is lost. An access takes
   // about five ring cycles and frames end at least eight apart, so this only
   // happens with the core clock far below its functional rate.
-  wire exec_load = frame_end & ((exec_state == EXEC_EMPTY) | send_start);
+  wire exec_load = frame_end & ~frame_lost & ((exec_state == EXEC_EMPTY) | send_start);
 
   wire execute = (exec_hop == 8'd0) & ~exec_command[7];
   wire write = exec_command[0];

@@ -1,5 +1,5 @@
 // Stitcher. Payload beats land in the staging buffer, one entry a beat, and
-// fragment tokens from the cipher wait in the fragment queue. For each token
+// fragment tokens from the cipher wait in a four-entry fragment queue. For each token
 // a scheduler issues one operation per output item (header, payload block,
 // trailing block or empty item) and reads a staging entry for each payload
 // block. A beat is rotated to the fragment's starting lane as it is read, and
@@ -130,47 +130,72 @@ module txg_stitcher (
     fq_token <= fq_data[32:0];
   end
 
-  reg  [7:0] fq_write_pointer;
-  reg  [7:0] fq_read_pointer;
+  reg  [2:0] fq_write_pointer;
+  reg  [2:0] fq_read_pointer;
   reg        pop_pending;
   wire       token_done;
   reg        token_valid;
 
-  wire [7:0] fq_count = fq_write_pointer - fq_read_pointer;
-  wire       fq_room = (fq_count + {7'b0, fq_held}) < 8'd128;
+  // The cipher runs at most two fragments ahead of the tag inserter, which
+  // is behind this stage, so four entries never hold it back.
+  wire [2:0] fq_count = fq_write_pointer - fq_read_pointer;
+  wire       fq_room = (fq_count + {2'b0, fq_held}) < 3'd4;
 
-  // A held token always writes in the next cycle, so pops take the other cycles.
-  wire fq_pop = ~fq_held & (fq_count != 8'd0) & ~pop_pending & (~token_valid | token_done);
+  wire fq_pop = ~fq_held & (fq_count != 3'd0) & ~pop_pending & (~token_valid | token_done);
 
   always @(posedge clk) begin
     if (rst) begin
       fq_held <= 1'b0;
       fq_ready <= 1'b0;
-      fq_write_pointer <= 8'd0;
-      fq_read_pointer <= 8'd0;
+      fq_write_pointer <= 3'd0;
+      fq_read_pointer <= 3'd0;
       pop_pending <= 1'b0;
     end else begin
       fq_held <= fq_accept;
       fq_ready <= ~fq_accept & fq_room;
       if (fq_held)
-        fq_write_pointer <= fq_write_pointer + 8'd1;
+        fq_write_pointer <= fq_write_pointer + 3'd1;
       if (fq_pop)
-        fq_read_pointer <= fq_read_pointer + 8'd1;
+        fq_read_pointer <= fq_read_pointer + 3'd1;
       pop_pending <= fq_pop;
     end
   end
 
-  wire [63:0] fq_rdata;
+  // Queue entries
+  reg  [32:0] fq_entry [0:3];
 
-  txg_sram_128x64 u_frag_queue (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (fq_held | fq_pop),
-    .we      (fq_held),
-    .addr    (fq_held ? fq_write_pointer[6:0] : fq_read_pointer[6:0]),
-    .wdata   ({31'b0, fq_token}),
-    .rdata   (fq_rdata)
+  genvar slot;
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : g_fq_slot
+      wire slot_clk;
+
+      txg_clock_gate u_cg_slot (
+        .clk         (clk),
+        .enable      ((fq_held & (fq_write_pointer[1:0] == slot)) | rst),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        fq_entry[slot] <= fq_token;
+      end
+    end
+  endgenerate
+
+  // Popped entry, ready in the cycle after the pop
+  reg  [32:0] fq_rdata;
+  wire        fq_pop_clk;
+
+  txg_clock_gate u_cg_pop (
+    .clk         (clk),
+    .enable      (fq_pop | rst),
+    .test_enable (scan_en),
+    .gated_clk   (fq_pop_clk)
   );
+
+  always @(posedge fq_pop_clk) begin
+    fq_rdata <= fq_entry[fq_read_pointer[1:0]];
+  end
 
   // Current fragment
 

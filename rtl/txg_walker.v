@@ -1,10 +1,9 @@
 // Descriptor walker. It sends each descriptor's context lookup and cuts its
 // payload into DMA reads of at most 256 bytes, both in parallel. A read goes
 // out only when the staging buffer has an entry free for every beat of its
-// answer. A lookup that the cache holds back waits in the lookup register,
-// and the next descriptor's lookup waits behind it in the queued register, so
-// the walker can take that descriptor and start its reads once the last read
-// of the one before has been handed to the DMA request register.
+// answer. Lookups wait in order in a 128-entry queue until the cache takes
+// them, so the walker takes the next descriptor once the last read of the one
+// before has been handed to the DMA request register.
 module txg_walker (
   input  wire         clk,
   input  wire         rst,
@@ -50,14 +49,37 @@ module txg_walker (
 
   wire done = held & (bytes_left == 13'd0);
 
-  // Lookup queue. A descriptor is taken only while the queued register will be
-  // empty, so it goes to the lookup register if that is free in the same cycle
-  // and to the queued register otherwise.
-  reg  queued_valid;
+  // Lookup queue
+  // Lookups wait in the queue macro while the cache holds them back, so that
+  // descriptors and their reads run ahead as far as the staging credit allows.
+  // The head and lookup registers in front of the macro give it a cycle to
+  // read. A descriptor goes straight to them while the macro holds nothing.
+  reg  [7:0] queue_write_pointer;
+  reg  [7:0] queue_read_pointer;
+  reg        queue_read_pending;
+  wire [7:0] queue_count = queue_write_pointer - queue_read_pointer;
+  wire       queue_empty = (queue_count == 8'd0) & ~queue_read_pending;
+
+  reg         head_valid;
+  reg  [31:0] head_flow;
+  reg  [28:0] head_frag;
+  wire [63:0] queue_rdata;
+
   wire lookup_free = ~lkp_valid | lkp_ready;
-  wire lookup_load = (dsc_accept | queued_valid) & lookup_free;
-  wire queue_load = dsc_accept & ~lookup_free;
-  wire queued_next = queue_load | (queued_valid & ~lkp_ready);
+  wire head_free = ~head_valid | lookup_free;
+  wire bypass = dsc_accept & queue_empty & head_free;
+  wire queue_write = dsc_accept & ~bypass;
+
+  // Reads only start while the head will be free a cycle later, and the
+  // write of an accepted descriptor takes the macro first.
+  wire queue_read = (queue_count != 8'd0) & ~queue_read_pending & head_free & ~queue_write;
+
+  wire        enter = bypass | queue_read_pending;
+  wire [31:0] enter_flow = queue_read_pending ? queue_rdata[31:0] : dsc_data[31:0];
+  wire [28:0] enter_frag = queue_read_pending ? queue_rdata[60:32] : dsc_data[124:96];
+
+  wire lookup_load = lookup_free & (head_valid | enter);
+  wire head_load = enter & (head_valid == lookup_free);
 
   // dsc_ready follows enable and cache_busy one cycle late, so one more
   // descriptor can be taken in the cycle in which either changes.
@@ -67,37 +89,56 @@ module txg_walker (
       held <= 1'b0;
       dsc_count <= 1'b0;
     end else begin
-      dsc_ready <= enable & ~cache_busy & ~dsc_accept & (~held | done) & ~queued_next;
+      dsc_ready <= enable & ~cache_busy & ~dsc_accept & (~held | done) & ~queue_count[7];
       held <= dsc_accept | (held & ~done);
       dsc_count <= dsc_accept;
     end
   end
 
-  // Queued lookup, loaded at every accepted descriptor and used only while
-  // queued_valid is set
-  wire        queued_clk;
-  reg  [31:0] queued_flow;
-  reg  [28:0] queued_frag;
+  always @(posedge clk) begin
+    if (rst) begin
+      queue_write_pointer <= 8'd0;
+      queue_read_pointer <= 8'd0;
+      queue_read_pending <= 1'b0;
+    end else begin
+      if (queue_write)
+        queue_write_pointer <= queue_write_pointer + 8'd1;
+      if (queue_read)
+        queue_read_pointer <= queue_read_pointer + 8'd1;
+      queue_read_pending <= queue_read;
+    end
+  end
 
-  txg_clock_gate u_cg_queued (
-    .clk         (clk),
-    .enable      (dsc_accept | rst),
-    .test_enable (scan_en),
-    .gated_clk   (queued_clk)
+  txg_sram_128x64 u_lookup_queue (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (queue_write | queue_read),
+    .we      (queue_write),
+    .addr    (queue_write ? queue_write_pointer[6:0] : queue_read_pointer[6:0]),
+    .wdata   ({3'b0, dsc_data[124:96], dsc_data[31:0]}),
+    .rdata   (queue_rdata)
   );
 
-  always @(posedge queued_clk) begin
-    queued_flow <= dsc_data[31:0];
-    queued_frag <= dsc_data[124:96];
+  // Head register
+  wire head_clk;
+
+  txg_clock_gate u_cg_head (
+    .clk         (clk),
+    .enable      (head_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always @(posedge head_clk) begin
+    head_flow <= enter_flow;
+    head_frag <= enter_frag;
   end
 
   always @(posedge clk) begin
     if (rst)
-      queued_valid <= 1'b0;
-    else if (queue_load)
-      queued_valid <= 1'b1;
-    else if (lkp_ready)
-      queued_valid <= 1'b0;
+      head_valid <= 1'b0;
+    else
+      head_valid <= head_load | (head_valid & ~lookup_free);
   end
 
   // Lookup request
@@ -111,8 +152,8 @@ module txg_walker (
   );
 
   always @(posedge lookup_clk) begin
-    lkp_flow <= queued_valid ? queued_flow : dsc_data[31:0];
-    lkp_frag <= queued_valid ? queued_frag : dsc_data[124:96];
+    lkp_flow <= head_valid ? head_flow : enter_flow;
+    lkp_frag <= head_valid ? head_frag : enter_frag;
   end
 
   always @(posedge clk) begin
