@@ -52,31 +52,50 @@ module txg_walker (
   // Lookup queue
   // Lookups wait in the queue macro while the cache holds them back, so that
   // descriptors and their reads run ahead as far as the staging credit allows.
-  // The head and lookup registers in front of the macro give it a cycle to
-  // read. A descriptor goes straight to them while the macro holds nothing.
+  // A descriptor's lookup is registered first, so that the descriptor inputs
+  // load only registers. The head and lookup registers in front of the macro
+  // give it a cycle to read, and the lookup goes straight to them while the
+  // macro holds nothing.
+  reg         entry_valid;
+  reg  [31:0] entry_flow;
+  reg  [28:0] entry_frag;
+  wire        entry_clk;
+
+  txg_clock_gate u_cg_entry (
+    .clk         (clk),
+    .enable      (dsc_accept | rst),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always @(posedge entry_clk) begin
+    entry_flow <= dsc_data[31:0];
+    entry_frag <= dsc_data[124:96];
+  end
+
   reg  [7:0] queue_write_pointer;
   reg  [7:0] queue_read_pointer;
   reg        queue_read_pending;
   wire [7:0] queue_count = queue_write_pointer - queue_read_pointer;
   wire       queue_empty = (queue_count == 8'd0) & ~queue_read_pending;
+  wire       queue_room = (queue_count + {7'b0, entry_valid}) < 8'd128;
 
   reg         head_valid;
   reg  [31:0] head_flow;
   reg  [28:0] head_frag;
   wire [63:0] queue_rdata;
 
+  // The macro's pins see only local registers, and lkp_ready from the cache
+  // reaches no further than the head and lookup registers. A read starts
+  // while the head is empty, and a write takes the macro first.
   wire lookup_free = ~lkp_valid | lkp_ready;
-  wire head_free = ~head_valid | lookup_free;
-  wire bypass = dsc_accept & queue_empty & head_free;
-  wire queue_write = dsc_accept & ~bypass;
-
-  // Reads only start while the head will be free a cycle later, and the
-  // write of an accepted descriptor takes the macro first.
-  wire queue_read = (queue_count != 8'd0) & ~queue_read_pending & head_free & ~queue_write;
+  wire bypass = entry_valid & queue_empty & ~head_valid;
+  wire queue_write = entry_valid & ~bypass;
+  wire queue_read = (queue_count != 8'd0) & ~queue_read_pending & ~head_valid & ~queue_write;
 
   wire        enter = bypass | queue_read_pending;
-  wire [31:0] enter_flow = queue_read_pending ? queue_rdata[31:0] : dsc_data[31:0];
-  wire [28:0] enter_frag = queue_read_pending ? queue_rdata[60:32] : dsc_data[124:96];
+  wire [31:0] enter_flow = queue_read_pending ? queue_rdata[31:0] : entry_flow;
+  wire [28:0] enter_frag = queue_read_pending ? queue_rdata[60:32] : entry_frag;
 
   wire lookup_load = lookup_free & (head_valid | enter);
   wire head_load = enter & (head_valid == lookup_free);
@@ -89,7 +108,7 @@ module txg_walker (
       held <= 1'b0;
       dsc_count <= 1'b0;
     end else begin
-      dsc_ready <= enable & ~cache_busy & ~dsc_accept & (~held | done) & ~queue_count[7];
+      dsc_ready <= enable & ~cache_busy & ~dsc_accept & (~held | done) & queue_room;
       held <= dsc_accept | (held & ~done);
       dsc_count <= dsc_accept;
     end
@@ -97,10 +116,12 @@ module txg_walker (
 
   always @(posedge clk) begin
     if (rst) begin
+      entry_valid <= 1'b0;
       queue_write_pointer <= 8'd0;
       queue_read_pointer <= 8'd0;
       queue_read_pending <= 1'b0;
     end else begin
+      entry_valid <= dsc_accept;
       if (queue_write)
         queue_write_pointer <= queue_write_pointer + 8'd1;
       if (queue_read)
@@ -115,7 +136,7 @@ module txg_walker (
     .ce      (queue_write | queue_read),
     .we      (queue_write),
     .addr    (queue_write ? queue_write_pointer[6:0] : queue_read_pointer[6:0]),
-    .wdata   ({3'b0, dsc_data[124:96], dsc_data[31:0]}),
+    .wdata   ({3'b0, entry_frag, entry_flow}),
     .rdata   (queue_rdata)
   );
 
