@@ -96,7 +96,9 @@ status registers".
 1. After every core reset, set CONTROL[0] (enable). A core reset clears it,
    and descriptors are refused until it is set again.
 2. Start a flush only when the slice is idle, that is when every accepted
-   descriptor has its output. Then poll STATUS[0] until it reads 0.
+   descriptor has its output, and write CONTROL[1] only while STATUS[0]
+   reads 0. A request while a flush is busy is ignored. Then poll STATUS[0]
+   until it reads 0.
 3. Flush before a core reset. A core reset discards dirty contexts, and only
    a flush that has read done has committed them to the store.
 4. To rekey a flow, flush with CONTROL[2] (invalidate) set, then write the
@@ -108,8 +110,9 @@ status registers".
    leaves the slice running on its cached copy.
 5. A new context has banks 8 to 13 zero but for the sequence number.
 6. A flow whose previous record is incomplete must not receive a descriptor
-   that opens a record, and a record's fragment lengths must add up to its
-   record length.
+   that opens a record, a flow with no open record receives only descriptors
+   with first set, and a record's fragment lengths must add up to its record
+   length.
 
 A rekey on the ring takes the frames below, where h is the slice's hop count
 from the ring master. A frame is seven bytes: hop count, command, register

@@ -74,14 +74,16 @@ Bits       Field   Meaning
 The payload bytes are the TLSInnerPlaintext, so the record's header carries a
 length of reclen + 16. Software must keep, for each flow, the sum of the
 fragment lengths of a record equal to its reclen. A flow whose previous
-record is incomplete may not receive a descriptor with first set.
+record is incomplete may not receive a descriptor with first set. A flow with
+no open record receives only descriptors with first set.
 
 DMA read requests and payload
 -----------------------------
 
 The slice splits each fragment into requests of at most 256 bytes, in
 address order, and issues them in descriptor order. A zero-length fragment
-issues no request.
+issues no request. The slice cuts each fragment at 256-byte steps from its
+first byte, so a request may cross a 256-byte or 4 KB address boundary.
 
 ========== ======= ================================================
 Bits       Field   Meaning
@@ -122,9 +124,10 @@ on its payload or on its context fill in this or an earlier fragment, or by
 reaching the sequence number limit (below). A failed flow stays failed
 through eviction and refill, because bank 9 bit 33 is written back, until
 software writes a new context. A fragment that starts on a failed flow has it
-on every beat. A fragment in which a payload read error first appears has it from the
-beat that holds the first byte of the failing GCM block, or the first beat not
-yet sent, to its last beat, because earlier beats may already have left. The
+on every beat. A fragment in which a payload read error first appears has it from the beat
+that holds the first byte of the failing GCM block (the fragment's first beat
+when that block began in an earlier fragment) to its last beat, and on no
+earlier beat. The
 last beat of a failed fragment therefore always carries ``out_tuser``, and a
 receiver judges each fragment by its last beat. The fragment still has its
 normal length. The tag of a failed record is the correct tag with every bit
@@ -258,7 +261,9 @@ Bank   Contents
 
 Banks 0 to 7 are written by software into the store and only filled into the
 slice. Banks 8 to 13 change in the slice and are written back. A newly
-written context has banks 8 to 13 zero but for the sequence number.
+written context has banks 8 to 13 zero but for the sequence number. After a
+record ends, bank 9 keeps the record's length in [15:0] with [32:16] zero, and
+banks 10 to 13 are zero.
 
 The open block holds, in its lanes 0 to k - 1, the ciphertext bytes already
 sent of the block in which the last fragment ended (k = record bytes done mod
@@ -273,10 +278,11 @@ addresses are word indexes.
 ======= ============ ====== ==================================================
 Address Name         Access Meaning
 ======= ============ ====== ==================================================
-0x00    ID           RO     0x4f540001 up to release 1.4, 0x4f540002 in
-                            releases 1.5 and 1.6 (both outlines)
-0x01    CONTROL      RW     [0] enable descriptors, [1] flush (write 1 to start, reads 0),
-                            [2] invalidate during the flush
+0x00    ID           RO     0x4f540001 up to release 1.4, 0x4f540002 from
+                            release 1.5 (both outlines)
+0x01    CONTROL      RW     [0] enable descriptors, [1] flush (write 1 to start, reads 0,
+                            ignored while a flush is busy), [2] invalidate during the
+                            flush, [31:3] read 0, and [2] reads as written
 0x02    STATUS       RO     [0] flush busy, [1] tag sweep busy
 0x03    READ_ERRORS  RO     fragments with a payload read error, plus failed fills, wraps
 0x04    REFUSED      RO     ring accesses refused during a core reset, wraps
@@ -284,7 +290,8 @@ Address Name         Access Meaning
 0x06    RECORDS      RO     records completed, wraps
 ======= ============ ====== ==================================================
 
-Writes to read-only registers and to other addresses are ignored, and reads of
+A write to a read-only register is ignored and answered with status 0, and a
+write to another address is ignored and answered with status 2. Reads of
 other addresses return zero with status 2. REFUSED sits on the ring side and
 keeps counting while the core is in reset. The other registers sit on the core
 side. A core reset clears CONTROL, so descriptors are refused until software
@@ -294,7 +301,9 @@ A flush walks all 256 entries. Each dirty entry is written back, and with
 invalidate set every entry is also made invalid. STATUS[0] stays set until
 every write-back has been answered by the store, so a flush that reads done has
 every dirty context committed. Software starts a flush only when no
-descriptor is in flight (all accepted descriptors have their output).
+descriptor is in flight (all accepted descriptors have their output). Write
+CONTROL[1] only while STATUS[0] reads 0. A request while a flush is busy is
+ignored.
 
 Register ring
 -------------
@@ -316,14 +325,17 @@ unchanged. A frame with hop count 0 and no response flag is executed: the
 node sets the response flag and status, puts the read data (a write returns
 the written data) in bytes 3 to 6, and sends the frame on. A node sends a
 frame only after it has received all of it, and leaves a gap of at least one
-cycle between the frames that it sends. A frame whose ``rng_in_valid`` drops before its
-seventh byte is discarded.
+cycle between the frames that it sends. A frame whose ``rng_in_valid`` drops
+before its seventh byte is discarded. The node keeps up with frames at the
+ring's full rate, seven bytes and a one-cycle gap, while ``clk`` runs at its
+rated period.
 
 Resets
 ------
 
-Both resets are asynchronous on assertion to the ports and are synchronized
-into each domain. Each must stay low for at least 40 ns (four ring cycles,
+Both resets are asynchronous inputs. Each is synchronized into both domains,
+and the ports of a domain follow its assertion within four edges of that
+domain's clock. Each must stay low for at least 40 ns (four ring cycles,
 at least 44 core cycles at 909 ps and 50 at 800 ps).
 
 A core reset (``rst_n``) clears every core register, drops every descriptor,
@@ -333,11 +345,13 @@ by a sweep of 64 core cycles after the reset ends. ``dsc_ready``,
 and ``out_tvalid``, ``dma_valid`` and ``fil_req_valid`` stay low during the
 reset. Dirty contexts are lost, so software flushes before a core reset. A
 ring access to a core register during a core reset is refused with status 1
-and counted in REFUSED.
+and counted in REFUSED. A refused read returns zero data, and a refused write
+its written data.
 
 A ring reset (``rng_rst_n``) clears the ring node and the ring side of the
 register crossing, and also the core side of that crossing. Core traffic
-continues. A frame in progress is lost.
+continues. A frame in progress is lost. A frame whose first byte is sampled
+one ring cycle or more after ``rng_rst_n`` rises is taken.
 
 Either reset clears both ends of the register crossing, so no access is
 half-done after either reset. ``rst_n`` is shared with this slice's queues in
