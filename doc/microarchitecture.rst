@@ -180,8 +180,9 @@ Cipher (txg_cipher)
 
 The transport register holds one context (flow, frag, way, 896 bits). The
 sequencer takes it when the issue context has issued its last block (or at
-once when idle), in the same cycle, so the AES units never idle at a
-fragment boundary.
+once when idle), in the same cycle, so the transport register adds no idle
+cycle at a fragment boundary. The per-fragment limit of *Specification of
+orford_txg* (Cipher, GHASH and throughput) comes from the tag inserter's side.
 
 Sequencer, per fragment, with ``same = (flow == flow of the previous fragment)``
 (false after reset):

@@ -250,9 +250,30 @@ units encrypt the payload blocks plus one tag-mask block a record, so the two
 counts are equal. Take a 16 KB record: 1,024 payload blocks and one tag mask
 make 1,025 AES blocks in 7,175 cycles, and the wire carries 1,024 ciphertext
 blocks and one tag block, which is exactly 7.0 cycles a block. The goal
-leaves no slack, so the AES units must never idle at a fragment or flow
-switch. The sequencer takes the next context from the transport register in
-the cycle its last block issues.
+leaves no slack, so the AES units must not idle at a fragment or flow switch
+of the workload. The sequencer takes the next context from the transport
+register in the cycle its last block issues.
+
+Short fragments have a limit of their own. A fragment takes at least 4
+cycles a GHASH block plus 3, because its set-up and its state write both wait
+for GHASH to go idle, and the cipher runs at most two fragments ahead of the
+tag inserter, whose completion-token queue holds two. One-block fragments
+therefore run at 8 cycles a block, and at R = 3 fragments of fewer than five
+blocks run slower than 14/3. With one flow, 16 KB records, 256-bit keys, no
+DMA latency and ``out_tready`` high, the RTL gives:
+
+================ ========== ==========
+Fragment length  R = 2      R = 3
+================ ========== ==========
+16 bytes         8.0        8.0
+32 bytes         7.0        5.5
+48 bytes         7.0        5.0
+64 bytes         7.0        4.75
+256 bytes, more  7.0        4.67
+================ ========== ==========
+
+The figures are cycles a block. The sustained workload, whose fragments are
+64 bytes or more, is not affected at R = 2.
 
 GHASH multiplies by H in four 32-bit digit steps of one cycle each, so it
 needs 4 cycles a block against the 7 that AES gives. The same 16 KB record
