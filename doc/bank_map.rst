@@ -46,7 +46,7 @@ The cache's RTL names the first bank of each field in localparams
 to ``build/handoff/bank_map.csv`` with the columns bank, instance, field,
 bits, macro instance, master, placed x and y (um) and orientation, the last
 four from the final DEF. It covers all 21 macros, the tag macros, staging
-buffer and fragment queue too. It fails when a localparam or a bank instance
+buffer and lookup queue too. It fails when a localparam or a bank instance
 is missing, when the fields overlap or leave a bank unused, or when the DEF
 does not hold exactly the 21 macros that it maps.
 

@@ -56,7 +56,7 @@ Instance                                  Wrapper         Use
 ``u_cache.u_tag0`` to ``u_tag3``          txg_sram_64x28  tags, one macro per way
 ``u_cache.u_bank00`` to ``u_bank13``      txg_sram_256x64 context banks
 ``u_stitcher.u_stage_lo``, ``u_stage_hi`` txg_sram_256x64 staging buffer, bytes 0-7 and 8-15
-``u_stitcher.u_frag_queue``               txg_sram_128x64 fragment queue
+``u_walker.u_lookup_queue``                txg_sram_128x64 lookup queue    
 ========================================= =============== ==================================
 
 Top level instances: ``u_walker`` (txg_walker), ``u_cache``
@@ -68,17 +68,33 @@ Walker (txg_walker)
 -------------------
 
 Accepts one descriptor at a time into its input register. For each one it
-sends a lookup request and the DMA read requests, in parallel, and accepts the
-next descriptor once its last read request is out. The lookup waits in the
-lookup register until the cache accepts it. A lookup that arrives while the
-lookup register is still waiting goes to the queued register and moves up
-when the cache accepts the one ahead, and no descriptor is accepted while the
-queued register is full. Without the queued register the walker could not
-start the next descriptor's reads while the flow rule held a lookup back, and
-at 800 ps, where 1 us of DMA latency is 1,250 cycles, the workload ran at
-7.023 cycles a block. DMA requests go out only when the staging
-buffer has free entries for the whole answer (16-byte entries, credit counter
-of 256 entries, returned by ``stg_free``).
+writes a lookup into the lookup queue and sends the DMA read requests, and
+accepts the next descriptor once its last read request is out. DMA requests go
+out only when the staging buffer has free entries for the whole answer
+(16-byte entries, credit counter of 256 entries, returned by ``stg_free``), so
+the staging credit is what limits how far the reads run ahead of the cipher.
+
+The lookup queue is the 128 x 64 macro ``u_lookup_queue``, whose entries hold
+{``lkp_frag``, ``lkp_flow``} in bits [60:0]. An accepted descriptor's lookup
+is first registered in the entry register, so that the descriptor inputs load
+only registers and carry no hold buffers for the macro's pins. In front of
+the macro sit the head register and the lookup register, which drives
+``lkp_*``. In the cycle after acceptance the lookup goes straight to the front
+registers if the macro and the head register are empty, and into the macro
+otherwise. The macro reads one entry whenever the head register is empty, and
+a write takes the macro's cycle first. Lookups leave in order, and
+``dsc_ready`` falls while the macro is full. The macro's pins see only the
+walker's own registers, and ``lkp_ready`` from the cache reaches no further
+than the front registers. The cache takes a lookup at most every fourth
+cycle, so the read never holds it back.
+
+We need the depth for runs of short fragments. With 1 us of DMA latency
+(1,250 cycles at 800 ps) and a block every 7 cycles, about 180 blocks must
+be in flight, which is 45 fragments of 64 bytes, each with its lookup still
+waiting behind the cipher. A 256-entry staging buffer takes 64 such
+fragments, and the queue holds 128, so for the workload's fragments the
+staging credit binds first. Zero-length fragments take no credit and can fill
+the queue.
 
 ======================= === ===== ==============================================
 Signal                  Dir Bits  Meaning
@@ -265,8 +281,10 @@ fragment's bytes start at a fresh entry and fill ceil(length/16) entries.
 Staging reads take priority, and read slots are fixed two cycles ahead so that
 ``pay_tready`` comes from a register.
 
-The stitcher pops tokens from the fragment queue (``u_frag_queue``, 128 x 64,
-written by ``fq_*``) and produces, per fragment: an AAD block if first
+The stitcher pops tokens from the fragment queue (four register entries of
+33 bits, written by ``fq_*``). The cipher runs at most two fragments ahead of
+the tag inserter, which is behind the stitcher, so the queue never fills. For
+each token the stitcher produces, per fragment: an AAD block if first
 (header ``17 03 03 LL LL`` in lanes 0 to 4, zeros elsewhere), then the payload
 placed at lane (record offset mod 16), one item per GCM block. A zero-length
 fragment gives one item with mask zero. The last item of each fragment has

@@ -49,12 +49,13 @@ south edge.
 Unit                Module             Job
 =================== ================== ==================================================
 descriptor walker   ``txg_walker``     accepts descriptors, issues DMA reads, sends one
-                                       context lookup per fragment
+                                       context lookup per fragment through a lookup
+                                       queue in one 128x64
 flow context cache  ``txg_ctx_cache``  4 ways by 64 sets, tags in four 64x28 macros,
                                        entries in fourteen 256x64 banks, fill and
                                        write-back over the north port
 stitcher            ``txg_stitcher``   places payload bytes in GCM lanes, staging buffer
-                                       in two 256x64 macros, fragment queue in one 128x64
+                                       in two 256x64 macros
 cipher              ``txg_cipher``,    sequencer, R iterated AES round units with
                     ``txg_aes_unit``   on-the-fly key expansion, keystream in issue order
 tag inserter        ``txg_tag_insert`` XOR of keystream and plaintext, GHASH, wire-order
@@ -72,13 +73,13 @@ A flow ID is 32 bits. Its low 6 bits index the set, and a tag word holds the
 upper 26 bits with a valid and a dirty bit, which fills the 28-bit tag macro
 exactly. The walker sends a lookup and the DMA reads of a descriptor side by
 side, splitting the reads into requests of at most 256 bytes as the staging
-buffer has room. A lookup that the cache holds back under the flow rule waits
-in the walker, and one more descriptor's lookup can queue behind it, so the
-walker goes on to that descriptor's reads. With 256 entries of 16 bytes, the
-4 KB buffer holds 1.63 us of output at line rate at 909 ps and 1.43 us at
-800 ps, which covers the 1 us of DMA latency that the workload assumes. Staging reads take priority over payload
-writes on the single-ported macros, and ``pay_tready`` leaves them their
-slots.
+buffer has room. Lookups wait in order in the walker's 128-entry lookup
+queue until the cache takes them, so the reads run ahead of the cipher as far
+as the staging buffer allows, however short the fragments. With 256 entries
+of 16 bytes, the 4 KB buffer holds 1.63 us of output at line rate at 909 ps
+and 1.43 us at 800 ps, which covers the 1 us of DMA latency that the
+workload assumes. Staging reads take priority over payload writes on the
+single-ported macros, and ``pay_tready`` leaves them their slots.
 
 The stitcher works in GCM alignment rather than wire alignment. A payload
 byte goes to lane (record offset mod 16) and the header forms its own AAD
