@@ -9,6 +9,16 @@ SIGNOFF_CONFIG_1250 := signoff/orford_txg_1250.toml
 SIGNOFF_CONFIG_COMPACT := signoff/orford_txg_compact.toml
 SIGNOFF_CONFIG_COMPACT_1250 := signoff/orford_txg_compact_1250.toml
 
+# Sign-off gates. A run passes only with exit status 0 and one of the listed verdicts in its log, so
+# that an unreadable configuration (SIGNOFF ERROR, exit 2), a crash or an empty log fails.
+# $(1) log, $(2) verdicts, $(3) exit status
+signoff_lines = grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(1)
+signoff_verdict = { test "$(3)" = 0 && grep -qE "^SIGNOFF ($(2))( |$$)" $(1) && ! grep -qE "^(FAIL|ERROR) " $(1); } || \
+	{ echo "$(1): exit status $(3), no verdict $(2)"; false; }
+
+# A run with --only or --early, as $(1) log and $(2) exit status; it must follow the run directly
+SIGNOFF_GATE = status=$(2); $(call signoff_lines,$(1)); $(call signoff_verdict,$(1),PASS|PARTIAL,$$status)
+
 # Speed grades: each has one SDC, which sets its core clock and port budgets and reads the common
 # constraints. The layout is synthesized and closed at the faster grade, and signed off at both.
 GRADE_SDC_1100 := flow/grade_1100.sdc
@@ -113,7 +123,8 @@ signoff: check-tools .WAIT grade-design layouts
 	for config in $(SIGNOFF_CONFIGS); do \
 		name=$$(basename $$config .toml); \
 		signoff run $$config > $(BUILD)/signoff_$$name.log 2>&1; \
-		grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $(BUILD)/signoff_$$name.log; \
+		echo $$? > $(BUILD)/signoff_$$name.status; \
+		$(call signoff_lines,$(BUILD)/signoff_$$name.log); \
 	done; \
 	wait $$trials; status=$$?; grep -E "^(chip top|timing|metal trial)" $(BUILD)/trials.log; \
 	test $$status -eq 0 || { tail -30 $(BUILD)/trials.log; exit 1; }
@@ -122,7 +133,8 @@ signoff: check-tools .WAIT grade-design layouts
 	$(MAKE) -C model murphi
 	$(MAKE) -j2 metal-trial-signoff
 	for config in $(SIGNOFF_CONFIGS); do \
-		grep -qE "^SIGNOFF (PASS|OPEN)" $(BUILD)/signoff_$$(basename $$config .toml).log || exit 1; \
+		name=$$(basename $$config .toml); \
+		$(call signoff_verdict,$(BUILD)/signoff_$$name.log,PASS|OPEN,$$(cat $(BUILD)/signoff_$$name.status)) || exit 1; \
 	done
 
 # Both outlines' views at a chip top
@@ -177,12 +189,10 @@ scan-shift: $(BUILD)/cells/cells.v $(SCAN_NETLIST)
 
 # CI: sign-off's source checks, the project's own checks, the flow through placement, equivalence of
 # the placed netlist, and sign-off's early run on the placed design
-SIGNOFF_GATE = grep -E "^(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(1); ! grep -qE "^(FAIL|ERROR) " $(1)
-
 ci:
 	mkdir -p $(BUILD)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci > $(BUILD)/signoff_ci.log 2>&1 || true
-	$(call SIGNOFF_GATE,$(BUILD)/signoff_ci.log)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci > $(BUILD)/signoff_ci.log 2>&1; \
+		$(call SIGNOFF_GATE,$(BUILD)/signoff_ci.log,$$?)
 	$(MAKE) -C model reference
 	$(MAKE) grade-design
 	$(MAKE) xcheck trace
@@ -195,16 +205,15 @@ ci:
 	$(PYTHON) scripts/check_vt.py $(BUILD)/pnr/3_place_logic.v
 	! $(PYTHON) scripts/check_vt.py tests/cases/slvt_heavy.v
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/pnr/3_place_logic.v EQUIV_DIR=$(BUILD)/equiv_place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early > $(BUILD)/signoff_early.log 2>&1 || true
-	$(call SIGNOFF_GATE,$(BUILD)/signoff_early.log)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early > $(BUILD)/signoff_early.log 2>&1; \
+		$(call SIGNOFF_GATE,$(BUILD)/signoff_early.log,$$?)
 	signoff run $(SIGNOFF_CONFIG_1250) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early_1250 \
-		> $(BUILD)/signoff_early_1250.log 2>&1 || true
-	$(call SIGNOFF_GATE,$(BUILD)/signoff_early_1250.log)
+		> $(BUILD)/signoff_early_1250.log 2>&1; \
+		$(call SIGNOFF_GATE,$(BUILD)/signoff_early_1250.log,$$?)
 	for config in $(SIGNOFF_CONFIG_COMPACT) $(SIGNOFF_CONFIG_COMPACT_1250); do \
 		name=$$(basename $$config .toml); \
 		signoff run $$config --only lock --out $(BUILD)/signoff_ci_$$name > $(BUILD)/signoff_ci_$$name.log 2>&1; \
-		grep -E "^(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(BUILD)/signoff_ci_$$name.log; \
-		! grep -qE "^(FAIL|ERROR) " $(BUILD)/signoff_ci_$$name.log || exit 1; \
+		$(call SIGNOFF_GATE,$(BUILD)/signoff_ci_$$name.log,$$?) || exit 1; \
 	done
 	$(MAKE) check-floorplan OUTLINE=orford_txg_compact
 	$(MAKE) check-spares OUTLINE=orford_txg_compact SPARES_DEF=$(BUILD)/compact/pnr/3_place.def

@@ -80,7 +80,7 @@ $(addprefix signoff-,$(METAL_TRIAL_CONFIGS)): signoff-%:
 		METAL_DIR=$(if $(findstring compact,$*),$(BUILD)/compact,$(BUILD))/metal_trial
 	$(PYTHON) scripts/frozen_layers.py signoff/$*.toml $(METAL_TOP_LAYER)
 	signoff run signoff/$*.toml --only $(METAL_TRIAL_GROUPS) --out $(BUILD)/so_$* > $(BUILD)/so_$*.log 2>&1; \
-		status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(BUILD)/so_$*.log; exit $$status
+		$(call SIGNOFF_GATE,$(BUILD)/so_$*.log,$$?)
 
 # The bench's cases of the fill errors on the trial patch's RTL, which is release 1.4's: both must
 # fail there
