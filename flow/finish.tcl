@@ -12,4 +12,4 @@ save_stage 6_final
 write_verilog $pnr_dir/$design.v
 
 write_logic_netlist $pnr_dir/${design}_logic.v
-file copy -force $sdc_file $pnr_dir/$design.sdc
+copy_constraints

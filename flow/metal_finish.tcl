@@ -10,4 +10,4 @@ read_def $pnr_dir/metal_spliced.def
 save_stage 6_final
 write_verilog $pnr_dir/$design.v
 write_logic_netlist $pnr_dir/${design}_logic.v
-file copy -force $sdc_file $pnr_dir/$design.sdc
+copy_constraints

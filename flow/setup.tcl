@@ -105,6 +105,25 @@ proc save_stage {name} {
   write_def $pnr_dir/$name.def
 }
 
+# Constraints of the layout folder. A grade's file reads orford_txg.sdc beside it, which is the name
+# that its copy takes here, so the common constraints are copied as orford_txg_common.sdc and the
+# copy reads them by that name. A plain copy would read itself until Tcl gave up.
+proc copy_constraints {} {
+  global sdc_file pnr_dir design
+  set common ${design}_common.sdc
+  file copy -force [file join [file dirname $sdc_file] orford_txg.sdc] $pnr_dir/$common
+  set source [open $sdc_file]
+  set text [read $source]
+  close $source
+  set pattern {(\[file join \[file dirname \[info script\]\] )orford_txg\.sdc\]}
+  if {[regsub -all $pattern $text "\\1$common\]" text] != 1} {
+    error "copy_constraints: $sdc_file does not read orford_txg.sdc beside it exactly once"
+  }
+  set copy [open $pnr_dir/$design.sdc w]
+  puts -nonewline $copy $text
+  close $copy
+}
+
 # Netlist without fill, decap and tap cells, for simulation and equivalence
 proc write_logic_netlist {file} {
   set physical {}
