@@ -275,9 +275,11 @@ Keep-out
 --------
 
 The chip's voltage and thermal monitor has a keep-out in the slice at
-x = 75.222 to 87.318 um and y = 73.980 to 86.400 um (run 20). It is the
-specified 12 x 12 um square, one third of the core width in from the west
-edge and at mid-height, grown to whole placement sites and rows. The slice
+x = 74.142 to 86.238 um and y = 73.980 to 86.400 um, as the floorplan of
+release 1.9 places it. It is the specified 12 x 12 um square, centred one
+third of the die width in from the west edge and at mid-height, grown to
+whole placement sites and rows. A monitor placed by that rule from the
+block's outline therefore lies wholly inside it. The slice
 has no cells there and no wires on M1 to M3. Its straps on M5 to M9 cross
 the keep-out, and its signal wires may cross it on M4 to M7.
 
@@ -521,7 +523,7 @@ east pins, M4                148, y = 52.62 to 77.39 um              148, y = 33
 north pins, M5               261, x = 59.24 to 214.48 um             261, x = 49.45 to 215.72 um
 south pins, M5               41, x = 202.09 to 238.48 um             41, x = 192.30 to 218.41 um
 ``clk``, ``rng_clk`` pins    x = 204.97 and 203.82 um                x = 195.18 and 194.12 um
-keep-out, no cells and no    x = 75.222 to 87.318 um,                x = 68.742 to 80.838 um,
+keep-out, no cells and no    x = 74.142 to 86.238 um,                x = 67.662 to 79.758 um,
 M1 to M3                     y = 73.980 to 86.400 um                 y = 67.500 to 79.920 um
 obstructions in the LEF      M1 to M7 over the block, the keep-out   the same
                              apart on M1 to M3
@@ -550,8 +552,10 @@ The pins keep their sides and layers, but the placer orders them along each
 edge for its own layout, so the order differs between the outlines (the
 LEF and the final DEF of each give the places). The bump columns stand 43.2 um apart and
 the rows 40 um, as before, so the compact die has 36 sites against 44. The
-keep-out follows the specification's rule on each core, so the monitor sits
-at a different place in each. The macros keep their order and orientation,
+keep-out follows the specification's rule on each die, so the monitor sits
+at a different place in each. Its rows give the floorplan of release 1.9,
+which measures the keep-out from the die and puts it 1.08 um further west
+than runs 45 and 46 did. The macros keep their order and orientation,
 and on the compact outline each data, stage and tag macro sits 9.72 um
 further west.
 

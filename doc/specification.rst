@@ -557,8 +557,8 @@ logic band                    65.58 um                52.62 um
 band less the macro halos     61.26 um                48.30 um
 ============================= ======================= =======================
 
-The keep-out follows the rule on the new core: centred at x = 74.79 um and
-y = 73.71 um, it lies in the west part of the band, 8.0 um from the tag
+The keep-out follows the rule on the new die: centred at x = 73.71 um and
+y = 73.71 um, it lies in the west part of the band, 9.1 um from the tag
 cluster's halo.
 
 Density and congestion. The placed cells take about 38% of the free core
@@ -602,10 +602,16 @@ Keep-out
 ~~~~~~~~
 
 The chip's voltage and thermal monitor needs a 12 x 12 um keep-out centred
-at one third of the core width from the west edge and at mid-height. That
-puts it in the west part of the logic band (at x = 76 um in a 229 um core).
-It is a hard placement blockage with routing obstructions on M1 to M3, and
-the follow-pin rails stop at its edges.
+one third of the width in from the block's west edge and at mid-height. The
+chip plan sees only the block's outline, so both are measured on the die,
+not on the core. On the 240.57 x 160.38 um die the centre is at x = 80.19 um
+and y = 80.19 um, in the west part of the logic band. Measured on the core,
+it would stand 1.08 um further east, and the slice's cells and wiring would
+overlap a monitor placed by the chip.
+
+The keep-out is grown to whole placement sites and rows. It is a hard
+placement blockage with routing obstructions on M1 to M3, and the
+follow-pin rails stop at its edges.
 
 Spare cells
 ~~~~~~~~~~~

@@ -107,9 +107,12 @@ foreach channel $channels {
   create_blockage -region [list $x0 [expr {$core_y1 - $macro_edge_gap - $bank_height}] $x1 [expr {$core_y1 - $macro_edge_gap}]]
 }
 
-# Monitor keep-out, 12 x 12 um at one third of the width and mid-height, grown to whole sites and rows
-set keepout_cx [expr {$core_x0 + $core_width / 3}]
-set keepout_cy [expr {($core_y0 + $core_y1) / 2}]
+# Monitor keep-out, grown to whole sites and rows
+# The centre is taken from the die, one third of its width in from the west edge and at mid-height,
+# because the chip plan sees only the block's outline. A third of the core put it 1.08 um east.
+set die [[block] getDieArea]
+set keepout_cx [expr {[um [$die xMin]] + [um [$die dx]] / 3}]
+set keepout_cy [expr {([um [$die yMin]] + [um [$die yMax]]) / 2}]
 set half [expr {$keepout_size / 2}]
 set keepout [list \
   [expr {floor(($keepout_cx - $half - $core_x0) / $site_width) * $site_width + $core_x0}] \

@@ -18,6 +18,10 @@ import sys
 # Starting utilization may lie this far from the target before the outline must be sized again
 UTILIZATION_TOLERANCE = 0.01
 
+# Monitor keep-out of the specification (Targets), held apart from the flow's settings
+KEEPOUT_SIZE = 12.0
+KEEPOUT_LAYERS = ("M1", "M2", "M3")
+
 DEF_ORIENT = {"N": "R0", "S": "R180", "FS": "MX", "FN": "MY", "E": "R270", "W": "R90",
               "FE": "MYR90", "FW": "MXR90"}
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
@@ -235,12 +239,12 @@ def is_tap(master):
     return master.startswith(("TAPCELL", "FILLER", "DECAP"))
 
 
-def keepout_box(settings):
-    core = floats(settings["core_area"])
-    size = float(settings["keepout_size"])
-    x = core[0] + (core[2] - core[0]) / 3
-    y = (core[1] + core[3]) / 2
-    return (x - size / 2, y - size / 2, x + size / 2, y + size / 2)
+def keepout_box(die):
+    """The keep-out where a chip plan places it, one third of the die width in from the west edge and at mid-height."""
+    x = die[0] + (die[2] - die[0]) / 3
+    y = (die[1] + die[3]) / 2
+    half = KEEPOUT_SIZE / 2
+    return (x - half, y - half, x + half, y + half)
 
 
 def check_outline(check, design, settings):
@@ -274,17 +278,18 @@ def check_utilization(check, floorplan, settings):
                  f"utilization at floorplan {utilization:.4f} is off the target {target} by more than {UTILIZATION_TOLERANCE}")
 
 
-def check_keepout(check, design, settings):
-    keepout = keepout_box(settings)
+def check_keepout(check, design):
+    keepout = keepout_box(design.die)
+    box = "({:.3f}, {:.3f}) to ({:.3f}, {:.3f})".format(*keepout)
     check.expect(any(covers(rect, keepout) and not soft for rect, soft in design.placement_blockages),
-                 "hard placement blockage over the keep-out", f"no hard placement blockage covers the keep-out {keepout}")
-    for layer in tcl_list(settings["keepout_layers"]):
+                 f"hard placement blockage over the keep-out {box}", f"no hard placement blockage covers the keep-out {box}")
+    for layer in KEEPOUT_LAYERS:
         check.expect(any(name == layer and covers(rect, keepout) for name, rect in design.layer_blockages),
-                     f"routing obstruction on {layer}", f"no routing obstruction on {layer} covers the keep-out")
+                     f"routing obstruction on {layer}", f"no routing obstruction on {layer} covers the keep-out {box}")
     inside = [name for name, component in design.components.items()
               if component["location"] and overlaps(design.box(name), keepout)]
     check.expect(not inside, "no cell in the keep-out", f"{len(inside)} cells in the keep-out, such as {inside[:3]}")
-    layers = set(tcl_list(settings["keepout_layers"]))
+    layers = set(KEEPOUT_LAYERS)
     shapes = [(layer, rect) for layer, rect in design.special_shapes if layer in layers and overlaps(rect, keepout)]
     shapes += [(layer, rect) for _, layer, rect in design.signal_shapes if layer in layers and overlaps(rect, keepout)]
     check.expect(not shapes, "no M1 to M3 shape in the keep-out",
@@ -505,7 +510,7 @@ def main():
         check_utilization(check, Design(args.floorplan, masters, widths), settings)
     else:
         check.fail("no floorplan DEF given, so the starting utilization was not checked")
-    check_keepout(check, design, settings)
+    check_keepout(check, design)
     check_pins(check, design, settings)
     check_macros(check, design, settings)
     stitched = design.pins.get("scan_in[0]", {}).get("net") and len(design.nets.get(design.pins["scan_in[0]"]["net"], [])) > 1
