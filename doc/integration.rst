@@ -540,7 +540,7 @@ data and stitcher macros     banks 0 to 7 at y = 112.968 um, banks   banks 0 to 
                              y = 5.424 um, from x = 39.096 um        y = 5.424 um, from x = 29.376 um
 tag macros                   x = 102.168 and 123.798 um,             x = 92.448 and 114.078 um,
                              y = 70.224 and 84.336 um                y = 63.744 and 77.856 um
-fragment queue               x = 3.240 um, y = 136.584 um            x = 3.240 um, y = 123.624 um
+lookup queue                 x = 3.240 um, y = 136.584 um            x = 3.240 um, y = 123.624 um
 ============================ ======================================= =======================================
 
 With ideal supplies at these sites, sign-off's static analysis gives the IR

@@ -30,7 +30,7 @@ foreach inst [[block] getInsts] {
     dict set macros $wrapper $inst
   }
 }
-foreach wrapper [concat $north_row $south_row $tag_cluster [list $frag_queue]] {
+foreach wrapper [concat $north_row $south_row $tag_cluster [list $lookup_queue]] {
   if {![dict exists $macros $wrapper]} {
     error "floorplan: no macro in $wrapper"
   }
@@ -83,9 +83,9 @@ for {set slot 0} {$slot < 8} {incr slot} {
   }
 }
 
-# Fragment queue in the north-west corner, pins facing east into the west band
-lassign [macro_size $frag_queue] queue_width queue_height
-put_macro $frag_queue $core_x0 [expr {$core_y1 - $queue_height}] R180 down
+# Lookup queue in the north-west corner, pins facing east into the west band
+lassign [macro_size $lookup_queue] queue_width queue_height
+put_macro $lookup_queue $core_x0 [expr {$core_y1 - $queue_height}] R180 down
 
 
 # Tag cluster: two mirrored pairs stacked at the middle of the band and of the bank span
@@ -153,7 +153,7 @@ foreach row [[block] getRows] {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# The rows in the slot between the fragment queue's halo and the north row's go where no spare
+# The rows in the slot between the lookup queue's halo and the north row's go where no spare
 # island fits in it, since their cells would lie out of the spares' reach (2.2 um wide on the
 # compact core). They hold only end caps once the taps are in.
 set slot_x0 [dbu [expr {$core_x0 + $queue_width + $macro_halo_x}]]
@@ -175,7 +175,7 @@ if {[um [expr {$slot_x1 - $slot_x0}]] < $narrow_slot} {
       incr removed
     }
   }
-  puts "floorplan: $removed rows removed from the slot beside the fragment queue"
+  puts "floorplan: $removed rows removed from the slot beside the lookup queue"
 }
 
 scan_swap

@@ -54,14 +54,14 @@ set macro_edge_gap 3.24
 # The two tag pairs stand 8.1 um apart so that each macro has straps of its own above it: stacked
 # at 0.54 um they shared them, and the cluster was the grid's worst drop.
 set tag_stack_gap 8.1
-# Width under which the slot beside the fragment queue takes no cells
+# Width under which the slot beside the lookup queue takes no cells
 set narrow_slot 8.0
 set north_row {u_cache.u_bank00 u_cache.u_bank01 u_cache.u_bank02 u_cache.u_bank03
                u_cache.u_bank04 u_cache.u_bank05 u_cache.u_bank06 u_cache.u_bank07}
 set south_row {u_stitcher.u_stage_lo u_stitcher.u_stage_hi u_cache.u_bank08 u_cache.u_bank09
                u_cache.u_bank10 u_cache.u_bank11 u_cache.u_bank12 u_cache.u_bank13}
 set tag_cluster {u_cache.u_tag0 u_cache.u_tag1 u_cache.u_tag2 u_cache.u_tag3}
-set frag_queue u_stitcher.u_frag_queue
+set lookup_queue u_walker.u_lookup_queue
 set north_orient {R180 MX}
 set south_orient {MY R0}
 

@@ -175,7 +175,7 @@ proc spare_island {index target_x target_y group spacing} {
   return 1
 }
 
-# Islands at both ends of every pin channel and beside the fragment queue's pins, on a regular
+# Islands at both ends of every pin channel and beside the lookup queue's pins, on a regular
 # grid over the core, then extra islands around the units that fixes are most likely to touch.
 # A grid point on a macro or a blockage moves to the nearest free site within the search radius,
 # unless an island stands closer than the spacing, or is dropped.
@@ -216,15 +216,15 @@ proc place_spares {channels} {
     }
   }
 
-  # The fragment queue's pins face east from the north-west corner. In the compact outline the
+  # The lookup queue's pins face east from the north-west corner. In the compact outline the
   # slot east of it is narrower than an island, so its island stands below the pin edge.
-  set queue [[block] findInst $::frag_queue.u_ram]
+  set queue [[block] findInst $::lookup_queue.u_ram]
   if {$queue eq "NULL"} {
-    error "spares: no macro in $::frag_queue"
+    error "spares: no macro in $::lookup_queue"
   }
   set box [$queue getBBox]
   set x [expr {[$box xMax] - $half_width}]
-  lappend targets [list $x [expr {[$box yMin] - $halo - $row_height}] fragment_queue]
+  lappend targets [list $x [expr {[$box yMin] - $halo - $row_height}] lookup_queue]
 
   set pitch [dbu $::spare_pitch]
   for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {

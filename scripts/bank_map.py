@@ -51,7 +51,9 @@ OTHER_MACROS = [
 ] + [
     ("u_stitcher.u_stage_lo", "rtl/txg_stitcher.v", [("staged beat[127:64]", "63:0")]),
     ("u_stitcher.u_stage_hi", "rtl/txg_stitcher.v", [("staged beat[63:0]", "63:0")]),
-    ("u_stitcher.u_frag_queue", "rtl/txg_stitcher.v", [("zero", "63:33"), ("stitcher token[32:0]", "32:0")]),
+    ("u_walker.u_lookup_queue", "rtl/txg_walker.v",
+     [("zero", "63:61"), ("fragment record length[14:0]", "60:46"), ("fragment first", "45"),
+      ("fragment length[12:0]", "44:32"), ("flow[31:0]", "31:0")]),
 ]
 
 MACRO_COUNT = 21

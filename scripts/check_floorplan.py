@@ -325,7 +325,7 @@ def check_macros(check, design, settings):
     north = tcl_list(settings["north_row"])
     south = tcl_list(settings["south_row"])
     tags = tcl_list(settings["tag_cluster"])
-    queue = settings["frag_queue"]
+    queue = settings["lookup_queue"]
     expected = set(north + south + tags + [queue])
     check.expect(set(macros) == expected, f"{len(macros)} macros as planned",
                  f"macros differ from the plan: missing {sorted(expected - set(macros))}, extra {sorted(set(macros) - expected)}")
@@ -365,7 +365,7 @@ def check_macros(check, design, settings):
                  "tag cluster at the middle of the band", f"tag cluster centre ({cx:.1f}, {cy:.1f}) is off the middle")
     queue_box = design.box(macros[queue])
     check.expect(abs(queue_box[0] - core[0]) < 0.1 and abs(queue_box[3] - core[3]) < 0.1,
-                 "fragment queue in the north-west corner", "fragment queue is not in the north-west corner")
+                 "lookup queue in the north-west corner", "lookup queue is not in the north-west corner")
     boxes = {name: design.box(macros[name]) for name in expected}
     names = sorted(boxes)
     clash = [(a, b) for i, a in enumerate(names) for b in names[i + 1:] if overlaps(boxes[a], boxes[b])]
