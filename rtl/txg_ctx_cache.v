@@ -642,9 +642,12 @@ module txg_ctx_cache (
     end
   end
 
+  // The beat register loads whenever the channel is ready, and only
+  // rsp_valid_q marks a beat. A gate enable from fil_rsp_valid would time a
+  // north input against the gate's early clock, which missed 800 ps.
   txg_clock_gate u_cg_response (
     .clk         (clk),
-    .enable      ((fil_rsp_valid & rsp_ready_q) | rst),
+    .enable      (rsp_ready_q | rst),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
