@@ -187,51 +187,149 @@ module orford_txg_tb;
   // ---------------------------------------------------------------------------
   // Sustained workload: 16 KB records with AES-256 on four resident flows
 
-  task automatic run_workload();
-    int left [4];
-    int f;
-    int length;
-    real blocks;
-    longint cycles;
+  localparam int RECORD_BYTES = 16384;
+  localparam real BLOCK_GOAL = 7.0;
 
-    models.max_cycles = 45000;
-    board.dma_latency = int'($ceil(1000.0 / models.period_ns));
-    new_flows(0, 4, 1);
+  // A window holds at least 8 KB, a fragment on each of the four flows and the end of a record.
+  // The 8 KB floor keeps the pipeline's fill and drain at the window's edges to a few hundredths
+  // of a cycle a block.
+  localparam int WINDOW_BYTES = 8192;
+  localparam int SEQUENCES = 20;
 
-    // warm-up fills each context once, outside the window
-    for (int i = 0; i < 4; i++)
-      board.send_fragment(i, 64, 1, 16384);
-    models.wait_idle(6000, "warm-up");
+  int       record_left [4];
+  int       window_sent;
+  int       window_records;
+  bit [3:0] window_flows;
+  bit       workload_stuck;
+  real      worst_figure;
+  longint   total_payload;
+  longint   total_tags;
+  longint   total_cycles;
 
-    // two records complete in the window, two more stay open
-    left[0] = 16320;
-    left[1] = 16320;
-    left[2] = 4096;
-    left[3] = 4096;
-    board.window_open = 1;
-    while (left[0] + left[1] + left[2] + left[3] > 0) begin
-      f = board.random_range(0, 3);
-      if (left[f] > 0) begin
-        length = board.random_range(64, 4096);
-        if (length > left[f])
-          length = left[f];
-        board.send_fragment(f, length, 0, 0, 0, 1);
-        left[f] -= length;
-      end
+  function automatic bit window_full();
+    return window_sent >= WINDOW_BYTES && window_records > 0 && window_flows == 4'b1111;
+  endfunction
+
+  // One fragment on flow f inside the window. A record that completes is followed at once by the
+  // flow's next 16 KB record.
+  function automatic void window_fragment(int f, int length);
+    if (record_left[f] == 0) begin
+      board.send_fragment(f, length, 1, RECORD_BYTES, 0, 1);
+      record_left[f] = RECORD_BYTES - length;
+    end else begin
+      if (length > record_left[f])
+        length = record_left[f];
+      board.send_fragment(f, length, 0, 0, 0, 1);
+      record_left[f] -= length;
     end
-    models.wait_idle(35000, "workload");
+    if (record_left[f] == 0)
+      window_records++;
+    window_sent += length;
+    window_flows[f] = 1;
+  endfunction
+
+  function automatic void open_window();
+    window_sent = 0;
+    window_records = 0;
+    window_flows = '0;
+    board.window_first = -1;
+    board.window_last = -1;
+    board.window_payload = 0;
+    board.window_tags = 0;
+    board.window_fills = 0;
+    board.window_open = 1;
+  endfunction
+
+  // Figure of the window just sent, once the slice is idle again
+  task automatic close_window(string name);
+    real blocks;
+    real figure;
+    longint cycles;
+    int limit;
+
+    // up to 24 cycles a block before the wait gives up
+    limit = 2 * board.dma_latency + 24 * (window_sent / 16 + 8);
+    models.max_cycles = board.cycle + limit + 2000;
+    models.wait_idle(limit, name);
     board.window_open = 0;
+    workload_stuck = !board.idle();
 
     if (board.window_fills != 0)
-      board.fail($sformatf("%0d context fills inside the measured window", board.window_fills));
+      board.fail($sformatf("%s: %0d context fills inside the measured window", name, board.window_fills));
     blocks = board.window_payload / 16.0 + board.window_tags;
     cycles = board.window_last - board.window_first;
+    if (blocks > 0 && board.window_first >= 0) begin
+      figure = cycles / blocks;
+      $display("%s: %0d payload bytes, %0d tags, %0d cycles, %0.3f cycles a block",
+               name, board.window_payload, board.window_tags, cycles, figure);
+      if (figure > BLOCK_GOAL)
+        board.fail($sformatf("%s: %0.3f cycles a block, over %0.1f", name, figure, BLOCK_GOAL));
+      if (figure > worst_figure)
+        worst_figure = figure;
+      total_payload += board.window_payload;
+      total_tags += board.window_tags;
+      total_cycles += cycles;
+    end else begin
+      board.fail($sformatf("%s: no output in the measured window", name));
+    end
+  endtask
+
+  task automatic run_workload();
+    logic [63:0] draw;
+    int f;
+    int length;
+
+    if (!$value$plusargs("dma_latency=%d", board.dma_latency))
+      board.dma_latency = int'($ceil(1000.0 / models.period_ns));
+    $display("DMA latency %0d cycles", board.dma_latency);
+    new_flows(0, 4, 1);
+
+    // Warm-up fills each context once, outside the windows. Flow f starts f times 4 KB into its
+    // first record, so that the four flows' records end in different windows.
+    models.max_cycles = 4 * board.dma_latency + 20000;
+    for (int i = 0; i < 4; i++) begin
+      board.send_fragment(i, 64, 1, RECORD_BYTES);
+      record_left[i] = RECORD_BYTES - 64;
+      for (int k = 0; k < i; k++) begin
+        board.send_fragment(i, 4096, 0, 0);
+        record_left[i] -= 4096;
+      end
+    end
+    models.wait_idle(2 * board.dma_latency + 16000, "warm-up");
+
+    worst_figure = 0.0;
+    total_payload = 0;
+    total_tags = 0;
+    total_cycles = 0;
+    workload_stuck = 0;
+
+    // Random sequences, each drawn from the run's seed and its own number
+    for (int run = 0; run < SEQUENCES && !workload_stuck; run++) begin
+      draw = {models.seed, 32'(run)} ^ 64'h9e3779b97f4a7c15;
+      open_window();
+      while (!window_full()) begin
+        f = int'(random_step(draw) % 4);
+        length = 64 + int'(random_step(draw) % (4096 - 64 + 1));
+        window_fragment(f, length);
+      end
+      close_window($sformatf("sequence %0d", run));
+    end
+
+    // 2,048 bytes and three times 64 on random flows
+    if (!workload_stuck) begin
+      draw = {models.seed, 32'hffffffff} ^ 64'h9e3779b97f4a7c15;
+      open_window();
+      for (int fragment = 0; !window_full(); fragment++)
+        window_fragment(int'(random_step(draw) % 4), fragment % 4 == 0 ? 2048 : 64);
+      close_window("sequence 2048/64/64/64");
+    end
+
+    // totals over the windows, for the power breakdown
     $display("window: %0d payload bytes, %0d tags, %0d cycles from first to last beat",
-             board.window_payload, board.window_tags, cycles);
-    if (blocks > 0 && board.window_first >= 0)
-      $display("FIGURE cycles_per_block %0.3f", cycles / blocks);
-    else
-      board.fail("no output in the measured window");
+             total_payload, total_tags, total_cycles);
+    if (worst_figure > 0.0)
+      $display("FIGURE cycles_per_block %0.3f", worst_figure);
+    models.max_cycles = board.cycle + 30000;
   endtask
 
   // ---------------------------------------------------------------------------
