@@ -102,34 +102,30 @@ metal-bench-base: $(METAL_SRC)/rtl.applied $(METAL_DIR)/rtl.f
 	done; \
 	exit $$status
 
-# Workload at several DMA latencies, at both grades, on the RTL and a copy of the testbench that
-# takes the latency in cycles from +dma_latency. Every figure must meet the goal.
+# Workload at several DMA latencies in cycles (+dma_latency), at both grades. Every point takes the
+# worst window of the run, which must meet the goal.
 SWEEP_DIR := $(BUILD)/dma_sweep
 SWEEP_LATENCIES ?= 400 800 1100 1250 1400 1600
 SWEEP_PERIODS ?= 0.909 0.8
 SWEEP_GOAL ?= 7.0
 
-$(SWEEP_DIR)/tb.applied: tests/dma_sweep.patch $(wildcard tb/*.sv tb/*.svh tb/models/*.v)
-	rm -rf $(SWEEP_DIR)/tb $@
+dma-sweep: $(RTL_FILES) tb/orford_txg_tb.sv tb/txg_tb_models.svh tb/txg_tb_ref.svh
 	mkdir -p $(SWEEP_DIR)
-	cp -r tb $(SWEEP_DIR)/
-	cd $(SWEEP_DIR) && patch -s -p1 --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/tests/dma_sweep.patch
-	touch $@
-
-dma-sweep: $(SWEEP_DIR)/tb.applied $(RTL_FILES)
-	printf "%s\n" $(abspath $(RTL_FILES)) $(abspath $(wildcard $(SWEEP_DIR)/tb/models/*.v)) \
-		$(abspath $(SWEEP_DIR)/tb/orford_txg_tb.sv) > $(SWEEP_DIR)/files.f
+	printf "%s\n" $(abspath $(RTL_FILES)) $(abspath $(wildcard tb/models/*.v)) \
+		$(abspath tb/orford_txg_tb.sv) > $(SWEEP_DIR)/files.f
 	@status=0; \
 	for period in $(SWEEP_PERIODS); do \
 		for latency in $(SWEEP_LATENCIES); do \
 			log=$(SWEEP_DIR)/workload_$${period}_$${latency}.log; \
-			(cd $(SWEEP_DIR) && $(SIM_RUN) -f files.f -I tb --top orford_txg_tb +test=workload \
+			(cd $(SWEEP_DIR) && $(SIM_RUN) -f files.f -I $(abspath tb) --top orford_txg_tb +test=workload \
 				+period_ns=$$period +dma_latency=$$latency) > $$log 2>&1; \
 			figure=$$(awk '/^FIGURE cycles_per_block/ { print $$3 }' $$log); \
-			if ! grep -q "^BENCH PASS" $$log || [ -z "$$figure" ]; then \
+			if [ -z "$$figure" ]; then \
 				echo "period $$period ns, DMA latency $$latency cycles: no figure ($$log)"; status=1; \
 			elif awk -v figure=$$figure -v goal=$(SWEEP_GOAL) 'BEGIN { exit !(figure > goal) }'; then \
 				echo "period $$period ns, DMA latency $$latency cycles: $$figure cycles a block, over $(SWEEP_GOAL)"; status=1; \
+			elif ! grep -q "^BENCH PASS" $$log; then \
+				echo "period $$period ns, DMA latency $$latency cycles: $$figure cycles a block, bench failed ($$log)"; status=1; \
 			else \
 				echo "period $$period ns, DMA latency $$latency cycles: $$figure cycles a block"; \
 			fi; \
