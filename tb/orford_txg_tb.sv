@@ -654,6 +654,19 @@ module orford_txg_tb;
       @(negedge rng_clk);
   endtask
 
+  // A frame that a ring reset catches is lost, whether it is for this node or to be forwarded
+  task automatic lost_frame(logic [55:0] frame, real offset, string what);
+    models.ring_reset_in_frame(frame, offset, 40.0);
+    repeat (32)
+      @(negedge rng_clk);
+    if (models.ring_frames.size() != 0)
+      board.fail($sformatf("%s caught by a ring reset %0.2f ring cycles after byte 0: frame %h came out",
+                           what, offset, models.ring_frames[0]));
+    else if (models.ring_rx_bytes.size() != 0)
+      board.fail($sformatf("%s caught by a ring reset %0.2f ring cycles after byte 0: a frame is coming out",
+                           what, offset));
+  endtask
+
   task automatic start_reset_traffic();
     board.traffic_flows = '{0, 1, 2, 3, 4, 5};
     board.traffic_min_fragment = 1;
@@ -675,7 +688,7 @@ module orford_txg_tb;
     int frames;
     int outcomes [4];
 
-    models.max_cycles = 45000;
+    models.max_cycles = 65000;
     board.dma_latency = 12;
     board.fil_latency = 8;
     set = board.random_range(0, 63);
@@ -772,6 +785,34 @@ module orford_txg_tb;
     $display("ring reset sweep: %0d writes answered, %0d lost, %0d took effect, %0d did not",
              outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
     models.ring_write(REG_CONTROL, 32'h1);
+
+    // ring reset inside a frame that the previous node sends on
+    for (int step = 0; step < 12; step++) begin
+      offset = 0.25 + 1.35 * step / 11.0;
+      lost_frame(56'h00_01_01_00000005, offset, "write of CONTROL");
+      models.ring_read(REG_CONTROL, value);
+      if (value != 32'h1) begin
+        board.fail($sformatf("CONTROL reads %h after its write was caught by a ring reset %0.2f ring cycles after byte 0",
+                             value, offset));
+        models.ring_write(REG_CONTROL, 32'h1);
+      end
+      lost_frame(56'h03_00_01_deadbeef, offset, "frame to forward");
+    end
+
+    // A frame whose byte 0 is sampled at the first edge one ring cycle or more after a ring reset
+    // ends, with the release at four phases of rng_clk. While rng_clk is high at the release, one
+    // idle cycle goes first, or byte 0 would be sampled half a cycle after it.
+    for (int step = 0; step < 4; step++) begin
+      @(posedge rng_clk);
+      #(2.0 + 2.5 * step);
+      models.ring_reset(40.0);
+      new_control = (step % 2 == 0) ? 32'h5 : 32'h1;
+      models.ring_access(1, REG_CONTROL, new_control, answered, status, value, rng_clk ? 1 : 0);
+      if (!answered || status != STATUS_OK)
+        board.fail($sformatf("CONTROL write one ring cycle after a ring reset: answered %b, status %0d",
+                             answered, status));
+      models.ring_expect(REG_CONTROL, new_control, "CONTROL after a write one ring cycle after a ring reset");
+    end
 
     // both resets together in mid-traffic
     start_reset_traffic();

@@ -55,6 +55,7 @@ module txg_tb_models (
   realtime     ring_first_byte_time;
   int          ring_frames_started;
   int          ring_low_cycles;
+  bit          ring_keep_sending;
 
   task automatic finish_run();
     $display("checks failed: %0d, fragments received: %0d, fills: %0d, write-backs: %0d, core cycles: %0d",
@@ -88,6 +89,7 @@ module txg_tb_models (
     ring_first_byte_time = 0.0;
     ring_frames_started = 0;
     ring_low_cycles = 0;
+    ring_keep_sending = 0;
 
     rst_n = 0;
     rng_rst_n = 0;
@@ -278,6 +280,27 @@ module txg_tb_models (
     rng_rst_n = 1;
   endtask
 
+  // The previous node sends a whole frame, and this node's ring reset falls offset ring cycles
+  // after the edge that samples byte 0. The previous node is not reset, so it sends on.
+  task automatic ring_reset_in_frame(input logic [55:0] frame, input real offset, input real length_ns);
+    int started;
+    started = ring_frames_started;
+    ring_frames.delete();
+    ring_keep_sending = 1;
+    for (int i = 0; i < 7; i++)
+      ring_tx.push_back({1'b1, frame[55 - 8 * i -: 8]});
+    ring_tx.push_back(9'h000);
+    wait (ring_frames_started != started);
+    #(ring_first_byte_time + 10.0 * offset - $realtime);
+    rng_rst_n = 0;
+    board.exp_refused = 0;
+    #(length_ns);
+    rng_rst_n = 1;
+    while (ring_tx.size() > 0)
+      @(negedge rng_clk);
+    ring_keep_sending = 0;
+  endtask
+
   // Both resets have been low since time zero
   task automatic power_on();
     #(40.0 + (random_step(ring_random) % 5000) / 1000.0);
@@ -290,7 +313,7 @@ module txg_tb_models (
   // Register ring master
 
   always @(negedge rng_clk) begin
-    if (!rng_rst_n) begin
+    if (!rng_rst_n && !ring_keep_sending) begin
       ring_tx.delete();
       rng_in_valid = 0;
       rng_in_data = 0;
@@ -329,8 +352,11 @@ module txg_tb_models (
     end
   end
 
-  task automatic ring_send(input logic [55:0] frame);
+  // lead idle cycles go before byte 0
+  task automatic ring_send(input logic [55:0] frame, input int lead = 0);
     ring_frames.delete();
+    repeat (lead)
+      ring_tx.push_back(9'h000);
     for (int i = 0; i < 7; i++)
       ring_tx.push_back({1'b1, frame[55 - 8 * i -: 8]});
     ring_tx.push_back(9'h000);
@@ -355,12 +381,13 @@ module txg_tb_models (
   endtask
 
   task automatic ring_access(input bit write, input logic [7:0] address, input logic [31:0] data,
-                             output bit answered, output int status, output logic [31:0] read_data);
+                             output bit answered, output int status, output logic [31:0] read_data,
+                             input int lead = 0);
     logic [55:0] reply;
     longint accepted_before;
     bit enables;
     enables = write && address == REG_CONTROL && data[0];
-    ring_send({8'h00, 7'h00, write, address, data});
+    ring_send({8'h00, 7'h00, write, address, data}, lead);
     // the write can take effect as soon as its last byte is in
     if (enables) begin
       board.enable_pending = 0;
