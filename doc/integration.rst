@@ -96,7 +96,9 @@ status registers".
 1. After every core reset, set CONTROL[0] (enable). A core reset clears it,
    and descriptors are refused until it is set again.
 2. Start a flush only when the slice is idle, that is when every accepted
-   descriptor has its output. Then poll STATUS[0] until it reads 0.
+   descriptor has its output, and write CONTROL[1] only while STATUS[0]
+   reads 0. A request while a flush is busy is ignored. Then poll STATUS[0]
+   until it reads 0.
 3. Flush before a core reset. A core reset discards dirty contexts, and only
    a flush that has read done has committed them to the store.
 4. To rekey a flow, flush with CONTROL[2] (invalidate) set, then write the
@@ -108,8 +110,9 @@ status registers".
    leaves the slice running on its cached copy.
 5. A new context has banks 8 to 13 zero but for the sequence number.
 6. A flow whose previous record is incomplete must not receive a descriptor
-   that opens a record, and a record's fragment lengths must add up to its
-   record length.
+   that opens a record, a flow with no open record receives only descriptors
+   with first set, and a record's fragment lengths must add up to its record
+   length.
 
 A rekey on the ring takes the frames below, where h is the slice's hop count
 from the ring master. A frame is seven bytes: hop count, command, register
@@ -275,9 +278,11 @@ Keep-out
 --------
 
 The chip's voltage and thermal monitor has a keep-out in the slice at
-x = 75.222 to 87.318 um and y = 73.980 to 86.400 um (run 20). It is the
-specified 12 x 12 um square, one third of the core width in from the west
-edge and at mid-height, grown to whole placement sites and rows. The slice
+x = 74.142 to 86.238 um and y = 73.980 to 86.400 um, as the floorplan of
+release 1.9 places it. It is the specified 12 x 12 um square, centred one
+third of the die width in from the west edge and at mid-height, grown to
+whole placement sites and rows. A monitor placed by that rule from the
+block's outline therefore lies wholly inside it. The slice
 has no cells there and no wires on M1 to M3. Its straps on M5 to M9 cross
 the keep-out, and its signal wires may cross it on M4 to M7.
 
@@ -521,7 +526,7 @@ east pins, M4                148, y = 52.62 to 77.39 um              148, y = 33
 north pins, M5               261, x = 59.24 to 214.48 um             261, x = 49.45 to 215.72 um
 south pins, M5               41, x = 202.09 to 238.48 um             41, x = 192.30 to 218.41 um
 ``clk``, ``rng_clk`` pins    x = 204.97 and 203.82 um                x = 195.18 and 194.12 um
-keep-out, no cells and no    x = 75.222 to 87.318 um,                x = 68.742 to 80.838 um,
+keep-out, no cells and no    x = 74.142 to 86.238 um,                x = 67.662 to 79.758 um,
 M1 to M3                     y = 73.980 to 86.400 um                 y = 67.500 to 79.920 um
 obstructions in the LEF      M1 to M7 over the block, the keep-out   the same
                              apart on M1 to M3
@@ -538,7 +543,7 @@ data and stitcher macros     banks 0 to 7 at y = 112.968 um, banks   banks 0 to 
                              y = 5.424 um, from x = 39.096 um        y = 5.424 um, from x = 29.376 um
 tag macros                   x = 102.168 and 123.798 um,             x = 92.448 and 114.078 um,
                              y = 70.224 and 84.336 um                y = 63.744 and 77.856 um
-fragment queue               x = 3.240 um, y = 136.584 um            x = 3.240 um, y = 123.624 um
+lookup queue                 x = 3.240 um, y = 136.584 um            x = 3.240 um, y = 123.624 um
 ============================ ======================================= =======================================
 
 With ideal supplies at these sites, sign-off's static analysis gives the IR
@@ -550,8 +555,10 @@ The pins keep their sides and layers, but the placer orders them along each
 edge for its own layout, so the order differs between the outlines (the
 LEF and the final DEF of each give the places). The bump columns stand 43.2 um apart and
 the rows 40 um, as before, so the compact die has 36 sites against 44. The
-keep-out follows the specification's rule on each core, so the monitor sits
-at a different place in each. The macros keep their order and orientation,
+keep-out follows the specification's rule on each die, so the monitor sits
+at a different place in each. Its rows give the floorplan of release 1.9,
+which measures the keep-out from the die and puts it 1.08 um further west
+than runs 45 and 46 did. The macros keep their order and orientation,
 and on the compact outline each data, stage and tag macro sits 9.72 um
 further west.
 

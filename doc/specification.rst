@@ -49,12 +49,13 @@ south edge.
 Unit                Module             Job
 =================== ================== ==================================================
 descriptor walker   ``txg_walker``     accepts descriptors, issues DMA reads, sends one
-                                       context lookup per fragment
+                                       context lookup per fragment through a lookup
+                                       queue in one 128x64
 flow context cache  ``txg_ctx_cache``  4 ways by 64 sets, tags in four 64x28 macros,
                                        entries in fourteen 256x64 banks, fill and
                                        write-back over the north port
 stitcher            ``txg_stitcher``   places payload bytes in GCM lanes, staging buffer
-                                       in two 256x64 macros, fragment queue in one 128x64
+                                       in two 256x64 macros
 cipher              ``txg_cipher``,    sequencer, R iterated AES round units with
                     ``txg_aes_unit``   on-the-fly key expansion, keystream in issue order
 tag inserter        ``txg_tag_insert`` XOR of keystream and plaintext, GHASH, wire-order
@@ -72,13 +73,13 @@ A flow ID is 32 bits. Its low 6 bits index the set, and a tag word holds the
 upper 26 bits with a valid and a dirty bit, which fills the 28-bit tag macro
 exactly. The walker sends a lookup and the DMA reads of a descriptor side by
 side, splitting the reads into requests of at most 256 bytes as the staging
-buffer has room. A lookup that the cache holds back under the flow rule waits
-in the walker, and one more descriptor's lookup can queue behind it, so the
-walker goes on to that descriptor's reads. With 256 entries of 16 bytes, the
-4 KB buffer holds 1.63 us of output at line rate at 909 ps and 1.43 us at
-800 ps, which covers the 1 us of DMA latency that the workload assumes. Staging reads take priority over payload
-writes on the single-ported macros, and ``pay_tready`` leaves them their
-slots.
+buffer has room. Lookups wait in order in the walker's 128-entry lookup
+queue until the cache takes them, so the reads run ahead of the cipher as far
+as the staging buffer allows, however short the fragments. With 256 entries
+of 16 bytes, the 4 KB buffer holds 1.63 us of output at line rate at 909 ps
+and 1.43 us at 800 ps, which covers the 1 us of DMA latency that the
+workload assumes. Staging reads take priority over payload writes on the
+single-ported macros, and ``pay_tready`` leaves them their slots.
 
 The stitcher works in GCM alignment rather than wire alignment. A payload
 byte goes to lane (record offset mod 16) and the header forms its own AAD
@@ -250,9 +251,30 @@ units encrypt the payload blocks plus one tag-mask block a record, so the two
 counts are equal. Take a 16 KB record: 1,024 payload blocks and one tag mask
 make 1,025 AES blocks in 7,175 cycles, and the wire carries 1,024 ciphertext
 blocks and one tag block, which is exactly 7.0 cycles a block. The goal
-leaves no slack, so the AES units must never idle at a fragment or flow
-switch. The sequencer takes the next context from the transport register in
-the cycle its last block issues.
+leaves no slack, so the AES units must not idle at a fragment or flow switch
+of the workload. The sequencer takes the next context from the transport
+register in the cycle its last block issues.
+
+Short fragments have a limit of their own. A fragment takes at least 4
+cycles a GHASH block plus 3, because its set-up and its state write both wait
+for GHASH to go idle, and the cipher runs at most two fragments ahead of the
+tag inserter, whose completion-token queue holds two. One-block fragments
+therefore run at 8 cycles a block, and at R = 3 fragments of fewer than five
+blocks run slower than 14/3. With one flow, 16 KB records, 256-bit keys, no
+DMA latency and ``out_tready`` high, the RTL gives:
+
+================ ========== ==========
+Fragment length  R = 2      R = 3
+================ ========== ==========
+16 bytes         8.0        8.0
+32 bytes         7.0        5.5
+48 bytes         7.0        5.0
+64 bytes         7.0        4.75
+256 bytes, more  7.0        4.67
+================ ========== ==========
+
+The figures are cycles a block. The sustained workload, whose fragments are
+64 bytes or more, is not affected at R = 2.
 
 GHASH multiplies by H in four 32-bit digit steps of one cycle each, so it
 needs 4 cycles a block against the 7 that AES gives. The same 16 KB record
@@ -557,8 +579,8 @@ logic band                    65.58 um                52.62 um
 band less the macro halos     61.26 um                48.30 um
 ============================= ======================= =======================
 
-The keep-out follows the rule on the new core: centred at x = 74.79 um and
-y = 73.71 um, it lies in the west part of the band, 8.0 um from the tag
+The keep-out follows the rule on the new die: centred at x = 73.71 um and
+y = 73.71 um, it lies in the west part of the band, 9.1 um from the tag
 cluster's halo.
 
 Density and congestion. The placed cells take about 38% of the free core
@@ -602,10 +624,16 @@ Keep-out
 ~~~~~~~~
 
 The chip's voltage and thermal monitor needs a 12 x 12 um keep-out centred
-at one third of the core width from the west edge and at mid-height. That
-puts it in the west part of the logic band (at x = 76 um in a 229 um core).
-It is a hard placement blockage with routing obstructions on M1 to M3, and
-the follow-pin rails stop at its edges.
+one third of the width in from the block's west edge and at mid-height. The
+chip plan sees only the block's outline, so both are measured on the die,
+not on the core. On the 240.57 x 160.38 um die the centre is at x = 80.19 um
+and y = 80.19 um, in the west part of the logic band. Measured on the core,
+it would stand 1.08 um further east, and the slice's cells and wiring would
+overlap a monitor placed by the chip.
+
+The keep-out is grown to whole placement sites and rows. It is a hard
+placement blockage with routing obstructions on M1 to M3, and the
+follow-pin rails stop at its edges.
 
 Spare cells
 ~~~~~~~~~~~

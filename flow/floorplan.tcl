@@ -30,7 +30,7 @@ foreach inst [[block] getInsts] {
     dict set macros $wrapper $inst
   }
 }
-foreach wrapper [concat $north_row $south_row $tag_cluster [list $frag_queue]] {
+foreach wrapper [concat $north_row $south_row $tag_cluster [list $lookup_queue]] {
   if {![dict exists $macros $wrapper]} {
     error "floorplan: no macro in $wrapper"
   }
@@ -83,9 +83,9 @@ for {set slot 0} {$slot < 8} {incr slot} {
   }
 }
 
-# Fragment queue in the north-west corner, pins facing east into the west band
-lassign [macro_size $frag_queue] queue_width queue_height
-put_macro $frag_queue $core_x0 [expr {$core_y1 - $queue_height}] R180 down
+# Lookup queue in the north-west corner, pins facing east into the west band
+lassign [macro_size $lookup_queue] queue_width queue_height
+put_macro $lookup_queue $core_x0 [expr {$core_y1 - $queue_height}] R180 down
 
 
 # Tag cluster: two mirrored pairs stacked at the middle of the band and of the bank span
@@ -107,9 +107,12 @@ foreach channel $channels {
   create_blockage -region [list $x0 [expr {$core_y1 - $macro_edge_gap - $bank_height}] $x1 [expr {$core_y1 - $macro_edge_gap}]]
 }
 
-# Monitor keep-out, 12 x 12 um at one third of the width and mid-height, grown to whole sites and rows
-set keepout_cx [expr {$core_x0 + $core_width / 3}]
-set keepout_cy [expr {($core_y0 + $core_y1) / 2}]
+# Monitor keep-out, grown to whole sites and rows
+# The centre is taken from the die, one third of its width in from the west edge and at mid-height,
+# because the chip plan sees only the block's outline. A third of the core put it 1.08 um east.
+set die [[block] getDieArea]
+set keepout_cx [expr {[um [$die xMin]] + [um [$die dx]] / 3}]
+set keepout_cy [expr {([um [$die yMin]] + [um [$die yMax]]) / 2}]
 set half [expr {$keepout_size / 2}]
 set keepout [list \
   [expr {floor(($keepout_cx - $half - $core_x0) / $site_width) * $site_width + $core_x0}] \
@@ -150,7 +153,7 @@ foreach row [[block] getRows] {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# The rows in the slot between the fragment queue's halo and the north row's go where no spare
+# The rows in the slot between the lookup queue's halo and the north row's go where no spare
 # island fits in it, since their cells would lie out of the spares' reach (2.2 um wide on the
 # compact core). They hold only end caps once the taps are in.
 set slot_x0 [dbu [expr {$core_x0 + $queue_width + $macro_halo_x}]]
@@ -172,7 +175,7 @@ if {[um [expr {$slot_x1 - $slot_x0}]] < $narrow_slot} {
       incr removed
     }
   }
-  puts "floorplan: $removed rows removed from the slot beside the fragment queue"
+  puts "floorplan: $removed rows removed from the slot beside the lookup queue"
 }
 
 scan_swap
