@@ -786,9 +786,10 @@ module orford_txg_tb;
              outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
     models.ring_write(REG_CONTROL, 32'h1);
 
-    // ring reset inside a frame that the previous node sends on
-    for (int step = 0; step < 12; step++) begin
-      offset = 0.25 + 1.35 * step / 11.0;
+    // Ring reset inside a frame that the previous node sends on, falling 0.25 to 1.6 ring cycles
+    // after byte 0 is sampled in 12 steps, then once in each of bytes 2 to 5
+    for (int step = 0; step < 16; step++) begin
+      offset = (step < 12) ? 0.25 + 1.35 * step / 11.0 : step - 9.7;
       lost_frame(56'h00_01_01_00000005, offset, "write of CONTROL");
       models.ring_read(REG_CONTROL, value);
       if (value != 32'h1) begin
