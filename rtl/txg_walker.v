@@ -52,13 +52,14 @@ module txg_walker (
   // Lookup queue
   // Lookups wait in the queue macro while the cache holds them back, so that
   // descriptors and their reads run ahead as far as the staging credit allows.
-  // A descriptor's lookup is registered first, so that the descriptor inputs
-  // load only registers. The head and lookup registers in front of the macro
+  // Each descriptor is registered first, so that the descriptor inputs load
+  // only registers. The head and lookup registers in front of the macro
   // give it a cycle to read, and the lookup goes straight to them while the
   // macro holds nothing.
   reg         entry_valid;
   reg  [31:0] entry_flow;
   reg  [28:0] entry_frag;
+  reg  [63:0] entry_address;
   wire        entry_clk;
 
   txg_clock_gate u_cg_entry (
@@ -71,6 +72,7 @@ module txg_walker (
   always @(posedge entry_clk) begin
     entry_flow <= dsc_data[31:0];
     entry_frag <= dsc_data[124:96];
+    entry_address <= dsc_data[95:32];
   end
 
   reg  [7:0] queue_write_pointer;
@@ -108,8 +110,8 @@ module txg_walker (
       held <= 1'b0;
       dsc_count <= 1'b0;
     end else begin
-      dsc_ready <= enable & ~cache_busy & ~dsc_accept & (~held | done) & queue_room;
-      held <= dsc_accept | (held & ~done);
+      dsc_ready <= enable & ~cache_busy & ~dsc_accept & ~entry_valid & (~held | done) & queue_room;
+      held <= entry_valid | (held & ~done);
       dsc_count <= dsc_accept;
     end
   end
@@ -191,7 +193,7 @@ module txg_walker (
 
   txg_clock_gate u_cg_cursor (
     .clk         (clk),
-    .enable      (dsc_accept | dma_load | rst),
+    .enable      (entry_valid | dma_load | rst),
     .test_enable (scan_en),
     .gated_clk   (cursor_clk)
   );
@@ -199,15 +201,15 @@ module txg_walker (
   always @(posedge cursor_clk) begin
     if (rst)
       bytes_left <= 13'd0;
-    else if (dsc_accept)
-      bytes_left <= dsc_data[108:96];
+    else if (entry_valid)
+      bytes_left <= entry_frag[12:0];
     else
       bytes_left <= bytes_left - {4'b0, chunk_length};
   end
 
   always @(posedge cursor_clk) begin
-    if (dsc_accept)
-      next_address <= dsc_data[95:32];
+    if (entry_valid)
+      next_address <= entry_address;
     else
       next_address <= next_address + {55'b0, chunk_length};
   end
