@@ -95,8 +95,9 @@ check-tools:
 
 # Whole sign-off from a clean checkout: both outlines' layouts and hand-off views, built side by
 # side, the sign-off command on each outline at each speed grade, with both outlines' chip-top checks
-# and metal-only trials beside it, then the project's own checks of what the command doesn't measure
-# and sign-off's layout groups on both trials. .WAIT keeps the tool check first under -j.
+# beside it, then the project's own checks of what the command doesn't measure. The metal-only trials
+# are left out, since their patch and edit were derived on release 1.8's layouts (make metal-trials
+# and make metal-trial-signoff at that release's commit). .WAIT keeps the tool check first under -j.
 SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_1250) $(SIGNOFF_CONFIG_COMPACT) $(SIGNOFF_CONFIG_COMPACT_1250)
 OUTLINES := orford_txg orford_txg_compact
 
@@ -119,19 +120,18 @@ layout-checks:
 	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/6_final.def --floorplan $(PNR_DIR)/1_floorplan.def --release $(BUILD)/release
 
 signoff: check-tools .WAIT grade-design layouts
-	$(MAKE) --no-print-directory chip-tops metal-trials > $(BUILD)/trials.log 2>&1 & trials=$$!; \
+	$(MAKE) --no-print-directory chip-tops > $(BUILD)/trials.log 2>&1 & trials=$$!; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		name=$$(basename $$config .toml); \
 		signoff run $$config > $(BUILD)/signoff_$$name.log 2>&1; \
 		echo $$? > $(BUILD)/signoff_$$name.status; \
 		$(call signoff_lines,$(BUILD)/signoff_$$name.log); \
 	done; \
-	wait $$trials; status=$$?; grep -E "^(chip top|timing|metal trial)" $(BUILD)/trials.log; \
+	wait $$trials; status=$$?; grep -E "^(chip top|timing)" $(BUILD)/trials.log; \
 	test $$status -eq 0 || { tail -30 $(BUILD)/trials.log; exit 1; }
 	$(MAKE) check-release xcheck trace
 	for outline in $(OUTLINES); do $(MAKE) layout-checks OUTLINE=$$outline || exit 1; done
 	$(MAKE) -C model murphi
-	$(MAKE) -j2 metal-trial-signoff
 	for config in $(SIGNOFF_CONFIGS); do \
 		name=$$(basename $$config .toml); \
 		$(call signoff_verdict,$(BUILD)/signoff_$$name.log,PASS|OPEN,$$(cat $(BUILD)/signoff_$$name.status)) || exit 1; \

@@ -17,7 +17,8 @@ revision (the specification's spare cells and failed fills, the bench patch
 and the first derived edit, worked on the layouts of releases 1.3 and 1.4), and
 rows 56 to 63 from a review of release 1.6's plan (the compact outline and
 the spare fixes of rows 50 to 52, worked on release 1.4's layout and on the
-first layouts of both outlines from release 1.6's netlist). This
+first layouts of both outlines from release 1.6's netlist), and rows 66
+to 71 from faults found in release 1.8's RTL, testbench and flow. This
 table names the intended cover. Which of these checks pass on a release is
 kept in its release notes, the covers not repeated in *Known limitations of
 orford_txg*, and the runs in runs/.
@@ -655,3 +656,72 @@ orford_txg*, and the runs in runs/.
      - ``make metal-trials`` (M1 to M4 and V1 to V3 on both outlines),
        ``make metal-guards`` (an M5 wire moved by a track), sign-off's
        frozen group on the four trial configurations
+   * - 66
+     - The workload misses 7.0 cycles a block on sequences other than the
+       bench's default seed (7.389, 7.052 and 7.235 with seeds 2, 3 and 6),
+       and fragments repeating 2,048, 64, 64 and 64 bytes run at about 14
+       cycles a block. The walker took a descriptor only while its one queued
+       lookup register would be empty, and the cache takes a lookup only with
+       the cipher's transport register empty, so DMA reads ran at most about
+       four descriptors ahead of the cipher and short fragments could not
+       cover the DMA latency.
+     - serious
+     - Lookups wait in a 128-entry queue in the 128x64 macro, which the
+       stitcher's fragment queue gives up for four register entries. The
+       walker takes a descriptor whenever its reads are out and the queue
+       has room, so the staging credit alone bounds the reads. The lookup
+       latency from the cache's acceptance stays at 5 cycles.
+     - ``+test=workload`` over many sequences and the repeating pattern,
+       ``make dma-sweep``, ``scripts/lookup_trace.sh``
+   * - 67
+     - A ring frame caught by a ring reset is still executed. With the reset
+       pin falling 0.25 to 1.6 ring cycles after byte 0 of a write to CONTROL
+       and rising 40 ns later, the node wrote CONTROL and answered for 7 of 12
+       placements, and a frame for another node was forwarded. The input
+       register runs through a ring reset, and only the execute stage is
+       reset, two to three cycles after the pin.
+     - serious
+     - The node drops a frame when the pin was low at the sampling of any of
+       its bytes 0 to 5, and the execute stage's reset covers byte 6. The pin
+       before byte 0 is not looked at, so a frame that starts one ring cycle
+       after the release is still taken.
+     - ``+test=resets`` (a reset at several placements in a write and in a
+       frame to forward, and a frame one cycle after the release)
+   * - 68
+     - The workload goal judged one random sequence. The bench ran
+       ``+test=workload`` once with seed 1 and only printed its figure, so the
+       misses of row 66 passed.
+     - serious
+     - The workload run covers many sequences and the repeating pattern,
+       fails above 7.0 itself and reports the worst sequence as the figure.
+       ``make dma-sweep`` judges each point the same way.
+     - ``+test=workload``, ``make dma-sweep``
+   * - 69
+     - CI passed when sign-off gave no verdict. The gate rejected only lines
+       that begin with ``FAIL`` or ``ERROR`` and dropped the command's exit
+       status, so ``SIGNOFF ERROR`` (exit 2) and an empty log passed.
+     - serious
+     - Every gate needs exit status 0 and a ``SIGNOFF PASS`` or ``PARTIAL``
+       line (``PASS`` or ``OPEN`` for the whole runs of ``make signoff``), in
+       the compact outline's lock loop as well.
+     - ``make ci``, ``make signoff``
+   * - 70
+     - The monitor keep-out was centred a third of the core width in from the
+       core's west edge (81.27 um on the specification's outline against
+       80.19 um from the die), so a monitor placed by the requirement's rule
+       overlapped the slice's cells and M1 to M3 wiring by about 1 um. The
+       floorplan check used the flow's own formula and could not see it.
+     - minor
+     - The keep-out is centred a third of the die width in from the die's
+       west edge at mid-height, and the floorplan check takes its box from
+       the DEF's die.
+     - ``make check-floorplan`` on both outlines, failing on a layout with the
+       keep-out at the old place
+   * - 71
+     - The layout folder's ``orford_txg.sdc`` was the grade's file, whose
+       ``source`` of the common constraints then read itself until Tcl
+       stopped.
+     - minor
+     - The common constraints are copied beside it as
+       ``orford_txg_common.sdc``.
+     - ``read_sdc`` of the layout folder's file after the final stage

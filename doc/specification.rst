@@ -284,13 +284,18 @@ fans out to 128 gates, and the loop stays inside one cycle. With R = 3 and
 AES-128, AES would give 3.3 cycles a block and GHASH's 4 cycles would become
 the limit. That case lies outside the 256-bit target.
 
-The workload run of the testbench prints ``FIGURE cycles_per_block N``. N is
-the number of core cycles between the first and last output beat of the
-measured window, divided by the 16-byte blocks the window carries
-(ciphertext blocks plus one tag block a record). The run uses 256-bit keys,
+The workload run of the testbench prints ``FIGURE cycles_per_block N``. A
+window's figure is the number of core cycles between its first and last
+output beat, divided by the 16-byte blocks the window carries (ciphertext
+blocks plus one tag block a record). The run uses 256-bit keys,
 back-to-back 16 KB records over four interleaved flows whose contexts are
-resident, fragments of 64 bytes to 4 KB, 1 us of DMA latency and an
-always-ready output. N must be at most 7.0.
+resident, 1 us of DMA latency and an always-ready output. It measures 21
+windows, each from an idle slice and each holding at least 8 KB, a fragment
+on every flow and the end of a record. In 20 of them the fragments are drawn
+uniformly from 64 bytes to 4 KB on random flows, each window from the run's
+seed and its own number. In the last the fragment lengths repeat 2,048, 64,
+64 and 64 bytes. A window over 7.0 fails the run, and N is the worst window.
+N must be at most 7.0.
 
 Choice of R and the S-box
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1004,8 +1009,8 @@ The Makefile has a target for each stage and check:
      - the kit's deck on windows around the revision's touched nets,
        against the same windows of the base
    * - ``make dma-sweep``
-     - the workload at DMA latencies up to 1,600 cycles at both grades,
-       on a patched copy of the testbench
+     - the workload run at DMA latencies up to 1,600 cycles at both grades
+       (``+dma_latency``), each point judged by its worst window
    * - ``make signoff``
      - the tool check, both layouts and their hand-off views, the whole
        sign-off command on each outline at each speed grade
@@ -1013,8 +1018,7 @@ The Makefile has a target for each stage and check:
        ``signoff/orford_txg_compact.toml`` at 1.1 GHz,
        ``signoff/orford_txg_1250.toml`` and
        ``signoff/orford_txg_compact_1250.toml`` at 1.25 GHz) with ``make
-       chip-tops`` and ``make metal-trials`` beside it, the project's own
-       checks on both outlines, and ``make -j2 metal-trial-signoff``
+       chip-tops`` beside it, and the project's own checks on both outlines
    * - ``make check-tools``
      - fails naming each program, Python module or kit folder that ``make
        signoff`` needs and lacks
@@ -1038,7 +1042,9 @@ AES-GCM and TLS 1.3 framing. Each run passes when its last line is
 ===================== =========================================================
 Run                   Cases
 ===================== =========================================================
-``+test=workload``    sustained workload, prints the cycles-per-block figure
+``+test=workload``    sustained workload over 21 windows, 20 of random fragments
+                      and one of 2,048, 64, 64 and 64 bytes repeated, fails a
+                      window over 7.0 and prints the worst as the figure
 ``+test=fragments``   one flow in 4 x 4 KB fragments, A B A at 64 B, three
                       flows at 16 to 64 B, 64 B fragments alternating flows
 ``+test=lanes``       records split at every lane, a record completed by a
@@ -1053,7 +1059,10 @@ Run                   Cases
                       open block after another flow's blocks
 ``+test=resets``      each reset alone and both together at 40 ns, in each
                       cycle of a ring-to-core transfer, an access in the first
-                      cycle after each reset
+                      cycle after each reset, a ring reset falling 0.25 to 1.6
+                      ring cycles after byte 0 of a write to this node and of
+                      a frame to forward (neither executed nor forwarded), and
+                      a frame one ring cycle after the release (answered)
 ``+test=flush``       a flush, a core reset, then the same flows continue
 ``+test=limit``       records through the sequence number limit: a record over
                       the limit in four fragments with an eviction and a flush,
@@ -1157,7 +1166,7 @@ Each of the project's own checks was seen to fail on a bad input:
      - release 1.4's RTL (``tests/metal_trial.patch``), on which
        ``+test=refill`` and ``+test=fill_errors`` must fail
    * - ``make dma-sweep``
-     - ``SWEEP_LATENCIES=1700``, which gives 7.016 cycles a block and
+     - ``SWEEP_LATENCIES=1700``, which gives 7.024 cycles a block and
        fails
    * - ``make metal-drc``
      - a 10 nm M3 square planted in the revision's first window (run in

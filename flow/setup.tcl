@@ -140,9 +140,16 @@ proc write_logic_netlist {file} {
 # Setup, then hold. Only hold repair may add the delay cells, which fall under the barred *xp*
 # sizes: one gives the delay of two or three small buffers, but on a data path it is slow. They
 # stay allowed afterwards, so that a later repair of slew can size them rather than swap them out.
+#
+# Setup is repaired with scan_en at 0, as sign-off times it in func. Left free, scan_en's 40% budget
+# at 800 ps times it into every scan enable, a path that no sign-off mode has, and where the placer
+# put the ring away from the pin those ends missed by 200 ps, set the repair's worst end and kept it
+# from closing the rest.
 proc repair_setup {} {
   set_dont_use [get_lib_cells $::hold_cells]
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup
+  unset_case_analysis [get_ports scan_en]
   unset_dont_use [get_lib_cells $::hold_cells]
 }
 
