@@ -212,7 +212,7 @@ ci:
 		$(call SIGNOFF_GATE,$(BUILD)/signoff_early_1250.log,$$?)
 	for config in $(SIGNOFF_CONFIG_COMPACT) $(SIGNOFF_CONFIG_COMPACT_1250); do \
 		name=$$(basename $$config .toml); \
-		signoff run $$config --only lock --out $(BUILD)/signoff_ci_$$name > $(BUILD)/signoff_ci_$$name.log 2>&1; \
+		signoff run $$config --only lock,design --out $(BUILD)/signoff_ci_$$name > $(BUILD)/signoff_ci_$$name.log 2>&1; \
 		$(call SIGNOFF_GATE,$(BUILD)/signoff_ci_$$name.log,$$?) || exit 1; \
 	done
 	$(MAKE) check-floorplan OUTLINE=orford_txg_compact
