@@ -2,11 +2,11 @@ Known limitations of orford_txg
 ===============================
 
 orford_txg passed sign-off on both outlines at both speed grades in release
-1.8, and no sign-off item is open. The weaknesses below remain in the
+1.9, and no sign-off item is open. The weaknesses below remain in the
 design, in its layouts and in the checks that judge them. Each gives its
 figure and the run, record or script that measured it. Sign-off figures are
-those of release 1.8's release run of commit ``519dec3`` (*Release 1.8*),
-which equal those of release 1.7's run of ``0575f53`` on the same layouts.
+those of the runs that recorded release 1.9's layouts (runs 56 and 57,
+*Release 1.9*).
 
 Spare cells
 -----------
@@ -20,26 +20,29 @@ record *Area recovery: the compact outline and the spare fixes*, What failed
 or went unchecked).
 
 A spare flop without an ungated register within 30 um takes the gated clock
-of its scan neighbour. That applies to 28 of the 74 spare flops on the
-specification's outline and to 8 of the 63 on the compact one. A fix that
+of its scan neighbour. That applies to 31 of the 74 spare flops on the
+specification's outline and to 24 of the 60 on the compact one. A fix that
 needs a free-running new register must use one of the others, which ``make
 check-spares`` lists. The scan link from a spare flop's host to the host's
 own successor still jumps between clock leaves, as it did before the splice,
-and reaches 144 um on the specification's outline and 197 um on the compact
-one. The splice itself adds at most 78 um to a chain (``make check-spares``,
+and reaches 262.4 um on the specification's outline and 103.2 um on the
+compact one. The splice itself adds at most 95.1 um to a chain (``make check-spares``,
 record *Area recovery: the compact outline and the spare fixes*, Spare
 figures of the final layouts).
 
 Floorplan and placement
 -----------------------
 
-The ring node is not fenced. In the first compact placement (run 39) the
-placer put it in the south-west band, at a mean x of 18 um, while its pins
-stand at x = 192 to 218 um. The flow's ``scan_en`` path to the ring then
-missed by 44.8 ps. Sign-off holds ``scan_en`` constant, so it did not see
-that path. The final run placed the ring beside its pins (record *Area
-recovery: the compact outline and the spare fixes*, First placement of the
-compact outline).
+The ring node is not fenced, and in both layouts of release 1.9 the placer
+put it at the west edge: its cells lie at a mean x of 25.9 um on the
+specification's outline and 6.9 um on the compact one, while its pins stand
+on the south edge at x = 203 to 204 um and 193 to 194 um. The ring's ports
+have 4 ns of budget at 10 ns, and sign-off met them, but their wires run
+about 180 um. The flow's ``scan_en`` path into the ring's scan enables,
+which the flow times with ``scan_en`` free and sign-off does not, misses by
+191.6 ps and 102.8 ps. The flow now repairs setup with ``scan_en`` at 0, so
+that path no longer holds the repair back, and nothing times it as a path
+of its own (record *Layouts of release 1.9*).
 
 The compact die is 32,599 um2 against its limit of 32,600 um2, so its core
 cannot grow by a single row pair without a new outline plan (sign-off goals,
@@ -51,11 +54,11 @@ Timing
 The lookup's stage 2 is timed on the fakeram models' typical view with a
 10% derate. With the macros' late derate at 1.45 on release 1.3's layout
 (run 34), the in-flight list's entry gates missed by 1.1 ps at 800 ps
-(record *Closure at 800 ps*). This what-if was not repeated on release 1.6's
-layouts. A memory as slow at SS as the kit's cells would need the lookup's
+(record *Closure at 800 ps*). This what-if was not repeated on the layouts
+of release 1.6 or 1.9. A memory as slow at SS as the kit's cells would need the lookup's
 hit moved a cycle later for the 1.25 GHz grade.
 
-Hold at FF is +6.1 ps on the specification's outline and +5.9 ps on the
+Hold at FF is +5.8 ps on the specification's outline and +6.1 ps on the
 compact one (sign-off slack). The flow repairs hold to a margin of 5 ps on
 the global routes and 6 ps on the detailed routes (``hold_margin`` and
 ``eco_hold_margin`` in ``flow/settings.tcl``).
@@ -68,14 +71,21 @@ so we kept it.
 Throughput
 ----------
 
-The workload runs at 6.989 cycles a block against the goal of 7.0 at both
-grades (sign-off goals, ``bench_cycles_per_block``). With two round units
-the cipher issues exactly one block every 7 cycles, and the margin is only
-what the measured window leaves, 28 cycles in 17,850 (record *Trial
-synthesis: S-box form and round-unit count*). The figure holds up to 1,600
-cycles of DMA latency, where the 4 KB staging buffer becomes the limit, and
-1,700 cycles give 7.016 (``make dma-sweep``, record *Testbench of release
-1.5*, DMA latency sweep).
+The workload's worst window runs at 6.992 cycles a block against the goal
+of 7.0 at both grades (sign-off goals, ``bench_cycles_per_block``), over 20
+windows of random fragments and one of 2,048, 64, 64 and 64 bytes
+repeated. With two round units the cipher issues exactly one block every 7
+cycles, so a window's figure stays below 7.0 only by what its first and last
+beats leave out, about 28 cycles. A stall shorter than that inside a window
+is not seen, and the largest window is usually the worst. The figure holds
+at 6.992 up to 1,600 cycles of DMA latency at both grades, and 1,700 cycles
+give 7.024, where the 4 KB staging buffer becomes the limit (``make
+dma-sweep``). Each window starts from an idle slice, so the run does not
+measure a stream that runs without a break from one window into the next.
+
+Fragments shorter than the workload's run slower: one-block fragments at 8
+cycles a block, and at R = 3 fragments of fewer than five blocks slower than
+14/3 (*Specification of orford_txg*, Cipher, GHASH and throughput).
 
 Function
 --------
@@ -101,7 +111,7 @@ for orford_txg*, Hand-off views).
 
 The IR check at 1.25 GHz keeps the requirements' macro power estimates,
 which give no frequency. Were they stated at 1.1 GHz, they would be 13.6%
-higher at 800 ps. The drops are at most 1.04% (VSS on the compact outline
+higher at 800 ps. The drops are at most 1.41% (VSS on the compact outline
 at 1.25 GHz) against the 3% allowed (sign-off ir, *Design review of
 orford_txg*, row 43).
 
@@ -118,13 +128,18 @@ rail every 43.2 x 40 um, written from each layout's grid by
 Verification
 ------------
 
-Three mutants survive in every configuration, where 28 of 30 and 19 of 20
-control mutants are caught (sign-off mutants). Each was traced in the RTL
-and changes no port under any input that the interface allows. They are the
-stitcher's tail-item error flag, the reset value of the stitcher's
-``s3_read``, and the cache's ``FLUSH_READ`` term in ``macros_busy``. The
-testbench is locked, and no port-level test can tell these mutants apart, so
-none was added.
+Four mutants survive, where 28 of 30 and 18 of 20 control mutants are
+caught (sign-off mutants, run of ``orford_txg``). Each was traced in the RTL
+and changes no port under any input that the interface allows. Two are
+those of earlier releases: the stitcher's tail-item error flag
+(``head_is_tail`` stuck at 0 in ``uses_carry``) and the reset value of the
+stitcher's ``s3_read``. The two control mutants are new to the draw, which
+release 1.9's RTL moved. One clears the cache's ``fill_error`` in every
+cycle of ``FILL_SEND`` rather than at its request, and ``fill_error`` is
+read only in ``FILL_WAIT``, after that request. The other holds the
+``!item_aad`` term of the tag inserter's ``item_opens`` at 1, and the term
+is redundant, since ``item_hashed`` already contains ``item_aad``. No
+port-level test can tell these mutants apart, so none was added.
 
 The SRAM clock check sits in the macro models of the testbench, which cannot
 see ``scan_en``. It starts once a chip enable has been low for 20 ns, so it
@@ -133,12 +148,17 @@ relies on reset holding every chip enable low.
 The Murphi models are at the smallest colliding size, two flows on one entry
 for the north port and three flows on a two-way set with five fragments for
 the pipeline. They leave out the data path, errors and resets of the
-pipeline, the walker's queued lookup and the failed fill's exhausted state
+pipeline, the walker's lookup queue and the failed fill's exhausted state
 (record *Protocol models*).
 
 Some covers of *Design review of orford_txg* were not repeated on releases
-1.6, 1.7 and 1.8: the trial counts of rows 27 and 42, the macro-derate timing of
+1.6 to 1.9: the trial counts of rows 27 and 42, the macro-derate timing of
 row 38 and ``make hold-compare``. Rows 49 and 55 have no committed test.
+
+The ring reset test places the reset's fall at 0.25 to 1.6 ring cycles after
+byte 0 and once in each of bytes 2 to 5. A fall after byte 6 has been
+sampled may go either way (the frame can be executed before the execute
+stage is reset) and is not tested.
 
 DRC and LVS
 -----------
@@ -184,6 +204,11 @@ the router's empty violation report covers such shorts in the normal flow
 
 Metal-only revision
 -------------------
+
+The metal-only trials were not run on release 1.9's layouts. Their patch
+(``tests/metal_trial.patch``) and the edit derived from it belong to release
+1.8's layouts, and they run at that release's commit ``519dec3``, where the
+figures below come from. ``make signoff`` no longer runs them.
 
 ``make metal-drc`` fails on both trials on the deck's M4.S.5, with three
 new spots on run 45's trial (352 to 358 markers) and two on run 46's (134

@@ -527,7 +527,7 @@ the mutable banks 8 to 13, in orientations R0 and MY. The four tag macros
 sit as a cluster in the middle of the band at the centre of the bank span,
 with the cache's output registers at the mouths of the pin channels and the
 cipher and GHASH in the band's east half. The west band holds the walker and
-stitcher, with the fragment queue macro against the north edge, and the east
+stitcher, with the lookup queue macro against the north edge, and the east
 band holds the tag inserter and packer.
 
 Compact outline (release 1.6)
@@ -568,7 +568,7 @@ pairs of 2 x 16.72 um with a 7.0 um channel, 0.216 um between pairs), and
 with their 3.6 um halos they need 169.6 um of the 214.65 um core. Centred,
 they leave a west band of 26.1 um for the walker and stitcher (35.8 um on
 the specification's outline) and an east band of 26.1 um for the tag
-inserter and packer. The fragment queue (16.72 x 21.6 um) stays in the
+inserter and packer. The lookup queue (16.72 x 21.6 um) stays in the
 north-west corner against the north edge, with its pins facing east, which
 leaves a slot of 2.2 um between its halo and the north row's. The tag
 cluster (two pairs of 14.63 x 6.0 um, 20.1 um tall with its 8.1 um gap)
@@ -701,7 +701,7 @@ halo (at 2.70 um the row cutting around the halo left none), and one more
 island sits in those rows at the far end of every pin channel. Islands also
 stand at every channel's mouth in the logic band, because a write data pin
 in the middle of a channel is about 30 um from either end, and one below the
-fragment queue's pin edge.
+lookup queue's pin edge.
 
 Spares use the base threshold voltage (LVT), so they add no SLVT, and the
 drive of the x1 and x2 cells serves a net of a few loads within the reach.
