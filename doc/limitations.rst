@@ -5,8 +5,9 @@ orford_txg passed sign-off on both outlines at both speed grades in release
 1.9, and no sign-off item is open. The weaknesses below remain in the
 design, in its layouts and in the checks that judge them. Each gives its
 figure and the run, record or script that measured it. Sign-off figures are
-those of the runs that recorded release 1.9's layouts (runs 56 and 57,
-*Release 1.9*).
+those of release 1.9's release run of commit ``63f963e`` (*Release 1.9*),
+which equal those of the runs that recorded its layouts (runs 56 and 57).
+The chip-top figures are from the same release run.
 
 Spare cells
 -----------
@@ -129,7 +130,7 @@ Verification
 ------------
 
 Four mutants survive, where 28 of 30 and 18 of 20 control mutants are
-caught (sign-off mutants, run of ``orford_txg``). Each was traced in the RTL
+caught (sign-off mutants, every configuration). Each was traced in the RTL
 and changes no port under any input that the interface allows. Two are
 those of earlier releases: the stitcher's tail-item error flag
 (``head_is_tail`` stuck at 0 in ``uses_carry``) and the reset value of the
@@ -139,7 +140,10 @@ cycle of ``FILL_SEND`` rather than at its request, and ``fill_error`` is
 read only in ``FILL_WAIT``, after that request. The other holds the
 ``!item_aad`` term of the tag inserter's ``item_opens`` at 1, and the term
 is redundant, since ``item_hashed`` already contains ``item_aad``. No
-port-level test can tell these mutants apart, so none was added.
+port-level test can tell these mutants apart, so none was added. Sign-off's
+prover did not try the survivors, since it cannot model the design (a loop
+or a cell such as ``$mem_v2``), so the four traces are our own reading of
+the RTL.
 
 The SRAM clock check sits in the macro models of the testbench, which cannot
 see ``scan_en``. It starts once a chip enable has been low for 20 ns, so it
@@ -182,14 +186,15 @@ the layout under ``orford_txg`` and was not run on the renamed views.
 At the chip top of two slices, the ports whose chip pins lie beyond the
 other slice (524 ports, ``slice0``'s east and ``slice1``'s west) are routed
 some 500 um round it. Without registers or repeaters they miss setup by up
-to 440.4 ps at 1.25 GHz. The check lists them and does not judge them,
-because a chip must register such ports beside the slice (``make
+to 336.4 ps at 1.25 GHz on the specification's outline and 282.9 ps on the
+compact one. The check lists them and does not judge them, because a chip
+must register such ports beside the slice (``make
 chip-tops``, record *Both slices at a chip top*, Ports routed round the
 other slice).
 
 The chip-top check times ``func`` only and has no power grid. It leaves out
-the chip's clock tree, and the ring hop's hold margin of +213 ps on the
-specification's outline and +199 ps on the compact one is what such a tree
+the chip's clock tree, and the ring hop's hold margin of +312.0 ps on the
+specification's outline and +329.4 ps on the compact one is what such a tree
 may spend (record *Both slices at a chip top*, Not checked).
 
 The wires check's broken case, slice1 placed 1 um north over the good

@@ -3,8 +3,8 @@ Release 1.9
 
 Release 1.9 of ``orford_txg`` mends two design faults and four weaknesses of
 the checks and flow, and lays out both outlines anew from the mended RTL
-(runs 56 and 57 in the run table, *Runs*). The figures below are
-those of the sign-off runs that recorded runs 56 and 57.
+(runs 56 and 57 in the run table, *Runs*). The release commit is
+``63f963e``.
 
 What changed
 ------------
@@ -49,24 +49,41 @@ What changed
 Sign-off
 --------
 
-Each configuration was run whole once on runs 56 and 57, in the build of
-``349e031`` with ``--record``, one at a time:
+All runs were made on a clean checkout of ``63f963e`` with an empty
+``build/``, beside the locked limits, one whole sign-off at a time. The
+verdict lines and the own checks' results are kept in
+``runs/signoff_release_63f963e.txt``.
 
-============================== ================================================ =========
-Configuration                  Verdict                                          Time
-============================== ================================================ =========
-``orford_txg``                 ``SIGNOFF PASS orford_txg: 29 passed``           12 min
-``orford_txg_1250``            ``SIGNOFF FAIL``, 28 passed: rebuilt found no    11 min
-                               ``build/design_1250.json``, which ``make
-                               signoff`` writes and that run did not
-``orford_txg_compact``         ``SIGNOFF PASS orford_txg_compact: 29 passed``   10 min
-``orford_txg_compact_1250``    ``SIGNOFF PASS orford_txg_compact_1250: 29       10 min
-                               passed``
-============================== ================================================ =========
+==================================================== ===================================================== ===========
+Run                                                  Verdict                                               Time
+==================================================== ===================================================== ===========
+``make signoff`` (both layouts and hand-offs, chip-  ``SIGNOFF PASS`` with 30 checks passed for            54 min 12 s
+top checks, sign-off of all four configurations,     ``orford_txg``, ``orford_txg_1250``,
+own checks on the RTL and both layouts)              ``orford_txg_compact`` and
+                                                     ``orford_txg_compact_1250``; every own check passes
+``signoff run --release``, ``orford_txg``            ``SIGNOFF PASS orford_txg: 30 passed``                11 min 34 s
+``signoff run --release``, ``orford_txg_1250``       ``SIGNOFF PASS orford_txg_1250: 30 passed``           10 min 48 s
+``signoff run --release``, ``orford_txg_compact``    ``SIGNOFF PASS orford_txg_compact: 30 passed``        10 min 55 s
+``signoff run --release``,                           ``SIGNOFF PASS orford_txg_compact_1250: 30 passed``   10 min 35 s
+``orford_txg_compact_1250``
+==================================================== ===================================================== ===========
 
-The record check is not applicable while it records. Every other check of
-``orford_txg_1250`` passed, and the design file was then written and
-matches the committed one. The own checks (memory shapes, four-state reset,
-lookup trace, scan shift, spares, SLVT share, floorplan, protocol models)
-and both chip-top checks passed on the same build. The figures are in the
+The final DEFs were identical by content to runs 56 and 57 (``aad6ac69...``
+and ``d86be5b8...``), and every sign-off figure equals that of the runs
+that recorded them but the simulation times. CI (``.ci/run``) passed on a
+clean clone of the same commit, outside the project's folder and with an
+empty HOME, in 9 min 8 s, beside the release run.
+
+Before the release run, each configuration was run whole once on runs 56
+and 57 in the build of ``349e031`` with ``--record``: ``orford_txg`` and both
+compact configurations gave ``SIGNOFF PASS`` with 29 passed (the record
+check is not applicable while it records), and ``orford_txg_1250`` 28
+passed, failing rebuilt only, because that build had not yet written
+``build/design_1250.json``, which ``make signoff`` writes.
+
+Both chip-top checks passed, with every slice port checked and the direct
+ports and the ring hop meeting them. The ports routed round the other slice
+miss setup by up to 336.4 ps at 1.25 GHz on the specification's outline and
+282.9 ps on the compact one, which the check lists and does not judge
+(*Known limitations of orford_txg*). The figures of both layouts are in the
 README and in the record *Layouts of release 1.9*.

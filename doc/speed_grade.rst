@@ -200,8 +200,9 @@ Amended after review: run at 800 ps, the workload gave 7.023 cycles a block
 against the goal of 7.0. The 1 us of DMA latency is 1,250 cycles there, and
 the walker could not start the next descriptor's reads while the cache held a
 lookup back under the flow rule. A queued lookup register in the walker
-restores 6.989 (review row 42). It is the one RTL change of this grade, and
-its reason is the workload figure rather than a timing report.
+restored 6.989 (review row 42). It was the one RTL change of this grade, and
+its reason was the workload figure rather than a timing report. Release 1.9
+replaced it with the walker's 128-entry lookup queue (review row 66).
 
 The order is to resynthesize at 800 ps and run the unchanged flow first,
 judged at placement and after the clock tree on the slack histogram above.

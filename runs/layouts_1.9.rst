@@ -48,7 +48,7 @@ Run 54 missed by 1.5 ps on the compact outline from ``dsc_valid`` to
 ``u_walker.next_address[58]``. The input's hold buffers (HB4 and BUFx2,
 104 ps) sat after the cursor's select mux, so they delayed the select as
 well. The whole descriptor is now registered at acceptance and the cursor
-loads from that register a cycle later (``7f9e912``).
+loads from that register a cycle later (``b86f193``).
 
 Run 55 missed by 13.6 ps on the compact outline in an AES round
 (``u_cipher.unit[0].u_aes.state[113]``, 20 gates, most of them LVT). The

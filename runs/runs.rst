@@ -66,7 +66,7 @@ Run Commit  Stage reached               WNS, ps TNS, ps Hold, ps Overflow Router
 52          routed (flow only)          +6.7    —       +5.9     —        —          —      —              compact, lookup registered first (25eaa60); spec +13.2 ps
 53          routed (flow only)          −53.6   —       +6.1     —        —          —      —              spec, flow of release 1.9: fil_rsp_valid into a clock gate enable; compact +21.5 ps
 54          routed (flow only)          −1.5    —       +6.1     —        —          —      —              compact, response gate on ready (2b287d8): hold buffers after the cursor's mux
-55          routed (flow only)          −13.6   —       +6.1     —        —          —      —              compact, descriptor registered (7f9e912): repair held back by scan_en ends
+55          routed (flow only)          −13.6   —       +6.1     —        —          —      —              compact, descriptor registered (b86f193): repair held back by scan_en ends
 56  349e031 routed, whole sign-off      +28.5   0       +5.8     84       0          51,213 8,114          release 1.9, specification's outline: setup repair with scan_en at 0
 57  349e031 routed, whole sign-off      +33.5   0       +6.1     1,201    0          52,766 8,205          release 1.9, compact outline: the same; tightest cell 116%
 === ======= =========================== ======= ======= ======== ======== ========== ====== ============== =====================================================================

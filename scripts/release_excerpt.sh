@@ -1,7 +1,7 @@
 #!/bin/bash
 # Excerpt of a release run: scripts/release_excerpt.sh COMMIT LOGS BUILD OUT, where LOGS holds make
-# signoff's log (signoff.log), its result line and the --release and metal-drc results (result.txt,
-# metal_drc.txt, metal_drc_OUTLINE.log), and BUILD is the run's build folder
+# signoff's log (signoff.log) and its result line followed by the --release results (result.txt), and
+# BUILD is the run's build folder
 set -u
 REL=$1; L=$2; B=$3; OUT=$4
 figures() {
@@ -14,12 +14,10 @@ PY
 }
 {
 echo "# make signoff on a clean checkout of commit $REL with an empty build/: synthesis at 800 ps, both"
-echo "# outlines' layouts side by side (final DEFs identical by content to runs 45 and 46) and their hand-off"
-echo "# views under their own cell names, sign-off on the four configurations with both chip-top checks and"
-echo "# metal-only trials beside it, the own checks, and sign-off's layout groups on the four trial"
-echo "# configurations; $(cat $L/result.txt | head -1). Then signoff run --release on each configuration"
-echo "# and make metal-drc on both trials. Excerpt: verdict lines, main figures and own checks' result lines,"
-echo "# written by scripts/release_excerpt.sh from the run's logs."
+echo "# outlines' layouts side by side and their hand-off views under their own cell names, sign-off on the"
+echo "# four configurations with both chip-top checks beside it, and the own checks; $(cat $L/result.txt | head -1)."
+echo "# Then signoff run --release on each configuration. Excerpt: verdict lines, main figures, own checks'"
+echo "# result lines and the final DEFs' digests, written by scripts/release_excerpt.sh from the run's logs."
 for c in orford_txg orford_txg_1250 orford_txg_compact orford_txg_compact_1250; do
   echo "## signoff run signoff/$c.toml"
   grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) " $B/signoff_$c.log
@@ -31,23 +29,6 @@ grep -E "^chip top|^timing" $B/trials.log
 for d in chip_top compact/chip_top; do echo "# $d"; grep -E "^(1100|1250|grade)" $B/$d/chip_top.txt; done
 echo "# broken views, each of which must fail"
 grep -A3 -E "^(pin_shape|obstruction|arc|slice_moved):" $B/trials.log | grep -v '^--' | grep -v '^mkdir'
-echo "## metal-only trials (make metal-trials)"
-for d in metal_trial compact/metal_trial; do
-  echo "# $d"
-  grep -E "^metal masks changed|^metal compare|^metal stubs" $B/$d/pnr/metal.log
-  grep -m1 -E "^FAIL M5 differs" $B/$d/cases/upper_moved.log
-  grep -m1 -E "^plan: FAIL .*cannot be opened on M1 or below" $B/$d/cases/plan_m1.log
-  for check in equiv_patched equiv_head; do
-    verdict=$(grep -ohE "Verdict: (NOT-EQUIVALENT|EQUIVALENT|INCONCLUSIVE)" $B/$d/test/$check/equiv.log | head -1 | cut -d' ' -f2)
-    echo "edited netlist against the $( [ $check = equiv_patched ] && echo "patched RTL" || echo "head's RTL"): $verdict"
-  done
-  grep -E "^metal trial" $B/trials.log | grep -F "build/$( [ $d = metal_trial ] && echo pnr, || echo compact/pnr,)"
-done
-echo "## trial sign-off (make -j2 metal-trial-signoff)"
-for c in orford_txg_trial orford_txg_trial_1250 orford_txg_compact_trial orford_txg_compact_trial_1250; do
-  echo "# signoff run signoff/$c.toml --only frozen,routing,drc,lvs,equiv,timing"
-  grep -E "^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF" $B/so_$c.log
-done
 echo "## own checks (make check-release xcheck trace, make layout-checks on each outline, make -C model murphi)"
 awk '/make layout-checks OUTLINE=/ && !/for outline/ { } /^make\[1\]: Entering directory .*model/ { print "# protocol models" } { print }' $L/signoff.log \
   | grep -E "^(release:|PASS: 21|reset check|lookups traced|  5 cycles|lookup trace|chain [0-9]|SCAN SHIFT|scan shift|spares: [0-9]+ islands|check_spares|slvt_share|check_floorplan|# protocol|	[0-9]+ states)" \
@@ -56,7 +37,6 @@ awk '/make layout-checks OUTLINE=/ && !/for outline/ { } /^make\[1\]: Entering d
          /^check_spares: PASS$/ { print "# the four broken copies of the layout, each of which must fail on its own test:" }'
 echo "## signoff run --release"
 tail -n +2 $L/result.txt | grep -v '^done'
-echo "## make metal-drc on both trials"
-cat $L/metal_drc.txt 2>/dev/null
-grep -hE "^metal drc|^FAIL|planted" $L/metal_drc_*.log
+echo "## final DEFs"
+(cd $B && md5sum pnr/6_final.def compact/pnr/6_final.def)
 } > $OUT

@@ -23,8 +23,8 @@ is `runs/orford_txg_compact.png`.
 
 ## Targets and results
 
-Sign-off figures come from the sign-off runs that recorded runs 56 and 57
-(`runs/signoff.csv`, commit `349e031`'s layouts), named by the sign-off
+Sign-off figures come from the release run of `63f963e`
+(`runs/signoff_release_63f963e.txt`), named by the sign-off
 check that gave them, and the others from the script named. The 1.25 GHz
 columns judge the same layout as the 1.1 GHz ones. Figures of SRAM paths and
 of power rest on typical-only SRAM views and the requirements' macro power
@@ -59,7 +59,7 @@ at 1.25 GHz.
 
 ## Release 1.9
 
-Release 1.9 lays out both outlines anew from mended RTL
+Release 1.9, commit `63f963e`, lays out both outlines anew from mended RTL
 (runs 56 and 57). The walker keeps its lookups in a 128-entry queue in the
 128x64 macro, where the stitcher's fragment queue was, so that descriptors
 and their DMA reads run ahead as far as the staging buffer allows, and the
@@ -71,10 +71,15 @@ centred a third of the die's width from its west edge, and the layout
 folder's constraints read in a Tcl interpreter. What changed and why is in
 *Release 1.9* and the record *Layouts of release 1.9*.
 
-Each of the four configurations gave `SIGNOFF PASS` with 29 checks passed
-on runs 56 and 57, in the runs that recorded their figures (the record
-check is not applicable while it records). The release run of `make
-signoff` on a clean checkout is given in *Release 1.9*.
+`make signoff` on a clean checkout of `63f963e` with an empty `build/`
+took 54 min 12 s and exited 0. It gave `SIGNOFF PASS orford_txg: 30
+passed`, `SIGNOFF PASS orford_txg_1250: 30 passed`, `SIGNOFF PASS
+orford_txg_compact: 30 passed` and `SIGNOFF PASS orford_txg_compact_1250:
+30 passed`, and passed both chip-top checks and every own check, with final
+DEFs identical by content to runs 56 and 57. `signoff run --release` on the
+same checkout gave `SIGNOFF PASS` with 30 checks passed on all four (11 min
+34 s, 10 min 48 s, 10 min 55 s and 10 min 35 s). CI passed on a clean clone
+of the same commit in 9 min 8 s.
 
 The metal-only trials (`make metal-trials`, `make metal-trial-signoff`,
 `make metal-guards`, `make metal-drc`) and their patch belong to release
