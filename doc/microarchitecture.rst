@@ -75,9 +75,10 @@ out only when the staging buffer has free entries for the whole answer
 the staging credit is what limits how far the reads run ahead of the cipher.
 
 The lookup queue is the 128 x 64 macro ``u_lookup_queue``, whose entries hold
-{``lkp_frag``, ``lkp_flow``} in bits [60:0]. An accepted descriptor's lookup
-is first registered in the entry register, so that the descriptor inputs load
-only registers and carry no hold buffers for the macro's pins. In front of
+{``lkp_frag``, ``lkp_flow``} in bits [60:0]. An accepted descriptor is first
+registered whole in the entry register, so that the descriptor inputs load
+only registers and carry no hold buffers for the macro's pins, and the read
+cursor loads its address and length from there a cycle later. In front of
 the macro sit the head register and the lookup register, which drives
 ``lkp_*``. In the cycle after acceptance the lookup goes straight to the front
 registers if the macro and the head register are empty, and into the macro
