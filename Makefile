@@ -129,7 +129,7 @@ signoff: check-tools .WAIT grade-design layouts
 	done; \
 	wait $$trials; status=$$?; grep -E "^(chip top|timing)" $(BUILD)/trials.log; \
 	test $$status -eq 0 || { tail -30 $(BUILD)/trials.log; exit 1; }
-	$(MAKE) check-release xcheck trace
+	$(MAKE) check-release xcheck trace bench-configs
 	for outline in $(OUTLINES); do $(MAKE) layout-checks OUTLINE=$$outline || exit 1; done
 	$(MAKE) -C model murphi
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -158,6 +158,57 @@ xcheck: $(XCHECK_RTL)
 	cd $(XCHECK_DIR) && $(SIM_RUN) -f files.f --top reset_xcheck_tb > rtl.log 2>&1; grep -q "RESET XCHECK PASS" rtl.log || (tail -5 rtl.log; exit 1)
 	cd $(XCHECK_DIR) && $(SIM_RUN) -f files.f --top reset_xcheck_tb +skip_core_reset > broken.log 2>&1; grep -q "RESET XCHECK FAIL" broken.log
 	@echo "reset check: pass on the RTL, caught with the core reset left out"
+
+# The testbench in each configuration of the cipher, R = 2 or 3 AES units with composite or table
+# S-boxes: every run of the design file in the simulator (four-state), each passing with exit status 0
+# and BENCH PASS as its last line. Sign-off's bench runs the default configuration alone (R = 2,
+# composite), in which the table S-box is not built, and may not override the slice's parameters, so
+# each configuration runs on a copy of the top whose UNITS and SBOX defaults are set to its values.
+# Then the key run at R = 3 with table S-boxes on a copy whose S-box entry 0x7e is one bit off (0xf2
+# for 0xf3), which it must fail.
+BENCH_CONFIGS ?= 2,composite 2,table 3,composite 3,table
+BENCH_RUNS ?= $(shell $(PYTHON) scripts/design_files.py plusargs)
+BENCH_CONFIG_DIR ?= $(BUILD)/bench_configs
+BENCH_CONFIG_RTL ?= $(BUILD)/rtl.f
+BENCH_FAULT_DIR := $(BUILD)/bench_configs_fault
+
+.PHONY: bench-configs bench-config-runs
+bench-configs:
+	$(MAKE) --no-print-directory bench-config-runs
+	mkdir -p $(BENCH_FAULT_DIR)
+	sed "s/8'h7e: out = 8'hf3;/8'h7e: out = 8'hf2;/" rtl/txg_aes_sbox_table.v > $(BENCH_FAULT_DIR)/txg_aes_sbox_table.v
+	! cmp -s rtl/txg_aes_sbox_table.v $(BENCH_FAULT_DIR)/txg_aes_sbox_table.v
+	sed 's#^rtl/txg_aes_sbox_table\.v$$#$(abspath $(BENCH_FAULT_DIR))/txg_aes_sbox_table.v#' $(BUILD)/rtl.f > $(BENCH_FAULT_DIR)/rtl.f
+	grep -qx "$(abspath $(BENCH_FAULT_DIR))/txg_aes_sbox_table.v" $(BENCH_FAULT_DIR)/rtl.f
+	! $(MAKE) --no-print-directory bench-config-runs BENCH_CONFIG_RTL=$(BENCH_FAULT_DIR)/rtl.f \
+		BENCH_CONFIG_DIR=$(BENCH_FAULT_DIR) BENCH_CONFIGS=3,table BENCH_RUNS=+test=keys
+	tail -n 1 $(BENCH_FAULT_DIR)/3_table/keys.log | grep -qx "BENCH FAIL"
+	@echo "bench configurations: every run passes in each, and the table S-box with entry 0x7e off is caught"
+
+bench-config-runs: $(BENCH_CONFIG_RTL)
+	test -n "$(BENCH_RUNS)"
+	grep -qx "rtl/orford_txg.v" $(BENCH_CONFIG_RTL)
+	status=0; \
+	for config in $(BENCH_CONFIGS); do \
+		units=$${config%,*}; sbox=$${config#*,}; dir=$(BENCH_CONFIG_DIR)/$${units}_$$sbox; mkdir -p $$dir; \
+		case $$config in 2,composite|2,table|3,composite|3,table) ;; \
+			*) echo "bench: $$config is not a configuration of the cipher (R 2 or 3, composite or table)"; exit 1;; esac; \
+		sed -e "s/^\(  parameter UNITS *= *\)[0-9]*,$$/\1$$units,/" -e "s/^\(  parameter SBOX *= *\)\"[a-z]*\"$$/\1\"$$sbox\"/" \
+			rtl/orford_txg.v > $$dir/orford_txg.v; \
+		grep -qx "  parameter UNITS = $$units," $$dir/orford_txg.v && grep -qx "  parameter SBOX  = \"$$sbox\"" $$dir/orford_txg.v \
+			|| { echo "bench UNITS=$$units SBOX=$$sbox: the top's defaults were not set"; exit 1; }; \
+		{ sed -e 's#^rtl/orford_txg\.v$$#'$$dir'/orford_txg.v#' -e 's#^\([^/]\)#$(CURDIR)/\1#' $(BENCH_CONFIG_RTL); \
+			ls $(CURDIR)/tb/models/*.v; echo +incdir+$(CURDIR)/tb; \
+			$(PYTHON) scripts/design_files.py bench | sed 's#^#$(CURDIR)/#'; } > $$dir/files.f; \
+		for run in $(BENCH_RUNS); do \
+			log=$$dir/$${run#+test=}.log; \
+			timeout 600 $(SIM_RUN) -f $$dir/files.f --top orford_txg_tb $$run > $$log 2>&1; rc=$$?; \
+			if test $$rc -eq 0 && tail -n 1 $$log | grep -qx "BENCH PASS"; then verdict=pass; \
+			else verdict="FAIL (exit status $$rc)"; status=1; fi; \
+			echo "bench UNITS=$$units SBOX=$$sbox $$run: $$verdict; $$(grep -h -E '^(FIGURE|checks failed)' $$log | tr '\n' ' ')"; \
+		done; \
+	done; \
+	exit $$status
 
 # Scan shift through every chain of the routed netlist, then once with a chain cut, which it must catch.
 # The layout drives each macro's clock with a larger clock gate, which behaves as the one in the RTL.
@@ -195,7 +246,7 @@ ci:
 		$(call SIGNOFF_GATE,$(BUILD)/signoff_ci.log,$$?)
 	$(MAKE) -C model reference
 	$(MAKE) grade-design
-	$(MAKE) xcheck trace
+	$(MAKE) xcheck trace bench-configs
 	$(MAKE) synth check-release
 	$(MAKE) place
 	$(PYTHON) scripts/check_place_log.py $(BUILD)/pnr/3_place.log $(BUILD)/pnr/reports/check_setup.rpt

@@ -159,6 +159,15 @@ Some covers of *Design review of orford_txg* were not repeated on releases
 1.6 to 1.9: the trial counts of rows 27 and 42, the macro-derate timing of
 row 38 and ``make hold-compare``. Rows 49 and 55 have no committed test.
 
+Sign-off's bench, coverage and mutants see only the default configuration
+of the cipher (R = 2, composite S-boxes), in which the table S-box is not
+built. The other three (R = 3, and table S-boxes at R = 2 and R = 3) are run
+by ``make bench-configs`` in the simulator, which counts no line or branch
+coverage, so the coverage of the table S-box and of the third unit's paths
+is not measured, and no mutants are drawn in them. That target's own fault
+is one wrong entry of the table S-box. The layouts and the gate-level runs
+are of the default configuration alone.
+
 The ring reset test places the reset's fall at 0.25 to 1.6 ring cycles after
 byte 0 and once in each of bytes 2 to 5. A fall after byte 6 has been
 sampled may go either way (the frame can be executed before the execute

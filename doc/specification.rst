@@ -1011,6 +1011,11 @@ The Makefile has a target for each stage and check:
    * - ``make dma-sweep``
      - the workload run at DMA latencies up to 1,600 cycles at both grades
        (``+dma_latency``), each point judged by its worst window
+   * - ``make bench-configs``
+     - every testbench run in each configuration of the cipher (R = 2 and
+       R = 3, each with composite and with table S-boxes) in the
+       simulator, then the key run on a table S-box with one wrong entry,
+       which must fail (about half a minute)
    * - ``make signoff``
      - the tool check, both layouts and their hand-off views, the whole
        sign-off command on each outline at each speed grade
@@ -1080,6 +1085,16 @@ Run                   Cases
                       beside flows that are unchanged, and a payload read
                       error that leaves its flow encrypting
 ===================== =========================================================
+
+Sign-off's bench runs the slice at its default parameters (R = 2,
+composite S-boxes), in which the table S-box is not built, and the
+testbench sets no parameter of the slice. ``make bench-configs`` runs every
+run of the table in each of the four configurations (``UNITS`` 2 and 3,
+each with ``SBOX`` "composite" and "table"), each on a copy of the top
+whose parameter defaults are that configuration's, and each run must end
+in ``BENCH PASS``. The workload's worst window gave 6.992 cycles a block at
+R = 2 and 4.666 at R = 3 in either S-box form (run record *Testbench in each
+configuration of the cipher*).
 
 The macro models also check that each SRAM's clock pin pulses only in
 cycles in which its chip enable is high while ``scan_en`` is low.
@@ -1168,6 +1183,10 @@ Each of the project's own checks was seen to fail on a bad input:
    * - ``make dma-sweep``
      - ``SWEEP_LATENCIES=1700``, which gives 7.024 cycles a block and
        fails
+   * - ``make bench-configs``
+     - a copy of the RTL whose table S-box gives 0xf2 for 0x7e (0xf3 is
+       right), on which ``+test=keys`` at R = 3 with table S-boxes must
+       end in ``BENCH FAIL`` (run in the target)
    * - ``make metal-drc``
      - a 10 nm M3 square planted in the revision's first window (run in
        the target)

@@ -123,9 +123,11 @@ whatever is missing.
 | `make signoff` | the tool check, both layouts and views, `signoff` on all four configurations beside the chip-top checks, then the own checks |
 | `make ci` | the test command that CI runs (`.ci/run`) |
 | `make model` | the reference model's checks and the protocol models |
+| `make bench-configs` | every testbench run in the four configurations of the cipher (two or three AES units, composite or table S-boxes) in the simulator, and its planted S-box fault |
 
 `make ci` runs sign-off's lock, design, bench, coverage and mutant checks,
-the reference model, the four-state reset check, the lookup trace, synthesis
+the reference model, the four-state reset check, the lookup trace, the
+testbench in the cipher's four configurations (`make bench-configs`), synthesis
 and the release check, the flow through placement with the floorplan, spare
 and SLVT checks and the equivalence of the placed netlist, and sign-off's
 early run on the placed design at each grade, and for the compact outline
