@@ -85,6 +85,15 @@ The metal-only trials (`make metal-trials`, `make metal-trial-signoff`,
 `make metal-guards`, `make metal-drc`) and their patch belong to release
 1.8's layouts and run at `519dec3`. `make signoff` no longer runs them.
 
+After the release, `8c3b004` added `make bench-configs`: every testbench
+run in each configuration of the cipher (two or three AES units, composite
+or table S-boxes), where sign-off's bench builds only the default (two
+units, composite), and a planted fault in the table S-box that it must
+catch. All 44 runs pass (record *Testbench in each configuration of the
+cipher*). No RTL, constraint or flow file changed, so release 1.9's layouts
+and sign-off figures stand. CI passed on a clean clone of `8c3b004` in
+6 min 3 s.
+
 No sign-off item is open, and there is no `signoff/pending`. What remains
 are weaknesses of the design and its checks, each with its figure and
 source, in *Known limitations of orford_txg*. Earlier releases, what each
